@@ -151,8 +151,9 @@ has been taken by ``host_wr_``. A post for an ID in use is taken, refused, count
 replied to. The request in use is not disturbed. The engine may read a request frame more than once (for
 example after a full frame pool), so the host must keep the frame unchanged until the reply.
 
-Reply-free posts carry a reply frame address in ``[63:0]``. It is 64-byte aligned, and bits ``[5:0]`` are
-ignored. Addresses are used in the order posted.
+Reply-free posts carry a reply frame address in ``[63:0]``. It is 64-byte aligned, bits ``[5:0]`` are
+ignored and bits ``[63:54]`` must be 0. Addresses are used in the order posted. A driver that posts more than
+256 unused addresses sees ``host_free_ready`` stay low until a reply uses one.
 
 Read requests and completions
 -----------------------------
@@ -262,7 +263,8 @@ A walk starts at ``w1`` of the frame and goes through the elements in order. At 
    whatever its flags.
 
 Elements after the chain element are never walked. A request with the no-data bit set sends one descriptor
-flagged empty and last, and no element is read.
+flagged empty and last, and no element is read. Its chain offset is ignored and no segment is read. A list
+must be finite and hold at most 65,535 descriptors, because the engine does not detect a chain that loops.
 
 The following end a request with an error:
 
@@ -360,7 +362,7 @@ beats, then the reply descriptor. Every posted-write beat carries its own 32-byt
    * - ``[15:0]``
      - message ID
    * - ``[31:16]``
-     - descriptors sent for the request
+     - descriptors sent for the request, the empty or aborted one included (0 for a fault found at landing)
    * - ``[32]``
      - error
    * - ``[33]``
@@ -404,8 +406,9 @@ The reply descriptor is 64 bits:
 Reply descriptors fill a ring of 1,024 entries of 8 bytes at ``RING_BASE``. The ``p``-th reply since the core
 reset goes to ``RING_BASE + 8 x (p mod 1024)``. A posted beat carries one to four descriptors that lie in the
 same 32-byte block of the ring, with the strobes of their bytes and ``last`` set. A reply descriptor is always
-written after both beats of its reply frame. The host must consume ring entries before the ring wraps onto
-them.
+written after both beats of its reply frame. The engine never holds a reply descriptor back to fill a beat,
+so a beat carries several only when they are ready together. The host must consume ring entries before the
+ring wraps onto them.
 
 Register port
 -------------
@@ -476,10 +479,33 @@ registers are ignored.
      - 0
      - ``[15:0]`` completions discarded for a tag not outstanding, saturating
 
-``CONTROL``, ``RING_BASE_LO``, ``RING_BASE_HI`` and ``SCRATCH`` are in the ``reg_clk`` domain and are reset by
-``reg_rst_n``. ``RING_BASE`` must be written only while no request is in use. The counters at ``0x20`` to
+Bits ``[31:16]`` of the counters read 0. ``CONTROL``, ``RING_BASE_LO``, ``RING_BASE_HI`` and ``SCRATCH`` are in
+the ``reg_clk`` domain and are reset by ``reg_rst_n``. ``RING_BASE`` must be written only while no request is
+in use, and since ``reg_rst_n`` returns it to 0, software gives ``reg_rst_n`` alone only while no request is in
+use and writes ``RING_BASE`` again afterwards. The core's copies of these registers survive ``rst_n`` alone. The counters at ``0x20`` to
 ``0x30`` are in the core domain, are reset by ``rst_n``, and are read through a handshake across the clocks,
 so a read of them takes several ``reg_clk`` cycles to be acknowledged.
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Bound
+   * - unchained interval
+     - cycles per request on a sustained stream of unchained requests of 1 to 4 data elements
+     - at most 4.0
+   * - chained interval
+     - cycles per request on a sustained stream of requests with one chained segment, the host answering
+       every read 1,280 cycles after it was taken, counted to its last beat
+     - at most 1,280 / (4 x ``LANES``), 40 at 8 lanes
+   * - idle latency
+     - ``clk`` edges from the edge at which a frame's last beat is taken at ``host_cpl_`` to the edge at which
+       the request's first descriptor is taken at ``be_desc_``, with ``be_desc_ready`` at 1 and no other traffic
+     - at most 8
 
 Order where requests meet
 -------------------------
