@@ -351,7 +351,8 @@ Replies
 -------
 
 For each request, the engine pops the next reply-free address ``A`` and writes a reply frame of two posted
-beats, then the reply descriptor. Every posted-write beat carries its own 32-byte aligned address in
+beats, then the reply descriptor. The two beats of a reply frame are consecutive transfers on ``host_wr_``,
+with no other beat taken between them. Every posted-write beat carries its own 32-byte aligned address in
 ``host_wr_addr``, byte enables in ``host_wr_strb`` and ``last`` on the final beat of a burst.
 
 .. list-table::
