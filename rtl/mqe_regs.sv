@@ -1,0 +1,255 @@
+module mqe_regs #(
+  parameter int LANES = 8
+) (
+  input  logic reg_clk,
+  input  logic reg_reset_n,
+  input  logic reg_port_reset_n,
+  input  logic reg_req,
+  output logic reg_ack,
+  input  logic reg_write,
+  input  logic [7:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+
+  input  logic clk,
+  input  logic reset_n,
+  input  logic [15:0] refused,
+  input  logic [15:0] errors,
+  input  logic [15:0] replies,
+  input  logic [15:0] discards,
+  input  logic [15:0] dropped,
+  output logic [8:0] control,
+  output logic [63:13] ring_base
+);
+
+  localparam logic [31:0] IDENT = 32'h4D51_0000 + 32'(LANES);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    SKIP
+  } state_t;
+
+  // register port flops
+  logic req_q;
+  logic write_q;
+  logic [7:0] addr_q;
+  logic [31:0] wdata_q;
+  state_t state;
+  logic counter_address;
+
+  // registers
+  logic [8:0] control_q;
+  logic [31:13] ring_low_q;
+  logic [31:0] ring_high_q;
+  logic [31:0] scratch_q;
+  logic [31:0] local_data;
+
+  // settings passed to the core
+  logic dirty;
+  logic toggle;
+  logic [8:0] shadow_control;
+  logic [63:13] shadow_ring;
+  logic settled_sync;
+  logic busy;
+
+  // counter reads
+  logic counter_request;
+  logic [2:0] counter_select;
+  logic counter_ack_sync;
+  logic core_running_sync;
+
+  // core side
+  logic toggle_sync;
+  logic settled;
+  logic counter_request_sync;
+  logic counter_ack;
+  logic [15:0] counter_hold;
+  logic core_running;
+
+  always_ff @(posedge reg_clk) begin
+    req_q <= reg_req;
+    write_q <= reg_write;
+    addr_q <= reg_addr;
+    wdata_q <= reg_wdata;
+  end
+
+  assign counter_address = (addr_q >= 8'h20) && (addr_q <= 8'h30);
+
+  always_comb begin
+    case (addr_q)
+      8'h00: local_data = IDENT;
+      8'h04: local_data = {23'd0, control_q};
+      8'h08: local_data = {ring_low_q, 13'd0};
+      8'h0c: local_data = ring_high_q;
+      8'h10: local_data = scratch_q;
+      default: local_data = '0;
+    endcase
+  end
+
+  // access sequence
+  // The request flop still holds the finished access in the cycle after an acknowledge, so the
+  // sequence skips that cycle.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_port_reset_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= 1'b0;
+      if ((state == IDLE) && req_q) begin
+        if (write_q || !counter_address) begin
+          reg_ack <= 1'b1;
+        end
+      end
+      if ((state == WAIT) && (counter_ack_sync || !core_running_sync)) begin
+        reg_ack <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      state <= SKIP;
+      counter_request <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (req_q) begin
+            if (write_q || !counter_address) begin
+              reg_rdata <= write_q ? 32'd0 : local_data;
+              state <= SKIP;
+            end else if (!counter_ack_sync) begin
+              counter_request <= 1'b1;
+              counter_select <= addr_q[4:2];
+              state <= WAIT;
+            end
+          end
+        end
+        WAIT: begin
+          if (counter_ack_sync || !core_running_sync) begin
+            reg_rdata <= (counter_ack_sync && core_running_sync) ? {16'd0, counter_hold} : 32'd0;
+            counter_request <= 1'b0;
+            state <= SKIP;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // registers and their writes
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      control_q <= 9'h080;
+      ring_low_q <= '0;
+      ring_high_q <= '0;
+      scratch_q <= '0;
+    end else if ((state == IDLE) && req_q && write_q) begin
+      case (addr_q)
+        8'h04: control_q <= wdata_q[8:0];
+        8'h08: ring_low_q <= wdata_q[31:13];
+        8'h0c: ring_high_q <= wdata_q;
+        8'h10: scratch_q <= wdata_q;
+        default: ;
+      endcase
+    end
+  end
+
+  // held copy for the core, changed only while the core is not taking it
+  assign busy = (toggle != settled_sync);
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      dirty <= 1'b1;
+      toggle <= 1'b0;
+      shadow_control <= 9'h080;
+      shadow_ring <= '0;
+    end else begin
+      if ((state == IDLE) && req_q && write_q && (addr_q >= 8'h04) && (addr_q <= 8'h0c)) begin
+        dirty <= 1'b1;
+      end else if (dirty && !busy) begin
+        dirty <= 1'b0;
+      end
+      if (dirty && !busy) begin
+        shadow_control <= control_q;
+        shadow_ring <= {ring_high_q, ring_low_q};
+        toggle <= !toggle;
+      end
+    end
+  end
+
+  mqe_sync u_settled_sync (
+    .clk      (reg_clk),
+    .data_in  (settled),
+    .data_out (settled_sync)
+  );
+
+  mqe_sync u_counter_ack_sync (
+    .clk      (reg_clk),
+    .data_in  (counter_ack),
+    .data_out (counter_ack_sync)
+  );
+
+  mqe_sync u_running_sync (
+    .clk      (reg_clk),
+    .data_in  (core_running),
+    .data_out (core_running_sync)
+  );
+
+  // core side of the settings
+  mqe_sync u_toggle_sync (
+    .clk      (clk),
+    .data_in  (toggle),
+    .data_out (toggle_sync)
+  );
+
+  // in reset the core claims the held copy as unseen, so it takes it again on leaving reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settled <= !toggle_sync;
+      control <= 9'h080;
+      ring_base <= '0;
+    end else if (toggle_sync != settled) begin
+      settled <= toggle_sync;
+      control <= shadow_control;
+      ring_base <= shadow_ring;
+    end
+  end
+
+  // core side of the counter handshake
+  mqe_sync u_counter_request_sync (
+    .clk      (clk),
+    .data_in  (counter_request),
+    .data_out (counter_request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counter_ack <= 1'b0;
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+      if (counter_request_sync && !counter_ack) begin
+        counter_ack <= 1'b1;
+      end else if (!counter_request_sync && counter_ack) begin
+        counter_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_request_sync && !counter_ack) begin
+      case (counter_select)
+        3'd0: counter_hold <= refused;
+        3'd1: counter_hold <= errors;
+        3'd2: counter_hold <= replies;
+        3'd3: counter_hold <= discards;
+        3'd4: counter_hold <= dropped;
+        default: counter_hold <= '0;
+      endcase
+    end
+  end
+
+endmodule
