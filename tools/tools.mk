@@ -1,0 +1,51 @@
+SYNTHESIS_TOOL = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+VIEW_TOOL = openroad
+TOOL_THREADS = 8
+
+SYNTH_DIR = $(FLOW_BUILD)/synth
+UNITS = mqe_intake* mqe_landing* mqe_pool* mqe_frame_walker* mqe_chain_walker* mqe_dispatch* mqe_track* \
+	mqe_reply* mqe_read_arbiter* mqe_regs*
+SYNTH_NETLIST = $(SYNTH_DIR)/mqe.v
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mqe/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) \
+	NUM_CORES=$(TOOL_THREADS) \
+	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
+	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+# the netlist stands in for the flow's own synthesis step
+$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	SYNTH_OUT=$(SYNTH_DIR) \
+	SYNTH_TOP=mqe \
+	SYNTH_LANES=$(LANES) \
+	SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_VT="LVT SLVT RVT" \
+	SYNTH_MACROS="fakeram_256x128 fakeram7_64x256 fakeram_256x64" \
+	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* SDF* ICG*" \
+	SYNTH_UNITS="$(UNITS)" \
+	SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(FLOW_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# layouts go to the viewer as DEF
+define write_def
+	$(LAYOUT_TOOL) -exit -no_splash flow/write_def.tcl
+endef
+
+define draw_layout
+	QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -gui -exit -no_splash flow/picture.tcl
+endef
