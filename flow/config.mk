@@ -1,0 +1,59 @@
+export DESIGN_NAME = mqe
+export DESIGN_NICKNAME = mqe
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# libraries, with RVT only for the clock gate cell that the RTL instantiates
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+MACROS = fakeram_256x128 fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# the platform's list is replaced: DFFHQx4 has no scan twin, and scan flops and clock gates may be resized
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4*
+
+# synthesis runs as a step of its own, and the caller gives SYNTH_NETLIST_FILES and FLOW_SDC
+export SDC_FILE = $(FLOW_SDC)
+export POST_SYNTH_TCL = $(FLOW_DIR)synth_reports.tcl
+
+# floorplan
+export CORE_UTILIZATION ?= 62
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_ROWS_HALO_X = 3.6
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_reports.tcl
+
+# clock tree, with shared branches for the loops' banks first and timing repair in POST_CTS_TCL
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+
+# global route, with the flow's own repair replaced by POST_GLOBAL_ROUTE_TCL
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl

@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] stage_reports.tcl]
+
+# the flow's own repair after global routing is off, so that this one keeps the loops free of hold cells
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+repair_with_loops_kept
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
+
+write_stage_reports grt -global_routing

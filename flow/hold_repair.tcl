@@ -1,0 +1,29 @@
+# timing repair with the walk loops kept free of hold cells, after the tree and after global routing
+proc repair_with_loops_kept {} {
+  # hold repair may use the delay cells that the platform's list bars with the weak cells
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+
+  # every net between a pool or chain bank's read data and the next address or enable takes no hold
+  # cells, so that hold repair of short paths into the banks lands on their own branches
+  set loop_macros [get_cells {u_pool/g_bank*.u_sram/u_macro g_lane*.u_chain/u_*/u_macro}]
+  set loop_starts [get_pins -of_objects $loop_macros -filter "name =~ rd_out*"]
+  set loop_ends [get_pins -of_objects $loop_macros -filter "name =~ addr_in* || name =~ ce_in"]
+  set ahead {}
+  foreach pin [get_fanout -from $loop_starts] {
+    dict set ahead [get_full_name $pin] 1
+  }
+  set loop_pins {}
+  foreach pin [get_fanin -to $loop_ends] {
+    if {[dict exists $ahead [get_full_name $pin]]} {
+      lappend loop_pins $pin
+    }
+  }
+  set loop_nets [lsort -unique [get_nets -quiet -of_objects $loop_pins]]
+  utl::info FLW 941 "[llength $loop_nets] walk-loop nets kept free of hold cells"
+  set_dont_touch $loop_nets
+  repair_timing_helper -max_buffer_percent 40
+  unset_dont_touch $loop_nets
+
+  # the loop nets themselves may then be buffered and sized for setup
+  repair_timing -setup -repair_tns 100 -verbose
+}

@@ -1,0 +1,191 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+set site [[lindex [$block getRows] 0] getSite]
+set ::macro_grid(left) $core_left
+set ::macro_grid(bottom) $core_bottom
+set ::macro_grid(site) [ord::dbu_to_microns [$site getWidth]]
+set ::macro_grid(row) [ord::dbu_to_microns [$site getHeight]]
+
+# pins of facing macros share a channel this wide
+set ::macro_grid(channel) 7.02
+
+proc macro_named {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst == "NULL"} {
+    utl::error FLW 901 "macro $name not found"
+  }
+  return $inst
+}
+
+proc macro_width {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+}
+
+# macro edges on the site and row grid, so that rows end flush with them
+proc on_sites {x} {
+  return [expr {$::macro_grid(left) + ceil(($x - $::macro_grid(left)) / $::macro_grid(site) - 1e-6) * $::macro_grid(site)}]
+}
+
+proc on_rows {y} {
+  return [expr {$::macro_grid(bottom) + floor(($y - $::macro_grid(bottom)) / $::macro_grid(row) + 1e-6) * $::macro_grid(row)}]
+}
+
+# macro pins are M4 stripes on the side edge and must lie on M4 tracks. The macro moves by whole rows
+# until they do, down for a row at the top of the core and up otherwise, so that the rows stay whole.
+proc on_tracks {inst y top_pins} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set master [$inst getMaster]
+  set pin [lindex [[lindex [[$master findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set offset [expr {$top_pins ? $centre : [$master getHeight] - $centre}]
+  set row [ord::microns_to_dbu $::macro_grid(row)]
+  set bottom [ord::microns_to_dbu $::macro_grid(bottom)]
+  set rows [expr {round(([ord::microns_to_dbu $y] - $bottom) / double($row))}]
+  for {set tries 0} {$tries < 64} {incr tries} {
+    set candidate [expr {$bottom + $rows * $row}]
+    if {($candidate + $offset - $origin) % $step == 0} {
+      return [ord::dbu_to_microns $candidate]
+    }
+    incr rows [expr {$top_pins ? 1 : -1}]
+  }
+  utl::error FLW 906 "no row puts the pins of [$inst getName] on tracks"
+}
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# a facing pair: west macro mirrored, pins of both on the shared channel
+# top_pins puts address, enable and clock at the upper end of the channel
+proc place_pair {west_stack east_stack x y top_pins} {
+  set width [macro_width [lindex $west_stack 0]]
+  set east_x [on_sites [expr {$x + $width + $::macro_grid(channel)}]]
+  set stack_y [on_tracks [lindex $west_stack 0] $y $top_pins]
+  foreach west $west_stack east $east_stack {
+    set orientation [expr {$top_pins ? "R0" : "MX"}]
+    set mirrored [expr {$top_pins ? "MY" : "R180"}]
+    if {$west != ""} {
+      place_at $west $x $stack_y $mirrored
+    }
+    if {$east != ""} {
+      place_at $east $east_x $stack_y $orientation
+    }
+    set stack_y [expr {$stack_y + [macro_height [lindex $west_stack 0]]}]
+  }
+  return [expr {$east_x + $width}]
+}
+
+# lanes and macros by name
+set lanes 0
+while {[$block findInst "g_lane\[$lanes\].u_chain/u_even/u_macro"] != "NULL"} {
+  incr lanes
+}
+if {$lanes == 0} {
+  utl::error FLW 902 "no chain buffers found"
+}
+
+set pool {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend pool [macro_named "u_pool/g_bank\[$bank\].u_sram/u_macro"]
+}
+set chains {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend chains [list [macro_named "g_lane\[$lane\].u_chain/u_even/u_macro"] \
+                       [macro_named "g_lane\[$lane\].u_chain/u_odd/u_macro"]]
+}
+set track {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  lappend track [macro_named "u_track/g_bank\[$bank\].u_sram/u_macro"]
+}
+set request_fifo [macro_named "u_intake/u_fifo/u_macro"]
+set reply_free [macro_named "u_reply/u_free/u_macro"]
+set reply_post [macro_named "u_reply/u_post/u_macro"]
+set frames {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  lappend frames [macro_named "u_reply/g_frame\[$bank\].u_sram/u_macro"]
+}
+set dispatch [list [macro_named "u_dispatch/u_fifo_even/u_macro"] \
+                   [macro_named "u_dispatch/u_fifo_odd/u_macro"]]
+
+# chain pairs are shared out so that both rows end alike
+set north_chains [expr {max(0, min($lanes, ($lanes - 1) / 2))}]
+set north_pairs [expr {4 + $north_chains}]
+set south_pairs [expr {$lanes - $north_chains + 2}]
+
+set pair_width [expr {2 * [macro_width [lindex $pool 0]] + $::macro_grid(channel)}]
+set column_width [expr {2 * [macro_width [lindex $frames 0]] + $::macro_grid(channel)}]
+set row_span [expr {max($north_pairs, $south_pairs) * $pair_width}]
+set west_strip [expr {$core_right - $core_left - $column_width - $row_span - 2.0}]
+set band [expr {$core_top - $core_bottom - 2 * [macro_height [lindex $pool 0]]}]
+utl::info FLW 903 [format "lanes %d, pairs north %d south %d, west strip %.1f um, band %.1f um" \
+  $lanes $north_pairs $south_pairs $west_strip $band]
+if {$west_strip < 14 || $band < 40} {
+  utl::error FLW 904 "macro rows do not fit the core"
+}
+
+# north row, frame pool west and chain buffers east, turned MX so address and clock pins face the band
+set x [on_sites [expr {$core_left + $west_strip}]]
+set north_y [on_rows [expr {$core_top - [macro_height [lindex $pool 0]]}]]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [place_pair [lindex $pool [expr {2 * $pair}]] [lindex $pool [expr {2 * $pair + 1}]] $x $north_y 0]
+  set x [on_sites $x]
+}
+for {set lane 0} {$lane < $north_chains} {incr lane} {
+  set x [place_pair [lindex $chains $lane 0] [lindex $chains $lane 1] $x $north_y 0]
+  set x [on_sites $x]
+}
+
+# south row: host-side queues and tracking table west, stacked two high, then chain buffers
+set x [on_sites [expr {$core_left + $west_strip}]]
+set south_y $core_bottom
+set x [place_pair [list $request_fifo $reply_post] [list $reply_free ""] $x $south_y 1]
+set x [on_sites $x]
+set x [place_pair [lrange $track 0 1] [lrange $track 2 3] $x $south_y 1]
+set x [on_sites $x]
+for {set lane $north_chains} {$lane < $lanes} {incr lane} {
+  set x [place_pair [lindex $chains $lane 0] [lindex $chains $lane 1] $x $south_y 1]
+  set x [on_sites $x]
+}
+
+# east column: reply frame buffer north and south, dispatch FIFO between them
+set column_x [on_sites [expr {$core_right - $column_width - 1.0}]]
+set frame_height [macro_height [lindex $frames 0]]
+set middle_y [on_rows [expr {($core_bottom + $core_top - $frame_height) / 2}]]
+place_pair [lindex $frames 0] [lindex $frames 1] $column_x [on_rows [expr {$core_top - $frame_height}]] 0
+place_pair [lindex $dispatch 0] [lindex $dispatch 1] $column_x $middle_y 1
+place_pair [lindex $frames 2] [lindex $frames 3] $column_x $core_bottom 1
+
+# rows left above a macro that the pin grid keeps off the core edge take no cells in global placement.
+# The blockage is soft because a hard one would lie over the taps there.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if {$top < $core_top && $core_top - $top < 3} {
+    create_blockage -soft -region [list [ord::dbu_to_microns [$box xMin]] $top [ord::dbu_to_microns [$box xMax]] $core_top]
+  }
+}
+
+set unplaced {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] != "FIRM"} {
+    lappend unplaced [$inst getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 905 "macros without a place in the floorplan: $unplaced"
+}

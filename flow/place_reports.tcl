@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] stage_reports.tcl]
+
+# a second setup repair on the legal placement, whose cells have moved
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -skip_cell_moves -verbose
+detailed_placement
+check_placement -verbose
+
+write_stage_reports place

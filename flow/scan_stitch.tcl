@@ -1,0 +1,182 @@
+set block [ord::get_db_block]
+set chain_count 32
+set stripe_height 4.0
+set reset_ports {rst_n reg_rst_n}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  if {$net == "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# follow a clock pin back through clock gates and buffers to its port
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver == ""} {
+      return ""
+    }
+    if {[string match "*dbBTerm*" $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[is_buffer $inst]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# a synchronizer's first stage samples a reset port or a flop of the other clock, through buffers at most
+proc first_stage {flop clock} {
+  set iterm [$flop findITerm D]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver == ""} {
+      return 0
+    }
+    if {[string match "*dbBTerm*" $driver]} {
+      return [expr {[lsearch -exact $::scan_reset_ports [$driver getName]] >= 0}]
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set iterm [$inst findITerm A]
+    } elseif {[string match "SDF*" [[$inst getMaster] getName]]} {
+      return [expr {[clock_port [$inst findITerm CLK]] != $clock}]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+set ::scan_reset_ports $reset_ports
+
+# scan flops by clock
+array set flops {}
+set total 0
+foreach inst [$block getInsts] {
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port [$inst findITerm CLK]]
+  if {$clock == ""} {
+    utl::error FLW 921 "scan flop [$inst getName] has no clock from a port"
+  }
+  lappend flops($clock) $inst
+  incr total
+}
+
+# the clock with the most flops takes all chains but one for each other clock, and comes first
+set clocks [lmap item [lsort -integer -decreasing -index 1 \
+  [lmap clock [array names flops] {list $clock [llength $flops($clock)]}]] {lindex $item 0}]
+set shares [lrepeat [llength $clocks] 1]
+lset shares 0 [expr {$chain_count - [llength $clocks] + 1}]
+
+# serpentine order over the die, then cut into chains of equal length
+proc serpentine {insts stripe_height} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set stripe [expr {int([ord::dbu_to_microns $y] / $stripe_height)}]
+    set key [expr {$stripe % 2 ? -$x : $x}]
+    lappend keyed [list $stripe $key $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+set chains {}
+foreach clock $clocks share $shares {
+  set stages [llength [lmap flop $flops($clock) {expr {[first_stage $flop $clock] ? $flop : [continue]}}]]
+  utl::info FLW 925 "$clock: [llength $flops($clock)] scan flops, $stages synchronizer first stages, $share chains"
+  set ordered [serpentine $flops($clock) $stripe_height]
+  set count [llength $ordered]
+  for {set part 0} {$part < $share} {incr part} {
+    set first [expr {$part * $count / $share}]
+    set last [expr {($part + 1) * $count / $share - 1}]
+    set chain [lrange $ordered $first $last]
+    # the flop nearest the end that is no synchronizer first stage moves to the end
+    set last [expr {[llength $chain] - 1}]
+    while {$last >= 0 && [first_stage [lindex $chain $last] $clock]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      utl::error FLW 922 "chain $part of $clock holds only synchronizer first stages"
+    }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+    lappend chains [list $clock $chain]
+  }
+}
+
+proc output_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$flop getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
+set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
+puts $report "chain\tclock\tposition\tinstance"
+set number 0
+foreach entry $chains {
+  lassign $entry clock chain
+  set in_port [$block findBTerm "scan_in\[$number\]"]
+  set out_port [$block findBTerm "scan_out\[$number\]"]
+  if {$in_port == "NULL" || $out_port == "NULL"} {
+    utl::error FLW 923 "scan port $number missing"
+  }
+  set net [$in_port getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$number\]"]
+    $in_port connect $net
+  }
+  set position 0
+  foreach flop $chain {
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop]
+    puts $report "$number\t$clock\t$position\t[$flop getName]"
+    incr position
+  }
+
+  set tied [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $net
+  if {$tied != "NULL" && [llength [$tied getBTerms]] == 0} {
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[string match "TIE*" [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  utl::info FLW 924 [format "chain %d on %s: %d flops, %s to %s" $number $clock [llength $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  incr number
+}
+close $report
