@@ -1,0 +1,632 @@
+#!/usr/bin/env python3
+# odb comes with OpenROAD, so this runs as: openroad -python -exit scripts/check_floorplan.py [options]
+import argparse
+import os
+import re
+import subprocess
+import sys
+import traceback
+
+import odb
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM_DIR = os.path.join(FLOW_HOME, "platforms", "asap7")
+RESULTS = "build/flow/results/asap7/mqe/base"
+
+UTILIZATION = 62.0
+# the placed figure includes taps and the placer's repair buffers, which add a few points
+UTILIZATION_BELOW = 2.0
+UTILIZATION_ABOVE = 8.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.01
+CHANNEL_UM = 7.0
+FACING_UM = 12.0
+SLVT_SHARE = 25.0
+CHAIN_COUNT = 32
+TOP_SIGNAL_LAYER = "M7"
+SUPPLY_LAYERS = {"M8", "M9"}
+PIN_LAYER = "M9"
+CLOCK_FROM_MIDDLE_UM = 10.0
+MACROS_OUTSIDE_LANES = 21
+
+SIDES = [
+    ("west", ["host_*"]),
+    ("east", ["be_*"]),
+    ("south", ["reg_*", "clk", "rst_n", "scan_*", "test_mode"]),
+]
+RESET_PORTS = {"rst_n", "reg_rst_n"}
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+class CannotRun(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail, problems=()):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+        for problem in list(problems)[:20]:
+            print(f"        {problem}")
+        if len(problems) > 20:
+            print(f"        ... {len(problems) - 20} more")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def glob_match(name, patterns):
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)
+
+
+def flow_settings(config, names):
+    if not os.path.isfile(config):
+        raise CannotRun(f"no flow settings file {config}")
+    marker = "SETTING:"
+    text = f"include {config}\ninclude $(PLATFORM_DIR)/config.mk\n"
+    text += "".join(f"$(info {marker}{name}=$({name}))\n" for name in names)
+    text += "all: ;@:\n"
+    environment = dict(os.environ, PLATFORM_DIR=PLATFORM_DIR, FLOW_HOME=FLOW_HOME)
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", "-"], input=text, text=True,
+                            capture_output=True, env=environment, timeout=60)
+    if result.returncode != 0:
+        raise CannotRun(f"make could not read {config}: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        if line.startswith(marker):
+            name, _, value = line[len(marker):].partition("=")
+            settings[name] = value.strip()
+    missing = [name for name in names if name not in settings]
+    if missing:
+        raise CannotRun(f"settings not printed: {missing}")
+    return settings
+
+
+def register_chains(ports_sdc):
+    if not os.path.isfile(ports_sdc):
+        raise CannotRun(f"no constraints file {ports_sdc}")
+    with open(ports_sdc) as file:
+        found = re.findall(r"^set register_chain (\d+)\s*$", file.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise CannotRun(f"{ports_sdc} does not name the reg_clk scan chain exactly once")
+    return {int(found[0])}
+
+
+def load(def_path):
+    if not os.path.isfile(def_path):
+        raise CannotRun(f"no placed DEF {def_path}")
+    lef_dir = os.path.join(PLATFORM_DIR, "lef")
+    lefs = ["asap7_tech_1x_201209.lef"]
+    lefs += [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+    lefs += ["fakeram_256x128.lef", "fakeram_256x64.lef", "fakeram7_64x256.lef"]
+    db = odb.dbDatabase.create()
+    for lef in lefs:
+        path = os.path.join(lef_dir, lef)
+        if not os.path.isfile(path):
+            raise CannotRun(f"no LEF {path}")
+        odb.read_lef(db, path)
+    chip = odb.read_def(db.getTech(), def_path)
+    if chip is None or chip.getBlock() is None:
+        raise CannotRun(f"{def_path} could not be read")
+    return db, chip.getBlock()
+
+
+class Design:
+    def __init__(self, db, block):
+        self.db = db
+        self.block = block
+        self.unit = db.getTech().getDbUnitsPerMicron()
+        self.die = block.getDieArea()
+        self.core = block.getCoreArea()
+        self.insts = list(block.getInsts())
+        self.macros = [inst for inst in self.insts if inst.getMaster().isBlock()]
+        self.cells = [inst for inst in self.insts if not inst.getMaster().isBlock()]
+
+    def um(self, value):
+        return value / self.unit
+
+
+def check_outline(design, settings, report):
+    core_width = design.um(design.core.dx())
+    core_height = design.um(design.core.dy())
+    die_width = design.um(design.die.dx())
+    die_height = design.um(design.die.dy())
+    ratios = [("core", core_width / core_height), ("die", die_width / die_height)]
+    problems = [f"{name} is {ratio:.3f}:1" for name, ratio in ratios if abs(ratio / ASPECT - 1) > ASPECT_TOLERANCE]
+    setting = settings.get("CORE_ASPECT_RATIO", "")
+    if setting and abs(float(setting) * ASPECT - 1) > ASPECT_TOLERANCE:
+        problems.append(f"CORE_ASPECT_RATIO = {setting}, height over width should be {1 / ASPECT:.4f}")
+    report.item("outline", not problems,
+                f"core {core_width:.1f} x {core_height:.1f} um, die {die_width:.1f} x {die_height:.1f} um, "
+                f"{ASPECT:.1f}:1 within {ASPECT_TOLERANCE:.0%}, long axis east-west", problems)
+
+
+def check_utilization(design, settings, report):
+    used = 0
+    for inst in design.insts:
+        master = inst.getMaster()
+        if PHYSICAL_ONLY.match(master.getName()) and not master.getName().startswith("TAPCELL"):
+            continue
+        used += master.getWidth() * master.getHeight()
+    core = design.core.dx() * design.core.dy()
+    measured = 100.0 * used / core
+    problems = []
+    setting = settings.get("CORE_UTILIZATION", "")
+    if setting and float(setting) != UTILIZATION:
+        problems.append(f"CORE_UTILIZATION = {setting}, the floorplan starts at {UTILIZATION:g}")
+    low = UTILIZATION - UTILIZATION_BELOW
+    high = UTILIZATION + UTILIZATION_ABOVE
+    if not low <= measured <= high:
+        problems.append(f"placed utilization {measured:.1f}% lies outside {low:g} to {high:g}%")
+    report.item("utilization", not problems,
+                f"{measured:.1f}% of the core (cells, taps and macros), starting setting {setting or 'none'}",
+                problems)
+
+
+def signal_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def pin_centre(iterm):
+    box = iterm.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def pin_side(inst):
+    box = inst.getBBox()
+    middle = (box.xMin() + box.xMax()) / 2
+    xs = [pin_centre(iterm)[0] for iterm in signal_pins(inst)]
+    west = sum(1 for x in xs if x < middle)
+    if west and west != len(xs):
+        return None
+    return "west" if west else "east"
+
+
+def overlaps(first, second):
+    return (first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3])
+
+
+def box_tuple(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def check_macros(design, settings, report):
+    names = [plain(inst.getName()) for inst in design.macros]
+    lanes = len({match.group(1) for name in names for match in [re.match(r"g_lane\[(\d+)\]\.u_chain/", name)] if match})
+    expected = MACROS_OUTSIDE_LANES + 2 * lanes
+    problems = []
+    if len(design.macros) != expected:
+        problems.append(f"{len(design.macros)} macros, {expected} expected for {lanes} lanes")
+    core = box_tuple(design.core)
+    boxes = {plain(inst.getName()): box_tuple(inst.getBBox()) for inst in design.macros}
+    for inst in design.macros:
+        name = plain(inst.getName())
+        box = boxes[name]
+        if not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
+            problems.append(f"{name} is not inside the core")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append(f"{name} is {inst.getPlacementStatus()}, not fixed")
+    for index, first in enumerate(design.macros):
+        for second in design.macros[index + 1:]:
+            if overlaps(boxes[plain(first.getName())], boxes[plain(second.getName())]):
+                problems.append(f"{plain(first.getName())} overlaps {plain(second.getName())}")
+    report.item("macros", not problems, f"{len(design.macros)} macros for {lanes} lanes, fixed, inside the core, "
+                "no overlap", problems)
+
+    # pin channels
+    channel = CHANNEL_UM * design.unit
+    facing = FACING_UM * design.unit
+    problems = []
+    sides = {}
+    for inst in design.macros:
+        sides[plain(inst.getName())] = pin_side(inst)
+        if sides[plain(inst.getName())] is None:
+            problems.append(f"{plain(inst.getName())} has signal pins on both sides")
+    for inst in design.macros:
+        name = plain(inst.getName())
+        side = sides[name]
+        if side is None:
+            continue
+        box = boxes[name]
+        if side == "west":
+            front = (box[0] - channel, box[1], box[0], box[3])
+            across = (box[0] - facing, box[1], box[0], box[3])
+        else:
+            front = (box[2], box[1], box[2] + channel, box[3])
+            across = (box[2], box[1], box[2] + facing, box[3])
+        for other in design.macros:
+            other_name = plain(other.getName())
+            if other_name == name:
+                continue
+            if overlaps(front, boxes[other_name]):
+                problems.append(f"{other_name} stands in the {CHANNEL_UM:g} um pin channel of {name}")
+            elif overlaps(across, boxes[other_name]) and sides[other_name] == side:
+                problems.append(f"{name} faces the back of {other_name} across its pin channel")
+    report.item("channels", not problems,
+                f"every macro's pins face a channel at least {CHANNEL_UM:g} um wide, shared only with a facing macro",
+                problems)
+
+    # cell keep-out
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X") or 0) * design.unit
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y") or 0) * design.unit
+    problems = []
+    if halo_x <= 0 or halo_y <= 0:
+        problems.append(f"MACRO_ROWS_HALO_X and _Y are {settings.get('MACRO_ROWS_HALO_X')!r} and "
+                        f"{settings.get('MACRO_ROWS_HALO_Y')!r}, both must be set above 0")
+    grown = [(name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+             for name, box in boxes.items()]
+    grown.sort(key=lambda item: item[1][0])
+    for cell in design.cells:
+        if cell.getPlacementStatus() in ("NONE", "UNPLACED"):
+            continue
+        box = box_tuple(cell.getBBox())
+        for name, keep_out in grown:
+            if keep_out[0] >= box[2]:
+                break
+            if overlaps(box, keep_out):
+                problems.append(f"{plain(cell.getName())} lies within the keep-out of {name}")
+    report.item("keep-outs", not problems,
+                f"no cell within {design.um(halo_x):g} um (x) or {design.um(halo_y):g} um (y) of a macro", problems)
+
+    # orientation
+    middle = (design.core.yMin() + design.core.yMax()) / 2
+    problems = []
+    counts = {}
+    for inst in design.macros:
+        name = plain(inst.getName())
+        box = boxes[name]
+        clock = inst.findITerm("clk")
+        if clock is None:
+            problems.append(f"{name} has no clk pin")
+            continue
+        clock_y = pin_centre(clock)[1]
+        centre = (box[1] + box[3]) / 2
+        if box[1] >= middle:
+            row, good = "north", clock_y < centre
+        elif box[3] <= middle:
+            row, good = "south", clock_y > centre
+        else:
+            row, good = "middle", True
+        counts.setdefault((row, inst.getOrient()), 0)
+        counts[(row, inst.getOrient())] += 1
+        if not good:
+            problems.append(f"{name} ({row}, {inst.getOrient()}) turns its address and clock pins away from the band")
+    summary = ", ".join(f"{row} {orient} {count}" for (row, orient), count in sorted(counts.items()))
+    report.item("orientation", not problems,
+                f"address, enable and clock pins face the band ({summary})", problems)
+
+
+def check_pins(design, report):
+    die = box_tuple(design.die)
+    tolerance = design.unit
+    problems = []
+    placed = 0
+    for bterm in design.block.getBTerms():
+        name = plain(bterm.getName())
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            problems.append(f"{name} has no pin shape")
+            continue
+        expected = next((side for side, patterns in SIDES if glob_match(name, patterns)), None)
+        if expected is None:
+            problems.append(f"{name} belongs to no edge")
+            continue
+        for box in boxes:
+            x = (box.xMin() + box.xMax()) / 2
+            y = (box.yMin() + box.yMax()) / 2
+            distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+            side = min(distances, key=distances.get)
+            if side != expected or distances[side] > tolerance:
+                problems.append(f"{name} lies on the {side} edge, {expected} expected")
+            if box.getTechLayer().getRoutingLevel() > design.db.getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel():
+                problems.append(f"{name} is on {box.getTechLayer().getName()}, above {TOP_SIGNAL_LAYER}")
+            if name == "clk":
+                offset = design.um(abs(x - (die[0] + die[2]) / 2))
+                if offset > CLOCK_FROM_MIDDLE_UM:
+                    problems.append(f"clk lies {offset:.1f} um from the middle of the south edge")
+        placed += 1
+    report.item("pins", not problems,
+                f"{placed} signal pins: host_* west, be_* east, register port, clocks, resets and scan south, "
+                f"clk within {CLOCK_FROM_MIDDLE_UM:g} um of the middle", problems)
+
+    problems = []
+    supplies = 0
+    for bterm in design.block.getBTerms():
+        if bterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        supplies += 1
+        layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+        if layers != {PIN_LAYER}:
+            problems.append(f"supply pin {bterm.getName()} is on {sorted(layers) or 'no layer'}, {PIN_LAYER} expected")
+    if supplies < 2:
+        problems.append(f"{supplies} supply pins, VDD and VSS expected")
+    report.item("supply pins", not problems, f"{supplies} supply pins, all on {PIN_LAYER}", problems)
+
+
+def wire_layers(net):
+    wire = net.getWire()
+    if wire is None:
+        return set()
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
+            layers.add(decoder.getLayer().getName())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            layers.update({via.getTopLayer().getName(), via.getBottomLayer().getName()})
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+            layers.update({via.getTopLayer().getName(), via.getBottomLayer().getName()})
+    return layers
+
+
+def check_layers(design, settings, report):
+    tech = design.db.getTech()
+    top = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+    problems = []
+    for name in ("MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER"):
+        value = settings.get(name, "")
+        if not value:
+            continue
+        layer = tech.findLayer(value)
+        if layer is None or layer.getRoutingLevel() > top:
+            problems.append(f"{name} = {value}, signals stay on M1 to {TOP_SIGNAL_LAYER}")
+    if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
+        problems.append(f"MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')!r}, {TOP_SIGNAL_LAYER} expected")
+    for name in ("IO_PLACER_H", "IO_PLACER_V"):
+        for value in settings.get(name, "").split():
+            layer = tech.findLayer(value)
+            if layer is None or layer.getRoutingLevel() > top:
+                problems.append(f"{name} names {value}, above {TOP_SIGNAL_LAYER}")
+    routed = 0
+    for net in design.block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        layers = wire_layers(net) | {box.getTechLayer().getName() for swire in net.getSWires()
+                                     for box in swire.getWires() if box.getTechLayer() is not None}
+        if layers:
+            routed += 1
+        high = sorted(layer for layer in layers if tech.findLayer(layer).getRoutingLevel() > top)
+        if high:
+            problems.append(f"signal net {net.getName()} uses {high}")
+    supply_layers = set()
+    for net in design.block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if box.getTechLayer() is not None:
+                        supply_layers.add(box.getTechLayer().getName())
+    missing = SUPPLY_LAYERS - supply_layers
+    if missing:
+        problems.append(f"the supply grid has no straps on {sorted(missing)}")
+    report.item("layers", not problems,
+                f"signals on M1 to {TOP_SIGNAL_LAYER} ({routed} nets with wires), supply straps on "
+                f"{', '.join(sorted(supply_layers & SUPPLY_LAYERS)) or 'none'}", problems)
+
+
+def check_vt(design, report):
+    logic = [inst for inst in design.cells if not PHYSICAL_ONLY.match(inst.getMaster().getName())]
+    if not logic:
+        raise CannotRun("the DEF holds no standard cells")
+    slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
+    share = 100.0 * len(slvt) / len(logic)
+    report.item("slvt", share <= SLVT_SHARE,
+                f"{len(slvt)} of {len(logic)} cells ({share:.1f}%) are SLVT, at most {SLVT_SHARE:g}%")
+
+
+def net_driver(net):
+    if net is None:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def single_input(inst):
+    inputs = [iterm for iterm in signal_pins(inst) if iterm.isInputSignal()]
+    return inputs[0] if len(inputs) == 1 else None
+
+
+def clock_port(iterm):
+    for _ in range(64):
+        driver = net_driver(iterm.getNet())
+        if driver is None:
+            return None
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName()
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            iterm = inst.findITerm("CLK")
+        elif PASS_THROUGH.match(master) and single_input(inst) is not None:
+            iterm = single_input(inst)
+        else:
+            return None
+    return None
+
+
+def is_flop(inst):
+    return re.match(r"^(SDF|DFF)", inst.getMaster().getName()) is not None
+
+
+def first_stage(flop, clock):
+    iterm = flop.findITerm("D")
+    for _ in range(16):
+        driver = net_driver(iterm.getNet())
+        if driver is None:
+            return False
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName() in RESET_PORTS
+        inst = driver.getInst()
+        if is_flop(inst):
+            return clock_port(inst.findITerm("CLK")) != clock
+        if PASS_THROUGH.match(inst.getMaster().getName()) and single_input(inst) is not None:
+            iterm = single_input(inst)
+        else:
+            return False
+    return False
+
+
+def scan_successors(net, depth=0):
+    found = []
+    if net is None or depth > 16:
+        return found
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
+            found.append(bterm)
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        if pin == "SI" and is_flop(inst):
+            found.append(iterm)
+        elif PASS_THROUGH.match(inst.getMaster().getName()) and single_input(inst) is not None:
+            outputs = [out for out in signal_pins(inst) if out.isOutputSignal()]
+            for output in outputs:
+                found.extend(scan_successors(output.getNet(), depth + 1))
+    return found
+
+
+def reaches_port(iterm, port):
+    for _ in range(64):
+        driver = net_driver(iterm.getNet())
+        if driver is None:
+            return False
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName() == port
+        inst = driver.getInst()
+        if PASS_THROUGH.match(inst.getMaster().getName()) and single_input(inst) is not None:
+            iterm = single_input(inst)
+        else:
+            return False
+    return False
+
+
+def check_scan(design, register_chain_numbers, report):
+    block = design.block
+    flops = [inst for inst in design.cells if is_flop(inst)]
+    unscanned = [plain(inst.getName()) for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
+    clocks = {inst.getName(): clock_port(inst.findITerm("CLK")) for inst in scan}
+    problems = [f"{name} is not a scan flop" for name in unscanned]
+    problems += [f"{plain(name)} has no clock from a port" for name, clock in clocks.items() if clock is None]
+    problems += [f"{plain(inst.getName())} SE is not driven from scan_en" for inst in scan
+                 if not reaches_port(inst.findITerm("SE"), "scan_en")]
+
+    chained = {}
+    lengths = {}
+    for number in range(CHAIN_COUNT):
+        scan_in = block.findBTerm(f"scan_in[{number}]")
+        scan_out = block.findBTerm(f"scan_out[{number}]")
+        if scan_in is None or scan_out is None:
+            problems.append(f"chain {number} has no scan_in or scan_out port")
+            continue
+        members = []
+        net = scan_in.getNet()
+        ended = False
+        while not ended:
+            successors = scan_successors(net)
+            if len(successors) != 1:
+                problems.append(f"chain {number} forks or breaks after {len(members)} flops")
+                break
+            successor = successors[0]
+            if isinstance(successor, odb.dbBTerm):
+                if successor.getName() != scan_out.getName():
+                    problems.append(f"chain {number} ends on {successor.getName()}")
+                ended = True
+                break
+            flop = successor.getInst()
+            if flop.getName() in chained or len(members) > len(scan):
+                problems.append(f"chain {number} meets {plain(flop.getName())} twice")
+                break
+            chained[flop.getName()] = number
+            members.append(flop)
+            net = flop.findITerm("QN").getNet()
+        if not ended:
+            continue
+        lengths[number] = len(members)
+        if not members:
+            problems.append(f"chain {number} holds no flop")
+            continue
+        chain_clocks = {clocks.get(flop.getName()) for flop in members}
+        expected = "reg_clk" if number in register_chain_numbers else "clk"
+        if chain_clocks != {expected}:
+            problems.append(f"chain {number} is clocked by {sorted(map(str, chain_clocks))}, {expected} only expected")
+        if first_stage(members[-1], clocks.get(members[-1].getName())):
+            problems.append(f"chain {number} ends on the synchronizer first stage {plain(members[-1].getName())}")
+    unchained = [plain(inst.getName()) for inst in scan if inst.getName() not in chained]
+    problems += [f"{name} is on no chain" for name in unchained]
+    per_clock = {}
+    for number, length in lengths.items():
+        clock = "reg_clk" if number in register_chain_numbers else "clk"
+        per_clock.setdefault(clock, []).append(length)
+    summary = ", ".join(f"{len(values)} on {clock} ({min(values)} to {max(values)} flops)"
+                        for clock, values in sorted(per_clock.items()))
+    report.item("scan", not problems,
+                f"{len(scan)} scan flops in {CHAIN_COUNT} chains: {summary or 'none traced'}; "
+                f"chains {sorted(register_chain_numbers)} on reg_clk", problems)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", default=f"{RESULTS}/3_place.def")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--ports", default="constraints/mqe_ports.sdc")
+    arguments = parser.parse_args(sys.argv[1:])
+
+    settings = flow_settings(arguments.config, [
+        "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+        "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER",
+        "IO_PLACER_H", "IO_PLACER_V"])
+    register_chain_numbers = register_chains(arguments.ports)
+    db, block = load(arguments.def_path)
+    design = Design(db, block)
+    print(f"floorplan check of {arguments.def_path} with {arguments.config}")
+
+    report = Report()
+    check_outline(design, settings, report)
+    check_utilization(design, settings, report)
+    check_macros(design, settings, report)
+    check_pins(design, report)
+    check_layers(design, settings, report)
+    check_vt(design, report)
+    check_scan(design, register_chain_numbers, report)
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 0 if report.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    try:
+        code = main()
+    except CannotRun as error:
+        print(f"FAIL  floorplan check cannot run: {error}")
+        code = 2
+    except Exception:
+        traceback.print_exc()
+        print("FAIL  floorplan check cannot run: it stopped on the error above")
+        code = 2
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os._exit(code)

@@ -1,0 +1,10 @@
+# Flow settings that break the outline, utilization, keep-out and layer rules (written by hand).
+export PLATFORM = asap7
+export CORE_UTILIZATION = 70
+export CORE_ASPECT_RATIO = 1
+export MACRO_ROWS_HALO_X = 3.6
+export MACRO_ROWS_HALO_Y = 0.54
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export IO_PLACER_H = M4 M8
+export IO_PLACER_V = M5 M9
