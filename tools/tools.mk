@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
 # the netlist stands in for the flow's own synthesis step
-$(SYNTH_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	SYNTH_OUT=$(SYNTH_DIR) \
@@ -48,4 +48,9 @@ endef
 
 define draw_layout
 	QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -gui -exit -no_splash flow/picture.tcl
+endef
+
+# own checks that run in the layout tool, since only it reads its databases
+define layout_check
+	$(LAYOUT_TOOL) -exit -no_splash flow/place_checks.tcl
 endef
