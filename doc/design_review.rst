@@ -7,10 +7,15 @@ and recomputed its budgets. A second review of the revised design and of Plinth-
 Each finding below comes with its failing case. The fixes are now part of Plinth-MQE specification and
 Plinth-MQE interface.
 
+The fixes of R1 and R2 were changed after both reviews, when the RTL came to take walk slots at the chain
+element instead of at landing (Plinth-MQE specification, Throughput). The rows give the fix as built. That
+change has not had a review of its own.
+
 Severity is high for a deadlock, lost or wrong data, or a missed target, medium for a fault with a narrower
-trigger or a local fix, and low for a fit that the first layout shows. The last column names the testbench run,
-by its plusargs, or the layout run that must show the fix. None of these runs has been run yet, and the
-testbench and the trial layout are not complete. Where no run is planned that could show a fix, the row says so.
+trigger or a local fix, and low for a fit that the first layout shows. The last column names the testbench run
+that covers the fix, by its plusargs as the sign-off bench names them, or the layout run record that shows it.
+It says which run covers a fix, not whether that run passes. The sign-off bench builds the default
+``LANES`` = 3 only. Parts that no run covers are named in the row.
 
 .. list-table::
    :header-rows: 1
@@ -26,20 +31,28 @@ testbench and the trial layout are not complete. Where no run is planned that co
        the pool is full by about cycle 2,430. The next frame's first beat finds no slot, ``host_cpl_ready``
        falls, and the segment beats that would end the walks wait behind it on the same channel.
      - high
-     - Landing never refuses a beat. A frame with no free slot is discarded, counted and read again, and intake
-       stops frame reads while more than ``CONTROL[8:0]`` landed frames wait. Slots are not reserved when the read
-       is sent, since that caps reads in flight at 256 against the 320 that one frame every 4 cycles needs.
-     - ``+test=chained`` with the host posting faster than the engine takes, a watchdog on a completion beat
-       held for 2,000 cycles, and one reply per ID. The same run at LANES = 3 needs a second build, which does
-       not exist yet.
+     - Landing never refuses a beat. A walk slot is taken by the lane's chain walker when the walk reaches the
+       frame's chain element, so chained frames wait in the lane queues and none is discarded for want of a
+       slot. Landing discards a frame, counts it and reads it again only when no pool slot or lane-queue room
+       is free. Intake stops frame reads while more than ``CONTROL[8:0]`` frames wait, and on three further
+       rules (Plinth-MQE specification, Throughput). Slots are not reserved when the read is sent, since that
+       caps reads in flight at 256 against the 320 that one frame every 4 cycles needs.
+     - ``+test=chained`` at 3 lanes: 400 chained requests posted far faster than the engine takes them. The host
+       model fails on ``host_cpl_ready`` low in any cycle outside reset and on a beat held for 2,000 cycles,
+       and the scoreboard on a second reply for one ID. ``+test=pool`` fills the pool, so frames are discarded
+       and read again. Not covered at 8 lanes, which needs a build that the sign-off bench does not make.
    * - R2
      - A walk slot held from its read to the last beat, plus about 17 cycles inside the block, gives
        1,297 / 32 = 40.5 cycles against the goal of 40.0 at 8 lanes.
      - high
-     - The slot's credit returns at the first beat of its segment, and landing issues a frame's segment read on
-       the beat that carries the chain element. A slot is then held 1,281 - B cycles plus a turnaround of at
-       most 8.
-     - ``+test=chained`` prints ``chained_interval``, which the locked goal holds to 1,280 / (4 x LANES).
+     - The slot's credit returns at the first beat of its segment. The plan issued the segment read at landing,
+       on the beat that carried the chain element, and under a flooding host it discarded and read again the
+       frames that found no slot, for about 57 cycles a request at 8 lanes. As built, a walk waits for the slot
+       at its chain element and the segment read follows the credit after a turnaround of 4 cycles. A slot is
+       then held 1,281 - B + 4 cycles, which gives 106.1 at 3 lanes and 39.8 at 8 with B = 12.
+     - ``+test=chained`` prints ``chained_interval``, which the locked goal holds to 1,280 / (4 x LANES). Its
+       window of requests 100 to 360 is not a whole number of rounds of slots and can bias the figure by more
+       than the margin (Plinth-MQE specification, Verification).
    * - R3
      - In the ECO revision, a frame has end of list at ``w3`` and its chain element at ``w5``. The walk ends at
        ``w3`` while the segment read is outstanding, the slot goes to the next request, and that request is given
@@ -47,10 +60,12 @@ testbench and the trial layout are not complete. Where no run is planned that co
        back-pressure lands over elements of the first that are not yet walked.
      - high
      - A half is free only once its walk has ended and the last beat of its read has landed. The next segment of
-       a walk goes into the half that it has just walked (S3).
-     - ``+test=directed`` (two-segment lists under back-pressure), the ECO revision's ``+test=errors``, and an
-       RTL assertion that a half is written only while its walk waits for that read. The ECO runs need the ECO
-       patch, which does not exist yet.
+       a walk goes into the half that it has just walked (S3). Since R1's change a segment read is issued only
+       when the walk reaches its chain element, so the ECO case no longer arises. The rule is kept.
+     - ``+test=flow``: 48 two-segment chains, more than the walk slots, so that slots and halves are reused, and
+       six two-segment chains of 40 and 30 elements under a 1,500-cycle stall of ``be_desc_ready``. Not
+       covered: the ECO revision's runs, which need the ECO patch and its cases, and the RTL assertion that a
+       half is written only while its walk waits for that read, which does not exist.
    * - R4
      - End of list at ``w3`` with chain offset 9 in an 8-word frame makes the base walk go past ``w7`` into the
        next slot. A chain element that names 200 elements overruns its half.
@@ -58,8 +73,10 @@ testbench and the trial layout are not complete. Where no run is planned that co
      - Landing ends a request whose header chain offset is over 7 with an error reply. A chain element with
        length 0 or over 64, or a next offset not below its length, ends the request when the walk reaches it
        (S4). Every walker stops at the last element of its frame or segment.
-     - ``+test=errors`` with offsets 9 and 255, lengths 0, 65 and 200, and a next offset past the segment's end,
-       each ending in an error reply, and an RTL assertion that walker addresses stay inside their slot or half.
+     - ``+test=errors``: header chain offsets 8, 9 and 255, chain elements of length 0, 65 and 200, next offsets
+       6 of 6, 9 of 4 and 255 of 2, and a length of 70 in a second segment, each ending in an error reply.
+       ``+test=registers`` has offset 9 and length 0. Not covered: the RTL assertion that walker addresses stay
+       inside their slot or half, which does not exist.
    * - R5
      - A frame read answered by one beat with ``error`` and ``last`` leaves words 2 to 7 of the slot's previous
        frame, which go out under the new ID. After a core reset alone, about 320 answers to earlier reads arrive
@@ -69,15 +86,16 @@ testbench and the trial layout are not complete. Where no run is planned that co
        ``rst_n``, checks every beat. Unknown tags are dropped and counted, and failed, short and long reads end
        their request with an error. Both neighbours drop answers to reads from before ``rst_n``. A post for an
        ID in use is refused and counted.
-     - ``+test=errors`` (error, short and long frame and segment reads, unknown tags), ``+test=reset`` (core
-       reset in mid-traffic, then the same IDs posted again) and ``+test=directed`` (a reused ID).
+     - ``+test=errors`` (failed, error-ended, short and long frame and segment reads, five unknown tags and a
+       reused ID), ``+test=resets`` (core resets in mid-traffic, then the same IDs posted again) and
+       ``+test=registers`` (a reused ID and two unknown tags, with the counters read back).
    * - R6
      - ``rst_n`` falls between edges while ``host_post_valid`` and ``host_post_ready`` are both 1. The ready
        flop clears only at the next edge, where the transaction layer sees a completed transfer that the engine
        then drops.
      - medium
      - The first fix (an AND of each ready with its synchronized reset) does not work and is replaced by S5.
-     - ``+test=reset``
+     - ``+test=resets``
    * - R7
      - The worst lane and bank across the 160 um pool, with each macro's read data pins at one end of its pin
        edge and its address and clock pins 84 um away at the other, give 340 to 377 um of loop wire (about 210
@@ -85,10 +103,11 @@ testbench and the trial layout are not complete. Where no run is planned that co
        pins about 84 um from the band, for about 75 ps of slew against the kit's 60 ps.
      - high
      - Every macro turned so that address, enable and clock face the band, element bit 127 on the read data
-       pin nearest the band, each bank's arbiter at its channel mouth, the frame walkers in one cluster under
-       the pool, SLVT on the loop, and the wire written into the loop budget.
-     - Trial floorplan and placement of the pool and walkers timed at SS with all derates, reporting the worst
-       read-data-to-address path against +40 ps, and clock-pin slew at TT after a trial tree. Not run yet.
+       pin nearest the band, pre-decoded bank requests, SLVT on the loop, and the wire written into the loop
+       budget. The planned cluster of frame walkers under the pool is not held by any region.
+     - First placement at 3 and 4 lanes gives the walk loop +68.6 ps at placement, +64.1 ps after the clock
+       tree and +40.1 ps after global routing against +40 ps, and clock-pin slew at TT of at most 52 ps after
+       the trial tree. Detailed routing and extraction are not covered yet.
    * - R8
      - Unchained requests of 4 elements load ``be_desc_`` to 100%. After a 2-cycle stall the dispatch FIFO sits
        at an even occupancy where each push and pop meet in one single-port bank, and the lost cycles never
@@ -97,38 +116,41 @@ testbench and the trial layout are not complete. Where no run is planned that co
      - medium
      - The sustained workload uses 1 to 4 elements (2.5 on average). The dispatch FIFO gives a read priority
        and holds a colliding write in flops. The chained workload keeps E + L below the interval.
-     - ``+test=workload`` with 2-cycle drops of ``be_desc_ready`` still reports at most 4.0, and
-       ``+test=directed`` with long segments shows the port bound.
+     - ``+test=workload``, whose ``unchained_interval`` is the worse of the windows before and across a 2-cycle
+       drop of ``be_desc_ready``. Long segments (63, 64 and two of 64) run in ``+test=flow``, which measures no
+       figure, so no run measures the port bound of long lists.
    * - R9
      - At FF, landing's write address reaches a pool ``addr_in`` through the shared address mux in about 55 ps
        against 63 ps of macro hold and uncertainty. Hold buffers placed after the mux lie on the walk loop, at
        about 30 ps each at SS.
      - medium
      - Short paths join each bank's address mux through their own branch, where the hold buffers go, and the
-       loop's last net is kept free of hold repair.
-     - Hold into the pool's address pins at FF on the trial placement, and a check after repair that no hold
-       buffer lies on the loop at SS. Not run yet.
+       loop's nets are kept free of hold repair.
+     - First placement at 3 and 4 lanes gives hold into the pool's address and enable pins at FF of +20.1 ps,
+       +19.7 ps and +14.6 ps at the three stages, and no hold cell on the 200 worst loop paths at any stage.
+       Detailed routing and extraction are not covered yet.
    * - R10
      - On one in-order post channel, a driver posts 300 reply-free addresses and then a request. The 257th
        address waits for cache space that only replies free, and the request waits behind it. A full request
        FIFO holding back an address that a reply needs deadlocks the same way.
      - medium
      - Separate ``host_post_`` and ``host_free_`` channels. With S2, neither ready waits for progress.
-     - ``+test=directed`` with 256 reply-free posts before a request, which must be replied to, and all 1,024 IDs
-       posted at once while replies go on. The first review's 300 posts would break the interface's limit of
-       256 unused addresses.
+     - ``+test=flow``: 300 reply-free posts and then one request, which must be replied to, and later 1,400
+       posts over the 1,024 IDs while replies go on. Every run fails when ``host_free_ready`` stays low for more
+       than 16 cycles with fewer than 256 addresses unused.
    * - R11
      - A frame with no data element sends no descriptor, so the back-end never completes the request and its
        ID never frees.
      - medium
      - Such a request sends one descriptor flagged empty and last.
-     - ``+test=directed`` with a no-data request that is replied to.
+     - ``+test=flow`` (no-data requests with and without a chain offset), ``+test=latency`` and ``+test=mixed``
    * - R12
      - A stack of two ``fakeram_256x64`` is 84 um tall, which with halos does not fit the 86 um band.
      - low
      - The 256x64 stacks stand in the south row and the 64x256 pairs in an east column, with channels of about
        7 um.
-     - Congestion map and layout picture of the first placement. Not run yet.
+     - First placement at 3 and 4 lanes places every macro legally in the rows and the east column. Global
+       routing left 1,021 tracks of overflow, worst in the band under the pool (111%), not at the stacks.
    * - S1
      - A walk fails at a chain element after some of its descriptors have gone out. The back-end holds a list
        without a last descriptor and never completes it. An error reply sent at once would free the ID while
@@ -136,7 +158,8 @@ testbench and the trial layout are not complete. Where no run is planned that co
      - high
      - The request ends with one descriptor flagged last, aborted and empty, and its error reply waits for the
        back-end's completion. A fault found at landing, before any descriptor, is replied to at once.
-     - ``+test=errors``
+     - ``+test=errors`` (bad chain elements, failed segment reads, and a bad chain element in a second segment
+       after descriptors of two containers) and ``+test=mixed``
    * - S2
      - A request FIFO of whole 64-bit posts in one 256x64 macro holds 256 of the 1,024 IDs. Once it is full,
        ``host_post_ready`` waits for progress, and the reply-free posts behind it in the transaction layer's
@@ -145,8 +168,8 @@ testbench and the trial layout are not complete. Where no run is planned that co
      - The FIFO holds message IDs only, four 16-bit slots a word, so all 1,024 fit, and the frame index goes into
        the tracking entry at post time. The driver keeps at most 256 unused reply-free addresses, the cache's
        size. Neither ready waits for progress.
-     - ``+test=directed`` with all 1,024 IDs posted back to back followed by reply-free posts, checking that
-       neither ready stays low for more than a few cycles.
+     - ``+test=flow``: 1,400 posts over the 1,024 IDs with the request FIFO full while replies go on. Every run
+       fails when ``host_post_ready`` stays low for more than 16 cycles.
    * - S3
      - Under R3's first fix a walk's next segment goes to the other half of its slot. Once the first segment's
        first beat has landed, that other half belongs to the next request given to the slot, and the walk's
@@ -154,7 +177,8 @@ testbench and the trial layout are not complete. Where no run is planned that co
      - high
      - A walk's next segment is read into the half that it has just walked, once that half's last beat has
        landed. The other half serves only the next request given to the slot.
-     - ``+test=directed`` with two-segment lists while the slot is reused, and the RTL assertion of R3.
+     - ``+test=flow``: 48 two-segment chains that reuse slots and halves, and six under a 1,500-cycle stall of
+       ``be_desc_ready``. Not covered: the RTL assertion of R3, which does not exist.
    * - S4
      - In the ECO revision a frame ends its list at ``w3`` and has a chain element at ``w5`` with segment length
        0, or whose segment read fails. A check at landing ends the request with an error although the walk ends
@@ -162,9 +186,11 @@ testbench and the trial layout are not complete. Where no run is planned that co
        already sent.
      - medium
      - Chain-element faults and segment-read faults are kept with the walk's buffer half, applied only when the
-       walk reaches that chain element, and discarded if the walk has ended before it.
-     - ``+test=errors`` in both revisions. The ECO case must end with a normal reply and early end set. The ECO
-       revision's run needs the ECO patch, which does not exist yet.
+       walk reaches that chain element, and discarded if the walk has ended before it. As built the chain
+       element is checked, and its segment read issued, only when the walk reaches it.
+     - ``+test=errors``, and ``+test=flow`` with a failed segment read behind an end-of-list element, which the
+       base revision reaches. Not covered: the ECO case, which must end with a normal reply and early end set,
+       and needs the ECO patch and its cases.
    * - S5
      - R6's fix ANDs each ready with its synchronized reset. That reset changes only at clock edges, so the AND
        does not stop the transfers at the edges just after ``rst_n`` falls. It also puts a gate between the
@@ -173,9 +199,9 @@ testbench and the trial layout are not complete. Where no run is planned that co
      - Both edges of each reset pass a two-flop synchronizer. Port flops clear at the third edge after the fall
        and the logic behind them at the fourth, so a transfer at edges 1 to 3 is handled normally until the
        reset clears it. No gate sits on a ready output, and ``test_mode`` bypasses the synchronizers for scan.
-     - ``+test=reset`` with each reset at every phase and in every cycle of a transfer, valids held high,
-       checking that no transfer completes from the fourth edge to the release and that readies rise no earlier
-       than one cycle after the logic leaves reset.
+     - ``+test=resets``: each reset at a random phase, in every ``reg_clk`` cycle of a counter read and with
+       every input valid held. Every run fails on a transfer from the fourth edge into a reset to the fourth
+       edge after it.
    * - S6
      - A core reset between the two beats of a reply frame leaves the transaction layer with half a burst, which
        the engine's first write after the reset would complete at the wrong address. The back-end likewise
@@ -183,5 +209,5 @@ testbench and the trial layout are not complete. Where no run is planned that co
      - medium
      - An interface rule makes both neighbours discard, on ``rst_n``, every posted burst and descriptor list that
        they hold only in part (Plinth-MQE interface, Clocks and resets).
-     - ``+test=reset`` with the reset between reply beats and inside a descriptor list, the testbench's models
-       following the rule.
+     - ``+test=resets``, with a core reset between the beats of a reply frame and one between two descriptors
+       of a request, the testbench's models following the rule.

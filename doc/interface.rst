@@ -8,7 +8,7 @@ segments, and sends one 256-bit I/O descriptor per element to the back-end. For 
 writes a 64-byte reply frame and a reply descriptor into host memory. This document gives everything that is
 seen at the ports and registers. Where it and the implementation plan differ, this document is right.
 
-The block is built with the parameter ``LANES`` (3 to 10, built at 8). Figures below that depend on it say so.
+The block is built with the parameter ``LANES`` (3 to 10, built at 3). Figures below that depend on it say so.
 
 Clocks and resets
 -----------------
@@ -147,7 +147,8 @@ Request posts
      - frame index. The request frame lies at host address frame index x 128.
 
 A message ID is in use from the post that is accepted for it until the beat that carries its reply descriptor
-has been taken by ``host_wr_``. A post for an ID in use is taken, refused, counted in ``REFUSED`` and never
+has been taken by ``host_wr_``. A post taken at the same edge as the beat that carries its ID's reply descriptor
+finds the ID free and is accepted. A post for an ID in use is taken, refused, counted in ``REFUSED`` and never
 replied to. The request in use is not disturbed. The engine may read a request frame more than once (for
 example after a full frame pool), so the host must keep the frame unchanged until the reply.
 
@@ -182,7 +183,8 @@ Read requests and completions
    * - ``{1'b1, 4'b0000, lane[3:0], walk[1:0], half}``
      - chained segment into half ``half`` of walk slot ``walk`` of lane ``lane``
 
-The transaction layer answers each read with completion beats of 32 bytes. Beat ``k`` carries bytes ``32k`` to
+A segment is read only once the walk reaches the chain element that names it. The transaction layer answers
+each read with completion beats of 32 bytes. Beat ``k`` carries bytes ``32k`` to
 ``32k+31``, so element (16-byte word) ``2k`` lies in ``data[127:0]`` and word ``2k+1`` in ``data[255:128]``. A
 read of ``n`` bytes takes ``ceil(n/32)`` beats. The upper word of the last beat of an odd-length segment is
 ignored. ``tag`` is the read's tag on every beat and ``last`` marks the final beat. The beats of one read are
@@ -407,8 +409,9 @@ The reply descriptor is 64 bits:
 Reply descriptors fill a ring of 1,024 entries of 8 bytes at ``RING_BASE``. The ``p``-th reply since the core
 reset goes to ``RING_BASE + 8 x (p mod 1024)``. A posted beat carries one to four descriptors that lie in the
 same 32-byte block of the ring, with the strobes of their bytes and ``last`` set. A reply descriptor is always
-written after both beats of its reply frame. The engine never holds a reply descriptor back to fill a beat,
-so a beat carries several only when they are ready together. The host must consume ring entries before the
+written after both beats of its reply frame. A reply descriptor can wait while the frames of replies already made
+are written, so that descriptors of the same 32-byte ring block share its beat. It never waits for a reply not
+yet made. The host must consume ring entries before the
 ring wraps onto them.
 
 Register port
@@ -432,13 +435,15 @@ registers are ignored.
    * - ``0x00``
      - ``IDENT``
      - RO
-     - ``0x4D51_0000 + LANES``
+     - ``0x4D51_0000 + LANES`` (``0x4D51_0003`` as built)
      - block identity and lane count
    * - ``0x04``
      - ``CONTROL``
      - RW
      - ``0x0000_0080``
-     - ``[8:0]`` frame throttle: frame reads stop while more landed frames than this wait for a walk
+     - ``[8:0]`` frame throttle: frame reads stop while more frames than this hold a pool slot and wait for
+       their lane to start them, counted from their first beat. The engine may also hold frame reads back by
+       its own rules.
    * - ``0x08``
      - ``RING_BASE_LO``
      - RW
@@ -502,7 +507,7 @@ Performance
    * - chained interval
      - cycles per request on a sustained stream of requests with one chained segment, the host answering
        every read 1,280 cycles after it was taken, counted to its last beat
-     - at most 1,280 / (4 x ``LANES``), 40 at 8 lanes
+     - at most 1,280 / (4 x ``LANES``), 106.7 at the built 3 lanes and 40 at 8 lanes
    * - idle latency
      - ``clk`` edges from the edge at which a frame's last beat is taken at ``host_cpl_`` to the edge at which
        the request's first descriptor is taken at ``be_desc_``, with ``be_desc_ready`` at 1 and no other traffic
@@ -523,7 +528,8 @@ Order where requests meet
    * - completions of two requests
      - any order; each reply uses the next reply-free address in the order of the replies
    * - reply frames and reply descriptors on ``host_wr_``
-     - each descriptor after its own frame; otherwise in the order the replies are made
+     - reply frames in the order the replies are made, descriptors in the same order, each after its own frame.
+       A descriptor may follow the frames of later replies
    * - two reads in flight
      - complete in any order; each read's beats contiguous
    * - a post and a reply-free post in the same cycle

@@ -7,10 +7,14 @@ walks the scatter-gather list in the frame and in any chained segments, and send
 per element to the back-end protocol engines. For each back-end completion it writes a reply frame and a reply
 descriptor into host memory.
 
-The block is one flat level, ``mqe``, in ASAP7 at 1.05 GHz. Its size is set by the parameter ``LANES`` (3 to
-10, built at 8). At 8 lanes it holds 37 SRAM macros and is estimated at about 80,000 placed cells, inside the
-110,000 synthesized cells that one sign-off level takes on this kit. A flat level keeps the walk loop, which
-crosses the frame pool and every lane, inside one timing run, and it makes the ECO a change to one database.
+The block is one flat level, ``mqe``, in ASAP7 at 1.05 GHz. Its size is set by the parameter ``LANES``, which
+the architecture allows from 3 to 10. The plan was 8 lanes, with 37 SRAM macros and about 80,000 placed cells.
+Trial synthesis gave 108,798 cells at 8 lanes, 77,733 at 4 and 73,368 at 3, and placement adds about 12%
+(Trial synthesis and the choice of LANES). Three lanes come nearest the planned 80,000 placed cells, so the
+block is built at ``LANES`` = 3, the top's default, with 27 macros. Figures below are given in ``LANES`` where
+they depend on it, with the values at 3 lanes as built and at 8 lanes as planned. A flat level keeps the walk
+loop, which crosses the frame pool and every lane, inside one timing run, and it makes the ECO a change to one
+database.
 
 Everything seen at the ports and registers is given in Plinth-MQE interface, which is cited below by section.
 Where this document and that one differ, the interface is right. Limits called the specification's are the
@@ -27,24 +31,27 @@ Units and data flow
      - Memories
    * - ``mqe_intake``
      - takes request posts, refuses an ID in use, writes the frame index into the tracking entry, queues the
-       ID, issues and re-issues frame reads, and stops them while too many landed frames wait
+       ID, issues and re-issues frame reads under the frame-read throttle, and passes landing faults to the
+       reply engine
      - request FIFO
    * - ``mqe_landing``
      - checks every completion beat against the outstanding-read table, steers it by tag to the pool or a chain
-       buffer, allocates a pool slot on a frame's first beat, decodes the header as it lands, assigns the walk,
-       issues the segment read and keeps a segment's fault with its buffer half
+       buffer, allocates a pool slot and a lane on a frame's first beat, writes the internal header, and
+       returns a walk slot's credit on its segment's first beat
      -
    * - ``mqe_pool``
      - frame pool and the arbitration of each bank between landing writes and lane reads
      - frame pool
    * - ``mqe_frame_walker`` (one per lane)
-     - walks the embedded list of the lane's walks
+     - holds the lane queue of landed frames and walks their embedded lists
      -
    * - ``mqe_chain_walker`` (one per lane)
-     - walks the chained segments of the lane's walks and issues their next segment reads
+     - takes a walk slot when a walk reaches its frame's chain element, issues every segment read of its walks
+       and walks the segments
      - one chain buffer
    * - ``mqe_dispatch``
-     - merges the lanes' elements into descriptors and queues them for the back-end
+     - merges the lanes' elements into descriptors, queues them for the back-end and writes each request's
+       status into its tracking entry
      - dispatch FIFO
    * - ``mqe_track``
      - tracking table, one entry per message ID
@@ -54,7 +61,7 @@ Units and data flow
        writes
      - reply frame buffer, reply-free cache, reply-post staging
    * - ``mqe_read_arbiter``
-     - one read request a cycle from intake, landing and the chain walkers
+     - one read request a cycle from intake and the chain walkers, round robin
      -
    * - ``mqe_regs``
      - the registers on ``reg_clk`` and their crossings to and from ``clk``
@@ -63,35 +70,101 @@ Units and data flow
 Memories, clock gates and synchronizers stand behind the wrappers ``mqe_sram_256x128``, ``mqe_sram_64x256``,
 ``mqe_sram_256x64``, ``mqe_clock_gate``, ``mqe_sync`` and ``mqe_reset_sync``.
 
-A request moves as follows. Intake takes a post, marks the message ID in use (an array of 1,024 flops), writes
-the frame index into the ID's tracking entry and queues the ID. It then issues a 128-byte frame read whose tag is
-the ID. The frame returns as four 256-bit beats, contiguous and in order. Landing allocates a pool slot on the
-first beat, writes two 16-byte words a beat into the pool and decodes the header from the first beat. If a walk
-slot is free, a chained frame is given its lane and walk at once, and landing issues the segment read on the
-beat that carries the chain element. Otherwise the frame waits in the pool, and the segment read is issued when
-a walk slot frees (see Throughput).
+A request moves as follows. Intake takes a post, checks the message ID against an array of 1,024 in-use flops,
+writes the frame index into the ID's tracking entry and queues the ID in the request FIFO. When the ID leaves
+the FIFO, intake reads the frame index back from the tracking table and issues a 128-byte frame read whose tag
+is the ID. The frame returns as four 256-bit beats, contiguous and in order. On the first beat landing
+allocates a pool slot and a lane, writes two 16-byte words a beat into the pool, and writes an internal header
+in place of the frame's header word. Once the last beat has passed its checks, the frame joins its lane's
+queue.
 
-Once the last beat has passed its checks, the lane's frame walker reads one element a cycle. Each data element
-goes through the lane's output queue to dispatch, which sends one descriptor a cycle. At the chain element the
-frame walker hands the walk to the chain walker, which waits for the segment's last beat and then walks the
-segment one element a cycle. The last descriptor of a request carries ``last``. A request without data sends
-one descriptor flagged empty and last, and a request that fails at a chain element sends one flagged last,
-aborted and empty (Plinth-MQE interface, Walk rules).
+The lane's frame walker takes frames from its queue in order. It reads the internal header and then one
+element a cycle, and each data element goes through the lane's output queue to dispatch, which sends one
+descriptor a cycle. At the chain element the frame walker ends its walk, frees the pool slot, and hands the walk
+with its chain element to the lane's chain walker. The chain walker takes one of its four walk slots, issues
+the segment read, waits for the segment's last beat and walks the segment one element a cycle. A chain element
+inside a segment makes it issue the next segment read into the same half. The last descriptor of a request
+carries ``last``. A request without data sends one descriptor flagged empty and last, and a request that fails
+at a chain element sends one flagged last, aborted and empty (Plinth-MQE interface, Walk rules).
 
 The back-end returns one completion per request. The reply engine reads the tracking entry, pops a reply-free
 address, writes the two beats of the reply frame, and then posts the reply descriptor, which can share a beat
 with up to three others. The ID is free once the beat that carries its reply descriptor has been taken.
 
-The tracking entry holds the frame index (32 bits), the descriptor count (16 bits), the error bit and the
-early-end bit, which the base revision always writes as 0. The rest of the 64 bits is unused. The walk's lane,
-walk slot and pool slot stay with the frame in landing and the walkers, and the request's state (in use,
-landed, walking) is held in flops.
+Internal formats
+----------------
+
+The tracking entry is 64 bits. The frame index is written at post time, and the descriptor count, error and
+early end at the request's last descriptor, by a read-modify-write of dispatch's status update. A reply waits
+until no status update is pending before it reads the entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tracking entry bits
+     - Field
+   * - ``[31:0]``
+     - frame index
+   * - ``[47:32]``
+     - descriptors sent, the empty or aborted one included
+   * - ``[48]``
+     - error (an aborted descriptor was sent)
+   * - ``[49]``
+     - early end, the spare bit that the ECO drives (always 0 in the base revision)
+   * - ``[63:50]``
+     - 0
+
+The request FIFO holds 16-bit entries, four to a 64-bit word. Landing puts a frame back into the FIFO when it
+discards the frame or when the frame fails, and such an entry goes in ahead of a post in the same cycle. An
+entry with the fault flag goes from intake to the reply engine, which writes an error reply at once, and an
+entry without it is read again. Each ID stands at most once in the FIFO, so its 1,024 entries are enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request FIFO entry bits
+     - Field
+   * - ``[9:0]``
+     - message ID
+   * - ``[10]``
+     - fault: the frame read failed, was short or long, or the header chain offset is over 7
+   * - ``[15:11]``
+     - 0
+
+Word 0 of a pool slot holds an internal header, which landing writes from the first beat in place of the
+frame's ``w0``. The frame walker reads it first on every walk, because the walk's ID, function code and flags
+stay in the pool and not in flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool word 0 bits
+     - Field
+   * - ``[7:0]``
+     - chain offset from the frame header
+   * - ``[15:8]``
+     - function code
+   * - ``[16]``
+     - no data
+   * - ``[31:17]``
+     - 0
+   * - ``[41:32]``
+     - message ID
+   * - ``[42]``
+     - chained: chain offset not 0 and no-data clear
+   * - ``[127:43]``
+     - 0
+
+The walk's lane and pool slot stay with the frame in the lane queue, and its walk slot and buffer half with the
+chain walker. The request's state (in use, outstanding read, waiting, walking) is held in flops.
 
 Pipeline
 --------
 
-Every input is taken straight into a flop and every output comes straight from a flop, with no gate between a
-ready flop and its pin. The port budgets then leave the following inside the block.
+Every data and valid input is taken straight into a flop, and every output comes straight from a flop, with no
+gate between a ready flop and its pin. The ready input of each output port (``host_rd_ready``,
+``host_wr_ready`` and ``be_desc_ready``) also drives the load of its own port register, and the rest of the
+logic sees it only through a flop. The port budgets then leave the following inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +193,10 @@ ready flop and its pin. The port budgets then leave the following inside the blo
 The flop figures are those of an LVT flop at SS with the 5% derate. Port flops must also stay close to the
 clock tree's mean arrival, since the port budgets count from it.
 
-Buses that cross the die are registered about every 150 um, which at 0.6 ps/um costs about 90 ps and leaves the
-rest of the cycle for the logic at each end. This applies to the completion data on its way east to the chain
-buffers, to the posted-write data on its way west from the reply frame buffer, and to the descriptor path, whose
-two wire stages are part of the latency in Latency below.
+Buses that cross the die were planned with a register about every 150 um, which at 0.6 ps/um costs about 90 ps
+and leaves the rest of the cycle for the logic at each end. As built, only the completion data on its way to
+the chain buffers takes such a register (landing's store stage). The descriptor path and the posted-write path
+have none, and the trial layout at 3 lanes met setup with them (Floorplan).
 
 Memories
 --------
@@ -135,6 +208,7 @@ Memories
      - Macro
      - Words x bits
      - Count
+     - At 3 lanes
      - At 8 lanes
      - Capacity
    * - frame pool
@@ -142,16 +216,19 @@ Memories
      - 256 x 128
      - 8
      - 8
+     - 8
      - 256 frames of 8 words (word ``w`` in bank ``w``)
    * - chain buffers
      - ``fakeram_256x128``
      - 256 x 128
      - 2 x LANES
+     - 6
      - 16
-     - per lane 4 walk slots x 2 halves x 64 elements
+     - per lane 4 walk slots x 2 halves x 64 elements, even elements in one bank and odd in the other
    * - dispatch FIFO
      - ``fakeram7_64x256``
      - 64 x 256
+     - 2
      - 2
      - 2
      - 128 descriptors, even and odd entries
@@ -160,16 +237,19 @@ Memories
      - 256 x 64
      - 4
      - 4
-     - 1,024 entries, one per message ID
+     - 4
+     - 1,024 entries, bank ``id[1:0]``, row ``id[9:2]``
    * - request FIFO
      - ``fakeram_256x64``
      - 256 x 64
      - 1
      - 1
-     - 1,024 IDs, four 16-bit slots a word
+     - 1
+     - 1,024 entries, four 16-bit entries a word
    * - reply-free cache
      - ``fakeram_256x64``
      - 256 x 64
+     - 1
      - 1
      - 1
      - 256 reply frame addresses
@@ -178,10 +258,12 @@ Memories
      - 256 x 64
      - 1
      - 1
-     - 256 reply descriptors
+     - 1
+     - 256 reply descriptors, by ring position
    * - reply frame buffer
      - ``fakeram7_64x256``
      - 64 x 256
+     - 4
      - 4
      - 4
      - 128 reply frames of two beats
@@ -189,17 +271,20 @@ Memories
      -
      -
      - 21 + 2 x LANES
+     - 27
      - 37
      -
 
 The request FIFO holds every ID at once and the reply-free cache holds the 256 addresses that the driver may
-keep posted, so neither post channel waits for progress. A chain-buffer half is 32 words of each bank, which
-holds one segment of up to 64 elements (1 KB, 32 beats).
+keep posted, so neither post channel waits for progress. A chain-buffer half is 32 rows of each bank, which
+holds one segment of up to 64 elements (1 KB, 32 beats), and a landing beat writes one row of both banks. A
+reply frame ``f`` keeps beat ``b`` in bank ``{f[0], b}`` at row ``f[6:1]``, and each stored beat carries its own
+host address in bits ``[255:192]``, which the frame does not use.
 
 The macro areas are 1,404.5 um2 (``fakeram_256x128``, 16.72 x 84.0 um), 1,556.1 um2 (``fakeram7_64x256``, 33.25
 x 46.8 um) and 702.2 um2 (``fakeram_256x64``, 16.72 x 42.0 um). The macros therefore take 25,489 + 2,809 x LANES
-um2, or 47,960 um2 at 8 lanes. All pins of each macro lie on one long edge on M4, and M1 to M4 are blocked over
-it.
+um2, which is 33,915 um2 at 3 lanes and 47,960 um2 at 8. All pins of each macro lie on one long edge on M4, and
+M1 to M4 are blocked over it.
 
 The platform gives each macro a typical view only (0.7 V, 25 C), with 218 ps from clock to read data and 50 ps
 of setup and hold on address, enable and write enable. Sign-off derates these views by 10%, so every timing
@@ -210,8 +295,8 @@ read data of every macro is buffered at its channel mouth.
 
 The project writes its own simulation model of each macro, because the shipped model of ``fakeram7_64x256`` is
 empty and those of the other two OR each write into the stored word. The models give read data one cycle after
-the address is taken and unknown read data after a cycle without enable, so the RTL must use read data only in
-the cycle after a read.
+the address is taken and unknown read data after a write and after a cycle without enable, so the RTL must use
+read data only in the cycle after a read.
 
 Clocks and modes
 ----------------
@@ -241,31 +326,21 @@ Every crossing between the clocks is either a two-flop synchronizer (``mqe_sync`
 held stable while such a signal says it is ready. Each crossing path is bounded by the specification's longest
 crossing delay of 0.952 ns, and its hold check is removed because the clocks are asynchronous.
 
-Clock gating uses ``mqe_clock_gate``, which contains the kit's integrated clock gate with its test enable driven
-by ``scan_en``. There is a gate for each lane and for each wide register group, and synthesis adds gates where an
-enable allows. Each gate's enable includes its domain's reset, so that every flop behind a gate sees the edges
-that clear it.
+Clock gating uses ``mqe_clock_gate``, which contains the kit's integrated clock gate ``ICGx1_ASAP7_75t_L`` with
+its test enable driven by ``scan_en``. The gates drive only data registers: the beat and write registers of
+landing, the lane queue and output queue of each frame walker, the output queue of each chain walker, and the
+buffers and port registers of dispatch and the reply engine. Synthesis adds none. The valid bits, counts and
+pointers that say whether a gated register holds data are on the ungated clock with a synchronous reset.
 
-The tree of ``clk`` starts at the middle of the south edge. Its root buffer sits in the band above the pin,
-reached over the south row on the upper layers. The SRAM clock pins are sinks of the same tree as the flops, not
-of a separate macro tree. Every bank is then balanced against the lane flops that launch and capture the walk
-loop, and the skew between banks stays within the 30 ps that the loop budget allows. With the macros turned
-towards the band, every macro clock pin lies within 0.5 um of the edge that faces the logic, so a leaf buffer at
-each channel mouth drives both macros of a pair. Clock-pin slew must stay within the kit's 60 ps at TT. The
-``reg_clk`` tree is small and runs from its south-edge pin into ``mqe_regs``.
-
-Full scan uses 32 chains, stitched by location after global placement. The ``reg_clk`` flops have chains of
-their own, and no chain mixes clocks or ends on the first stage of a synchronizer. The kit's scan flop has only
-an inverted output, so the chains invert. In ``shift`` and in scan capture, ``test_mode`` bypasses the reset
-synchronizers so that each reset pin acts directly on its own domain.
+The clock tree, the scan chains and the timing repair are given with the floorplan, since they follow from it.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are active low and
-asynchronous to their clocks. Each passes a two-flop synchronizer on both edges and then one more stage, and no
-flop has an asynchronous reset, because the kit's scan flops have none. The rules seen at the ports are those of
-Plinth-MQE interface, Clocks and resets.
+asynchronous to their clocks. Each passes a two-flop synchronizer on both edges, which clears the port flops,
+and then one more stage, which clears the logic behind them. No flop has an asynchronous reset, because the
+kit's scan flops have none. The rules seen at the ports are those of Plinth-MQE interface, Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -303,20 +378,21 @@ The minimum lengths cover everything that each reset must clear, for these reaso
 
 - Because the logic's reset starts four edges after the fall and ends four edges after the rise, a reset of the
   minimum length holds the logic for at least 15 edges of ``clk`` or 3 edges of ``reg_clk``.
-- One edge clears every flop. Every flop that holds state has a synchronous reset, and every clock gate is held
-  open while its domain is in reset.
+- One edge clears every flop that holds state, since each has a synchronous reset on the ungated clock.
 - No memory is swept. Queues in macros are emptied by clearing their pointers, and all state that a reset must
-  clear (IDs in use, outstanding reads, pool slots, buffer halves, walk slots and their credits) is held in
-  flops. A macro read in flight returns its data into a flop that is still held in reset.
+  clear (IDs in use, outstanding reads, pool slots, lane queues, buffer halves, walk slots and their credits) is
+  held in flops. A macro read in flight returns its data into a register whose valid flop is still held in
+  reset.
 - The core's reset state is passed to the ``reg_clk`` domain through a two-flop synchronizer. It lasts at least
   15 ``clk`` cycles (14.3 ns), longer than three ``reg_clk`` periods (12 ns). At least three ``reg_clk`` edges
   fall inside it, so at least one of them samples it clear of both its transitions. The register port then
   completes a waiting access to a core register with read data 0. In the other direction, the register domain's
   reset state lasts at least 3 ``reg_clk`` cycles (12 ns), which is more than 12 ``clk`` cycles.
-- The core's copies of ``CONTROL`` and ``RING_BASE`` are not cleared by ``rst_n``. They take the reset values
-  while the core sees the register domain in reset, and a new value after each register write, through a
-  toggle that shows the held value is stable. A transfer that either reset interrupts is sent again once both
-  sides are out of reset.
+- ``rst_n`` returns the core's copies of ``CONTROL`` and ``RING_BASE`` to their reset values, and marks the
+  held copy in the ``reg_clk`` domain as not yet taken, so that the core takes it again as it leaves reset.
+  Software therefore sees the registers survive ``rst_n`` alone. The held copy changes only after a register
+  write or ``reg_rst_n``, through a toggle that shows it is stable, and a change that either reset interrupts
+  is passed again once both sides are out of reset.
 
 Walk loop
 ---------
@@ -327,10 +403,10 @@ before the next edge. No stage may be added to this loop.
 
 Only element bit 127 (end of list) enters the loop late. The chain element is found by its position, and the
 walker knows one cycle ahead whether the next word is the chain element, the last word of the frame or a data
-element. Both candidates for the next request (the same walk's next word, or the lane's next ready walk) are held
-in flops as pre-decoded bank selects, so bit 127 only makes the final select. The read data mux of each lane is
-set by a grant registered in the previous cycle. The wrapper keeps element bit 127 on ``rd_out[127]``, the read
-data pin nearest the band.
+element. Both candidates for the next request (the same walk's next word, or word 0 of the lane's next frame)
+are held in flops as one-hot bank selects, so bit 127 only makes the final select. The read data mux of each
+lane is set by a grant registered in the previous cycle. The wrapper keeps element bit 127 on ``rd_out[127]``,
+the read data pin nearest the band.
 
 Frame slot ``s`` occupies address ``s`` of all eight banks, and word ``w`` lies in bank ``w``. A landing beat
 writes banks ``2k`` and ``2k+1`` and always wins them. The other banks go round-robin to the frame walkers.
@@ -368,31 +444,35 @@ The budget at SS is as follows. It rests on the typical-only macro view, so it i
      - -359
      - 0
 
-The wire follows from the pool's pin geometry. A pair of pool macros is 40.5 um wide (two macros of 16.72 um and
-a 7 um channel), so the four pool channels lie 40.5 um apart and the outer two 121 um apart. In the north row the
-macros are mirrored so that address, enable and clock face the band. ``rd_out[127]`` then lies 47.4 um up the
-channel from the band, and the address pins 3.6 to 5.6 um. The worst case is a lane whose logic sits at the mouth
-of the westernmost channel, reading the easternmost bank and then requesting it again. That is 168 um for the
-read data (47 um down the channel and 121 um along the band), 127 um for the request, and about 20 um inside the
-lane and the arbiter, for about 315 um in all. The 342 ps left for logic allow about 12 levels at 28 ps.
+The wire follows from the pool's pin geometry, which is the same at every value of LANES. A pair of pool
+macros is 40.5 um wide (two macros of 16.72 um and a 7 um channel), so the four pool channels lie 40.5 um apart
+and the outer two 121 um apart. In the north row the macros are mirrored so that address, enable and clock face
+the band. ``rd_out[127]`` then lies 47.4 um up the channel from the band, and the address pins 3.6 to 5.6 um.
+The worst case is a lane whose logic sits at the mouth of the westernmost channel, reading the easternmost bank
+and then requesting it again. That is 168 um for the read data (47 um down the channel and 121 um along the
+band), 127 um for the request, and about 20 um inside the lane and the arbiter, for about 315 um in all. The
+342 ps left for logic allow about 12 levels at 28 ps.
 
 The loop therefore needs all of the following:
 
 - Every pool and chain buffer macro is turned so that its address, enable and clock pins face the band.
-- Each bank's arbiter and address mux sit at the mouth of its channel, fed with pre-decoded requests.
-- The frame walkers of all lanes form one cluster under the pool. Each chain walker sits at the mouth of its own
-  buffer's channel. The two walkers of a lane are separate modules so that the placer can keep them apart.
+- Each bank's grant and address mux take pre-decoded requests, and landing's write address joins the mux on its
+  own branch.
 - SLVT cells are used on the loop, within the 25% cap.
-- Landing's write address and the other short paths join each bank's address mux through their own branch.
-  The hold buffers that the macro's 50 ps hold time needs at FF (55 ps derated, 63 ps with uncertainty) go on
-  that branch, and the loop's last net is kept free of hold repair.
+- The hold buffers that the macro's 50 ps hold time needs at FF (55 ps derated, 63 ps with uncertainty) go on the
+  short branches into the bank, and the loop's nets are kept free of hold repair.
+
+The plan also placed the frame walkers in one cluster under the pool and each bank's arbiter at its channel
+mouth. No region holds them there, and in the trial placement the frame walkers stand in the west strip. The
+loop met its budget there all the same. The worst path, from a pool bank's ``rd_out[127]`` (239.8 ps with the
+derate) through the lane's 8:1 read mux, the frame walker's late select and the bank's round-robin grant to
+another bank's ``addr_in``, had +68.6 ps of slack at placement, +64.1 ps after the clock tree and +40.1 ps after
+global routing (First placement at 3 and 4 lanes). The last figure is exactly the 40 ps that the ECO needs, and
+it is not yet extracted.
 
 The chain walker has the same loop against its own buffer, which it shares only with landing writes. Its wire is
 about 73 um (47 um down the channel, 6 um back up and about 20 um at the mouth), or 46 ps with derate, which
-leaves about 511 ps for logic. It is not the critical loop.
-
-A trial placement of the pool and the walkers, timed at SS with all derates, must show the frame walker's loop
-within the budget, with the 40 ps kept, before the RTL is frozen.
+leaves about 511 ps for logic. It is not the critical loop, and it had +119.8 ps after global routing.
 
 Throughput
 ----------
@@ -432,21 +512,48 @@ The completion channel binds at 4 cycles, so the engine takes a completion beat 
 specification's interval of 4 cycles leaves no cycle in which landing may stall. The back-end port also binds
 when ``E`` is 4, where any lost cycle is never recovered. The sustained workload therefore uses 1 to 4 elements a
 request (2.5 on average, a load of 62.5%), and the dispatch FIFO gives a read priority over a write to the same
-bank and holds the write in a small flop buffer. With the host answering every read 1,280
-cycles after the request, about 1,280 / 4 = 320 frame reads are in flight, well within the 1,024 message IDs.
+bank and holds the write in a two-entry buffer. With the host answering every read 1,280 cycles after the
+request, about 1,280 / 4 = 320 frame reads are in flight, well within the 1,024 message IDs.
+
+Chained requests and walk slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A walk slot is taken by the lane's chain walker when the walk reaches its frame's chain element. The frame
+walker hands the walk over there with the chain element, and the chain walker holds one such walk until a slot
+of its lane is free, then issues the segment read in that cycle. A slot is free once no read of either half is
+in flight and the half that the slot uses next is no longer busy. Its credit returns in the cycle after the
+segment's first beat is taken.
 
 For chained requests the host answers every read 1,280 cycles after the request, counted to its last beat. A
-segment of ``B`` beats therefore starts to land 1,281 - ``B`` cycles after its read. A walk slot is held from the
-read to that first beat, when its credit returns, and then for the turnaround ``H`` until the slot's next read is
-taken at the port. With 4 x LANES slots the interval is
+segment of ``B`` beats therefore starts to land 1,281 - ``B`` cycles after its read is taken. A walk slot is held
+from the read to that first beat, and then for the turnaround ``H`` until the slot's next read is taken at the
+port. With 4 x LANES slots the interval is
 
     (1,281 - ``B`` + ``H``) / (4 x LANES) cycles,
 
-which meets the specification's 1,280 / (4 x LANES) when ``B`` is larger than ``H``. The turnaround is budgeted at
-8 cycles: the first beat into the input flop, the credit back to the lane, the choice of the next waiting frame,
-two cycles to read its chain element from the pool, the read request and its arbitration, the output flop, and
-one wire stage between the west strip and the lane. In the chained steady state, frames wait for slots, so this
-path is the usual one.
+which meets the specification's 1,280 / (4 x LANES) when ``B`` is larger than ``H``. In the chained steady state a
+walk always waits for the slot, and the turnaround is 4 edges: the first beat is taken into the input flop at
+edge 0, the credit reaches the chain walker at edge 1, the slot's segment read request is registered at edge 2,
+the read arbiter loads the ``host_rd_`` port register at edge 3, and the read is taken at edge 4. The plan
+budgeted 8.
+
+The plan gave a chained frame its walk slot at landing and issued the segment read on the beat that carried the
+chain element. Under a host that posts faster than the engine takes requests, frames that found no slot were
+discarded and read again, and the RTL built that way gave about 57 cycles a request against the goal of 40 at 8
+lanes. As built, chained frames wait in the lane queues like the others, and landing discards a frame only for
+lack of a pool slot or of lane-queue room.
+
+Taking the slot at the chain element costs the following:
+
+- A request's first segment read starts only once its frame has waited its turn in the lane queue and been
+  walked up to the chain element. That lengthens each chained request's latency but not the interval while
+  walks wait for slots.
+- While the chain walker holds a walk that waits for a slot, the next chained frame of that lane stops the
+  lane's frame walker at its chain element. The frames behind it in the lane queue, unchained ones included,
+  wait until a slot of that lane frees, which can take up to a host round trip. No target covers a mix of
+  chained and unchained requests.
+- A segment read is issued only when the walk reaches the chain element that names it, so a walk never ends
+  with a segment read outstanding, in either revision.
 
 The interval is also bounded by the back-end port at ``E`` + ``L`` descriptors (``E`` data elements in the frame,
 ``L`` in the segment) and by the completion channel at 4 + ``B`` beats. The chained workload therefore uses one
@@ -458,39 +565,62 @@ uses ``E`` = 2 and ``L`` = 24 (``B`` = 12), which fits every value of LANES:
 
    * - LANES
      - Goal 1,280 / (4 x LANES)
-     - Expected (1,277 / (4 x LANES))
+     - Expected 1,273 / (4 x LANES)
      - ``be_desc_`` load (26 descriptors)
      - ``host_cpl_`` load (16 beats)
-   * - 3
+   * - 3 (built)
      - 106.7
-     - 106.4
+     - 106.1
      - 24%
      - 15%
-   * - 8
+   * - 8 (planned)
      - 40.0
-     - 39.9
+     - 39.8
      - 65%
      - 40%
    * - 10
      - 32.0
-     - 31.9
+     - 31.8
      - 81%
      - 50%
 
-The margin is small by construction, (``B`` - 1 - ``H``) / 1,280 or 0.2% with these figures, because a slot can
-save only the beats of its own segment. The measurement rules in Verification are set to suit it.
+The margin is small by construction, (``B`` - 1 - ``H``) / 1,280 or 0.55% with these figures, because a slot can
+save only the beats of its own segment. Any cycle that the host model adds beyond 1,280, for example a segment
+that waits behind another read on the completion channel, comes out of it. The measurement rules in
+Verification are set to suit it.
 
-A walk slot owns 64 words of each bank of its lane's chain buffer, in two halves of 32. A walk's next segment is
-read into the half that it has just finished walking, once that half's last beat has landed. The other half is
-used only for the next request given to the slot. A half is free again once its walk has ended and the last beat
-of its read has landed, so a walk that ends early never has its half reused under an outstanding read.
+A walk slot owns 64 rows of its lane's chain buffer, in two halves of 32. A walk's next segment is read into the
+half that it has just finished walking, once that half's last beat has landed. The other half is used only for
+the next walk given to the slot. A half is free again once its walk has ended and the last beat of its read has
+landed.
 
-Landing never refuses a beat because the pool is full. A frame whose first beat finds no free slot is taken and
-discarded, counted in ``DISCARDS``, and read again later from the frame index in its tracking entry. Intake stops
-issuing frame reads while more than ``CONTROL[8:0]`` landed frames wait for a walk (Plinth-MQE interface,
-Register port). The throttle counts landed frames only, so a burst of posts can still overfill the pool with
-reads already in flight. The discards that follow use spare completion beats (24 of every 40 at 8 lanes in the
-chained workload) and do not lower the interval.
+Frame-read throttle and discards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame waits from its first beat, when it takes its pool slot and is counted in its lane queue, until its lane's
+frame walker starts it. Intake issues a frame read only while all of these hold:
+
+- no more frames wait than ``CONTROL[8:0]`` (reset value 128),
+- the frame reads outstanding plus twice the frames waiting stay below 400,
+- the beat budget holds at least 4 beats,
+- fewer than 32 frames wait, or 16 cycles have passed since the last frame read.
+
+The waiting count reacts a whole host round trip late, so the second rule keeps a burst of frame reads from
+overfilling the pool and from delaying segment reads at the host. The beat budget gains one beat a cycle, up to
+32, and loses 4 beats for each frame read and the beats of each segment read. Frame reads wait for budget and
+segment reads never do, so frame reads cannot claim more of the completion channel than it returns, and
+segments do not queue behind frames at the host. An unchained stream at the specification's interval spends
+exactly the budget. Once 32 frames wait, frame reads are also spaced by 16 cycles, a quarter of the channel.
+
+Each lane queue holds 256 / LANES frames rounded up to a power of two (128 at 3 lanes, 32 at 8), so that the
+lane queues together can hold every pool slot at any value of LANES and lane-queue room runs out only when the
+pool does. At 3 lanes the queue costs 1,024 flops a lane.
+
+Landing never refuses a beat. A frame whose first beat finds no free pool slot, or no lane with queue room, is
+taken and discarded, counted in ``DISCARDS``, and put back into the request FIFO, from where it is read again
+with the frame index in its tracking entry. The slot and lane candidates take three cycles to see an
+allocation, so a frame whose first beat comes less than four cycles after another frame's is discarded the same
+way. That happens only behind a frame read that ended short.
 
 Latency
 -------
@@ -498,8 +628,8 @@ Latency
 The specification's latency limit is 8 cycles from the last beat of a frame at the west port to its first
 descriptor at the east port, without contention. It is counted as the number of ``clk`` edges from the edge at
 which the frame's last beat is taken at ``host_cpl_`` to the edge at which its first descriptor is taken at
-``be_desc_``, with ``be_desc_ready`` held at 1. The path is planned as follows, with the lane output queue and the
-dispatch FIFO bypassed while they are empty.
+``be_desc_``, with ``be_desc_ready`` held at 1. On an idle lane the path is as follows, with the lane queue and
+the dispatch FIFO bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -507,83 +637,215 @@ dispatch FIFO bypassed while they are empty.
    * - Edge
      - Register that takes the request
    * - 0
-     - input flop, last beat taken
+     - input flops, last beat taken
    * - 1
-     - pool banks 6 and 7 written
+     - beat register, with its row of the outstanding-read table
    * - 2
-     - read of ``w1`` taken by bank 1
+     - pool write of banks 6 and 7 issued, frame pushed to its lane
    * - 3
-     - element ``w1`` decoded into the lane's flop
+     - internal header read by bank 0, banks 6 and 7 written
    * - 4
-     - dispatch merge
+     - element ``w1`` read by bank 1
    * - 5
-     - first wire stage towards the east edge
+     - element in the lane's output queue
    * - 6
-     - second wire stage, dispatch FIFO bypassed
+     - ``be_desc_`` port register
    * - 7
-     - ``be_desc_`` output flop
-   * - 8
      - descriptor taken by the back-end
 
-The wire stages split the path from the walker cluster to the east edge, about 350 um, into hops of under 120 um.
-The path meets the limit with no cycle to spare, so no register can be added to it.
+The path meets the limit with one cycle to spare. The plan decoded the header into flops at landing and put two
+wire stages on the descriptor path, and as built the header read takes one cycle and the wire stages are left
+out. A register added to this path, for example a wire stage towards the east edge, would use the spare cycle.
+
+Replies and counters
+--------------------
+
+A message ID is freed in the cycle after the edge at which the beat carrying its reply descriptor is taken. Each
+post is checked against the in-use array exactly two cycles after it is taken, with the IDs freed in that cycle
+masked out. A post taken at the same edge as the beat that frees its ID is therefore accepted, and a post taken
+at any earlier edge is refused.
+
+Reply descriptors are read from the reply-post staging in ring order, each once both beats of its reply frame
+have been queued for ``host_wr_``. Descriptors that lie in one 32-byte block of the ring gather into one beat,
+which is queued when the block's last entry has been gathered, when the next descriptor lies in another block, or
+when no further descriptor is ready and no reply frame waits to be written. A descriptor can therefore wait
+while the frames of later replies are written, so that their descriptors join its beat. The two beats of a
+reply frame are consecutive transfers on ``host_wr_``, and no ring beat may be placed between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Counted
+     - Rule
+   * - ``REFUSED``
+     - at the ID check, for each post of an ID in use
+     - 16 bits, saturating
+   * - ``ERRORS``
+     - for each reply descriptor with error, when its ring beat is taken
+     - 16 bits, saturating
+   * - ``REPLIES``
+     - for each reply descriptor, when its ring beat is taken
+     - 16 bits, wrapping
+   * - ``DISCARDS``
+     - for each frame discarded at landing for want of a pool slot or lane-queue room, not for a failed read
+     - 16 bits, saturating
+   * - ``DROPPED``
+     - for each read whose tag is not outstanding, on its first beat
+     - 16 bits, saturating
+
+``CONTROL`` holds 9 bits, ``[8:0]``, with reset value 0x080, and reads 0 above them. ``RING_BASE_LO`` holds bits
+``[31:13]``. The counters are in the core domain and are read through a request and acknowledge handshake across
+the clocks, and the other registers are read at once in the ``reg_clk`` domain.
 
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 3:2 with its long axis east-west. The first estimate is 47,960 um2 of macros
-and about 12,000 um2 of cells (80,000 cells at about 0.15 um2). At the specification's starting utilization of
-62%, which counts macros and cells over the core, that gives (47,960 + 12,000) / 0.62 = 96,700 um2, a core of
-about 381 x 254 um. The cells then fill about a quarter of the area left between the macros, which leaves room
-for the channels and the 256-bit buses. Trial synthesis replaces the cell estimate, and the outline is fixed at
-RTL freeze.
+The floorplan below is the trial floorplan at 3 lanes, built by the flow's scripts from the synthesized area. The
+outline is fixed at RTL freeze, which has not happened, so its figures can still change.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of aspect 3:2 with its long axis east-west. The core is 62% of the synthesized
+netlist's area, cells and macros together. At 3 lanes that gives a core of 327.2 x 218.2 um (71,379 um2) and,
+with a margin of 2.16 um on each side, a die of 331.6 x 222.5 um. The 27 macros take 33,915 um2, which leaves
+about 10,300 um2 for the synthesized cells, and placement raised the utilization to 65%.
+
+The plan's estimate at 8 lanes was 47,960 um2 of macros and about 12,000 um2 of cells, for a core of
+(47,960 + 12,000) / 0.62 = 96,700 um2, about 381 x 254 um.
+
+Macro rows
+~~~~~~~~~~
 
 Macros stand in facing pairs. The west macro of each pair is mirrored, so that the pins of both face a shared
-channel of about 7 um. The pairs stand in a north row and a south row, each 84 um tall, with a band of 86 um for
-the logic between them. A pair of ``fakeram_256x128`` is 40.5 um wide, and ``fakeram_256x64`` macros stand two
-high to make pairs of the same size. At 8 lanes each row holds seven pairs (283 um). The ``fakeram7_64x256``
-pairs (73.5 um wide) stand in an east column. The west strip, about 24 um wide, holds the host ports, intake and
-landing, so that 24 + 283 + 74 = 381 um.
+channel of 7.02 um. A pair of ``fakeram_256x128`` is 40.46 um wide, and ``fakeram_256x64`` macros stand two high
+to make pairs of the same size. The pairs stand in a north row and a south row, each 84.0 um tall, with the band
+for the logic between them. The ``fakeram7_64x256`` pairs (73.52 um wide) stand in an east column, and the rest
+of the width is the west strip. The macros keep a halo of 3.6 um east and west and 0.54 um north and south, and
+each is moved by whole rows until its M4 pins lie on the routing tracks.
+
+The chain pairs are shared between the rows so that both rows end alike. The north row takes (LANES - 1) / 2 of
+them, rounded down, after the four pool pairs, and the south row the rest, after its two stacked pairs. At 3
+lanes the north row holds five pairs and the south row four. With all three chain pairs north, the north row
+would hold seven pairs (283.2 um). With the east column (73.5 um), the 2 um kept beside it and the narrowest
+west strip that the scripts allow (14 um), that would need 372.7 um against a core of 327.2 um. As built the
+rows span 5 x 40.46 = 202.3 um, so the west strip is 327.2 - 73.52 - 202.3 - 2.0 = 49.4 um and the band
+218.2 - 2 x 84.0 = 50.2 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Contents, west to east
+     - Macros at 3 lanes, west to east
      - Orientation
-   * - west strip
-     - host port flops, intake, landing with the outstanding-read table, and the read arbiter
-     -
    * - north row
-     - frame pool (four pairs, banks 0 and 1 westmost), then the chain buffers of lanes 0 to 2
+     - frame pool (four pairs, banks 0 and 1 westmost), then the chain buffer of lane 0
      - west macro R180, east macro MX
    * - south row
-     - a stacked pair with the request FIFO, reply-post staging and reply-free cache (one place empty), a
-       stacked pair with the tracking table, then the chain buffers of lanes 3 to 7
+     - a stacked pair with the request FIFO and reply-post staging west and the reply-free cache east (one place
+       empty), a stacked pair with tracking banks 0 and 1 west and 2 and 3 east, then the chain buffers of lanes
+       1 and 2
      - west macro MY, east macro R0
-   * - band
-     - the frame walkers of all lanes in one cluster under the pool, each chain walker at its pair's channel
-       mouth, ``mqe_regs`` near the middle of its south side, the dispatch merge towards the east
-     -
    * - east column
      - reply frame buffer banks 0 and 1 (north), the dispatch FIFO (middle), reply frame buffer banks 2 and 3
-       (south), the reply engine and the back-end port flops in the gaps
+       (south)
      - north pair as the north row, the others as the south row
 
-The chain pairs are shared between the rows so that both rows end alike. The scripts find macros and ports by
-name pattern, so that a change of ``LANES`` moves them without edits.
+At 8 lanes the same rules put the chain buffers of lanes 0 to 2 in the north row and of lanes 3 to 7 in the
+south row, seven pairs (283 um) in each, with a west strip of about 24 um. The scripts find macros and ports by
+name pattern, so a change of ``LANES`` moves them without edits.
 
-Host interfaces are on the west edge and back-end interfaces on the east edge, on M4 and M6 and never in front
-of a macro. The register port, the clocks, the resets, ``scan_en``, ``test_mode`` and the scan pins are on the
-south edge on M5 and M7, with ``clk`` at the middle. Signals use M1 to M7. The 256-bit buses that cross the die
+No region holds the logic. In the trial placement the frame walkers and landing stand in the west strip, the
+chain walkers in the band, and intake, the reply engine and dispatch towards the east column.
+
+Pins
+~~~~
+
+Host interfaces (889 pins) are on the west edge and back-end interfaces (388 pins) on the east edge, on M4 and M6.
+The east column blocks M4 at the edge, so no east pin stands in front of its macros. The register port, the
+clocks, the resets, ``scan_en``, ``test_mode`` and the 64 scan pins (145 pins in all) are on the south edge on M5
+and M7, with ``clk`` within 4 um of the middle. Signals use M1 to M7, and the 256-bit buses that cross the die
 run on M5 to M7 over the macros and in the band.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` starts at the middle of the south edge. The SRAM clock pins are sinks of the same tree as the
+flops. The eight pool banks share one branch, with a root buffer at the middle of their clock pins and a leaf
+buffer beside each bank's clock pin, so that the part of the tree above the root is common to the launch and the
+capture of every walk-loop path. Each lane's two chain banks share a branch of their own, built the same way.
+Clock tree synthesis builds the rest, and gives each other macro a leaf of the flop tree. Taking the SRAM clock
+pins out of the tree and driving them from leaf nets afterwards was tried on an earlier RTL and dropped, because
+it cost walk-loop slack and added hold cells, one of them on the loop. The ``reg_clk`` tree is small and runs
+from its south-edge pin into ``mqe_regs``.
+
+After the trial tree, with placement parasitics, the skew was 19.5 ps, the clock-pin slew at TT at most 52 ps
+against the kit's 60 ps, and every port register lay within 10 ps of the mean arrival (First placement at 3 and
+4 lanes).
+
+Scan chains
+~~~~~~~~~~~
+
+Scan flops replace the plain flops after the floorplan, and 32 chains are stitched by location after global
+placement, in a serpentine over stripes of 4 um. Chains 0 to 30 hold the ``clk`` flops (17,010 in the trial, 548
+or 549 a chain), and chain 31 holds the 244 ``reg_clk`` flops, so no chain mixes clocks. No chain ends on the
+first stage of a synchronizer. The kit's scan flop has only an inverted output, so each flop's inverted output
+drives the next scan input and the chains invert. In ``shift`` and in scan capture, ``test_mode`` bypasses the
+reset synchronizers so that each reset pin acts directly on its own domain.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Setup is repaired from placement on, and hold after the clock tree and again after global routing. During hold
+repair every net between a pool or chain bank's read data and the next bank's address or enable is set
+``dont_touch``, so that the hold cells land on the short branches into the banks. A setup-only pass may then
+size and buffer those nets. The hold margin is 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial figure at 3 lanes
+     - Placement
+     - After the clock tree
+     - After global route
+   * - setup WNS at SS (ps)
+     - +9.0
+     - +32.3
+     - +37.6
+   * - hold WNS at FF (ps)
+     - -0.1 (ideal clocks)
+     - +5.6
+     - +1.6
+   * - hold into the pool's address and enable pins, FF (ps)
+     - +20.1
+     - +19.7
+     - +14.6
+   * - hold cells on the 200 worst loop paths
+     - 0
+     - 0
+     - 0
+   * - hold cells in the design
+     - 315
+     - 4,021
+     - 8,029
+   * - standard cells
+     - 83,501
+     - 88,298
+     - 92,325
+
+Global routing left an overflow of 1,021 tracks on 970 gcell edges, worst in the band under the pool (111%),
+where the chain walkers and the pool's read data meet. Detailed routing, extraction and IR drop have not been
+run (First placement at 3 and 4 lanes).
 
 Power grid and IR drop
 ----------------------
 
-M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6 straps at about 5.4 um pitch, and an M8 and
-M9 mesh at about 32 um pitch whose M9 straps are the block's supply pins. The macros' supply pins are M4 stripes
-across each macro, which the M5 straps cross and connect.
+M8 and M9 carry power only. The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide and M6 straps
+0.288 um wide at 5.4 um pitch, and an M8 and M9 mesh at 32.4 um pitch (1.0 um and 1.2 um wide) whose M9 straps
+are the block's supply pins. The M8 straps lie between M6 straps, so that the M6 pads of the M5 to M8 via stacks
+touch no other net. The macros' supply pins are M4 stripes across each macro, which the M5 straps cross and
+connect.
 
 The specification's static IR-drop limit is 3% per rail. The block is one level, so all of it is the block's. It
 is checked at the typical corner (0.70 V), which allows 21 mV on each of VDD and VSS, at the power of the
@@ -594,34 +856,46 @@ sustained workload. The analysis takes the specification's macro powers:
 
    * - Macro
      - Power
+     - Count at 3 lanes
+     - Total at 3 lanes
      - Count at 8 lanes
-     - Total
+     - Total at 8 lanes
    * - ``fakeram_256x128``
      - 3 mW
+     - 14
+     - 42 mW
      - 24
      - 72 mW
    * - ``fakeram7_64x256``
      - 3 mW
      - 6
      - 18 mW
+     - 6
+     - 18 mW
    * - ``fakeram_256x64``
      - 1.5 mW
      - 7
      - 10.5 mW
+     - 7
+     - 10.5 mW
    * - total
      -
+     - 27
+     - 70.5 mW (101 mA at 0.70 V)
      - 37
      - 100.5 mW (144 mA at 0.70 V)
 
 The macros draw about 2.1 uW/um2 over their own area, which makes the rows the densest part of the die. The
-cells' power comes from the workload's activity on the final netlist. Because the supply enters over the whole block
-through its M9 pins, most of the drop is in the straps, the via stacks and the rails.
+cells' power comes from the workload's activity on the final netlist. Because the supply enters over the whole
+block through its M9 pins, most of the drop is in the straps, the via stacks and the rails. No IR-drop analysis
+has been run yet.
 
 Threshold voltages
 ------------------
 
-Cells are LVT. SLVT cells may make up at most 25% of the cells (about 20,000 at 80,000 cells), and timing
-repair uses them on the walk loops and on port paths first.
+Cells are LVT. SLVT cells may make up at most 25% of the cells, and timing repair uses them on the walk loops and
+on port paths first. The trial layout had 4.8% SLVT after placement and 7.5% after global routing. The clock
+gate cell is the LVT ``ICGx1_ASAP7_75t_L``, and no RVT cell is used.
 
 Functional ECO
 --------------
@@ -635,22 +909,24 @@ built and signed off.
 
 The change is estimated at about 100 gates and one flop per lane. In each walker the end condition loses its
 chain-offset term. A new flop per lane is set when a walk ends at an end-of-list element with a nonzero chain
-offset, cleared when the lane starts a walk, and drives that lane's input of the spare bit at the tracking write.
-Read as 100 gates in all, the change adds about 108 cells at 8 lanes and leaves about 290 cells for moves within
-the 400 that may be added or moved. Read as 100 gates per lane, it would add 808 cells and break that limit, so
-the first ECO trial must count its cells.
+offset, cleared when the lane starts a walk, and drives the early-end bit of that lane's descriptors. Read as 100
+gates in all, the change adds 100 + LANES cells, 103 at 3 lanes, and leaves about 297 for moves within the 400
+that may be added or moved. Read as 100 gates per lane, it adds 101 x LANES cells, which is 303 at 3 lanes and
+still fits, but 808 at 8 lanes. The first ECO trial must count its cells.
 
 The base design prepares the change in three ways:
 
-- The spare bit's column of the tracking write keeps one input per lane, tied low and kept through synthesis,
-  so that the ECO only reconnects those inputs.
-- Placement room is left beside each walker.
+- Each walker's descriptor entry carries an early-end bit, tied low in the base. Dispatch passes it with the
+  request's last descriptor into bit 49 of the tracking entry, and the reply engine copies that bit into the
+  reply. The registers on that path are kept by name through synthesis, so the ECO only drives the bits.
 - The walk loop keeps 40 ps of slack at base sign-off. The change adds one load to the end-of-list net and
   removes one gate from the end condition, so 40 ps covers it.
+- Placement room beside each walker was planned, and no region keeps it yet.
 
-The base already frees a half only when its walk has ended and its read's last beat has landed, and discards a
-segment fault for a walk that has ended. Only the ECO revision exercises these rules, so the base's coverage
-excludes them for that reason.
+Because a segment read is issued only when the walk reaches the chain element that names it, an ECO walk that
+ends early has no segment read outstanding. The rules that free a half only once its walk has ended and its
+read has landed, and that discard a segment fault for a walk that has ended, are kept, and no revision
+exercises them.
 
 Frozen for the ECO are the macro placement, the clock tree and the pin positions. At most 400 cells may be added
 or moved, and each new flop joins the clock leaf of its lane's walker and the scan chain that passes it. The ECO
@@ -677,49 +953,84 @@ interface's rules, and compares every transaction with the model. Its runs are n
      - Traffic
      - Figure
    * - ``+test=workload``
-     - sustained unchained requests of 1 to 4 elements (2.5 on average), with one 2-cycle drop of
-       ``be_desc_ready`` every 1,000 cycles
+     - 2,000 unchained requests of 1 to 4 elements over the 1,024 IDs, with one 2-cycle drop of
+       ``be_desc_ready`` at the 1,100th request
      - ``unchained_interval``
    * - ``+test=chained``
-     - chained requests with ``E`` = 2 and ``L`` = 24, posted faster than the engine takes them, with a watchdog
-       on ``host_cpl_ready`` low for 2,000 cycles and a check that every ID is replied to exactly once
+     - 400 chained requests with ``E`` = 2 and ``L`` = 24, posted as fast as the engine takes posts, far faster
+       than it completes them
      - ``chained_interval``
+   * - ``+test=pool``
+     - 700 requests, every third chained, with ``CONTROL`` at 0x1FF and ``be_desc_ready`` low until 1,680
+       completion beats have landed or cycle 8,000, so that the pool fills and frames are discarded and read again
+     -
    * - ``+test=latency``
-     - single unchained requests, each on an idle engine
+     - 24 single requests, each on an idle engine: unchained of 1 to 7 elements, one chained and one without data
      - ``idle_latency``
-   * - ``+test=reset``
-     - each reset alone and both together, at the minimum length, from a random start state, in mid-traffic, in
-       every cycle of a register access that crosses the clocks and with every input valid held high, then an
-       access in the first cycle after each reset ends and the same IDs posted again
+   * - ``+test=registers``
+     - reset values, every register written and read back, writes to read-only and unmapped addresses,
+       back-to-back accesses, and the counters after a refused post, a header fault, a bad chain element, a
+       back-end status and two unknown tags
      -
    * - ``+test=errors``
-     - every fault of the interface's fault table, unknown tags, short and long reads
+     - every fault of the interface's fault table: failed, error-ended, short and long frame reads and segment
+       reads (first and second segment), header chain offsets 8, 9 and 255, chain elements of length 0, 65 and
+       200 or with a next offset past the segment's end, a bad chain element in a second segment, a reused ID
+       and five unknown tags
      -
-   * - ``+test=directed``
-     - no-data requests, a reused ID, 256 reply-free posts before a request, all 1,024 IDs posted at once,
-       two-segment lists under back-end back-pressure, long segments, a ring wrap, the registers and counters
+   * - ``+test=flow``
+     - the walk rules (end of list before a chain element, in a segment, behind a failed segment read, no-data
+       requests, chain offsets 1 and 7, segment lengths 1, 63 and 64), 48 two-segment chains that reuse slots
+       and halves, six two-segment chains under a 1,500-cycle stall of ``be_desc_ready``, one request after 300
+       reply-free posts, and 1,400 posts over the 1,024 IDs with the request FIFO full while replies go on
+     -
+   * - ``+test=resets``
+     - each reset alone and both together at the minimum length in mid-traffic, a core reset between the beats
+       of a reply frame and between two descriptors, a core reset with every input valid held, each reset and
+       both together in every ``reg_clk`` cycle of a counter read, the register reset in every cycle of a
+       register write, both resets with ``test_mode`` set, and the same IDs posted again after each
+     -
+   * - ``+test=mixed``
+     - 900 requests of every kind with random back-pressure on ``host_rd_``, ``host_wr_`` and ``be_desc_``, random
+       back-end delays, long stalls and random ``CONTROL`` writes
      -
 
-Every run prints ``FIGURE lanes N``. Each of the other figures is printed by its own run only, and the locked
-goals hold ``unchained_interval`` to at most 4.0, ``chained_interval`` x 4 x ``lanes`` / 1,280 to at most 1.0,
-and ``idle_latency`` to at most 8. The workload run also gives the activity for the power and IR-drop analysis.
+Every run starts with both resets and prints ``FIGURE lanes N`` from ``IDENT``. Each of the other figures is
+printed by its own run only, and the locked goals hold ``unchained_interval`` to at most 4.0,
+``chained_interval`` x 4 x ``lanes`` / 1,280 to at most 1.0, and ``idle_latency`` to at most 8. The sign-off
+bench runs the default ``LANES`` = 3 only. The workload run also gives the activity for the power and IR-drop
+analysis. Every run fails on any of these:
+
+- a transfer from the fourth edge into a reset to the fourth edge after it,
+- an unknown valid or ready output after reset,
+- ``host_cpl_ready`` low outside reset, or a completion beat held for 2,000 cycles,
+- ``host_post_ready`` low for more than 16 cycles,
+- ``host_free_ready`` low for more than 16 cycles with fewer than 256 addresses unused,
+- ``reg_ack`` without ``reg_req``, or high in two cycles in a row,
+- no reply for 20,000 cycles while requests are in use.
 
 The models and figures follow these rules:
 
-- The host model ends a segment read's last beat exactly 1,280 cycles after the read was taken, and answers a
-  frame read no earlier than that, in the first gap on the completion channel. A segment that would overlap an
-  earlier one follows it.
-- The back-end model completes each request 32 cycles after its last descriptor, and holds ``be_desc_ready`` high
-  except where a run drops it.
-- An interval figure is the mean spacing of reply descriptors over the steady part of the run. It starts at
-  the first reply after cycle 3,840 (three host round trips) and spans a whole number of rounds of 4 x LANES replies
-  (at least eight), so that the slot pattern does not bias it.
+- The host model answers reads in the order taken, each so that its last beat is taken 1,280 cycles after the
+  read was taken, or later when the completion channel is busy.
+- The back-end model completes each request 8 cycles after its last descriptor, except where a run sets other
+  delays, and holds ``be_desc_ready`` high except where a run drops it.
+- An interval figure is the mean spacing of the requests' last descriptors over a window of requests. The
+  workload run takes the worse of requests 400 to 1,099 and 1,099 to 1,800, and the chained run requests 100
+  to 360.
 - ``idle_latency`` is the largest latency over the requests of its run, counted as in Latency.
 
-Each restructuring of the walk loop, in the RTL or the placement, must keep port behaviour cycle-exact. A
-project script runs the sustained workload in the simulator with a recorder of every port in every cycle, on the
-RTL and on the final netlist, and compares the trace with the one from before the change. The sign-off bench
-writes no files, so this script stands outside it. It does not exist yet.
+The chained window must span a whole number of rounds of 4 x LANES requests, so that the slot pattern does not
+bias it. The present window of 260 requests is 21.7 rounds at 3 lanes and 8.1 at 8. The slots of a round turn
+over close together, so a part round at the ends can move the figure by up to one slot's cycle divided by the
+window, 1,273 / 260 or about 5 cycles, which is more than the margin at 3 lanes. The testbench measured 39.262
+at 8 lanes on an earlier RTL, below the 1,273 / 32 = 39.8 that the slots allow, which shows the bias.
+
+Each restructuring of the walk loop, in the RTL or the placement, must keep port behaviour cycle-exact. The
+testbench prints every port transfer with its cycle under ``+trace``, and a project script compares two such
+traces and fails on an empty one. It must run on the sustained workload on the RTL and on the final netlist,
+against the trace from before the change. No make target runs it yet. The sign-off bench writes no files, so
+this comparison stands outside it.
 
 The machine's sign-off command (``signoff run`` on the block's configuration, and on the ECO's) is the project's
 sign-off. It runs the testbench on the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
@@ -727,19 +1038,21 @@ both modes at the slow and fast corners, the layout checks, static IR drop, DRC 
 scripts cover the rest:
 
 - a floorplan and scan rules check on the placed design and the flow's settings (utilization, outline aspect and
-  axis, keep-outs, pin sides, macro orientation, chains, routing layers),
-- a scan shift simulation through every chain,
-- a short four-state simulation in which no control output is unknown after reset,
-- the share of SLVT cells in the final netlist.
+  axis, keep-outs, pin sides, macro orientation, chains, routing layers and the share of SLVT cells), which
+  exists and runs in CI,
+- a scan shift simulation through every chain, which is not in the repository yet,
+- a short four-state simulation in which no control output is unknown after reset, which is not in the
+  repository yet,
+- a check that write data into the two macro types without write-data checks arrives no later than their
+  address, which does not exist yet.
 
-The block is flat, so no timing script across a hierarchy is needed. Three checks that this specification calls
-for do not exist yet: the port trace comparison above, a check that write data into the two macro types without
-write-data checks arrives no later than their address, and a run of the chained workload at LANES = 3, which
-needs its own build because the sign-off bench may not override parameters.
+The block is flat, so no timing script across a hierarchy is needed.
 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. It is frozen when the trial placement of the pool and the walkers shows the walk loop
-within its budget with the ECO's 40 ps kept, and trial synthesis has given the cell area. The outline derived
-from that area is then fixed and joins the locked limits.
+The RTL is not frozen yet. Trial synthesis has given the cell area at 3 lanes, and the trial layout shows the walk
+loop at +40.1 ps after global routing, which is the 40 ps that the ECO needs with nothing to spare, before
+detailed routing and extraction. The RTL is frozen when the routed and extracted trial shows the walk loop within
+its budget with the 40 ps kept. The outline derived from the synthesized area is then fixed and joins the locked
+limits.

@@ -1,6 +1,6 @@
 include = "signoff/mqe.limits.toml"
 design = "design.json"
-# about 80,000 cells and 37 macros in one level, so every tool gets twice its usual time
+# about 80,000 cells and 27 macros in one level, so every tool gets twice its usual time
 patience = 2
 
 [vars]
