@@ -1,0 +1,105 @@
+SIMULATOR = poppy
+EQUIVALENCE_TOOL = tools/equiv.sh
+CHECKS = build/checks
+CHECK_THREADS = 4
+
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/mqe/base
+SRAM_MODELS = sram/fakeram_256x128.v sram/fakeram_256x64.v sram/fakeram7_64x256.v
+CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
+SIMULATE = $(SIMULATOR) sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
+
+XCHECK_SEEDS ?= 1 2 3
+SCAN_NETLIST ?= $(CHECKS)/netlist/3_place.v
+SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.tsv
+EQUIV_NETLIST ?= $(CHECKS)/netlist/3_place.v
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_RTL ?= $(RTL_FILES)
+
+.PHONY: xcheck xcheck-bad xcheck-netlist scan-check scan-check-bad equiv-check equiv-check-bad
+
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell -o $@
+
+# netlists written from the flow's databases, read-only
+$(CHECKS)/netlist/%.v: $(FLOW_RESULTS)/%.odb scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DB=$< NETLIST=$@ $(LAYOUT_TOOL) -exit -no_splash -threads $(CHECK_THREADS) scripts/write_netlist.tcl \
+	  > $(CHECKS)/netlist/$*.log 2>&1
+
+# four-state reset check: RTL from an unknown start, every seed must pass
+xcheck: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/xcheck
+	failed=0; for seed in $(XCHECK_SEEDS); do \
+	  log=$(CHECKS)/xcheck/rtl_seed$$seed.log; status=0; \
+	  $(SIMULATE) --top mqe_xcheck_tb -G LANES=$(LANES) --seed $$seed $(RTL_FILES) $(SRAM_MODELS) -v $(CELL_MODELS) \
+	    tb/mqe_xcheck_tb.sv > $$log 2>&1 || status=$$?; \
+	  grep -m 3 '^ERROR' $$log; grep -E '^(xcheck|XCHECK)' $$log | sort -u; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $$log; then echo "seed $$seed: FAIL (exit $$status, $$log)"; failed=1; \
+	  else echo "seed $$seed: PASS"; fi; \
+	done; test $$failed -eq 0
+
+# bad input: be_desc_valid without its reset must show as unknown
+xcheck-bad: $(CELL_MODELS)
+	rm -rf $(CHECKS)/xcheck_bad
+	mkdir -p $(CHECKS)/xcheck_bad/rtl
+	cp $(RTL_FILES) $(CHECKS)/xcheck_bad/rtl/
+	sed -z -E -f tests/cases/xcheck_bad/drop_valid_reset.sed rtl/mqe_dispatch.sv > $(CHECKS)/xcheck_bad/rtl/mqe_dispatch.sv
+	! cmp -s rtl/mqe_dispatch.sv $(CHECKS)/xcheck_bad/rtl/mqe_dispatch.sv
+	log=$(CHECKS)/xcheck_bad/rtl.log; status=0; \
+	$(SIMULATE) --top mqe_xcheck_tb -G LANES=$(LANES) --seed 1 $(addprefix $(CHECKS)/xcheck_bad/,$(RTL_FILES)) \
+	  $(SRAM_MODELS) -v $(CELL_MODELS) tb/mqe_xcheck_tb.sv > $$log 2>&1 || status=$$?; \
+	grep -m 3 -E '^ERROR' $$log; grep -E '^XCHECK' $$log | sort -u; \
+	test $$status -ne 0 && grep -q 'be_desc_valid x' $$log
+
+# the same bench on the placed netlist, where scan_out comes from the chains' last flops
+xcheck-netlist: $(SCAN_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS)/xcheck
+	log=$(CHECKS)/xcheck/netlist.log; status=0; \
+	$(SIMULATE) --top mqe_xcheck_tb -D GATE_LEVEL -nospecify --seed 1 $(SCAN_NETLIST) $(SRAM_MODELS) \
+	  -v $(CELL_MODELS) tb/mqe_xcheck_tb.sv > $$log 2>&1 || status=$$?; \
+	grep -m 3 '^ERROR' $$log; grep -E '^(xcheck|XCHECK)' $$log | sort -u; \
+	test $$status -eq 0 && grep -qx 'XCHECK PASS' $$log
+
+# scan shift through all 32 chains, test_mode and scan_en at 1
+scan-check: $(SCAN_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) -o $(CHECKS)/scan/scan_shift_tb.sv
+	log=$(CHECKS)/scan/shift.log; status=0; \
+	$(SIMULATE) --top scan_shift_tb -nospecify $(CHECKS)/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SRAM_MODELS) \
+	  -v $(CELL_MODELS) > $$log 2>&1 || status=$$?; \
+	grep -m 6 -E '^ERROR' $$log; grep -E '^SCAN' $$log | sort -u; \
+	test $$status -eq 0 && grep -q '^SCAN PASS' $$log
+
+# bad inputs: two links between chains 3 and 17 swapped, and chain 9 cut; exactly those chains must fail
+scan-check-bad: $(SCAN_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan_bad
+	python3 tests/cases/scan_bad/break_chain.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --swap 3:200 17:300 -o $(CHECKS)/scan_bad/swapped.v
+	python3 tests/cases/scan_bad/break_chain.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --cut 9:100 -o $(CHECKS)/scan_bad/cut.v
+	for case in swapped:3,17 cut:9; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=$(CHECKS)/scan_bad/$$name.log; status=0; \
+	  python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(CHECKS)/scan_bad/$$name.v \
+	    -o $(CHECKS)/scan_bad/$$name.sv || exit 1; \
+	  $(SIMULATE) --top scan_shift_tb -nospecify $(CHECKS)/scan_bad/$$name.sv $(CHECKS)/scan_bad/$$name.v \
+	    $(SRAM_MODELS) -v $(CELL_MODELS) > $$log 2>&1 || status=$$?; \
+	  failing=$$(grep -E '^chain [0-9]+: .*, [1-9][0-9]* wrong$$' $$log | sed -E 's/^chain ([0-9]+):.*/\1/' | paste -sd,); \
+	  grep -E '^SCAN' $$log | sort -u; echo "$$name: chains failing $$failing, expected $$expected"; \
+	  test $$status -ne 0 && grep -q '^SCAN FAIL' $$log && test "$$failing" = "$$expected" || exit 1; \
+	done
+
+# equivalence of the flow's last netlist with the RTL; only eqcheck's exit 0 passes
+equiv-check: $(EQUIV_NETLIST)
+	PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(CHECK_THREADS) \
+	$(EQUIVALENCE_TOOL) $(CHECKS)/equiv $(EQUIV_NETLIST) $(EQUIV_HINTS) $(LANES) $(EQUIV_RTL) \
+	  > $(CHECKS)/equiv.log 2>&1; status=$$?; cat $(CHECKS)/equiv.log; test $$status -eq 0
+
+# bad input: one AND2 gate of the dispatch unit turned into an OR2 must be found
+equiv-check-bad: $(EQUIV_NETLIST)
+	mkdir -p $(CHECKS)/equiv_bad_netlist
+	python3 tests/cases/equiv_bad/change_gate.py $(EQUIV_NETLIST) -o $(CHECKS)/equiv_bad_netlist/changed.v
+	PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_THREADS=$(CHECK_THREADS) \
+	$(EQUIVALENCE_TOOL) $(CHECKS)/equiv_bad $(CHECKS)/equiv_bad_netlist/changed.v $(EQUIV_HINTS) $(LANES) \
+	  $(EQUIV_RTL) > $(CHECKS)/equiv_bad.log 2>&1; status=$$?; cat $(CHECKS)/equiv_bad.log; test $$status -ne 0
+	grep -q 'not equivalent, eqcheck exit 1' $(CHECKS)/equiv_bad.log
