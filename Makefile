@@ -9,6 +9,7 @@ FLOW_SDC = constraints/mqe_flow.sdc
 LAYOUT_INPUTS = $(filter-out flow/place_checks.tcl flow/picture.tcl flow/write_def.tcl,$(sort $(wildcard flow/*.tcl flow/*.mk constraints/*.sdc))) flow/config.mk
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan place cts route final picture clean FORCE
 .PHONY: ci ci-function ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
