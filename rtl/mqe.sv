@@ -1,7 +1,7 @@
 module mqe
   import mqe_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 3
 ) (
   input  logic clk,
   input  logic rst_n,

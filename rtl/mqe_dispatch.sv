@@ -35,13 +35,24 @@ module mqe_dispatch
   logic [255:0] formatted;
   logic can_take;
 
-  // output buffer, entry 0 at the port
+  // output buffer and port register
   logic [OUT_DEPTH-1:0][255:0] out_data;
+  logic [1:0] out_stored;
+  logic [1:0] out_ahead;
   logic [1:0] out_count;
-  logic out_take;
+  logic out_skip;
   logic out_write;
+  logic out_append;
   logic [255:0] out_write_data;
   logic out_clk;
+  logic [255:0] port_next;
+  logic port_next_valid;
+  logic port_load;
+  logic port_clk;
+  logic desc_held;
+  logic desc_ready_q;
+  logic desc_valid_q;
+  logic desc_taken;
 
   // the macro ring and its write buffer
   logic [7:0] ring_write;
@@ -214,23 +225,29 @@ module mqe_dispatch
     end
   end
 
-  // output buffer
-  assign out_take = be_desc_valid && be_desc_ready;
+  // Output buffer behind the port register. be_desc_ready loads only the port register, and
+  // everything else sees it one cycle late through desc_ready_q. A descriptor taken into the port
+  // register leaves the buffer one cycle later, so out_skip marks a head entry already at the port.
+  assign desc_taken = desc_valid_q && desc_ready_q;
+  assign out_skip = desc_taken && desc_held;
+  assign out_ahead = out_stored - 2'(out_skip);
+  assign out_count = 2'(desc_held) + out_ahead;
   assign out_write = reading || (merge_valid && bypass);
   assign out_write_data = reading ? (reading_odd ? odd_read_data : even_read_data) : formatted;
+  assign out_append = out_write && desc_held;
 
   mqe_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_write || out_take),
+    .enable      (out_append || out_skip),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
     for (int i = 0; i < OUT_DEPTH; i++) begin
-      if (out_write && (2'(i) == out_count - 2'(out_take))) begin
+      if (out_append && (2'(i) == out_ahead)) begin
         out_data[i] <= out_write_data;
-      end else if (out_take && (i < OUT_DEPTH - 1)) begin
+      end else if (out_skip && (i < OUT_DEPTH - 1)) begin
         out_data[i] <= out_data[i + 1];
       end
     end
@@ -238,20 +255,42 @@ module mqe_dispatch
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_count <= '0;
+      out_stored <= '0;
     end else begin
-      out_count <= out_count + 2'(out_write) - 2'(out_take);
+      out_stored <= out_ahead + 2'(out_append);
+    end
+  end
+
+  // port register
+  assign port_next_valid = (out_ahead != 2'd0) || out_write;
+  assign port_next = (out_ahead != 2'd0) ? out_data[out_skip] : out_write_data;
+  assign port_load = be_desc_ready || !desc_held;
+
+  mqe_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load && port_next_valid),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    be_desc_data <= port_next;
+  end
+
+  // desc_held is a copy of be_desc_valid for the logic, so that the port flop drives the port alone
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      be_desc_valid <= 1'b0;
+      desc_held <= 1'b0;
+    end else if (port_load) begin
+      be_desc_valid <= port_next_valid;
+      desc_held <= port_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!port_reset_n) begin
-      be_desc_valid <= 1'b0;
-    end else begin
-      be_desc_valid <= (out_count + 2'(out_write) - 2'(out_take)) != 2'd0;
-    end
+    desc_ready_q <= be_desc_ready;
+    desc_valid_q <= desc_held;
   end
-
-  assign be_desc_data = out_data[0];
 
 endmodule

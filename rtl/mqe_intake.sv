@@ -57,6 +57,8 @@ module mqe_intake
 
   // post check: port flop, row of the table, decision
   logic active;
+  logic post_valid_q;
+  logic post_ready_q;
   logic arrive_valid;
   logic [ID_BITS-1:0] arrive_id;
   logic [31:0] arrive_frame_index;
@@ -119,14 +121,15 @@ module mqe_intake
   logic [READ_DEPTH-1:0][31:0] read_frame_index;
   logic read_pop;
 
-  // port flops, with room kept for every post already in the check
+  // Port flops, with room kept for every post already in the check. A post is seen one cycle
+  // after it is taken, so the ready also keeps room for a post in each cycle in which it is high.
   assign accept_count_next = accept_count + 3'(check_accept) - 3'(post_accept);
 
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       host_post_ready <= 1'b0;
     end else begin
-      host_post_ready <= active && (accept_count_next + 3'(host_post_valid && host_post_ready) + 3'(arrive_valid)
+      host_post_ready <= active && (accept_count_next + 3'(host_post_ready) + 3'(arrive_valid)
                                     < 3'(ACCEPT_DEPTH));
     end
   end
@@ -134,14 +137,21 @@ module mqe_intake
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
-      arrive_valid <= 1'b0;
       check_valid <= 1'b0;
     end else begin
       active <= 1'b1;
-      arrive_valid <= host_post_valid && host_post_ready;
       check_valid <= arrive_valid;
     end
   end
+
+  // The input flops have no reset. The copy of the ready is cleared at the edge that clears the
+  // logic, so a post is seen only while the logic runs.
+  always_ff @(posedge clk) begin
+    post_valid_q <= host_post_valid;
+    post_ready_q <= host_post_ready;
+  end
+
+  assign arrive_valid = post_valid_q && post_ready_q;
 
   always_ff @(posedge clk) begin
     arrive_id <= host_post_data[9:0];

@@ -58,6 +58,8 @@ module mqe_landing
 
   // input flops
   logic active;
+  logic cpl_valid_q;
+  logic cpl_ready_q;
   logic input_valid;
   logic [255:0] input_data;
   logic [11:0] input_tag;
@@ -81,6 +83,9 @@ module mqe_landing
   logic [ID_BITS-1:0] cleared_id;
   logic [CONTEXTS-1:0] half_outstanding;
   logic [CONTEXTS-1:0][5:0] half_expected;
+  logic tag_outstanding;
+  logic [5:0] tag_expected;
+  logic input_outstanding;
 
   // read in progress
   logic read_frame;
@@ -160,18 +165,22 @@ module mqe_landing
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
-      input_valid <= 1'b0;
       expect_first <= 1'b1;
     end else begin
       active <= 1'b1;
-      input_valid <= host_cpl_valid && host_cpl_ready;
       if (input_valid) begin
         expect_first <= input_last;
       end
     end
   end
 
+  // The input flops have no reset. The copy of the ready is cleared at the edge that clears the
+  // logic, so a beat is seen only while the logic runs.
+  assign input_valid = cpl_valid_q && cpl_ready_q;
+
   always_ff @(posedge clk) begin
+    cpl_valid_q <= host_cpl_valid;
+    cpl_ready_q <= host_cpl_ready;
     input_data <= host_cpl_data;
     input_tag <= host_cpl_tag;
     input_last <= host_cpl_last;
@@ -207,6 +216,23 @@ module mqe_landing
   assign tag_frame = (beat_tag[11:10] == TAG_FRAME);
   assign tag_segment = beat_tag[11] && (beat_tag[10:7] == 4'd0) && (beat_tag[6:3] < 4'(LANES));
   assign tag_context = beat_tag[CONTEXT_BITS-1:0];
+
+  // The context field can hold more codes than there are contexts, so the tables are read by
+  // comparison and a code past the last context reads 0.
+  always_comb begin
+    tag_outstanding = 1'b0;
+    tag_expected = '0;
+    input_outstanding = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (tag_context == CONTEXT_BITS'(c)) begin
+        tag_outstanding = half_outstanding[c];
+        tag_expected = half_expected[c];
+      end
+      if (input_tag[CONTEXT_BITS-1:0] == CONTEXT_BITS'(c)) begin
+        input_outstanding = half_outstanding[c];
+      end
+    end
+  end
   assign frame_bit = beat_row[beat_tag[4:0]] && !(cleared_valid && (cleared_id == beat_tag[9:0]));
 
   assign header_chain_offset = beat_data[7:0];
@@ -217,12 +243,12 @@ module mqe_landing
   always_comb begin
     if (beat_first) begin
       now_frame = tag_frame && frame_bit;
-      now_segment = tag_segment && half_outstanding[tag_context];
+      now_segment = tag_segment && tag_outstanding;
       now_header_fault = now_frame && header_fault;
       now_accept = now_frame && !header_fault && resources && !beat_error;
       now_discard = now_frame && !header_fault && !resources && !beat_error;
       now_beat = 6'd0;
-      now_expected = now_frame ? 6'd4 : half_expected[tag_context];
+      now_expected = now_frame ? 6'd4 : tag_expected;
       now_id = beat_tag[9:0];
       now_slot = slot_candidate;
       now_lane = now_segment ? beat_tag[6:3] : lane_candidate;
@@ -323,7 +349,7 @@ module mqe_landing
 
   // the first beat of a segment returns its walk slot's credit straight from the input flop
   assign input_segment = input_valid && expect_first && input_tag[11] && (input_tag[10:7] == 4'd0)
-                         && half_outstanding[input_tag[CONTEXT_BITS-1:0]];
+                         && input_outstanding;
 
   always_ff @(posedge clk) begin
     started_context <= input_tag[2:0];

@@ -33,8 +33,18 @@ module mqe_read_arbiter
   read_request_t picked;
 
   logic [1:0][127:0] out_data;
+  logic [1:0] out_stored;
+  logic [1:0] out_ahead;
   logic [1:0] out_count;
-  logic out_take;
+  logic out_skip;
+  logic out_append;
+  logic [127:0] port_next;
+  logic port_next_valid;
+  logic port_load;
+  logic rd_held;
+  logic rd_ready_q;
+  logic rd_valid_q;
+  logic rd_taken;
 
   // walkers and intake in turn
   assign room = (out_count < 2'd2);
@@ -92,34 +102,57 @@ module mqe_read_arbiter
     end
   end
 
-  // two-entry output buffer
-  assign out_take = host_rd_valid && host_rd_ready;
+  // Two-entry buffer behind the port register. host_rd_ready loads only the port register, and
+  // everything else sees it one cycle late through rd_ready_q. A request taken into the port
+  // register leaves the buffer one cycle later, so out_skip marks a head entry already at the port.
+  assign rd_taken = rd_valid_q && rd_ready_q;
+  assign out_skip = rd_taken && rd_held;
+  assign out_ahead = out_stored - 2'(out_skip);
+  assign out_count = 2'(rd_held) + out_ahead;
+  assign out_append = chosen && rd_held;
 
   always_ff @(posedge clk) begin
-    if (out_take) begin
+    if (out_skip) begin
       out_data[0] <= out_data[1];
     end
-    if (chosen) begin
-      out_data[out_count - 2'(out_take)] <= picked;
+    if (out_append) begin
+      out_data[out_ahead[0]] <= picked;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_count <= '0;
+      out_stored <= '0;
     end else begin
-      out_count <= out_count + 2'(chosen) - 2'(out_take);
+      out_stored <= out_ahead + 2'(out_append);
+    end
+  end
+
+  // port register
+  assign port_next_valid = (out_ahead != 2'd0) || chosen;
+  assign port_next = (out_ahead != 2'd0) ? out_data[out_skip] : picked;
+  assign port_load = host_rd_ready || !rd_held;
+
+  always_ff @(posedge clk) begin
+    if (port_load && port_next_valid) begin
+      host_rd_req <= port_next;
+    end
+  end
+
+  // rd_held is a copy of host_rd_valid for the logic, so that the port flop drives the port alone
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      host_rd_valid <= 1'b0;
+      rd_held <= 1'b0;
+    end else if (port_load) begin
+      host_rd_valid <= port_next_valid;
+      rd_held <= port_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!port_reset_n) begin
-      host_rd_valid <= 1'b0;
-    end else begin
-      host_rd_valid <= (out_count + 2'(chosen) - 2'(out_take)) != 2'd0;
-    end
+    rd_ready_q <= host_rd_ready;
+    rd_valid_q <= rd_held;
   end
-
-  assign host_rd_req = out_data[0];
 
 endmodule

@@ -27,6 +27,7 @@ module mqe_regs #(
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
+    ACK,
     SKIP
   } state_t;
 
@@ -87,9 +88,9 @@ module mqe_regs #(
     endcase
   end
 
-  // access sequence
-  // The request flop still holds the finished access in the cycle after an acknowledge, so the
-  // sequence skips that cycle.
+  // Access sequence. The request flops hold the finished access in the cycle of the acknowledge
+  // and in the cycle after it, since the handshake edge samples it once more, so the sequence
+  // skips both cycles.
   always_ff @(posedge reg_clk) begin
     if (!reg_port_reset_n) begin
       reg_ack <= 1'b0;
@@ -117,7 +118,7 @@ module mqe_regs #(
           if (req_q) begin
             if (write_q || !counter_address) begin
               reg_rdata <= write_q ? 32'd0 : local_data;
-              state <= SKIP;
+              state <= ACK;
             end else if (!counter_ack_sync) begin
               counter_request <= 1'b1;
               counter_select <= addr_q[4:2];
@@ -129,8 +130,11 @@ module mqe_regs #(
           if (counter_ack_sync || !core_running_sync) begin
             reg_rdata <= (counter_ack_sync && core_running_sync) ? {16'd0, counter_hold} : 32'd0;
             counter_request <= 1'b0;
-            state <= SKIP;
+            state <= ACK;
           end
+        end
+        ACK: begin
+          state <= SKIP;
         end
         default: begin
           state <= IDLE;

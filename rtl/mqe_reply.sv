@@ -60,18 +60,35 @@ module mqe_reply
   logic active;
 
   // back-end completions
+  logic cpl_valid_q;
+  logic cpl_ready_q;
+  logic [127:0] cpl_input;
+  logic cpl_arrived;
+  logic [1:0] cpl_stored;
   logic [1:0] cpl_count;
   logic [1:0][127:0] cpl_data;
-  logic cpl_push;
+  // bits 15:10 and 31:24 of a completion are reserved and ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] cpl_head;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic cpl_pop;
-  logic [1:0] cpl_count_next;
+  logic cpl_shift;
+  logic cpl_store;
 
   // reply-free posts
+  logic free_valid_q;
+  logic free_ready_q;
+  logic [63:0] free_input;
+  logic free_arrived;
+  logic [1:0] free_stored;
   logic [1:0] free_count;
   logic [1:0][63:0] free_data;
-  logic free_push;
+  logic [63:0] free_head;
   logic free_pop;
-  logic [1:0] free_count_next;
+  logic free_shift;
+  logic free_store;
+  logic [8:0] free_held;
+  logic [8:0] free_held_next;
   logic [7:0] cache_write;
   logic [7:0] cache_read;
   logic [8:0] cache_stored;
@@ -143,25 +160,41 @@ module mqe_reply
   logic gather_emit;
   logic gather_fits;
 
-  // output buffer
+  // output buffer and port register
   beat_t [OUT_DEPTH-1:0] out_queue;
+  logic [1:0] out_stored;
+  logic [1:0] out_ahead;
   logic [1:0] out_count;
-  logic out_take;
+  logic out_skip;
   logic out_write;
+  logic out_append;
   beat_t out_write_beat;
   beat_t frame_out_beat;
   beat_t descriptor_beat;
   logic out_clk;
+  beat_t port_beat;
+  beat_t port_next;
+  logic port_next_valid;
+  logic port_load;
+  logic port_clk;
+  logic wr_held;
+  logic wr_ready_q;
+  logic wr_valid_q;
+  logic wr_taken;
+  logic [3:0] release_mask;
   logic [3:0] release_error;
 
-  // port flops
+  // Port flops. A transfer at the port is seen one cycle later, through the input flops, so each
+  // ready keeps room for a transfer in the cycle in which it is high. The reply-free ready also
+  // counts every address held and unused, which is at most the 256 entries of the cache.
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       be_cpl_ready <= 1'b0;
       host_free_ready <= 1'b0;
     end else begin
-      be_cpl_ready <= active && (cpl_count_next < 2'd2);
-      host_free_ready <= active && (free_count_next < 2'd2);
+      be_cpl_ready <= active && (cpl_count - 2'(cpl_pop) + 2'(be_cpl_ready) < 2'd2);
+      host_free_ready <= active && (free_count - 2'(free_pop) + 2'(host_free_ready) < 2'd2)
+                         && (10'(free_held_next) + 10'(host_free_ready) < 10'd256);
     end
   end
 
@@ -173,45 +206,73 @@ module mqe_reply
     end
   end
 
-  // completion input buffer
-  assign cpl_push = be_cpl_valid && be_cpl_ready;
-  assign cpl_count_next = cpl_count + 2'(cpl_push) - 2'(cpl_pop);
+  // The input flops have no reset. The copies of the readies are cleared at the edge that clears
+  // the logic, so a transfer is seen only while the logic runs.
+  always_ff @(posedge clk) begin
+    cpl_valid_q <= be_cpl_valid;
+    free_valid_q <= host_free_valid;
+    cpl_ready_q <= be_cpl_ready;
+    cpl_input <= be_cpl_data;
+    free_ready_q <= host_free_ready;
+    free_input <= host_free_data;
+  end
+
+  // completion buffer, with the input flop as its last entry
+  assign cpl_arrived = cpl_valid_q && cpl_ready_q;
+  assign cpl_count = cpl_stored + 2'(cpl_arrived);
+  assign cpl_head = (cpl_stored != 2'd0) ? cpl_data[0] : cpl_input;
+  assign cpl_shift = cpl_pop && (cpl_stored != 2'd0);
+  assign cpl_store = cpl_arrived && !(cpl_pop && (cpl_stored == 2'd0));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      cpl_count <= '0;
+      cpl_stored <= '0;
     end else begin
-      cpl_count <= cpl_count_next;
+      cpl_stored <= cpl_count - 2'(cpl_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cpl_pop) begin
+    if (cpl_shift) begin
       cpl_data[0] <= cpl_data[1];
     end
-    if (cpl_push) begin
-      cpl_data[cpl_count - 2'(cpl_pop)] <= be_cpl_data;
+    if (cpl_store) begin
+      cpl_data[cpl_stored - 2'(cpl_shift)] <= cpl_input;
     end
   end
 
-  // reply-free input buffer and cache
-  assign free_push = host_free_valid && host_free_ready;
-  assign free_count_next = free_count + 2'(free_push) - 2'(free_pop);
+  // reply-free buffer, with the input flop as its last entry
+  assign free_arrived = free_valid_q && free_ready_q;
+  assign free_count = free_stored + 2'(free_arrived);
+  assign free_head = (free_stored != 2'd0) ? free_data[0] : free_input;
+  assign free_shift = free_pop && (free_stored != 2'd0);
+  assign free_store = free_arrived && !(free_pop && (free_stored == 2'd0));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      free_count <= '0;
+      free_stored <= '0;
     end else begin
-      free_count <= free_count_next;
+      free_stored <= free_count - 2'(free_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (free_pop) begin
+    if (free_shift) begin
       free_data[0] <= free_data[1];
     end
-    if (free_push) begin
-      free_data[free_count - 2'(free_pop)] <= host_free_data;
+    if (free_store) begin
+      free_data[free_stored - 2'(free_shift)] <= free_input;
+    end
+  end
+
+  // addresses taken and not yet used by a reply
+  assign free_held_next = free_held + 9'(free_arrived) - 9'(address_take);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_held <= '0;
+    end else begin
+      free_held <= free_held_next;
     end
   end
 
@@ -228,7 +289,7 @@ module mqe_reply
     .enable     (cache_read_now || cache_write_now),
     .write      (cache_write_now),
     .address    (cache_write_now ? cache_write : cache_read),
-    .write_data (free_data[0]),
+    .write_data (free_head),
     .read_data  (cache_read_data)
   );
 
@@ -260,12 +321,12 @@ module mqe_reply
     if (cache_reading) begin
       address <= {cache_read_data[63:6], 6'd0};
     end else if (cache_bypass) begin
-      address <= {free_data[0][63:6], 6'd0};
+      address <= {free_head[63:6], 6'd0};
     end
   end
 
   // completions and landing faults look up their tracking entry
-  assign fault_ready = !cpl_count[0] && !cpl_count[1] && (!pick_valid || (track_valid && track_ready));
+  assign fault_ready = (cpl_count == 2'd0) && (!pick_valid || (track_valid && track_ready));
   assign cpl_pop = (cpl_count != 2'd0) && (!pick_valid || (track_valid && track_ready));
   assign pick_load = cpl_pop || (fault_valid && fault_ready);
 
@@ -282,10 +343,10 @@ module mqe_reply
   always_ff @(posedge clk) begin
     if (cpl_pop) begin
       pick.fault <= 1'b0;
-      pick.id <= cpl_data[0][9:0];
-      pick.status <= cpl_data[0][23:16];
-      pick.bytes <= cpl_data[0][63:32];
-      pick.response <= cpl_data[0][127:64];
+      pick.id <= cpl_head[9:0];
+      pick.status <= cpl_head[23:16];
+      pick.bytes <= cpl_head[63:32];
+      pick.response <= cpl_head[127:64];
     end else if (fault_valid && fault_ready) begin
       pick <= '0;
       pick.fault <= 1'b1;
@@ -405,14 +466,17 @@ module mqe_reply
     .read_data  (stage_read_data)
   );
 
-  // poster: frames in order, each descriptor after its frame
+  // Poster: frames in order, each descriptor after its frame. Once beat 0 of a frame is read,
+  // post_beat holds descriptor beats back until beat 1 follows it, so the two beats of a frame stay
+  // consecutive on the port.
   assign gather_complete = gather_mask[3];
   assign gather_fits = (gather_mask == 4'd0) || (descriptor_next[9:2] == gather_block);
-  assign gather_emit = (gather_mask != 4'd0) && !stage_reading && !frame_reading && (out_count < 2'd3)
+  assign gather_emit = (gather_mask != 4'd0) && !stage_reading && !frame_reading && !post_beat
+                       && (out_count < 2'd3)
                        && (gather_complete || (!gather_fits)
                            || ((descriptor_next == posted) && (frame_stored == 8'd0)));
   assign frame_read_now = (frame_stored != 8'd0) && !gather_emit && (3'(out_count) + 3'(frame_reading) < 3'd3)
-                          && !(gather_complete && (gather_mask != 4'd0));
+                          && (post_beat || !(gather_complete && (gather_mask != 4'd0)));
   assign stage_read_now = (descriptor_next != posted) && !stage_reading && gather_fits && !gather_complete
                           && !gather_emit;
 
@@ -491,23 +555,29 @@ module mqe_reply
     end
   end
 
-  // output buffer, entry 0 at the port
-  assign out_take = host_wr_valid && host_wr_ready;
+  // Output buffer behind the port register. host_wr_ready loads only the port register, and
+  // everything else sees it one cycle late through wr_ready_q. A beat taken into the port register
+  // leaves the buffer one cycle later, so out_skip marks a head entry that is already at the port.
+  assign wr_taken = wr_valid_q && wr_ready_q;
+  assign out_skip = wr_taken && wr_held;
+  assign out_ahead = out_stored - 2'(out_skip);
+  assign out_count = 2'(wr_held) + out_ahead;
   assign out_write = frame_reading || gather_emit;
   assign out_write_beat = frame_reading ? frame_out_beat : descriptor_beat;
+  assign out_append = out_write && wr_held;
 
   mqe_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_write || out_take),
+    .enable      (out_append || out_skip),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
     for (int i = 0; i < OUT_DEPTH; i++) begin
-      if (out_write && (2'(i) == out_count - 2'(out_take))) begin
+      if (out_append && (2'(i) == out_ahead)) begin
         out_queue[i] <= out_write_beat;
-      end else if (out_take && (i < OUT_DEPTH - 1)) begin
+      end else if (out_skip && (i < OUT_DEPTH - 1)) begin
         out_queue[i] <= out_queue[i + 1];
       end
     end
@@ -515,40 +585,66 @@ module mqe_reply
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_count <= '0;
+      out_stored <= '0;
     end else begin
-      out_count <= out_count + 2'(out_write) - 2'(out_take);
+      out_stored <= out_ahead + 2'(out_append);
+    end
+  end
+
+  // port register
+  assign port_next_valid = (out_ahead != 2'd0) || out_write;
+  assign port_next = (out_ahead != 2'd0) ? out_queue[out_skip] : out_write_beat;
+  assign port_load = host_wr_ready || !wr_held;
+
+  mqe_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load && port_next_valid),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_beat <= port_next;
+  end
+
+  // wr_held is a copy of host_wr_valid for the logic, so that the port flop drives the port alone
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      host_wr_valid <= 1'b0;
+      wr_held <= 1'b0;
+    end else if (port_load) begin
+      host_wr_valid <= port_next_valid;
+      wr_held <= port_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!port_reset_n) begin
-      host_wr_valid <= 1'b0;
-    end else begin
-      host_wr_valid <= (out_count + 2'(out_write) - 2'(out_take)) != 2'd0;
-    end
+    wr_ready_q <= host_wr_ready;
+    wr_valid_q <= wr_held;
   end
 
-  assign host_wr_addr = out_queue[0].address;
-  assign host_wr_data = out_queue[0].data;
-  assign host_wr_strb = out_queue[0].strobe;
-  assign host_wr_last = out_queue[0].last;
+  assign host_wr_addr = port_beat.address;
+  assign host_wr_data = port_beat.data;
+  assign host_wr_strb = port_beat.strobe;
+  assign host_wr_last = port_beat.last;
 
   // a descriptor beat taken frees its IDs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      release_valid <= '0;
+      release_mask <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        release_valid[i] <= out_take && out_queue[0].descriptor && out_queue[0].strobe[8 * i];
+        release_mask[i] <= port_beat.descriptor && port_beat.strobe[8 * i];
       end
     end
   end
 
+  assign release_valid = release_mask & {4{wr_taken}};
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      release_id[i] <= out_queue[0].data[64 * i +: ID_BITS];
-      release_error[i] <= out_queue[0].data[64 * i + 10];
+      release_id[i] <= port_beat.data[64 * i +: ID_BITS];
+      release_error[i] <= port_beat.data[64 * i + 10];
     end
   end
 
