@@ -532,6 +532,7 @@ module mqe_tb;
     logic [31:0] value;
     int numbers [$];
     logic [31:0] expected [$];
+    bit checked [$];
 
     reg_expect(IDENT, 32'h4D51_0000 + 32'(lanes), "IDENT");
     reg_expect(CONTROL, 32'h0000_0080, "CONTROL after reset");
@@ -598,21 +599,28 @@ module mqe_tb;
     // back-to-back accesses, each started in the cycle after the last acknowledge
     numbers.push_back(reg_post(1, SCRATCH, 32'h0BAD_F00D));
     numbers.push_back(reg_post(0, SCRATCH, '0));
-    expected.push_back('x);
+    expected.push_back('0);
+    checked.push_back(0);
     expected.push_back(32'h0BAD_F00D);
+    checked.push_back(1);
     numbers.push_back(reg_post(0, IDENT, '0));
     expected.push_back(32'h4D51_0000 + 32'(lanes));
+    checked.push_back(1);
     numbers.push_back(reg_post(1, SCRATCH, 32'h1357_9BDF));
-    expected.push_back('x);
+    expected.push_back('0);
+    checked.push_back(0);
     numbers.push_back(reg_post(0, DROPPED, '0));
     expected.push_back(0);
+    checked.push_back(1);
     numbers.push_back(reg_post(0, SCRATCH, '0));
     expected.push_back(32'h1357_9BDF);
+    checked.push_back(1);
     numbers.push_back(reg_post(0, 8'h44, '0));
     expected.push_back(0);
+    checked.push_back(1);
     foreach (numbers[i]) begin
       reg_wait(numbers[i], value);
-      if (!$isunknown(expected[i]) && value !== expected[i])
+      if (checked[i] && value !== expected[i])
         fail($sformatf("back-to-back access %0d reads %08x, expected %08x", i, value, expected[i]));
     end
     reg_write_word(CONTROL, 32'h80);
