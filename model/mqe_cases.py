@@ -202,14 +202,25 @@ def case_workload(case):
     case.parameters.update(warmup=400, measure=1800, stall_at=1100)
 
 
-# one segment a request, E = 2 and L = 24
+# one segment a request, E = 2. A walk slot is held from its segment read to the first beat, 1,281 - B cycles,
+# plus the slot's own turnaround and any wait for the completion channel, so the segment grows with the bound
+# (L = 192 / LANES, 24 at 8 lanes, 64 at 3) to keep B = L / 2 above that overhead while E + L stays near 60% of
+# the bound. The window spans whole rounds of 4 x LANES requests, one per walk slot.
+
+CHAINED_LANES = 3
+
 
 def case_chained(case):
-    templates = [case.chained_frame(2, [24]) for _ in range(64)]
-    count = 400
+    lanes = CHAINED_LANES
+    length = min(64, 2 * round(96 / lanes))
+    templates = [case.chained_frame(2, [length]) for _ in range(64)]
+    slots = 4 * lanes
+    warmup = 4 * slots
+    measure = warmup + slots * max(8, 360 // slots)
+    count = measure + 2 * slots
     for r in range(count):
         case.post(r % 1024, templates[r % len(templates)])
-    case.parameters.update(warmup=100, measure=360)
+    case.parameters.update(warmup=warmup, measure=measure)
 
 
 # pool overflow under a long back-end stall
@@ -437,7 +448,10 @@ def main():
     parser.add_argument("names", nargs="*", default=sorted(CASES))
     parser.add_argument("--eco", action="store_true", help="end-of-list rule of the ECO revision")
     parser.add_argument("--out", default=None)
+    parser.add_argument("--lanes", type=int, default=3, help="lanes of the built design, for the chained case")
     arguments = parser.parse_args()
+    global CHAINED_LANES
+    CHAINED_LANES = arguments.lanes
     out = Path(arguments.out or ("tests/cases/eco" if arguments.eco else "tests/cases"))
     out.mkdir(parents=True, exist_ok=True)
     command = "python3 model/mqe_cases.py" + (" --eco" if arguments.eco else "")
