@@ -103,3 +103,31 @@ equiv-check-bad: $(EQUIV_NETLIST)
 	$(EQUIVALENCE_TOOL) $(CHECKS)/equiv_bad $(CHECKS)/equiv_bad_netlist/changed.v $(EQUIV_HINTS) $(LANES) \
 	  $(EQUIV_RTL) > $(CHECKS)/equiv_bad.log 2>&1; status=$$?; cat $(CHECKS)/equiv_bad.log; test $$status -ne 0
 	grep -q 'not equivalent, eqcheck exit 1' $(CHECKS)/equiv_bad.log
+
+# port traces of the sustained workload, the working tree against revision TRACE_BASE
+TRACE_BASE ?= HEAD
+TRACE_RUN = --top mqe_tb --seed 1 +test=workload +trace +period_ns=0.952
+TRACE_BENCH = tb/mqe_tb_pkg.sv tb/mqe_tb_host.sv tb/mqe_tb_backend.sv tb/mqe_tb.sv
+
+.PHONY: trace-compare trace-compare-bad
+
+trace-compare: $(CELL_MODELS)
+	rm -rf $(CHECKS)/trace/base
+	mkdir -p $(CHECKS)/trace/base
+	git archive $(TRACE_BASE) rtl sram tb | tar -x -C $(CHECKS)/trace/base
+	git rev-parse --short $(TRACE_BASE) > $(CHECKS)/trace/base/revision
+	$(SIMULATE) $(TRACE_RUN) $(addprefix $(CHECKS)/trace/base/,$(RTL_FILES) $(SRAM_MODELS) $(TRACE_BENCH)) \
+	  -v $(CELL_MODELS) > $(CHECKS)/trace/base.log 2>&1
+	$(SIMULATE) $(TRACE_RUN) $(RTL_FILES) $(SRAM_MODELS) $(TRACE_BENCH) -v $(CELL_MODELS) \
+	  > $(CHECKS)/trace/work.log 2>&1
+	grep -qx 'BENCH PASS' $(CHECKS)/trace/base.log
+	grep -qx 'BENCH PASS' $(CHECKS)/trace/work.log
+	python3 scripts/compare_traces.py $(CHECKS)/trace/base.log $(CHECKS)/trace/work.log
+
+# bad input: the same trace with one transfer a cycle late must fail
+trace-compare-bad: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/trace
+	$(SIMULATE) $(TRACE_RUN) $(RTL_FILES) $(SRAM_MODELS) $(TRACE_BENCH) -v $(CELL_MODELS) \
+	  > $(CHECKS)/trace/work.log 2>&1
+	python3 tests/cases/traces/delay_transfer.py $(CHECKS)/trace/work.log 100 > $(CHECKS)/trace/late.log
+	! python3 scripts/compare_traces.py $(CHECKS)/trace/work.log $(CHECKS)/trace/late.log
