@@ -183,7 +183,8 @@ module mqe_intake
   always_comb begin
     in_use_clear = '0;
     for (int k = 0; k < 4; k++) begin
-      in_use_clear = in_use_clear | (1024'(release_valid[k]) << release_id[k]);
+      if (release_valid[k])
+        in_use_clear[release_id[k]] = 1'b1;
     end
     in_use_set = 1024'(check_accept) << check_id;
   end
