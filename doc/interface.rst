@@ -76,7 +76,9 @@ Valid/ready interfaces
 Every data interface has ``_valid`` and ``_ready``. A transfer completes at each rising ``clk`` edge at which
 both are 1. A sender that raises ``_valid`` holds it and its payload unchanged until the transfer completes. A
 receiver may raise or lower ``_ready`` at any time. Every engine input is taken straight into a flip-flop and
-every engine output comes straight from a flip-flop.
+every engine output comes straight from a flip-flop. The exception is the ready input of each interface that
+the engine drives (``host_rd_ready``, ``host_wr_ready``, ``be_desc_ready``), which also enables that
+interface's output register through one gate, so that the engine can send a transfer in every cycle.
 
 West edge, host side (PCIe transaction layer):
 
