@@ -529,8 +529,10 @@ module mqe_reply
     if (stage_read_now && (gather_mask == 4'd0)) begin
       gather_block <= descriptor_next[9:2];
     end
-    if (stage_reading) begin
-      gather_data[64 * stage_reading_lane +: 64] <= stage_read_data;
+    for (int i = 0; i < 4; i++) begin
+      if (stage_reading && (stage_reading_lane == 2'(i))) begin
+        gather_data[64 * i +: 64] <= stage_read_data;
+      end
     end
   end
 
