@@ -11,7 +11,7 @@ LAYOUT_INPUTS = $(filter-out flow/place_checks.tcl flow/picture.tcl flow/write_d
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts route final picture clean FORCE
+.PHONY: all synth floorplan place cts grt route final picture clean FORCE
 .PHONY: ci ci-function ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
 .PHONY: script-checks model-test cases
 
@@ -41,6 +41,9 @@ place: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
 
 cts: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
 	$(ORFS) cts
+
+grt: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
+	$(ORFS) grt
 
 route: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
 	$(ORFS) route
@@ -89,13 +92,14 @@ model-test:
 cases:
 	python3 model/mqe_cases.py
 
-script-checks: floorplan-check-bad model-test
+script-checks: floorplan-check-bad model-test trace-compare-bad xcheck-bad
 
 # continuous integration
-ci: ci-function script-checks place flow-checks flow-checks-bad floorplan-check ci-early
+ci: ci-function script-checks xcheck place flow-checks flow-checks-bad floorplan-check ci-early scan-check \
+	scan-check-bad equiv-check
 
 ci-function:
-	signoff run signoff/mqe.toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/mqe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-mutants:
 	signoff run signoff/mqe.toml --only mutants --out build/signoff/ci-mutants
