@@ -211,3 +211,101 @@ It says which run covers a fix, not whether that run passes. The sign-off bench 
        they hold only in part (Plinth-MQE interface, Clocks and resets).
      - ``+test=resets``, with a core reset between the beats of a reply frame and one between two descriptors
        of a request, the testbench's models following the rule.
+
+Review of the revised plan
+--------------------------
+
+The revision that moved walk slots to the chain element, added the frame-read throttle rules and chose three
+lanes was reviewed in the same way, against the requirements, the specification and the interface alone. Its
+findings are V1 to V12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - V1
+     - The unchained figure is taken between the last descriptors of two requests, so it moves with their
+       element counts. With one element at the window's start and four at its end, a stream at exactly one
+       request every 4 cycles reads 4 + 3/699 = 4.004.
+     - high
+     - The figure is to be measured on events that do not depend on the element counts at the window ends, with
+       the 2-cycle stall inside the window. Open until the bench is changed.
+     - ``+test=workload`` (3.999 on the current case file)
+   * - V2
+     - A window of 260 chained requests is 21.67 rounds of 12 walk slots, and 12-beat segments leave a slot 7
+       cycles of margin. The bench read 107.22 against 106.7 while the engine ran at about 106.1.
+     - high
+     - The window spans whole rounds of 4 x ``LANES`` requests, and the segment is 192 / ``LANES`` elements (64
+       at 3 lanes), so a slot has 27 cycles of margin.
+     - ``+test=chained``: 104.44
+   * - V3
+     - At the start of a chained stream the beat budget lets about 320 frame reads out in the first round trip.
+       Only 18 frames can start, about 104 are discarded and read again much later.
+     - high
+     - No change to the design: the discarded frames are read again and every request completes. The window of
+       the chained figure is counted in the order of completion, so the late requests do not enter it. The
+       specification now states the effect.
+     - ``+test=chained``, ``+test=pool``
+   * - V4
+     - In the ECO revision one early-end flop per lane would serve both of the lane's walks, so a walk that ends
+       early in the frame walker marks the reply of a chained request walked to its end in the chain walker.
+     - high
+     - The early-end bit must travel with each walker's own descriptor entry and reach the request's last
+       descriptor. To be built with the ECO.
+     - not covered: the ECO is not built
+   * - V5
+     - A request's frame elements wait in the frame walker's queue under back-pressure while its segment lands,
+       and the chain walker's queue could send later elements first.
+     - medium
+     - Already handled: the hand-over to the chain walker is itself an entry of the frame walker's output queue
+       and takes effect only when every earlier element has left.
+     - ``+test=mixed``, ``+test=flow`` (segments under a 1,500-cycle ``be_desc_ready`` stall)
+   * - V6
+     - Lanes are taken in turn whatever the frame, so with every third request chained at 3 lanes every chained
+       frame goes to one lane, which has 4 walk slots instead of 12.
+     - medium
+     - Open. Mixed traffic has no target, and the chained and unchained targets are met. A lane choice that
+       counts each lane's chained frames would spread them.
+     - not covered by a target
+   * - V7
+     - The port flops leave reset at the third edge after ``rst_n`` rises, one edge before the logic, and a
+       ready computed from the reset state could complete a transfer at the fourth edge.
+     - medium
+     - Already handled: the ready flops are held while either stage of the reset is asserted.
+     - ``+test=resets``
+   * - V8
+     - A ``reg_rst_n`` alone during a counter read leaves the core's acknowledge high, and the next counter read
+       could take that stale acknowledge and return the earlier register's value.
+     - medium
+     - Already handled: the register side raises a new counter request only once the synchronized acknowledge
+       reads low.
+     - ``+test=resets`` (a register reset in each ``reg_clk`` cycle of a counter read)
+   * - V9
+     - The host answers in order, so a segment read taken just after a frame read queues behind it, against the
+       statement that segments never do.
+     - medium
+     - The specification is corrected, and the 64-element segment's margin of 27 cycles absorbs the delay.
+     - ``+test=chained``
+   * - V10
+     - Since a segment is read only at its chain element, the rule that drops a segment fault of an ended walk
+       can never act, in either revision.
+     - medium
+     - Open. The logic is kept for now; coverage reaches 90% with it, and it stays listed as a weakness.
+     - not covered
+   * - V11
+     - The specification counted discards of a first beat within four cycles of another frame's in
+       ``DISCARDS`` in one place and not in the counter table.
+     - low
+     - Corrected: the RTL counts them, and both places now say so.
+     - ``+test=errors``
+   * - V12
+     - Floorplan figures: the core is 71,395 um2, the rows at 3 lanes are 202.3 and 161.8 um and do not end
+       alike, and the west strip at 8 lanes is about 22 um.
+     - low
+     - Corrected in the specification.
+     - first placement record

@@ -605,11 +605,17 @@ frame walker starts it. Intake issues a frame read only while all of these hold:
 - the beat budget holds at least 4 beats,
 - fewer than 32 frames wait, or 16 cycles have passed since the last frame read.
 
-The waiting count reacts a whole host round trip late, so the second rule keeps a burst of frame reads from
-overfilling the pool and from delaying segment reads at the host. The beat budget gains one beat a cycle, up to
+The waiting count reacts a whole host round trip late, so the second rule limits a burst of frame reads, but
+it does not keep the pool from overfilling when a stream starts. With no frame waiting at first, the beat
+budget lets about 320 frame reads go out in the first round trip. At 3 lanes only 18 of those frames can start
+(four walks a lane in the chain walker, one held at the hand-over and one stopped in the frame walker), so
+about 104 of them find the pool full and are discarded, and they are read again only once the waiting count
+has fallen below the throttle. The beat budget gains one beat a cycle, up to
 32, and loses 4 beats for each frame read and the beats of each segment read. Frame reads wait for budget and
-segment reads never do, so frame reads cannot claim more of the completion channel than it returns, and
-segments do not queue behind frames at the host. An unchained stream at the specification's interval spends
+segment reads never do, so frame reads cannot claim more of the completion channel than it returns. A segment
+can still queue behind a frame at the host, because the host answers in order: a 12-beat segment read taken
+one cycle after a frame read ends 11 cycles late. The chained workload's segment of 64 elements (32 beats) at 3
+lanes leaves a slot 27 cycles of margin, which absorbs that. An unchained stream at the specification's interval spends
 exactly the budget. Once 32 frames wait, frame reads are also spaced by 16 cycles, a quarter of the channel.
 
 Each lane queue holds 256 / LANES frames rounded up to a power of two (128 at 3 lanes, 32 at 8), so that the
@@ -619,8 +625,9 @@ pool does. At 3 lanes the queue costs 1,024 flops a lane.
 Landing never refuses a beat. A frame whose first beat finds no free pool slot, or no lane with queue room, is
 taken and discarded, counted in ``DISCARDS``, and put back into the request FIFO, from where it is read again
 with the frame index in its tracking entry. The slot and lane candidates take three cycles to see an
-allocation, so a frame whose first beat comes less than four cycles after another frame's is discarded the same
-way. That happens only behind a frame read that ended short.
+allocation, so a frame whose first beat comes less than four cycles after another frame's is also discarded
+and read again. That happens only behind a frame read that ended short, and such a discard is counted in
+``DISCARDS`` too.
 
 Latency
 -------
@@ -688,7 +695,8 @@ reply frame are consecutive transfers on ``host_wr_``, and no ring beat may be p
      - for each reply descriptor, when its ring beat is taken
      - 16 bits, wrapping
    * - ``DISCARDS``
-     - for each frame discarded at landing for want of a pool slot or lane-queue room, not for a failed read
+     - for each frame discarded at landing and read again (no pool slot, no lane-queue room, or a first beat
+       within four cycles of another frame's), not for a failed read
      - 16 bits, saturating
    * - ``DROPPED``
      - for each read whose tag is not outstanding, on its first beat
@@ -708,7 +716,7 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle of aspect 3:2 with its long axis east-west. The core is 62% of the synthesized
-netlist's area, cells and macros together. At 3 lanes that gives a core of 327.2 x 218.2 um (71,379 um2) and,
+netlist's area, cells and macros together. At 3 lanes that gives a core of 327.2 x 218.2 um (71,395 um2) and,
 with a margin of 2.16 um on each side, a die of 331.6 x 222.5 um. The 27 macros take 33,915 um2, which leaves
 about 10,300 um2 for the synthesized cells, and placement raised the utilization to 65%.
 
@@ -725,9 +733,9 @@ for the logic between them. The ``fakeram7_64x256`` pairs (73.52 um wide) stand 
 of the width is the west strip. The macros keep a halo of 3.6 um east and west and 0.54 um north and south, and
 each is moved by whole rows until its M4 pins lie on the routing tracks.
 
-The chain pairs are shared between the rows so that both rows end alike. The north row takes (LANES - 1) / 2 of
+The chain pairs are shared between the rows by count, not by the rows' width. The north row takes (LANES - 1) / 2 of
 them, rounded down, after the four pool pairs, and the south row the rest, after its two stacked pairs. At 3
-lanes the north row holds five pairs and the south row four. With all three chain pairs north, the north row
+lanes the north row holds five pairs (202.3 um) and the south row four (161.8 um). With all three chain pairs north, the north row
 would hold seven pairs (283.2 um). With the east column (73.5 um), the 2 um kept beside it and the narrowest
 west strip that the scripts allow (14 um), that would need 372.7 um against a core of 327.2 um. As built the
 rows span 5 x 40.46 = 202.3 um, so the west strip is 327.2 - 73.52 - 202.3 - 2.0 = 49.4 um and the band
@@ -753,7 +761,7 @@ rows span 5 x 40.46 = 202.3 um, so the west strip is 327.2 - 73.52 - 202.3 - 2.0
      - north pair as the north row, the others as the south row
 
 At 8 lanes the same rules put the chain buffers of lanes 0 to 2 in the north row and of lanes 3 to 7 in the
-south row, seven pairs (283 um) in each, with a west strip of about 24 um. The scripts find macros and ports by
+south row, seven pairs (283 um) in each, with a west strip of about 22 um. The scripts find macros and ports by
 name pattern, so a change of ``LANES`` moves them without edits.
 
 No region holds the logic. In the trial placement the frame walkers and landing stand in the west strip, the
