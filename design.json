@@ -56,6 +56,7 @@
     "inc": [],
     "data": [
       "tests/cases/workload.hex",
+      "tests/cases/capacity.hex",
       "tests/cases/chained.hex",
       "tests/cases/pool.hex",
       "tests/cases/latency.hex",
@@ -71,6 +72,7 @@
       "+test=workload",
       "+test=chained",
       "+test=pool",
+      "+test=capacity",
       "+test=latency",
       "+test=registers",
       "+test=errors",

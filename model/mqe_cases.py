@@ -17,7 +17,7 @@ RECORD_OUTCOME = 0x03
 RECORD_FAULT = 0x04
 RECORD_PARAMETER = 0x05
 RECORD_END = 0x7F
-PARAMETER_KEYS = {"warmup": 1, "measure": 2, "stall_at": 3}
+PARAMETER_KEYS = {"warmup": 1, "measure": 2, "stall_at": 3, "split": 4}
 
 FRAME_LIMIT = 4096
 SEGMENT_BASE = 0x80000
@@ -165,10 +165,12 @@ class Case:
         outcome_words = []
         requests = []
         for (phase, post), outcome in zip(self.posts, outcomes):
-            key = (tuple(d & ~ID_MASK for d in outcome.descriptors), tuple(outcome.segment_reads))
+            key = (tuple(d & ~ID_MASK for d in outcome.descriptors), tuple(outcome.segment_reads),
+                   outcome.frame_descriptors)
             if key not in table:
                 table[key] = len(table)
-                outcome_words.append(record(RECORD_OUTCOME, len(key[0]) | (len(key[1]) << 16)))
+                outcome_words.append(record(RECORD_OUTCOME, len(key[0]) | (len(key[1]) << 16)
+                                            | (outcome.frame_descriptors << 32)))
                 for d in key[0]:
                     outcome_words += [d & MASK128, d >> 128]
                 for address, byte_count in key[1]:
@@ -194,12 +196,25 @@ class Case:
 
 # unchained stream for the throughput figure
 
+# The interval is taken between the first descriptors of the requests that open and close each window, and
+# those requests carry one element, so the figure does not move with the element counts at the window ends.
+
 def case_workload(case):
-    templates = [case.unchained_frame(case.rng.randint(1, 4)) for _ in range(256)]
+    templates = []
+    singles = []
+    for _ in range(256):
+        count = case.rng.randint(1, 4)
+        templates.append(case.unchained_frame(count))
+        if count == 1:
+            singles.append(templates[-1])
+    bounds = dict(warmup=400, split=1100, measure=1800)
     count = 2000
     for r in range(count):
-        case.post(r % 1024, case.rng.choice(templates))
-    case.parameters.update(warmup=400, measure=1800, stall_at=1100)
+        frame = case.rng.choice(templates)
+        if r in bounds.values():
+            frame = singles[r % len(singles)]
+        case.post(r % 1024, frame)
+    case.parameters.update(bounds, stall_at=1450)
 
 
 # one segment a request, E = 2. A walk slot is held from its segment read to the first beat, 1,281 - B cycles,
@@ -253,6 +268,10 @@ def case_latency(case):
 def case_registers(case):
     case.post(1, case.unchained_frame(2))
     case.post(1, case.unchained_frame(1), duplicate=True)
+    # enough refusals to carry REFUSED past bit 7, all while the first post of ID 1 waits for its frame
+    refused = case.unchained_frame(1)
+    for _ in range(200):
+        case.post(1, refused, duplicate=True)
     case.post(2, case.frame([case.header(chain_offset=9)] + [case.random_element() for _ in range(7)]))
     case.post(3, case.chained_frame(1, [0]))
     case.post(4, case.chained_frame(2, [5]))
@@ -316,6 +335,15 @@ def case_errors(case):
     case.memory.write_word(first + 16 * 4, case.chain(case.next_segment, 70))
     case.post(next(next_id), index)
 
+    # bad chain elements inside a first segment, posted back to back so that every lane's chain walker
+    # sends one of these aborted descriptors
+    for frame_data, offset, length, next_offset in ((1, 2, 0, 0), (2, 3, 65, 0), (0, 1, 3, 3), (3, 4, 100, 0),
+                                                    (1, 5, 5, 7), (2, 1, 0, 0)):
+        index = case.chained_frame(frame_data, [offset + 2, 2], offsets=[offset, 0])
+        first = case.memory.read_word(index * 128 + 16 * (frame_data + 1)) & ((1 << 64) - 1)
+        case.memory.write_word(first + 16 * offset, case.chain(case.next_segment, length, next_offset))
+        case.post(next(next_id), index)
+
     # a reused message ID and good requests among the faults
     original = next(next_id)
     case.post(original, case.chained_frame(3, [10]))
@@ -324,6 +352,23 @@ def case_errors(case):
     for _ in range(6):
         case.post(next(next_id), case.unchained_frame(rng.randint(1, 7)))
     case.post(next(next_id), case.chained_frame(2, [5], last_flag=9))
+
+
+# The pool fills twice while every walk slot waits for its segment, and between the fills 40 frames wait with
+# a burst of 16 posts behind them. Every frame has six data elements before its chain element and a segment of
+# its own, so the testbench can tell from the port which frames have given back their pool slot, and which
+# lane walks each segment. The first segments of a phase are long, so that the lanes contend for the back-end
+# when they are let go, and the rest take one beat, so that walks can be let go one at a time while the pool
+# is full without taking much of the completion channel.
+
+def case_capacity(case):
+    rng = case.rng
+    ids = iter(range(1024))
+    for phase, count in ((0, 400), (1, 61), (2, 16), (3, 400)):
+        for position in range(count):
+            length = 16 if position < 12 else 2
+            frame = case.chained_frame(6, [length], last_flag=0 if rng.random() < 0.5 else None)
+            case.post(next(ids), frame, phase)
 
 
 # walk rules, empty requests, post channels and chain buffer reuse
@@ -432,6 +477,7 @@ def case_mixed(case):
 
 CASES = {
     "workload": (case_workload, 1),
+    "capacity": (case_capacity, 10),
     "chained": (case_chained, 2),
     "pool": (case_pool, 3),
     "latency": (case_latency, 4),

@@ -34,6 +34,7 @@ class Post:
 class Outcome:
     descriptors: list = field(default_factory=list)
     segment_reads: list = field(default_factory=list)
+    frame_descriptors: int = 0
     error: bool = False
     early_end: bool = False
     landing_fault: bool = False
@@ -150,6 +151,7 @@ class Model:
 
         if no_data:
             send(0, last=True, empty=True)
+            outcome.frame_descriptors = 1
             return outcome
 
         elements, offset, index, final = words, chain_offset, 1, FRAME_WORDS - 1
@@ -157,6 +159,8 @@ class Model:
             element = elements[index]
             if offset != 0 and index == offset:
                 address, length, next_offset = chain_fields(element)
+                if elements is words:
+                    outcome.frame_descriptors = len(sent)
                 if segment_is_bad(length, next_offset) or self.read_failed(address):
                     outcome.error = True
                     send(0, last=True, empty=True, aborted=True)
@@ -173,6 +177,8 @@ class Model:
                 ends = True
             send(element, last=ends)
             if ends:
+                if elements is words:
+                    outcome.frame_descriptors = len(sent)
                 return outcome
             index += 1
 

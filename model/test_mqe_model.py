@@ -49,6 +49,7 @@ class WalkRules(unittest.TestCase):
         outcome = run(build([header()] + elements(7)))
         self.assertEqual(len(outcome.descriptors), 7)
         self.assertEqual(flags(outcome.descriptors[-1]), (1, 0, 0))
+        self.assertEqual(outcome.frame_descriptors, 7)
 
     def test_chain_into_segment(self):
         frame = [header(chain_offset=3)] + elements(2) + [chain_element(SEGMENT, 3)] + elements(4, end_at=0)
@@ -57,6 +58,7 @@ class WalkRules(unittest.TestCase):
         self.assertEqual([d & ((1 << 128) - 1) for d in outcome.descriptors], frame[1:3] + segment)
         self.assertEqual(outcome.segment_reads, [(SEGMENT, 48)])
         self.assertEqual([flags(d)[0] for d in outcome.descriptors], [0, 0, 0, 0, 1])
+        self.assertEqual(outcome.frame_descriptors, 2)
 
     def test_end_of_list_before_chain_base_and_eco(self):
         frame = [header(chain_offset=5)] + elements(4, end_at=2) + [chain_element(SEGMENT, 2)] + elements(2)
@@ -76,6 +78,7 @@ class WalkRules(unittest.TestCase):
         outcome = run(build(frame, [(SEGMENT, segment), (SEGMENT2, elements(1, base=0xB000))]))
         self.assertEqual(len(outcome.descriptors), 3)
         self.assertEqual(outcome.segment_reads, [(SEGMENT, 64), (SEGMENT2, 16)])
+        self.assertEqual(outcome.frame_descriptors, 0)
 
     def test_no_data(self):
         frame = [header(no_data=True, function=9)] + elements(7)

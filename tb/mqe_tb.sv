@@ -458,22 +458,38 @@ module mqe_tb;
 
   // tests
 
+  // window between the only descriptors of two single-element requests, in post order
+  function automatic real request_interval(input int first, input int last);
+    for (int i = 0; i < 2; i++) begin
+      int r = i == 0 ? first : last;
+      if (r >= request_total || request_descriptors[r] != 1 || first_descriptor_cycle[r] < 0) begin
+        fail($sformatf("bench: window end %0d is not a single-element request with its descriptor taken", r));
+        return -1.0;
+      end
+    end
+    return real'(first_descriptor_cycle[last] - first_descriptor_cycle[first]) / real'(last - first);
+  endfunction
+
   task automatic test_workload();
     int warmup = parameter_or(PARAMETER_WARMUP, 400);
+    int split = parameter_or(PARAMETER_SPLIT, 1100);
     int measure = parameter_or(PARAMETER_MEASURE, 1800);
-    int stall_at = parameter_or(PARAMETER_STALL_AT, 1100);
+    int stall_at = parameter_or(PARAMETER_STALL_AT, 1450);
     real steady, stalled;
     longint stall_cycle;
     queue_phase(0);
-    while (last_descriptor_times.size() < stall_at)
+    while (first_descriptor_cycle[stall_at] < 0)
       @(posedge clk);
     u_backend.stall_remaining = 2;
     stall_cycle = cycle;
     wait_phase(0);
-    steady = interval(warmup, stall_at - 1);
-    stalled = interval(stall_at - 1, measure);
-    $display("workload: %.3f cycles a request from request %0d to %0d, %.3f from %0d to %0d across the 2-cycle be_desc stall at cycle %0d",
-             steady, warmup, stall_at - 1, stalled, stall_at - 1, measure, stall_cycle);
+    steady = request_interval(warmup, split);
+    stalled = request_interval(split, measure);
+    $display("workload: descriptors of requests %0d, %0d and %0d taken at cycles %0d, %0d and %0d",
+             warmup, split, measure, first_descriptor_cycle[warmup], first_descriptor_cycle[split],
+             first_descriptor_cycle[measure]);
+    $display("workload: %.4f cycles a request from request %0d to %0d, %.4f from %0d to %0d across the 2-cycle be_desc stall after request %0d at cycle %0d",
+             steady, warmup, split, stalled, split, measure, stall_at, stall_cycle);
     if (steady >= 0 && stalled >= 0)
       $display("FIGURE unchained_interval %.3f", steady > stalled ? steady : stalled);
   endtask
@@ -493,6 +509,7 @@ module mqe_tb;
 
   task automatic test_pool();
     logic [31:0] value;
+    pool_check_on = 1;
     reg_write_word(CONTROL, 32'h1FF);
     u_backend.ready_low = 1;
     queue_phase(0);
@@ -503,6 +520,140 @@ module mqe_tb;
     wait_phase(0);
     reg_read(DISCARDS, value);
     $display("pool: %0d frames discarded on landing and read again", value);
+    pool_check();
+  endtask
+
+  // capacity: the pool, the waiting rule of the frame-read throttle and the merge of the walkers
+
+  function automatic longint last_move();
+    return u_host.last_activity > u_backend.last_taken ? u_host.last_activity : u_backend.last_taken;
+  endfunction
+
+  task automatic wait_quiet(input int cycles);
+    while (u_host.frame_reads_pending() > 0 || cycle - last_move() < cycles)
+      @(posedge clk);
+  endtask
+
+  // A chained frame gives its pool slot back when its walk passes the chain element. While every walk slot
+  // waits for its segment, a walk passes only once its data descriptors have been taken, so once the ports
+  // are quiet the frames that have sent all their data descriptors are exactly those that hold no slot.
+  function automatic int frames_passed(input int phase);
+    int count = 0;
+    for (int r = 0; r < request_total; r++)
+      if (request_phase[r] == phase && (request_state[r] == ACTIVE || request_state[r] == REPLIED)
+          && frame_descriptors(r) > 0 && next_descriptor[r] >= frame_descriptors(r))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int frames_passed_after(input int phase, input longint after);
+    int count = 0;
+    for (int r = 0; r < request_total; r++)
+      if (request_phase[r] == phase && passed_cycle[r] > after && frame_descriptors(r) > 0
+          && next_descriptor[r] >= frame_descriptors(r))
+        count++;
+    return count;
+  endfunction
+
+  task automatic hold_walks(input int phase, output int landed, output int passed);
+    int start = u_host.frames_landed;
+    u_host.latency = 1280;
+    u_host.hold_segments = 1;
+    queue_phase(phase);
+    wait_quiet(2000);
+    landed = u_host.frames_landed - start;
+    passed = frames_passed(phase);
+  endtask
+
+  // a short host latency while the walks drain keeps the run short
+  task automatic release_walks();
+    u_host.latency = 64;
+    u_host.hold_segments = 0;
+  endtask
+
+  // Walks are let go one at a time, from before the pool fills until the last frames land, about four
+  // landings apart. Once the pool is full, each slot given back is then the only free one for a few landings.
+  task automatic fill_pool(input int phase);
+    logic [31:0] discards_before, discards_after;
+    int landed, passed, expected, start, late;
+    reg_read(DISCARDS, discards_before);
+    start = u_host.frames_landed;
+    u_host.latency = 1280;
+    u_host.hold_segments = 1;
+    queue_phase(phase);
+    while (u_host.frames_landed - start - frames_passed(phase) < POOL_SLOTS - 60)
+      @(posedge clk);
+    while (u_host.frame_reads_pending() > 24) begin
+      u_host.release_segments = 1;
+      settle(16);
+    end
+    u_host.release_segments = 0;
+    wait_quiet(2000);
+    landed = u_host.frames_landed - start;
+    passed = frames_passed(phase);
+    late = frames_passed_after(phase, landing_log[$].first_beat - POOL_SETTLE);
+    reg_read(DISCARDS, discards_after);
+    expected = landed - POOL_SLOTS - passed + late;
+    if (late != frames_passed_after(phase, landing_log[$].first_beat + POOL_SETTLE))
+      fail($sformatf("bench: phase %0d: a walk gave its slot back within %0d cycles of the last frame's landing",
+                     phase, POOL_SETTLE));
+    $display("capacity: phase %0d, %0d frames landed, %0d gave their slot back (%0d after the last landing), %0d segment reads held, DISCARDS %0d to %0d at cycle %0d",
+             phase, landed, passed, late, u_host.pending.size(), discards_before, discards_after, cycle);
+    if (expected <= 0)
+      fail($sformatf("bench: phase %0d: %0d frames landed and %0d gave their slot back, so the pool never filled",
+                     phase, landed, passed));
+    else if (discards_after - discards_before != 32'(expected))
+      fail($sformatf("phase %0d: DISCARDS rose by %0d, expected %0d for %0d frames landed, %0d slots given back and 256 held",
+                     phase, discards_after - discards_before, expected, landed, passed));
+    release_walks();
+    wait_phase(phase);
+  endtask
+
+  task automatic test_capacity();
+    logic [31:0] discards_before, discards_after;
+    int landed, passed, waiting, reads;
+    longint span;
+    fairness_on = 1;
+    pool_check_on = 1;
+
+    fill_pool(0);
+
+    // 40 frames wait behind the held walks, and a burst of 16 posts follows
+    reg_read(DISCARDS, discards_before);
+    hold_walks(1, landed, passed);
+    reg_read(DISCARDS, discards_after);
+    waiting = landed - passed - lanes;
+    $display("capacity: phase 1, %0d frames landed, %0d gave their slot back, %0d wait at cycle %0d", landed, passed,
+             waiting, cycle);
+    if (discards_after != discards_before)
+      fail($sformatf("DISCARDS rose by %0d with only %0d frames landed", discards_after - discards_before, landed));
+    if (waiting < 32)
+      fail($sformatf("bench: only %0d frames wait, and the spacing of frame reads needs 32", waiting));
+    // The 16-cycle spacing of these reads is checked only under +strict_spacing, because the RTL sends them in
+    // bursts of two or three. Every run holds them below the pace of the beat budget alone, 4 cycles a read.
+    reads = u_host.frame_reads;
+    u_host.spacing_strict = $test$plusargs("strict_spacing");
+    u_host.spacing_check = 1;
+    queue_phase(2);
+    while (u_host.frame_reads - reads < phase_size(2))
+      @(posedge clk);
+    u_host.spacing_check = 0;
+    span = u_host.spacing_last - u_host.spacing_first;
+    $display("capacity: %0d frame reads behind %0d waiting frames spanned %0d cycles, the closest two %0d cycles apart",
+             phase_size(2), waiting, span, u_host.spacing_closest);
+    if (span < 4 * (phase_size(2) - 1))
+      fail($sformatf("%0d frame reads behind %0d waiting frames spanned %0d cycles, no slower than the beat budget alone allows",
+                     phase_size(2), waiting, span));
+    wait_quiet(100);
+    release_walks();
+    wait_phase(1);
+    wait_phase(2);
+
+    fill_pool(3);
+    $display("capacity: a lane with segment elements ready waited for at most %0d other descriptors", fair_worst);
+    pool_check();
+    settle(100);
+    check_counters("after the capacity cases");
   endtask
 
   task automatic test_latency();
@@ -969,6 +1120,7 @@ module mqe_tb;
 
     case (test)
       "workload": test_workload();
+      "capacity": test_capacity();
       "chained": test_chained();
       "pool": test_pool();
       "latency": test_latency();

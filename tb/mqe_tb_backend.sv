@@ -39,6 +39,7 @@ module mqe_tb_backend
   int request;
   int descriptors;
   int completions;
+  longint last_taken;
   bit reset_seen;
   int high_edges;
 
@@ -50,6 +51,7 @@ module mqe_tb_backend
     request = 0;
     descriptors = 0;
     completions = 0;
+    last_taken = 0;
     reset_seen = 0;
     high_edges = 0;
   end
@@ -65,6 +67,7 @@ module mqe_tb_backend
       if (trace)
         $display("TRACE %0d be_desc %064x", cycle, be_desc_data);
       descriptors++;
+      last_taken = cycle;
       r = descriptor_seen(be_desc_data);
       if (r >= 0) begin
         completion_t entry;

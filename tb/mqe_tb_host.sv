@@ -42,6 +42,7 @@ module mqe_tb_host
     int error_beat;
     longint due;
     bit injected;
+    int owner;
   } read_t;
 
   // knobs, set by the test
@@ -57,6 +58,16 @@ module mqe_tb_host
   int free_target = 256;
   bit stop_after_frame_beat0 = 0;
   bit wr_stopped = 0;
+  // segment reads wait unanswered while this is set, so that every walk slot stays taken, and each one let go
+  // is answered at once
+  bit hold_segments = 0;
+  int release_segments = 0;
+  // frame reads taken while this is set are timed, and with spacing_strict each must be 16 cycles after the last
+  bit spacing_check = 0;
+  bit spacing_strict = 0;
+  longint spacing_first = -1;
+  longint spacing_last = -1;
+  longint spacing_closest = -1;
 
   int post_queue [$];
   read_t pending [$];
@@ -78,6 +89,11 @@ module mqe_tb_host
   int wr_beats;
   bit reset_seen;
   int high_edges;
+  int frames_landed;
+  int frame_reads;
+  int segment_reads;
+  longint last_frame_read;
+  longint last_activity;
 
   initial begin
     host_post_valid = 0;
@@ -105,6 +121,11 @@ module mqe_tb_host
     wr_beats = 0;
     reset_seen = 0;
     high_edges = 0;
+    frames_landed = 0;
+    frame_reads = 0;
+    segment_reads = 0;
+    last_frame_read = -1;
+    last_activity = 0;
     for (int i = 0; i < 4096; i++)
       outstanding[i] = 0;
   end
@@ -131,6 +152,7 @@ module mqe_tb_host
     read.error_beat = -1;
     read.due = cycle;
     read.injected = 1;
+    read.owner = -1;
     injections.push_back(read);
     expect_dropped++;
   endtask
@@ -161,6 +183,12 @@ module mqe_tb_host
       if (!read_allowed(address, 16'(bytes)))
         fail($sformatf("segment read of %0d bytes at %016x (tag %03x) that no request in use names", bytes, address,
                        tag));
+    end
+    read.owner = -1;
+    if (tag[11] && segment_owner.exists(read_key(address, 16'(bytes)))) begin
+      read.owner = segment_owner[read_key(address, 16'(bytes))];
+      if (request_lane[read.owner] < 0)
+        request_lane[read.owner] = int'(tag[6:3]);
     end
     if (bytes == 0 || bytes > 1024 || address[3:0] != 0)
       fail($sformatf("read of %0d bytes at %016x", bytes, address));
@@ -203,7 +231,16 @@ module mqe_tb_host
     end
     if (pending.size() == 0)
       return 0;
-    if (latency_jitter == 0) begin
+    if (hold_segments) begin
+      for (int i = 0; i < pending.size() && pick < 0 && release_segments > 0; i++)
+        if (pending[i].tag[11])
+          pick = i;
+      if (pick >= 0)
+        release_segments--;
+      for (int i = 0; i < pending.size() && pick < 0; i++)
+        if (!pending[i].tag[11] && cycle >= pending[i].due - longint'(pending[i].beats))
+          pick = i;
+    end else if (latency_jitter == 0) begin
       if (cycle >= pending[0].due - longint'(pending[0].beats))
         pick = 0;
     end else begin
@@ -216,6 +253,14 @@ module mqe_tb_host
     current = pending[pick];
     pending.delete(pick);
     return 1;
+  endfunction
+
+  function automatic int frame_reads_pending();
+    int count = sending && !current.tag[11] && !current.injected;
+    foreach (pending[i])
+      if (!pending[i].tag[11])
+        count++;
+    return count;
   endfunction
 
   function automatic void drop_all();
@@ -255,17 +300,46 @@ module mqe_tb_host
       if (trace)
         $display("TRACE %0d host_rd %032x", cycle, host_rd_req);
       read_taken(host_rd_req);
+      last_activity = cycle;
+      if (host_rd_req[91]) begin
+        segment_reads++;
+      end else begin
+        if (spacing_check) begin
+          if (spacing_first < 0)
+            spacing_first = cycle;
+          else if (spacing_closest < 0 || cycle - spacing_last < spacing_closest)
+            spacing_closest = cycle - spacing_last;
+          if (spacing_strict && last_frame_read >= 0 && cycle - last_frame_read < 16)
+            fail($sformatf("frame reads %0d cycles apart while at least 32 frames wait", cycle - last_frame_read));
+          spacing_last = cycle;
+        end
+        frame_reads++;
+        last_frame_read = cycle;
+      end
     end
     if (host_cpl_valid && host_cpl_ready) begin
       if (trace)
         $display("TRACE %0d host_cpl %03x %0d %0d %064x", cycle, host_cpl_tag, host_cpl_last, host_cpl_error,
                  host_cpl_data);
+      if (pool_check_on && beat == 0 && !current.injected && !current.tag[11] && active[current.tag[9:0]] >= 0) begin
+        landing_t landing;
+        landing.request = active[current.tag[9:0]];
+        landing.first_beat = cycle;
+        landing_log.push_back(landing);
+      end
       cpl_beats++;
       beat++;
+      last_activity = cycle;
+      if (host_cpl_tag[11])
+        lane_beat_cycle[host_cpl_tag[6:3]] = cycle;
       if (host_cpl_last) begin
         sending = 0;
         if (!current.injected) begin
           outstanding[current.tag] = 0;
+          if (current.tag[11])
+            segment_landed(current.owner);
+          else
+            frames_landed++;
           if (!current.tag[11] && active[current.tag[9:0]] >= 0)
             frame_end_cycle[active[current.tag[9:0]]] = cycle;
         end

@@ -21,6 +21,7 @@ package mqe_tb_pkg;
   localparam int PARAMETER_WARMUP = 1;
   localparam int PARAMETER_MEASURE = 2;
   localparam int PARAMETER_STALL_AT = 3;
+  localparam int PARAMETER_SPLIT = 4;
 
   localparam int FAULT_ERROR = 1;
   localparam int FAULT_ERROR_END = 2;
@@ -99,6 +100,7 @@ package mqe_tb_pkg;
   int descriptor_total;
   int read_total;
   int outcome_first_descriptor [MAX_OUTCOMES];
+  int outcome_frame_descriptors [MAX_OUTCOMES];
   int outcome_first_read [MAX_OUTCOMES];
   int outcome_read_count [MAX_OUTCOMES];
   logic [255:0] descriptor_table [MAX_DESCRIPTORS];
@@ -147,6 +149,7 @@ package mqe_tb_pkg;
           int descriptors = int'(word[15:0]);
           int reads = int'(word[31:16]);
           outcome_first_descriptor[o] = descriptor_total;
+          outcome_frame_descriptors[o] = int'(word[47:32]);
           outcome_first_read[o] = read_total;
           outcome_read_count[o] = reads;
           position++;
@@ -188,6 +191,11 @@ package mqe_tb_pkg;
     return parameter_value.exists(key) ? parameter_value[key] : fallback;
   endfunction
 
+  // descriptors that the frame walker sends before the walk reaches a segment
+  function automatic int frame_descriptors(input int r);
+    return outcome_frame_descriptors[request_outcome[r]];
+  endfunction
+
   function automatic logic [255:0] expected_descriptor(input int r, input int index);
     logic [255:0] value = descriptor_table[outcome_first_descriptor[request_outcome[r]] + index];
     value[137:128] = request_id[r];
@@ -205,6 +213,37 @@ package mqe_tb_pkg;
   longint first_descriptor_cycle [MAX_REQUESTS];
   int allowed_reads [longint];
   longint last_descriptor_times [$];
+
+  // lanes of chained requests, seen in the tags of their segment reads
+  int segment_owner [longint];
+  int request_lane [MAX_REQUESTS];
+  longint segment_landed_cycle [MAX_REQUESTS];
+  longint lane_beat_cycle [16];
+  int lane_landed [16][$];
+
+  // Dispatch serves every walker in turn, so while a lane's chain walker has an element ready it waits for
+  // at most one descriptor of each of the other 2 x LANES - 1 walkers. An element counts as ready once its
+  // segment has landed and no beat has been written into the lane's chain buffer for a few cycles, because a
+  // landing beat takes both banks from the walker.
+  localparam int FAIR_SETTLE = 12;
+  bit fairness_on;
+  int fair_wait [16];
+  int fair_worst;
+
+  // Landing discards a frame only when all 256 pool slots are held, or when its first beat comes less than
+  // four cycles after the last frame's. A frame holds its slot from its first beat until its walk has passed
+  // its last data element or its chain element. The testbench sees that only when the frame's last data
+  // descriptor is taken (the first descriptor of a frame without data elements), and it counts the slot as
+  // given back a few cycles later.
+  localparam int POOL_SLOTS = 256;
+  localparam int POOL_SETTLE = 8;
+  typedef struct {
+    int request;
+    longint first_beat;
+  } landing_t;
+  bit pool_check_on;
+  landing_t landing_log [$];
+  longint passed_cycle [MAX_REQUESTS];
 
   int expect_replies;
   int expect_errors;
@@ -236,7 +275,20 @@ package mqe_tb_pkg;
       reply_framed[r] = 0;
       frame_end_cycle[r] = -1;
       first_descriptor_cycle[r] = -1;
+      request_lane[r] = -1;
+      segment_landed_cycle[r] = -1;
+      passed_cycle[r] = -1;
     end
+    landing_log.delete();
+    pool_check_on = 0;
+    segment_owner.delete();
+    for (int l = 0; l < 16; l++) begin
+      lane_beat_cycle[l] = -1;
+      lane_landed[l].delete();
+      fair_wait[l] = 0;
+    end
+    fairness_on = 0;
+    fair_worst = 0;
     allowed_reads.delete();
     last_descriptor_times.delete();
     expect_replies = 0;
@@ -289,6 +341,47 @@ package mqe_tb_pkg;
     active[id] = r;
     request_state[r] = ACTIVE;
     allow_reads(r, 1);
+    if (outcome_read_count[request_outcome[r]] > 0) begin
+      int first = outcome_first_read[request_outcome[r]];
+      segment_owner[read_key(read_address_table[first], read_bytes_table[first])] = r;
+    end
+  endfunction
+
+  // the last beat of a request's first segment
+  function automatic void segment_landed(input int r);
+    if (r < 0 || segment_landed_cycle[r] >= 0 || request_lane[r] < 0)
+      return;
+    segment_landed_cycle[r] = cycle;
+    lane_landed[request_lane[r]].push_back(r);
+  endfunction
+
+  function automatic bit lane_ready(input int lane);
+    if (lane_beat_cycle[lane] >= 0 && cycle - lane_beat_cycle[lane] <= FAIR_SETTLE)
+      return 0;
+    while (lane_landed[lane].size() > 0 && last_seen[lane_landed[lane][0]])
+      void'(lane_landed[lane].pop_front());
+    foreach (lane_landed[lane][i]) begin
+      int r = lane_landed[lane][i];
+      if (!last_seen[r] && cycle - segment_landed_cycle[r] > FAIR_SETTLE)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void fairness_step(input int r, input int index);
+    int own = index >= frame_descriptors(r) ? request_lane[r] : -1;
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (lane == own || !lane_ready(lane)) begin
+        fair_wait[lane] = 0;
+        continue;
+      end
+      fair_wait[lane]++;
+      if (fair_wait[lane] > fair_worst)
+        fair_worst = fair_wait[lane];
+      if (fair_wait[lane] == 2 * lanes)
+        fail($sformatf("lane %0d has segment elements ready and waits for %0d descriptors of other walkers",
+                       lane, fair_wait[lane]));
+    end
   endfunction
 
   // the core reset forgets every request in flight
@@ -329,6 +422,8 @@ package mqe_tb_pkg;
       return -1;
     end
     index = next_descriptor[r];
+    if (fairness_on)
+      fairness_step(r, index);
     if (int'(value[159:144]) != index)
       fail($sformatf("request %0d: descriptor index %0d, expected %0d", r, value[159:144], index));
     if (value[143:138] != 0 || value[255:171] != 0)
@@ -343,6 +438,8 @@ package mqe_tb_pkg;
                      descriptor_text(expected_descriptor(r, index))));
     if (index == 0)
       first_descriptor_cycle[r] = cycle;
+    if (passed_cycle[r] < 0 && index == (frame_descriptors(r) > 0 ? frame_descriptors(r) - 1 : 0))
+      passed_cycle[r] = cycle;
     next_descriptor[r] = index + 1;
     if (value[168]) begin
       last_seen[r] = 1;
@@ -350,6 +447,39 @@ package mqe_tb_pkg;
       return r;
     end
     return -1;
+  endfunction
+
+  // every landing but the last of a request was discarded and read again
+  function automatic void pool_check();
+    int last_landing [int];
+    longint passes [$];
+    int accepted = 0;
+    int given_back = 0;
+    int most = 0;
+    int discards = 0;
+    foreach (landing_log[k])
+      last_landing[landing_log[k].request] = k;
+    foreach (last_landing[r])
+      if (passed_cycle[r] >= 0)
+        passes.push_back(passed_cycle[r]);
+    passes.sort();
+    foreach (landing_log[k]) begin
+      int r = landing_log[k].request;
+      longint first_beat = landing_log[k].first_beat;
+      bit discarded = last_landing[r] != k;
+      while (given_back < passes.size() && passes[given_back] <= first_beat - POOL_SETTLE)
+        given_back++;
+      if (accepted - given_back > most)
+        most = accepted - given_back;
+      if (discarded) begin
+        discards++;
+        if (accepted - given_back < POOL_SLOTS && (k == 0 || first_beat - landing_log[k - 1].first_beat >= 4))
+          fail($sformatf("frame of request %0d discarded at cycle %0d with at most %0d of %0d pool slots held", r,
+                         first_beat, accepted - given_back, POOL_SLOTS));
+      end else
+        accepted++;
+    end
+    $display("pool: %0d frames landed, %0d discarded, at most %0d pool slots held", landing_log.size(), discards, most);
   endfunction
 
   function automatic void completion_seen(input int r);
