@@ -961,16 +961,21 @@ interface's rules, and compares every transaction with the model. Its runs are n
      - Traffic
      - Figure
    * - ``+test=workload``
-     - 2,000 unchained requests of 1 to 4 elements over the 1,024 IDs, with one 2-cycle drop of
-       ``be_desc_ready`` at the 1,100th request
+     - 2,000 unchained requests of 1 to 4 elements over the 1,024 IDs, requests 400, 1,100 and 1,800 of one
+       element, and one 2-cycle drop of ``be_desc_ready`` after request 1,450's descriptor
      - ``unchained_interval``
    * - ``+test=chained``
-     - 400 chained requests with ``E`` = 2 and ``L`` = 24, posted as fast as the engine takes posts, far faster
-       than it completes them
+     - 432 chained requests with ``E`` = 2 and ``L`` = 192 / ``LANES`` (64 at 3 lanes, 24 at 8), posted as fast
+       as the engine takes posts, far faster than it completes them
      - ``chained_interval``
    * - ``+test=pool``
      - 700 requests, every third chained, with ``CONTROL`` at 0x1FF and ``be_desc_ready`` low until 1,680
        completion beats have landed or cycle 8,000, so that the pool fills and frames are discarded and read again
+     -
+   * - ``+test=capacity``
+     - frames of 6 data elements and a chain element, with the host holding every segment read so that every
+       walk slot stays taken: two pool fills separated by a full drain, then a burst of frame reads with 40
+       frames waiting
      -
    * - ``+test=latency``
      - 24 single requests, each on an idle engine: unchained of 1 to 7 elements, one chained and one without data
@@ -1023,22 +1028,36 @@ The models and figures follow these rules:
   read was taken, or later when the completion channel is busy.
 - The back-end model completes each request 8 cycles after its last descriptor, except where a run sets other
   delays, and holds ``be_desc_ready`` high except where a run drops it.
-- An interval figure is the mean spacing of the requests' last descriptors over a window of requests. The
-  workload run takes the worse of requests 400 to 1,099 and 1,099 to 1,800, and the chained run requests 100
-  to 360.
+- The unchained figure is the worse of the spacings between the only descriptors of the single-element
+  requests 400 and 1,100 and of 1,100 and 1,800, so that it does not depend on the element counts at the
+  window ends.
+- The chained figure is the mean spacing of last descriptors, in the order they are taken, from the 48th to the
+  408th request at 3 lanes. Both numbers are whole rounds of 4 x ``LANES`` requests (4 rounds of warm-up and
+  30 rounds), so that the slot pattern does not bias the figure.
 - ``idle_latency`` is the largest latency over the requests of its run, counted as in Latency.
 
-The chained window must span a whole number of rounds of 4 x LANES requests, so that the slot pattern does not
-bias it. The present window of 260 requests is 21.7 rounds at 3 lanes and 8.1 at 8. The slots of a round turn
-over close together, so a part round at the ends can move the figure by up to one slot's cycle divided by the
-window, 1,273 / 260 or about 5 cycles, which is more than the margin at 3 lanes. The testbench measured 39.262
-at 8 lanes on an earlier RTL, below the 1,273 / 32 = 39.8 that the slots allow, which shows the bias.
+The capacity run relies on these rules of the design, which the interface leaves open:
+
+- A frame holds its pool slot from its first beat until its walk has passed its last data element or its chain
+  element. The bench counts a slot as given back 8 cycles after the frame's last data descriptor is taken.
+- While every walk slot of a lane waits for its segment, a chained frame with data elements passes its chain
+  element only after all its data descriptors are taken, and each lane holds at most one started frame that
+  still has a slot.
+- A frame is discarded only when all 256 pool slots are held, or when its first beat comes within four cycles
+  of another frame's.
+- Dispatch serves its 2 x ``LANES`` walker queues in turn, so while a lane's walker has an element ready, at
+  most 2 x ``LANES`` - 1 descriptors of other walkers are taken before one of its own.
+- Once 40 frames wait, 16 frame reads take at least 60 cycles. The stricter rule of 16 cycles between any two
+  frame reads while 32 or more frames wait (Frame-read throttle and discards) is checked under
+  ``+strict_spacing`` and is not met: intake spaces the reads where it fetches them from the request FIFO,
+  ahead of its four-deep read queue, so they leave in bursts of 2 or 3 about every 22 cycles. That miss is an
+  open item of the sign-off configuration.
 
 Each restructuring of the walk loop, in the RTL or the placement, must keep port behaviour cycle-exact. The
 testbench prints every port transfer with its cycle under ``+trace``, and a project script compares two such
-traces and fails on an empty one. It must run on the sustained workload on the RTL and on the final netlist,
-against the trace from before the change. No make target runs it yet. The sign-off bench writes no files, so
-this comparison stands outside it.
+traces and fails on an empty one. ``make trace-compare TRACE_BASE=REV`` runs the sustained workload on the RTL
+of a revision and on the working tree and compares the two. It has run on the RTL only, not on a netlist. The
+sign-off bench writes no files, so this comparison stands outside it.
 
 The machine's sign-off command (``signoff run`` on the block's configuration, and on the ECO's) is the project's
 sign-off. It runs the testbench on the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
@@ -1048,9 +1067,13 @@ scripts cover the rest:
 - a floorplan and scan rules check on the placed design and the flow's settings (utilization, outline aspect and
   axis, keep-outs, pin sides, macro orientation, chains, routing layers and the share of SLVT cells), which
   exists and runs in CI,
-- a scan shift simulation through every chain, which is not in the repository yet,
-- a short four-state simulation in which no control output is unknown after reset, which is not in the
-  repository yet,
+- a scan shift simulation through all 32 chains of the placed netlist at once (``make scan-check``), in CI,
+- a short four-state simulation of the RTL from an unknown start in which no valid, ready or acknowledge
+  output is unknown after reset (``make xcheck``), in CI,
+- the equivalence of the last netlist of the flow to the RTL (``make equiv-check``), in CI,
+- the same four-state simulation on the placed netlist (``make xcheck-netlist``), which fails on ``scan_out``
+  alone: each chain ends on a data flop without reset, so ``scan_out`` is unknown in functional mode until the
+  chains have been shifted. It is not in CI and stands in the open items,
 - a check that write data into the two macro types without write-data checks arrives no later than their
   address, which does not exist yet.
 
