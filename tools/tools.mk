@@ -9,6 +9,10 @@ UNITS = mqe_intake* mqe_landing* mqe_pool* mqe_frame_walker* mqe_chain_walker* m
 SYNTH_NETLIST = $(SYNTH_DIR)/mqe.v
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mqe/base
 
+# laypnr's hold repair also pads ends that already meet the margin: at global route it put 4,007 hold
+# buffers on 299 failing ends. -hold_missed_only leaves the ends that meet it alone.
+LAYOUT_HOLD_ARGS = -hold_missed_only
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
@@ -16,6 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
 	NUM_CORES=$(TOOL_THREADS) \
+	HOLD_REPAIR_ARGS="$(LAYOUT_HOLD_ARGS)" \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
 	-o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -28,9 +33,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	SYNTH_LANES=$(LANES) \
 	SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_SDC=$(FLOW_SDC) \
-	SYNTH_VT="LVT SLVT RVT" \
+	SYNTH_VT="LVT SLVT" \
 	SYNTH_MACROS="fakeram_256x128 fakeram7_64x256 fakeram_256x64" \
-	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* SDF* ICG*" \
+	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*" \
 	SYNTH_UNITS="$(UNITS)" \
 	SYNTH_THREADS=$(TOOL_THREADS) \
 	$(SYNTHESIS_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
@@ -53,4 +58,9 @@ endef
 # own checks that run in the layout tool, since only it reads its databases
 define layout_check
 	$(LAYOUT_TOOL) -exit -no_splash flow/place_checks.tcl
+endef
+
+# timing on extracted parasitics, unrouted nets and the router's violations of a routed database
+define route_report
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(TOOL_THREADS) flow/route_report.tcl
 endef
