@@ -6,12 +6,24 @@ LANES ?= 3
 
 RTL_FILES = $(sort $(wildcard rtl/mqe_pkg.sv)) $(filter-out rtl/mqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC = constraints/mqe_flow.sdc
-LAYOUT_INPUTS = $(filter-out flow/place_checks.tcl flow/picture.tcl flow/write_def.tcl,$(sort $(wildcard flow/*.tcl flow/*.mk constraints/*.sdc))) flow/config.mk
+
+# inputs of each layout stage; an edit redoes the flow from the first stage that reads the file
+FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/synth_reports.tcl flow/unit_cells.tcl \
+	flow/floorplan_pre.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl
+GRT_INPUTS = flow/grt_repair.tcl
+ECO_INPUTS = flow/route_eco.tcl
+FINAL_INPUTS = flow/final_pre.tcl
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/mqe/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/mqe/base
+ROUTE_CHECKS = build/checks/route
 
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts grt route final picture clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final picture signoff clean FORCE
+.PHONY: ci-route route-check-bad
 .PHONY: ci ci-function ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
 .PHONY: script-checks model-test cases
 
@@ -26,30 +38,68 @@ $(STAMPS)/synth.sha: FORCE
 	@{ cat $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk; echo "LANES=$(LANES)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-# a changed layout script or constraint redoes the layout from the floorplan on
-$(STAMPS)/layout.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@cat $(LAYOUT_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; \
-	else mv $@.new $@; rm -f $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/route.guide; fi
+# a stage's stamp changes with its inputs and removes the results of that stage and every later one
+define stage_stamp
+$$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(STAMPS)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; \
+	else mv $$@.new $$@; rm -f $(3) $$(FLOW_LOGS)/6_report.log; fi
+endef
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/route.guide))
+$(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/[3-6]_* $(FLOW_RESULTS)/route.guide))
+$(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/[4-6]_* $(FLOW_RESULTS)/route.guide))
+$(eval $(call stage_stamp,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/[5-6]_* $(FLOW_RESULTS)/route.guide))
+$(eval $(call stage_stamp,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/6_*))
+$(eval $(call stage_stamp,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final* $(FLOW_RESULTS)/6_1_merged.gds))
 
-floorplan: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
+floorplan: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) floorplan
 
-place: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
+place: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha $(STAMPS)/place.sha
 	$(ORFS) place
 
-cts: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
+cts: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha
 	$(ORFS) cts
 
-grt: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
+grt: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha $(STAMPS)/grt.sha
 	$(ORFS) grt
 
-route: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
+# detailed routing and fill cells
+route: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha $(STAMPS)/place.sha $(STAMPS)/cts.sha $(STAMPS)/grt.sha
 	$(ORFS) route
 
-final: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/layout.sha
+# repair on extracted parasitics of the routed database, which takes the place of the fill step
+eco: route $(STAMPS)/eco.sha
+	test -f $(FLOW_RESULTS)/6_1_fill.odb -a $(FLOW_RESULTS)/6_1_fill.odb -nt $(FLOW_RESULTS)/5_route.odb || \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+
+# final report, 6_final.odb and 6_final.def (both written before extraction), netlist and GDS
+final: eco $(STAMPS)/final.sha
 	$(ORFS) finish
+
+# the whole sign-off from a clean build, then the project's own checks of the layout; both must pass
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	status=0; signoff run signoff/mqe.toml --out build/signoff/full -j 8 || status=1; \
+	$(MAKE) ci-route floorplan-check flow-checks scan-check xcheck xcheck-netlist equiv-check || status=1; \
+	exit $$status
+
+# own check of the routed database: unrouted nets, the router's violations and slack after extraction
+ci-route: eco
+	mkdir -p $(ROUTE_CHECKS)
+	PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_DB=$(FLOW_RESULTS)/6_1_fill.odb ROUTE_SDC=$(FLOW_SDC) \
+	ROUTE_SPEF=$(ROUTE_CHECKS)/mqe.spef ROUTE_REPORTS=$(ROUTE_CHECKS) $(route_report) > $(ROUTE_CHECKS)/report.log 2>&1
+	python3 flow/route_check.py --summary $(ROUTE_CHECKS)/route_summary.txt \
+	  --drc $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
+
+route-check-bad:
+	! python3 flow/route_check.py --summary tests/cases/route_bad/route_summary.txt \
+	  --drc tests/cases/route_bad/route_drc.rpt --pending tests/cases/route_bad/pending > build/checks/route_bad.txt
+	grep -q "^FAIL unrouted nets: 1" build/checks/route_bad.txt
+	grep -q "^FAIL hold slack at the fast corner" build/checks/route_bad.txt
+	grep -q "^FAIL router violations" build/checks/route_bad.txt
 
 picture:
 	LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE),3_place).odb LAYOUT_DEF=$(FLOW_BUILD)/picture/layout.def \
@@ -95,8 +145,12 @@ cases:
 script-checks: floorplan-check-bad model-test trace-compare-bad xcheck-bad
 
 # continuous integration
-ci: ci-function script-checks xcheck place flow-checks flow-checks-bad floorplan-check ci-early scan-check \
-	scan-check-bad equiv-check
+ci:
+	$(MAKE) ci-function script-checks route-check-bad xcheck
+	$(MAKE) place flow-checks flow-checks-bad floorplan-check ci-early
+	$(MAKE) final ci-route
+	$(MAKE) scan-check scan-check-bad equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
+	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v
 
 ci-function:
 	signoff run signoff/mqe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function

@@ -4,8 +4,8 @@ export PLATFORM = asap7
 
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
-# libraries, with RVT only for the clock gate cell that the RTL instantiates
-export ASAP7_USE_VT = LVT SLVT RVT
+# libraries
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 MACROS = fakeram_256x128 fakeram7_64x256 fakeram_256x64
@@ -15,7 +15,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # the platform's list is replaced: DFFHQx4 has no scan twin, and scan flops and clock gates may be resized
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 
 # synthesis runs as a step of its own, and the caller gives SYNTH_NETLIST_FILES and FLOW_SDC
 export SDC_FILE = $(FLOW_SDC)
@@ -41,7 +41,7 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_reports.tcl
 

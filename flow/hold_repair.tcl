@@ -21,9 +21,12 @@ proc repair_with_loops_kept {} {
   set loop_nets [lsort -unique [get_nets -quiet -of_objects $loop_pins]]
   utl::info FLW 941 "[llength $loop_nets] walk-loop nets kept free of hold cells"
   set_dont_touch $loop_nets
-  repair_timing_helper -max_buffer_percent 40
+  repair_timing_helper -max_buffer_percent 40 {*}[env_var_or_empty HOLD_REPAIR_ARGS]
   unset_dont_touch $loop_nets
 
   # the loop nets themselves may then be buffered and sized for setup
   repair_timing -setup -repair_tns 100 -verbose
+
+  # a weak delay cell that hold repair put on a long net can break the slew limit at the slow corner
+  repair_design_helper
 }

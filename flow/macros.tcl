@@ -11,8 +11,17 @@ set ::macro_grid(bottom) $core_bottom
 set ::macro_grid(site) [ord::dbu_to_microns [$site getWidth]]
 set ::macro_grid(row) [ord::dbu_to_microns [$site getHeight]]
 
-# pins of facing macros share a channel this wide
+# pins of facing macros share a channel this wide. The east column's frame pairs have a wider one: it
+# is the only place in the column where M3 runs, and it takes their read and write pins, which stand
+# on every M4 track, and the reply unit's wires between the north and south pairs.
 set ::macro_grid(channel) 7.02
+set ::macro_grid(column_channel) 10.8
+
+# Macros fill M4 with obstructions, which then need the wide-metal spacing of 72 nm between neighbours.
+# Stacked macros keep two M4 tracks between them, since pins at the ends of their edges lie within
+# 72 nm of the other macro otherwise.
+set ::macro_grid(spacing) 0.072
+set ::macro_grid(stack_gap) 0.096
 
 proc macro_named {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -69,9 +78,12 @@ proc place_at {inst x y orientation} {
 
 # a facing pair: west macro mirrored, pins of both on the shared channel
 # top_pins puts address, enable and clock at the upper end of the channel
-proc place_pair {west_stack east_stack x y top_pins} {
+proc place_pair {west_stack east_stack x y top_pins {channel 0}} {
+  if {$channel == 0} {
+    set channel $::macro_grid(channel)
+  }
   set width [macro_width [lindex $west_stack 0]]
-  set east_x [on_sites [expr {$x + $width + $::macro_grid(channel)}]]
+  set east_x [on_sites [expr {$x + $width + $channel}]]
   set stack_y [on_tracks [lindex $west_stack 0] $y $top_pins]
   foreach west $west_stack east $east_stack {
     set orientation [expr {$top_pins ? "R0" : "MX"}]
@@ -82,7 +94,7 @@ proc place_pair {west_stack east_stack x y top_pins} {
     if {$east != ""} {
       place_at $east $east_x $stack_y $orientation
     }
-    set stack_y [expr {$stack_y + [macro_height [lindex $west_stack 0]]}]
+    set stack_y [expr {$stack_y + [macro_height [lindex $west_stack 0]] + $::macro_grid(stack_gap)}]
   }
   return [expr {$east_x + $width}]
 }
@@ -124,8 +136,8 @@ set north_chains [expr {max(0, min($lanes, ($lanes - 1) / 2))}]
 set north_pairs [expr {4 + $north_chains}]
 set south_pairs [expr {$lanes - $north_chains + 2}]
 
-set pair_width [expr {2 * [macro_width [lindex $pool 0]] + $::macro_grid(channel)}]
-set column_width [expr {2 * [macro_width [lindex $frames 0]] + $::macro_grid(channel)}]
+set pair_width [expr {2 * [macro_width [lindex $pool 0]] + $::macro_grid(channel) + $::macro_grid(spacing)}]
+set column_width [expr {2 * [macro_width [lindex $frames 0]] + $::macro_grid(column_channel)}]
 set row_span [expr {max($north_pairs, $south_pairs) * $pair_width}]
 set west_strip [expr {$core_right - $core_left - $column_width - $row_span - 2.0}]
 set band [expr {$core_top - $core_bottom - 2 * [macro_height [lindex $pool 0]]}]
@@ -140,32 +152,69 @@ set x [on_sites [expr {$core_left + $west_strip}]]
 set north_y [on_rows [expr {$core_top - [macro_height [lindex $pool 0]]}]]
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [place_pair [lindex $pool [expr {2 * $pair}]] [lindex $pool [expr {2 * $pair + 1}]] $x $north_y 0]
-  set x [on_sites $x]
+  set x [on_sites [expr {$x + $::macro_grid(spacing)}]]
 }
 for {set lane 0} {$lane < $north_chains} {incr lane} {
   set x [place_pair [lindex $chains $lane 0] [lindex $chains $lane 1] $x $north_y 0]
-  set x [on_sites $x]
+  set x [on_sites [expr {$x + $::macro_grid(spacing)}]]
 }
 
 # south row: host-side queues and tracking table west, stacked two high, then chain buffers
 set x [on_sites [expr {$core_left + $west_strip}]]
 set south_y $core_bottom
 set x [place_pair [list $request_fifo $reply_post] [list $reply_free ""] $x $south_y 1]
-set x [on_sites $x]
+set x [on_sites [expr {$x + $::macro_grid(spacing)}]]
 set x [place_pair [lrange $track 0 1] [lrange $track 2 3] $x $south_y 1]
-set x [on_sites $x]
+set x [on_sites [expr {$x + $::macro_grid(spacing)}]]
 for {set lane $north_chains} {$lane < $lanes} {incr lane} {
   set x [place_pair [lindex $chains $lane 0] [lindex $chains $lane 1] $x $south_y 1]
-  set x [on_sites $x]
+  set x [on_sites [expr {$x + $::macro_grid(spacing)}]]
 }
 
-# east column: reply frame buffer north and south, dispatch FIFO between them
+# east column: reply frame buffer north and south
 set column_x [on_sites [expr {$core_right - $column_width - 1.0}]]
 set frame_height [macro_height [lindex $frames 0]]
-set middle_y [on_rows [expr {($core_bottom + $core_top - $frame_height) / 2}]]
-place_pair [lindex $frames 0] [lindex $frames 1] $column_x [on_rows [expr {$core_top - $frame_height}]] 0
-place_pair [lindex $dispatch 0] [lindex $dispatch 1] $column_x $middle_y 1
-place_pair [lindex $frames 2] [lindex $frames 3] $column_x $core_bottom 1
+set channel $::macro_grid(column_channel)
+place_pair [lindex $frames 0] [lindex $frames 1] $column_x [on_rows [expr {$core_top - $frame_height}]] 0 $channel
+place_pair [lindex $frames 2] [lindex $frames 3] $column_x $core_bottom 1 $channel
+
+# The dispatch FIFOs stand one above the other on the west side of the column, their pins facing the
+# open east half. Their read data pins, one on every M4 track, fan out there into the descriptor mux
+# beside the back-end port, and the reply unit's wires between its frame pairs pass them on all layers.
+# As a facing pair in the column's channel, both FIFOs' read pins met that traffic at one mouth.
+set even_fifo [lindex $dispatch 0]
+set odd_fifo [lindex $dispatch 1]
+set fifo_height [macro_height $even_fifo]
+set middle [expr {($core_bottom + $core_top) / 2}]
+place_at $even_fifo $column_x [on_tracks $even_fifo [on_rows [expr {$middle - $fifo_height - 2.5}]] 1] MY
+place_at $odd_fifo $column_x [on_tracks $odd_fifo [on_rows [expr {$middle + 2.5}]] 0] R180
+
+# pin channels that rows reach, and the slot between the FIFOs, take no cells in global placement
+foreach {west east} [concat [lrange $frames 0 1] [lrange $frames 2 3]] {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  create_blockage -soft -region [lmap value [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]] {
+    ord::dbu_to_microns $value
+  }]
+}
+set even_box [$even_fifo getBBox]
+set odd_box [$odd_fifo getBBox]
+create_blockage -soft -region [lmap value [list [$even_box xMin] [$even_box yMax] [$odd_box xMax] [$odd_box yMin]] {
+  ord::dbu_to_microns $value
+}]
+foreach fifo $dispatch {
+  set box [$fifo getBBox]
+  create_blockage -soft -region [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] \
+    [expr {[ord::dbu_to_microns [$box xMax]] + $::macro_grid(channel)}] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# The dispatch logic gathers in front of the FIFO pins, where their 1,024 read and write data wires
+# enter on every M4 track. A density cap in the open half spreads it, so that M3 there keeps tracks
+# for those wires.
+set open_left [expr {[ord::dbu_to_microns [[$even_fifo getBBox] xMax]] + $::macro_grid(channel)}]
+set open_bottom [ord::dbu_to_microns [[[lindex $frames 2] getBBox] yMax]]
+set open_top [ord::dbu_to_microns [[[lindex $frames 0] getBBox] yMin]]
+create_blockage -region [list $open_left $open_bottom $core_right $open_top] -max_density 40
 
 # rows left above a macro that the pin grid keeps off the core edge take no cells in global placement.
 # The blockage is soft because a hard one would lie over the taps there.

@@ -4,20 +4,20 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, M5/M6 straps, and the M8/M9 mesh whose M9 straps are the block's supply pins
+# rails, M5 straps, and the M8/M9 mesh whose M9 straps are the block's supply pins. M6 carries no
+# straps: it is the only horizontal signal layer over the macro rows, and the M5 straps reach the M8
+# mesh at every crossing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-
-# M8 straps lie between M6 straps, so the M6 pads of the M5 to M8 stacks touch no other net
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.0 -pitch 32.4 -offset 2.2
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.2 -pitch 32.4 -offset 10.8
+# The M8 straps stand at twice the M5 pitch. Between M8 crossings 32.4 um apart, the 0.12 um M5 straps
+# alone dropped 24 mV at typical (3.4% of the supply).
+add_pdn_stripe -grid core -layer M8 -width 0.5 -spacing 0.5 -pitch 10.8 -offset 2.2
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.2 -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
 # V6 and V7 cuts need 45 nm of space, V8 cuts a 114 nm pitch
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08

@@ -1,3 +1,10 @@
+# density caps steer global placement only: the legaliser takes them for hard blockages over the taps
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # setup repair ahead of legalisation, hold waits for the clock tree
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

@@ -1,0 +1,70 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] hold_repair.tcl]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set platform $::env(PLATFORM_DIR)
+
+# extracted parasitics for both corners
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set setup_before [sta::worst_slack -max -corner slow]
+set hold_before [sta::worst_slack -min -corner fast]
+utl::info FLW 951 [format "routed: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+  $setup_before $hold_before]
+
+set block [ord::get_db_block]
+if {$setup_before >= 0 && $hold_before >= $::env(HOLD_SLACK_MARGIN)} {
+  utl::info FLW 952 "routed database kept as it is"
+  close [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt w]
+} else {
+  # places before the repair, so that the nets of moved cells can be routed again
+  array set placed {}
+  foreach inst [$block getInsts] {
+    set placed([$inst getName]) [$inst getLocation]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_with_loops_kept
+  detailed_placement
+  check_placement -verbose
+
+  # wires of nets whose cells are new or have moved are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed($name)] && $placed($name) == [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 953 "[dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
+
+# the final report takes the repaired database in place of the fill step's
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
