@@ -95,6 +95,7 @@ ci-route: eco
 	  --drc $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
 
 route-check-bad:
+	mkdir -p build/checks
 	! python3 flow/route_check.py --summary tests/cases/route_bad/route_summary.txt \
 	  --drc tests/cases/route_bad/route_drc.rpt --pending tests/cases/route_bad/pending > build/checks/route_bad.txt
 	grep -q "^FAIL unrouted nets: 1" build/checks/route_bad.txt
