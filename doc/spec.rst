@@ -1082,8 +1082,16 @@ The block is flat, so no timing script across a hierarchy is needed.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Trial synthesis has given the cell area at 3 lanes, and the trial layout shows the walk
-loop at +40.1 ps after global routing, which is the 40 ps that the ECO needs with nothing to spare, before
-detailed routing and extraction. The RTL is frozen when the routed and extracted trial shows the walk loop within
-its budget with the 40 ps kept. The outline derived from the synthesized area is then fixed and joins the locked
-limits.
+The RTL is frozen at revision fb8ba0f. The routed and extracted layout of that RTL shows the walk loop at
++124.1 ps at SS, so the 40 ps kept for the ECO stands with room, and the whole sign-off passed every timing,
+layout and function check on it but the reset structure of the port flops and the record of its figures.
+
+The outline is fixed with it. The synthesized netlist of the frozen RTL has 78,820 cells, and with the 27 macros
+(33,915 um2) it takes 44,960 um2. At 62% utilization and an aspect of 3:2 that gives a core of 329.67 x 219.78 um
+(72,455 um2) and, with 2.16 um of margin on each side, a die of 334.04 x 224.14 um, long axis east-west. Routing
+raised the utilization to 66%.
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and is shown
+cycle-exact at the ports by the trace comparison unless it is meant to change them. The first such reason stands
+in the open items: the test-mode mux of the port reset, which synthesis built with a consensus term that keeps
+``rst_n`` on the port flops' path.

@@ -38,12 +38,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through the two-stage synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so each reset acts directly on its own domain for scan"
-
 # register port to core
 [[crossing]]
 scheme = "synchroniser"

@@ -7,44 +7,61 @@ to the back-end protocol engines. For each back-end completion it writes a reply
 into host memory. It is one flat level, `mqe`, in ASAP7 at 1.05 GHz, built with three walker lanes
 (27 SRAM macros).
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of run place-l3 (runs/runs.rst): frame pool and one lane's chain buffer in
-the north row, tracking, queues and two lanes' chain buffers in the south row, reply frame buffer and dispatch
-FIFO in the east column.
+The picture is the routed layout of the routing record (runs/route_n14.rst): frame pool and one lane's chain
+buffer in the north row, tracking, queues and two lanes' chain buffers in the south row, reply frame buffer and
+dispatch FIFO in the east column, the logic in the band between the rows and in the west strip.
 
-**The design is not signed off.** It has reached global routing; detailed routing, extraction and the whole
-sign-off run are open (see Status).
+**The design is not signed off.** The whole sign-off run on the routed layout ended SIGNOFF FAIL with 27 checks
+passed and two failed: the reset crossing of the port flops and the missing record of figures (see Status and
+runs/signoff_full.rst). Both stand in signoff/pending.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +37.6 ps at global route, placement parasitics | place-l3, before 03e87cb |
-| Hold at FF | >= 0 | +1.6 ps at global route | place-l3, before 03e87cb |
-| Register clock | 4.0 ns, asynchronous | constrained; not yet timed after routing | |
-| Unchained interval | at most 4.0 cycles | 3.999 | bench +test=workload, 07328e7 |
-| Chained interval | at most 1,280 / (4 x 3) = 106.7 cycles | 104.44 | bench +test=chained, 07328e7 |
-| West-to-east latency | at most 8 cycles | 7 | bench +test=latency, 07328e7 |
-| Outline | 3:2, long axis east-west | 331.6 x 222.5 um die (1.49:1) | place-l3 |
-| Utilization | 62% at the start | 62% set, 65% after placement | place-l3 |
-| SLVT share of cells | at most 25% | 7.5% at global route | place-l3 |
-| Signal layers | M1 to M7, M8 and M9 power only | set in the flow; not yet routed | |
-| Static IR drop | at most 3% per rail | not yet run | |
-| Placed cells | about 80,000 | 83,501 | place-l3 |
-| Walk loop margin for the ECO | +40 ps at base sign-off | +40.1 ps at global route | place-l3 |
+Figures are from the whole sign-off run on the routed layout of RTL fb8ba0f (runs/signoff_full.rst) unless the
+row names another run. The commit that holds this state is 57dac3b.
 
-Figures from placement and global routing use placement parasitics and ideal or estimated clocks, and the
-SRAM timing rests on typical-only macro views with a 10% derate, so they are estimates.
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +0.102 ns | sign-off |
+| Hold at SS, TT and FF | >= 0 | +0.0041, +0.0031, +0.0016 ns | sign-off |
+| Scan shift mode | 10 ns, setup and hold >= 0 | +0.289 ns setup at SS, +0.0016 ns hold at FF | sign-off |
+| Register clock | 4.0 ns, asynchronous | timed in every mode and corner, crossings bounded to 0.952 ns | sign-off |
+| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port registers within 12 ps of the mean arrival | sign-off |
+| Unchained interval | at most 4.0 cycles | 4.0 | bench +test=workload |
+| Chained interval | at most 1,280 / (4 x 3) = 106.7 cycles | 104.44 (ratio 0.979) | bench +test=chained |
+| West-to-east latency | at most 8 cycles | 7 | bench +test=latency |
+| Outline | 3:2, long axis east-west | die 334.04 x 224.14 um (1.49:1) | route_n14 |
+| Utilization | 62% at the start | 62% at the floorplan, 65.9% placed and routed | sign-off |
+| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | sign-off |
+| SLVT share of cells | at most 25% | 3.4% | route_n14 |
+| Static IR drop | at most 3% per rail | 1.17% (8.2 mV) | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 24.8 ps | sign-off |
+| Placed cells | about 80,000 | 93,055 at 3 lanes | sign-off |
+| Walk loop margin for the ECO | +40 ps at base sign-off | +124.1 ps (flow report, extracted) | route_n14 |
+
+Slack, power and IR drop rest on typical-only SRAM views with a 10% derate and on the macro powers that the
+specification gives, so they are estimates. The DRC deck ran on 157 of the die's 782 windows.
 
 ## Status
 
-Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes, the testbench with
-all eleven runs passing, constraints for the functional, shift and flow modes, synthesis, the floorplan,
-placement with 32 stitched scan chains, the clock tree and global routing.
+Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes (frozen at fb8ba0f),
+the testbench with all ten runs passing, coverage and mutants (29 of 30 and 20 of 20), constraints for the
+functional, shift and flow modes, synthesis, the floorplan, placement with 32 stitched scan chains, the clock
+tree, routing with no violation, the GDS, the scan shift simulation, the four-state reset check and the
+equivalence of the final netlist to the RTL.
 
-Open: global-route overflow in the band under the pool, detailed routing, antenna repair, fill, GDS, the whole
-sign-off run, IR drop, the hand-off views (LEF, Liberty, SPEF) and the ECO. The RTL is not frozen.
+Open (signoff/pending):
+
+- the reset crossing of the twelve port flops: synthesis built the port reset's test-mode mux with a consensus
+  term that keeps `rst_n` on their path,
+- runs/signoff.csv, which needs a recording run of the whole sign-off,
+- the 16-cycle frame-read spacing of the specification, which the RTL does not meet (`+strict_spacing`),
+- `scan_out` unknown in functional mode on the netlist.
+
+Not done: the hand-off views (LEF, Liberty, SPEF as deliverables), the functional ECO, and the review findings
+V6 and V10 (doc/design_review.rst). Only `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
