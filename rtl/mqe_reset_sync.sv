@@ -20,7 +20,9 @@ module mqe_reset_sync (
     delayed_n <= synced_n;
   end
 
-  assign port_reset_n = test_mode ? reset_in_n : synced_n;
+  // The port flops take the synchronized reset in every mode, so that the raw reset reaches no flop but the
+  // synchronizer's. Only the logic reset has the test-mode bypass.
+  assign port_reset_n = synced_n;
   assign logic_reset_n = test_mode ? reset_in_n : delayed_n;
 
 endmodule
