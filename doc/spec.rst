@@ -1092,6 +1092,6 @@ The outline is fixed with it. The synthesized netlist of the frozen RTL has 78,8
 raised the utilization to 66%.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and is shown
-cycle-exact at the ports by the trace comparison unless it is meant to change them. The first such reason stands
-in the open items: the test-mode mux of the port reset, which synthesis built with a consensus term that keeps
-``rst_n`` on the port flops' path.
+cycle-exact at the ports by the trace comparison unless it is meant to change them. The first such change came from the sign-off's crossing check: synthesis built the test-mode mux of the port
+reset with a consensus term that kept ``rst_n`` on the port flops' path, so the port reset lost its bypass at
+048ed91, and only the logic reset keeps it for scan.

@@ -339,3 +339,14 @@ the router's violations. A record of each run that decided something stands besi
      - 0
      - 93,055 placed
      - signoff_full.rst
+   * - n15
+     - 048ed91
+     - 3
+     - detailed route, ECO repair, GDS, after the port reset change
+     - +56.4 (extracted)
+     - 0
+     - +3.3 (extracted)
+     - 215
+     - 0
+     - not recorded
+     - signoff_full.rst

@@ -10,7 +10,17 @@ The whole sign-off (``signoff run signoff/mqe.toml -j 8``) ran once on the route
   With ``test_mode`` held at 0 the cell's output no longer depends on ``rst_n``, but the wire from ``rst_n``
   stays, and the check is structural. The logic reset's mux was built as a NAND and an OA21, which the held
   ``test_mode`` cuts, and passes. The fix is in the design (a kept mux cell, or no bypass on the port reset),
-  so it stands in the open items and is not a fault of the check.
+  so it is not a fault of the check. The port reset has since lost its bypass (the RTL change after the
+  freeze that this report gave the reason for), and on the layout rebuilt from that RTL the crossing and
+  structure checks pass:
+
+  ::
+
+      PASS  structure    7 of 7 items passed, 72 s
+      FAIL  crossings    7 of 8 items passed, 188 s
+              fail pending/reset/rst_n: nothing fails under the pending row mqe:crossings:reset/rst_n: remove the row
+
+  The row has been removed.
 - ``crossings``, item ``other/rst_n``. The shift-mode entry for the reset bypass matched nothing, because the
   shift mode is not searched for crossings. The entry has been removed.
 - ``record``: ``runs/signoff.csv`` has no row, because no run has been made with ``--record``. It stands in the
@@ -86,6 +96,11 @@ Main figures:
      - 93,055, 13,651, 65.9%
    * - chained interval ratio (goal at most 1.0)
      - 0.979
+
+The figures above are those of the layout of RTL fb8ba0f. The layout rebuilt with the reset change was checked
+by the flow's own route check (setup +56.4 ps at SS and hold +3.3 ps at FF after extraction, walk loop
++108.4 ps, clock-pin slew 41.4 ps at TT, no unrouted net, no router violation), by the crossing and structure
+checks above and by CI, but the whole sign-off has not been run on it again.
 
 The slack and the IR drop rest on typical-only views of the SRAM macros, derated by 10%, and on the macro
 power that the specification gives, so they are estimates. The DRC deck ran on 157 of the die's 782 windows.

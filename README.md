@@ -13,14 +13,16 @@ The picture is the routed layout of the routing record (runs/route_n14.rst): fra
 buffer in the north row, tracking, queues and two lanes' chain buffers in the south row, reply frame buffer and
 dispatch FIFO in the east column, the logic in the band between the rows and in the west strip.
 
-**The design is not signed off.** The whole sign-off run on the routed layout ended SIGNOFF FAIL with 27 checks
-passed and two failed: the reset crossing of the port flops and the missing record of figures (see Status and
-runs/signoff_full.rst). Both stand in signoff/pending.
+**The design is not signed off.** The whole sign-off run on the routed layout of RTL fb8ba0f ended SIGNOFF FAIL
+with 27 checks passed and two failed: the reset crossing of the port flops and the missing record of figures
+(runs/signoff_full.rst). The reset crossing was fixed in the RTL at 048ed91 and passes on the layout rebuilt from
+it, but the whole sign-off has not been run again on that layout. The record stands in signoff/pending.
 
 ## Targets and results
 
 Figures are from the whole sign-off run on the routed layout of RTL fb8ba0f (runs/signoff_full.rst) unless the
-row names another run. The commit that holds this state is 57dac3b.
+row names another run. The layout rebuilt at 048ed91, after the reset change, gives +56.4 ps of setup at SS, +3.3 ps
+of hold at FF and a walk loop of +108.4 ps in the flow's own route check.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,18 +46,23 @@ row names another run. The commit that holds this state is 57dac3b.
 Slack, power and IR drop rest on typical-only SRAM views with a 10% derate and on the macro powers that the
 specification gives, so they are estimates. The DRC deck ran on 157 of the die's 782 windows.
 
+## RTL freeze
+
+The RTL is frozen at fb8ba0f, and with it the outline: a die of 334.04 x 224.14 um (core 329.67 x 219.78 um,
+72,455 um2), 3:2 with the long axis east-west, from 62% utilization of the frozen netlist (78,820 cells and 27
+macros, 44,960 um2). After the freeze an RTL change needs a reason from a report, a review or a failing test;
+the one made since is the port reset change named above (doc/spec.rst, RTL freeze).
+
 ## Status
 
 Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes (frozen at fb8ba0f),
-the testbench with all ten runs passing, coverage and mutants (29 of 30 and 20 of 20), constraints for the
+the reset crossing of the port flops (fixed after the freeze, at 048ed91), the testbench with all ten runs passing, coverage and mutants (29 of 30 and 20 of 20), constraints for the
 functional, shift and flow modes, synthesis, the floorplan, placement with 32 stitched scan chains, the clock
 tree, routing with no violation, the GDS, the scan shift simulation, the four-state reset check and the
 equivalence of the final netlist to the RTL.
 
 Open (signoff/pending):
 
-- the reset crossing of the twelve port flops: synthesis built the port reset's test-mode mux with a consensus
-  term that keeps `rst_n` on their path,
 - runs/signoff.csv, which needs a recording run of the whole sign-off,
 - the 16-cycle frame-read spacing of the specification, which the RTL does not meet (`+strict_spacing`),
 - `scan_out` unknown in functional mode on the netlist.
