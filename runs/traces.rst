@@ -17,6 +17,9 @@ Each change of the RTL after the first passing bench was run on the sustained wo
    * - fb8ba0f, ring descriptors gathered by a loop over constant positions
      - 07328e7
      - 26,158 transfers identical up to cycle 9,425
+   * - 048ed91, port flops reset from the synchronizer in every mode
+     - ea60f4c (RTL of fb8ba0f)
+     - 26,153 transfers identical up to cycle 9,425, on the workload case of 7c39910
 
 The change before these, 0073428, was not meant to be cycle-exact and was not compared with this target,
 which did not exist yet. It fixed three faults that the bench had found (a second register acknowledge, a ring
