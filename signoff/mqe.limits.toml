@@ -88,3 +88,15 @@ max = 1.0
 [[goal]]
 figure = "bench_idle_latency"
 max = 8
+
+# outline fixed at RTL freeze: die 334.04 x 224.14 um, from 62% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 74860
+max = 74880
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.47
+max = 1.53
