@@ -167,3 +167,6 @@ clean:
 	       $(FLOW_BUILD)/objects $(FLOW_BUILD)/picture $(STAMPS) build/checks
 
 FORCE:
+
+# hand-off views, the ECO revision and port traces
+-include mk/views.mk mk/eco.mk tools/eco_bench.mk tools/eco.mk tools/traces.mk
