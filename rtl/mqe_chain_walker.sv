@@ -76,7 +76,6 @@ module mqe_chain_walker
   // walk contexts, one per buffer half
   logic [HALVES-1:0] context_walk;
   logic [HALVES-1:0] context_landed;
-  logic [HALVES-1:0] context_failed;
   logic [HALVES-1:0] context_fault;
   logic [HALVES-1:0] context_active;
   logic [HALVES-1:0][ID_BITS-1:0] context_id;
@@ -364,7 +363,7 @@ module mqe_chain_walker
   // contexts
   always_comb begin
     walk_ready = context_walk & context_landed & ~context_active;
-    abort_ready = context_walk & (context_failed | context_fault) & ~context_active;
+    abort_ready = context_fault & ~context_active;
   end
 
   // A half is free again once its walk has ended and its last read has landed.
@@ -372,7 +371,6 @@ module mqe_chain_walker
     if (!reset_n) begin
       context_walk <= '0;
       context_landed <= '0;
-      context_failed <= '0;
       context_fault <= '0;
       context_active <= '0;
       context_busy <= '0;
@@ -382,7 +380,6 @@ module mqe_chain_walker
       if (allocate) begin
         context_walk[allocate_context] <= 1'b1;
         context_landed[allocate_context] <= 1'b0;
-        context_failed[allocate_context] <= 1'b0;
         context_fault[allocate_context] <= !pending_good;
         context_busy[allocate_context] <= 1'b1;
         context_inflight[allocate_context] <= pending_good;
@@ -393,7 +390,7 @@ module mqe_chain_walker
       end
       if (landed_valid) begin
         context_landed[landed_context] <= !landed_failed;
-        context_failed[landed_context] <= landed_failed;
+        context_fault[landed_context] <= landed_failed;
         context_outstanding[landed_context] <= 1'b0;
       end
       if ((select_next || present_start) && next_valid) begin
@@ -412,6 +409,7 @@ module mqe_chain_walker
       end
       if (abort_push) begin
         context_walk[abort_context] <= 1'b0;
+        context_fault[abort_context] <= 1'b0;
       end
       for (int h = 0; h < HALVES; h++) begin
         if (context_busy[h] && !context_walk[h] && !context_outstanding[h]
@@ -436,6 +434,22 @@ module mqe_chain_walker
       context_index[walk_context] <= walk_index;
     end
   end
+
+`ifndef SYNTHESIS
+  // A segment lands only while its walk waits at the chain element, so a fault never meets an ended
+  // walk. The last beat is written in the cycle after the landing report.
+  a_landed_waits: assert property (@(posedge clk) disable iff (!reset_n)
+    landed_valid |-> context_walk[landed_context] && context_outstanding[landed_context]
+                     && !context_active[landed_context])
+    else $error("chain walker %0d: segment landed in half %0d with no walk waiting", LANE, landed_context);
+
+  a_write_waits: assert property (@(posedge clk) disable iff (!reset_n)
+    write_valid |-> context_walk[write_address[7:5]] && !context_active[write_address[7:5]]
+                    && (context_outstanding[write_address[7:5]]
+                        || ($past(landed_valid) && ($past(landed_context) == write_address[7:5]))))
+    else $error("chain walker %0d: half %0d written while its walk does not wait for that read", LANE,
+                write_address[7:5]);
+`endif
 
   // next ready walk and next abort, round robin
   always_ff @(posedge clk) begin
