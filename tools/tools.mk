@@ -1,6 +1,5 @@
 SYNTHESIS_TOOL = gatesyn
 LAYOUT_TOOL = /usr/local/bin/laypnr
-VIEW_TOOL = openroad
 TOOL_THREADS = 8
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -49,10 +48,6 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 # layouts go to the viewer as DEF
 define write_def
 	$(LAYOUT_TOOL) -exit -no_splash flow/write_def.tcl
-endef
-
-define draw_layout
-	QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -gui -exit -no_splash flow/picture.tcl
 endef
 
 # own checks that run in the layout tool, since only it reads its databases
