@@ -102,11 +102,15 @@ route-check-bad:
 	grep -q "^FAIL hold slack at the fast corner" build/checks/route_bad.txt
 	grep -q "^FAIL router violations" build/checks/route_bad.txt
 
+PICTURE = $(FLOW_BUILD)/picture/layout.png
+PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef)
+
+# cells coloured by unit and macros outlined, drawn by KLayout from the stage's DEF
 picture:
-	LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE),3_place).odb LAYOUT_DEF=$(FLOW_BUILD)/picture/layout.def \
-	$(write_def)
-	LAYOUT_DEF=$(FLOW_BUILD)/picture/layout.def PICTURE=$(FLOW_BUILD)/picture/layout.png FLOW_HOME=$(FLOW_HOME) \
-	$(draw_layout)
+	mkdir -p $(dir $(PICTURE))
+	LAYOUT_DB=$(FLOW_RESULTS)/$(or $(STAGE),3_place).odb LAYOUT_DEF=$(dir $(PICTURE))layout.def $(write_def)
+	python3 flow/picture.py --def $(dir $(PICTURE))layout.def --lef $(PICTURE_LEFS) -o $(PICTURE)
 
 # placed layout as DEF, for the sign-off command and the floorplan check
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
