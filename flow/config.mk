@@ -22,9 +22,10 @@ export SDC_FILE = $(FLOW_SDC)
 export POST_SYNTH_TCL = $(FLOW_DIR)synth_reports.tcl
 
 # floorplan
-export CORE_UTILIZATION ?= 62
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2.16
+# The die is the frozen outline. The core is the last one that 62% utilization gave, on whole sites
+# and rows, so that rows, macro rows and pin stretches stay where they were.
+export DIE_AREA = 0 0 334.04 224.14
+export CORE_AREA = 2.16 2.16 331.776 221.67
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl

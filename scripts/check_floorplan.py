@@ -13,12 +13,14 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM_DIR = os.path.join(FLOW_HOME, "platforms", "asap7")
 RESULTS = "build/flow/results/asap7/mqe/base"
 
-UTILIZATION = 62.0
+# outline frozen at RTL freeze, in um: die and core as x and y of two corners
+DIE = (0.0, 0.0, 334.04, 224.14)
+CORE = (2.16, 2.16, 331.776, 221.67)
+DIE_AREA_UM2 = (74860.0, 74880.0)
+DIE_ASPECT = (1.47, 1.53)
+DERIVED_OUTLINE = ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "CORE_MARGIN")
 # the placed figure includes taps and the placer's repair buffers, which add a few points
-UTILIZATION_BELOW = 2.0
-UTILIZATION_ABOVE = 8.0
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+PLACED_UTILIZATION = (60.0, 70.0)
 CHANNEL_UM = 7.0
 FACING_UM = 12.0
 SLVT_SHARE = 25.0
@@ -37,6 +39,7 @@ SIDES = [
 RESET_PORTS = {"rst_n", "reg_rst_n"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TEST_MODE_GATE = re.compile(r"^AND2x")
 
 
 class CannotRun(Exception):
@@ -135,41 +138,90 @@ class Design:
         return value / self.unit
 
 
+def corners(text):
+    try:
+        values = tuple(float(value) for value in text.split())
+    except ValueError:
+        return None
+    return values if len(values) == 4 else None
+
+
+def box_um(design, box):
+    return tuple(design.um(value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def same_box(first, second, tolerance):
+    return first is not None and all(abs(a - b) <= tolerance for a, b in zip(first, second))
+
+
 def check_outline(design, settings, report):
-    core_width = design.um(design.core.dx())
-    core_height = design.um(design.core.dy())
-    die_width = design.um(design.die.dx())
-    die_height = design.um(design.die.dy())
-    ratios = [("core", core_width / core_height), ("die", die_width / die_height)]
-    problems = [f"{name} is {ratio:.3f}:1" for name, ratio in ratios if abs(ratio / ASPECT - 1) > ASPECT_TOLERANCE]
-    setting = settings.get("CORE_ASPECT_RATIO", "")
-    if setting and abs(float(setting) * ASPECT - 1) > ASPECT_TOLERANCE:
-        problems.append(f"CORE_ASPECT_RATIO = {setting}, height over width should be {1 / ASPECT:.4f}")
+    die = box_um(design, design.die)
+    core = box_um(design, design.core)
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    area = die_width * die_height
+    aspect = die_width / die_height
+    grid = 1.0 / design.unit
+    problems = []
+    if not same_box(die, DIE, grid):
+        problems.append("die is ({:.3f} {:.3f}) ({:.3f} {:.3f}), the frozen die is ({:g} {:g}) ({:g} {:g})".format(*die, *DIE))
+    if not DIE_AREA_UM2[0] <= area <= DIE_AREA_UM2[1]:
+        problems.append(f"die area {area:,.1f} um2 lies outside {DIE_AREA_UM2[0]:,.0f} to {DIE_AREA_UM2[1]:,.0f}")
+    if not DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1]:
+        problems.append(f"die aspect {aspect:.3f} lies outside {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
+    if not same_box(core, CORE, grid):
+        problems.append("rows span ({:.3f} {:.3f}) ({:.3f} {:.3f}), the frozen core is ({:g} {:g}) ({:g} {:g})".format(*core, *CORE))
+    for name, frozen in (("DIE_AREA", DIE), ("CORE_AREA", CORE)):
+        if not same_box(corners(settings.get(name, "")), frozen, grid):
+            problems.append(f"{name} = {settings.get(name)!r}, the frozen outline is {' '.join(f'{value:g}' for value in frozen)}")
+    for name in DERIVED_OUTLINE:
+        if settings.get(name):
+            problems.append(f"{name} = {settings[name]}, but the outline is fixed and may not be derived")
     report.item("outline", not problems,
-                f"core {core_width:.1f} x {core_height:.1f} um, die {die_width:.1f} x {die_height:.1f} um, "
-                f"{ASPECT:.1f}:1 within {ASPECT_TOLERANCE:.0%}, long axis east-west", problems)
+                f"die {die_width:.2f} x {die_height:.2f} um ({area:,.0f} um2, aspect {aspect:.3f}), "
+                f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, against the frozen die "
+                f"{DIE[2] - DIE[0]:g} x {DIE[3] - DIE[1]:g} um and core {CORE[2] - CORE[0]:g} x {CORE[3] - CORE[1]:g} um",
+                problems)
 
 
-def check_utilization(design, settings, report):
+def netlist_area(design, netlist):
+    masters = {}
+    for library in design.db.getLibs():
+        for master in library.getMasters():
+            masters[master.getName()] = master.getWidth() * master.getHeight()
+    used = 0
+    count = 0
+    with open(netlist) as file:
+        for line in file:
+            match = re.match(r"\s*(\w+)\s+\S+\s*\(", line)
+            if match and match.group(1) in masters:
+                used += masters[match.group(1)]
+                count += 1
+    if count == 0:
+        raise CannotRun(f"{netlist} names no cell of the libraries")
+    return used, count
+
+
+def check_utilization(design, netlist, report):
+    core = design.core.dx() * design.core.dy()
+    problems = []
+    if os.path.isfile(netlist):
+        used, count = netlist_area(design, netlist)
+        start = f"{100.0 * used / core:.1f}% at the floorplan ({count} synthesized cells and macros)"
+    else:
+        start = "unknown"
+        problems.append(f"no synthesized netlist {netlist}, so the starting utilization is unknown")
     used = 0
     for inst in design.insts:
         master = inst.getMaster()
         if PHYSICAL_ONLY.match(master.getName()) and not master.getName().startswith("TAPCELL"):
             continue
         used += master.getWidth() * master.getHeight()
-    core = design.core.dx() * design.core.dy()
     measured = 100.0 * used / core
-    problems = []
-    setting = settings.get("CORE_UTILIZATION", "")
-    if setting and float(setting) != UTILIZATION:
-        problems.append(f"CORE_UTILIZATION = {setting}, the floorplan starts at {UTILIZATION:g}")
-    low = UTILIZATION - UTILIZATION_BELOW
-    high = UTILIZATION + UTILIZATION_ABOVE
+    low, high = PLACED_UTILIZATION
     if not low <= measured <= high:
         problems.append(f"placed utilization {measured:.1f}% lies outside {low:g} to {high:g}%")
     report.item("utilization", not problems,
-                f"{measured:.1f}% of the core (cells, taps and macros), starting setting {setting or 'none'}",
-                problems)
+                f"{start}, {measured:.1f}% placed (cells, taps and macros over the core)", problems)
 
 
 def signal_pins(inst):
@@ -502,11 +554,19 @@ def scan_successors(net, depth=0):
         pin = iterm.getMTerm().getName()
         if pin == "SI" and is_flop(inst):
             found.append(iterm)
-        elif PASS_THROUGH.match(inst.getMaster().getName()) and single_input(inst) is not None:
+        elif ((PASS_THROUGH.match(inst.getMaster().getName()) and single_input(inst) is not None)
+              or test_mode_gate(inst, iterm)):
             outputs = [out for out in signal_pins(inst) if out.isOutputSignal()]
             for output in outputs:
                 found.extend(scan_successors(output.getNet(), depth + 1))
     return found
+
+
+def test_mode_gate(inst, iterm):
+    if not TEST_MODE_GATE.match(inst.getMaster().getName()):
+        return False
+    others = [other for other in signal_pins(inst) if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
+    return len(others) == 1 and reaches_port(others[0], "test_mode")
 
 
 def reaches_port(iterm, port):
@@ -521,6 +581,22 @@ def reaches_port(iterm, port):
             iterm = single_input(inst)
         else:
             return False
+    return False
+
+
+def gated_by_test_mode(port):
+    net = port.getNet()
+    for _ in range(16):
+        driver = net_driver(net)
+        if driver is None or isinstance(driver, odb.dbBTerm):
+            return False
+        inst = driver.getInst()
+        inputs = [iterm for iterm in signal_pins(inst) if iterm.isInputSignal()]
+        if TEST_MODE_GATE.match(inst.getMaster().getName()) and any(reaches_port(iterm, "test_mode") for iterm in inputs):
+            return True
+        if not (PASS_THROUGH.match(inst.getMaster().getName()) and single_input(inst) is not None):
+            return False
+        net = single_input(inst).getNet()
     return False
 
 
@@ -567,6 +643,8 @@ def check_scan(design, register_chain_numbers, report):
         if not ended:
             continue
         lengths[number] = len(members)
+        if not gated_by_test_mode(scan_out):
+            problems.append(f"scan_out[{number}] is not gated by test_mode, so it is unknown after reset")
         if not members:
             problems.append(f"chain {number} holds no flop")
             continue
@@ -586,18 +664,19 @@ def check_scan(design, register_chain_numbers, report):
                         for clock, values in sorted(per_clock.items()))
     report.item("scan", not problems,
                 f"{len(scan)} scan flops in {CHAIN_COUNT} chains: {summary or 'none traced'}; "
-                f"chains {sorted(register_chain_numbers)} on reg_clk", problems)
+                f"chains {sorted(register_chain_numbers)} on reg_clk; every scan_out gated by test_mode", problems)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", default=f"{RESULTS}/3_place.def")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--netlist", help="synthesized netlist; by default 1_2_yosys.v beside the DEF")
     parser.add_argument("--ports", default="constraints/mqe_ports.sdc")
     arguments = parser.parse_args(sys.argv[1:])
 
     settings = flow_settings(arguments.config, [
-        "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+        "DIE_AREA", "CORE_AREA", *DERIVED_OUTLINE, "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
         "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER",
         "IO_PLACER_H", "IO_PLACER_V"])
     register_chain_numbers = register_chains(arguments.ports)
@@ -607,7 +686,8 @@ def main():
 
     report = Report()
     check_outline(design, settings, report)
-    check_utilization(design, settings, report)
+    netlist = arguments.netlist or os.path.join(os.path.dirname(arguments.def_path), "1_2_yosys.v")
+    check_utilization(design, netlist, report)
     check_macros(design, settings, report)
     check_pins(design, report)
     check_layers(design, settings, report)
