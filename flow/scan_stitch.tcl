@@ -137,7 +137,12 @@ proc output_net {flop} {
   return $net
 }
 
-# stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
+# stitch: scan_in to SI, QN to the next SI, the last QN through its gate to scan_out
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode == "NULL"} {
+  utl::error FLW 926 "test_mode drives nothing"
+}
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tclock\tposition\tinstance"
 set number 0
@@ -161,9 +166,19 @@ foreach entry $chains {
     incr position
   }
 
+  # The last flop has no reset, so scan_out would be unknown after reset in functional mode. A gate
+  # passes it only while test_mode is high.
   set tied [$out_port getNet]
   $out_port disconnect
-  $out_port connect $net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$number"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode
+  set port_net [odb::dbNet_create $block "scan_out_port_$number"]
+  [$gate findITerm Y] connect $port_net
+  $out_port connect $port_net
+  set pin [$out_port getBBox]
+  $gate setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+  $gate setPlacementStatus PLACED
   if {$tied != "NULL" && [llength [$tied getBTerms]] == 0} {
     foreach iterm [$tied getITerms] {
       set inst [$iterm getInst]
@@ -180,3 +195,4 @@ foreach entry $chains {
   incr number
 }
 close $report
+global_connect
