@@ -79,6 +79,7 @@ module mqe
   read_request_t frame_request;
   logic frame_issued;
   logic [ID_BITS-1:0] frame_issued_id;
+  logic frame_taken;
   logic fault_valid;
   logic fault_ready;
   logic [ID_BITS-1:0] fault_id;
@@ -192,6 +193,7 @@ module mqe
     .frame_request              (frame_request),
     .frame_issued               (frame_issued),
     .frame_issued_id            (frame_issued_id),
+    .frame_taken                (frame_taken),
     .fault_valid                (fault_valid),
     .fault_ready                (fault_ready),
     .fault_id                   (fault_id),
@@ -368,6 +370,7 @@ module mqe
     .frame_valid         (frame_valid),
     .frame_ready         (frame_ready),
     .frame_request       (frame_request),
+    .frame_taken         (frame_taken),
     .host_rd_valid       (host_rd_valid),
     .host_rd_ready       (host_rd_ready),
     .host_rd_req         (host_rd_req)

@@ -36,6 +36,7 @@ module mqe_intake
   output read_request_t frame_request,
   output logic frame_issued,
   output logic [ID_BITS-1:0] frame_issued_id,
+  input  logic frame_taken,
 
   output logic fault_valid,
   input  logic fault_ready,
@@ -114,6 +115,8 @@ module mqe_intake
   logic [10:0] frames_out;
   logic signed [10:0] budget;
   logic [3:0] spacing;
+  logic spaced;
+  logic [2:0] frames_granted;
   logic [5:0] segment_beats;
   logic [1:0] fetch_pending;
   logic [2:0] read_count;
@@ -333,8 +336,7 @@ module mqe_intake
   // frame reads overflows the pool and delays segment reads at the host.
   assign throttled = (waiting > {1'b0, throttle})
                      || ((12'(frames_out) + {1'b0, waiting, 1'b0}) >= 12'(FRAME_LIMIT))
-                     || (budget < 11'sd4)
-                     || ((waiting >= 10'd32) && (spacing != 4'd0));
+                     || (budget < 11'sd4);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -346,14 +348,12 @@ module mqe_intake
 
   // Beat budget: the completion channel returns one beat a cycle, and every read spends its beats.
   // Frame reads wait for budget and segment reads never do, so frames cannot queue ahead of
-  // segments at the host. Once 32 frames wait in the pool, frame reads are also spaced by 16
-  // cycles, a quarter of the channel.
+  // segments at the host.
   assign segment_beats = 6'(segment_issued_bytes[15:5] + 11'(segment_issued_bytes[4:0] != 5'd0));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       budget <= 11'(BUDGET_CAP);
-      spacing <= '0;
     end else begin
       logic signed [10:0] grown;
       grown = budget + 11'sd1;
@@ -361,11 +361,6 @@ module mqe_intake
         grown = 11'(BUDGET_CAP);
       end
       budget <= grown - (frame_issued ? 11'sd4 : 11'sd0) - (segment_issued ? 11'(segment_beats) : 11'sd0);
-      if (frame_issued) begin
-        spacing <= 4'd15;
-      end else if (spacing != 4'd0) begin
-        spacing <= spacing - 4'd1;
-      end
     end
   end
   assign issue_load = (!issue_valid || (fault_valid && fault_ready) || (fetch_valid && fetch_ready))
@@ -394,7 +389,26 @@ module mqe_intake
                        && (3'(fetch_pending) + read_count < 3'(READ_DEPTH));
   assign fetch_id = issue_id;
 
-  // frame reads waiting for the read arbiter
+  // Frame reads waiting for the read arbiter. Once 32 frames wait, the head read is held while
+  // another frame read is granted and not yet taken at host_rd_, and until 16 cycles after the
+  // last one taken there. The arbiter reports a take two cycles late, and a read granted in one
+  // cycle is taken in the next at the earliest, so the count restarts at 12.
+  assign spaced = (waiting < 10'd32) || ((spacing == 4'd0) && (frames_granted == 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      spacing <= '0;
+      frames_granted <= '0;
+    end else begin
+      if (frame_taken) begin
+        spacing <= 4'd12;
+      end else if (spacing != 4'd0) begin
+        spacing <= spacing - 4'd1;
+      end
+      frames_granted <= frames_granted + 3'(read_pop) - 3'(frame_taken);
+    end
+  end
+
   assign read_pop = frame_valid && frame_ready;
 
   always_ff @(posedge clk) begin
@@ -419,7 +433,7 @@ module mqe_intake
     end
   end
 
-  assign frame_valid = (read_count != 3'd0);
+  assign frame_valid = (read_count != 3'd0) && spaced;
   assign frame_request.zero = '0;
   assign frame_request.tag = {TAG_FRAME, read_id[0]};
   assign frame_request.bytes = 16'd128;

@@ -17,6 +17,7 @@ module mqe_read_arbiter
   input  logic frame_valid,
   output logic frame_ready,
   input  read_request_t frame_request,
+  output logic frame_taken,
 
   output logic host_rd_valid,
   input  logic host_rd_ready,
@@ -45,6 +46,8 @@ module mqe_read_arbiter
   logic rd_ready_q;
   logic rd_valid_q;
   logic rd_taken;
+  logic port_frame;
+  logic port_frame_q;
 
   // walkers and intake in turn
   assign room = (out_count < 2'd2);
@@ -136,6 +139,7 @@ module mqe_read_arbiter
   always_ff @(posedge clk) begin
     if (port_load && port_next_valid) begin
       host_rd_req <= port_next;
+      port_frame <= !port_next[91];
     end
   end
 
@@ -153,6 +157,16 @@ module mqe_read_arbiter
   always_ff @(posedge clk) begin
     rd_ready_q <= host_rd_ready;
     rd_valid_q <= rd_held;
+    port_frame_q <= port_frame;
+  end
+
+  // frame read taken at the port, for the spacing in intake
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_taken <= 1'b0;
+    end else begin
+      frame_taken <= rd_taken && port_frame_q;
+    end
   end
 
 endmodule

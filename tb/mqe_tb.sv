@@ -629,14 +629,17 @@ module mqe_tb;
       fail($sformatf("DISCARDS rose by %0d with only %0d frames landed", discards_after - discards_before, landed));
     if (waiting < 32)
       fail($sformatf("bench: only %0d frames wait, and the spacing of frame reads needs 32", waiting));
-    // The 16-cycle spacing of these reads is checked only under +strict_spacing, because the RTL sends them in
-    // bursts of two or three. Every run holds them below the pace of the beat budget alone, 4 cycles a read.
+    // Each of these reads must come at least 16 cycles after the frame read before it, and together they must
+    // also stay below the pace of the beat budget alone, 4 cycles a read. +strict_spacing changes nothing now.
+    // The host holds host_rd_ready low in half the cycles, so that a read can wait in the engine's read buffer.
     reads = u_host.frame_reads;
-    u_host.spacing_strict = $test$plusargs("strict_spacing");
+    u_host.spacing_strict = 1;
     u_host.spacing_check = 1;
+    u_host.rd_ready_percent = 50;
     queue_phase(2);
     while (u_host.frame_reads - reads < phase_size(2))
       @(posedge clk);
+    u_host.rd_ready_percent = 100;
     u_host.spacing_check = 0;
     span = u_host.spacing_last - u_host.spacing_first;
     $display("capacity: %0d frame reads behind %0d waiting frames spanned %0d cycles, the closest two %0d cycles apart",
