@@ -58,6 +58,7 @@
       "tests/cases/workload.hex",
       "tests/cases/capacity.hex",
       "tests/cases/chained.hex",
+      "tests/cases/interleaved.hex",
       "tests/cases/pool.hex",
       "tests/cases/latency.hex",
       "tests/cases/registers.hex",
@@ -71,6 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=chained",
+      "+test=interleaved",
       "+test=pool",
       "+test=capacity",
       "+test=latency",

@@ -238,6 +238,28 @@ def case_chained(case):
     case.parameters.update(warmup=warmup, measure=measure)
 
 
+# Every third request is chained as in the chained case, and the rest are unchained as in the workload. A
+# round is 4 x LANES chained requests with the unchained ones between them. The throttle lets 128 frames wait,
+# and if chained frames crowd into one lane those can all be chained, so the warm-up covers 128 chained
+# requests and a round more, and the window ends more than 128 requests before the last post, ahead of the
+# drain in which only chained requests are left.
+
+def case_interleaved(case):
+    lanes = CHAINED_LANES
+    length = min(64, 2 * round(96 / lanes))
+    unchained = [case.unchained_frame(case.rng.randint(1, 4)) for _ in range(256)]
+    chained = [case.chained_frame(2, [length]) for _ in range(64)]
+    slots = 4 * lanes
+    requests = 3 * slots
+    warmup = requests * (-(-128 // slots) + 1)
+    measure = warmup + 10 * requests
+    count = measure + requests * (-(-128 // requests) + 2)
+    for r in range(count):
+        frame = chained[(r // 3) % len(chained)] if r % 3 == 2 else case.rng.choice(unchained)
+        case.post(r % 1024, frame)
+    case.parameters.update(warmup=warmup, measure=measure)
+
+
 # pool overflow under a long back-end stall
 
 def case_pool(case):
@@ -475,10 +497,165 @@ def case_mixed(case):
         case.post((base + r) % 1024, rng.choice(frames))
 
 
+# ECO revision: an element flagged end of list ends the walk ahead of a chain element. The chain elements
+# behind such an end are stale, and the walk must neither check them nor read their segments.
+
+UNMAPPED = 0x7F00_0000_0000
+
+
+def early_words(case, count, end_at):
+    """count data elements, end of list at end_at and at random after it."""
+    return [case.random_element(False if i < end_at else True if i == end_at else None) for i in range(count)]
+
+
+def early_frame(case, chain_offset, end_at, stale):
+    words = early_words(case, chain_offset - 1, end_at - 1) + [stale]
+    words += [case.random_element() for _ in range(7 - chain_offset)]
+    return case.frame([case.header(chain_offset)] + words)
+
+
+def stale_segment(case, length=4):
+    return case.chain(case.segment(case.data_run(length, end_at=length - 1)), length)
+
+
+def early_segment_frame(case, frame_data, lengths, offsets, end_at):
+    """Segments as in Case.chained_frame, with end of list at end_at of the last segment with a chain offset."""
+    address, length = case.segment_chain(lengths[-1:], [0])
+    for level in reversed(range(len(lengths) - 1)):
+        size, offset = lengths[level], offsets[level]
+        if level == len(lengths) - 2:
+            words = early_words(case, offset, end_at)
+        else:
+            words = case.data_run(offset)
+        words.append(case.chain(address, length, offsets[level + 1] if level + 1 < len(offsets) else 0))
+        words += [case.random_element() for _ in range(size - offset - 1)]
+        address, length = case.segment(words), size
+    chain_offset = frame_data + 1
+    words = case.data_run(frame_data) + [case.chain(address, length, offsets[0])]
+    words += [case.random_element() for _ in range(7 - chain_offset)]
+    return case.frame([case.header(chain_offset)] + words)
+
+
+def unmapped_chain(case, number, length=8):
+    address = UNMAPPED + 0x1000 * number
+    case.fault(address, 16 * length, FAULT_ERROR_END, 0)
+    return case.chain(address, length)
+
+
+def no_bit_frames(case):
+    """Requests that end at an end-of-list element without a chain offset, or never reach one."""
+    frames = [case.frame([case.header()] + early_words(case, 7, 1)),
+              case.frame([case.header()] + early_words(case, 7, 6)),
+              case.chained_frame(2, [8], last_flag=2),
+              case.chained_frame(0, [6, 5], offsets=[3, 0], last_flag=1)]
+    # end of list only behind the chain element
+    words = case.data_run(2) + [case.chain(case.segment(case.data_run(3)), 3)] + early_words(case, 4, 0)
+    frames.append(case.frame([case.header(3)] + words))
+    frames.append(case.frame([case.header(4, no_data=True)] + early_words(case, 7, 0)))
+    return frames
+
+
+def case_eco(case):
+    rng = case.rng
+
+    # phase 0: the stale chain element of finding S4, of length 0 or with a failing read of an unmapped address
+    s4_ids = list(range(100, 106))
+    for k, message_id in enumerate(s4_ids):
+        stale = case.chain(rng.getrandbits(40) << 4, 0) if k < 3 else unmapped_chain(case, k)
+        case.post(message_id, early_frame(case, 7, 4, stale), 0)
+
+    # phase 1: the next users of those IDs
+    for k, message_id in enumerate(s4_ids):
+        frame = case.unchained_frame(4 + k % 4) if k % 2 else case.chained_frame(k % 3, [rng.randint(2, 12)])
+        case.post(message_id, frame, 1)
+
+    # phases 2 and 3 (finding V4): one chained request a lane with a 64-element segment, then one early end a
+    # lane in the frame walker, posted once the segments are read so that they land while those are walked
+    for k in range(3):
+        case.post(200 + k, case.chained_frame(1, [64]), 2)
+    for k in range(3):
+        case.post(203 + k, early_frame(case, 6, 3, stale_segment(case)), 3)
+
+    # phase 4: early ends in segments whose own chain offset is not 0
+    case.post(300, early_segment_frame(case, 1, [12, 4], [8], 4), 4)
+    case.post(301, early_segment_frame(case, 0, [12, 4], [8], 0), 4)
+    case.post(302, early_segment_frame(case, 2, [6, 10, 3], [5, 7], 2), 4)
+    case.post(303, early_segment_frame(case, 3, [20, 2], [19], 18), 4)
+    case.post(304, early_segment_frame(case, 1, [64, 64], [63], 40), 4)
+    segment = case.segment(early_words(case, 5, 2) + [unmapped_chain(case, 9)])
+    words = case.data_run(2) + [case.chain(segment, 6, 5)] + [case.random_element() for _ in range(4)]
+    case.post(305, case.frame([case.header(3)] + words), 4)
+
+    # phase 5: no early end, posted while the walks of phase 4 end in their segments
+    for k, frame in enumerate(no_bit_frames(case) * 2):
+        case.post(310 + k, frame, 5)
+
+    # phase 6: early ends whose replies wait behind a slow back-end while later requests of the same lanes and
+    # tracking bank are walked and written
+    sticky = [401 + 4 * k for k in range(15)]
+    frames = [early_frame(case, 7, 2, stale_segment(case)), early_segment_frame(case, 0, [10, 3], [6], 5),
+              early_frame(case, 5, 1, case.chain(0, 0))]
+    frames += no_bit_frames(case) + [case.unchained_frame(rng.randint(1, 7)) for _ in range(5)]
+    frames.append(case.frame([case.header(chain_offset=9)] + early_words(case, 7, 0)))
+    for message_id, frame in zip(sticky, frames):
+        case.post(message_id, frame, 6)
+
+    # phase 7: those IDs again, without an early end
+    for message_id in sticky:
+        case.post(message_id, rng.choice([case.unchained_frame(rng.randint(1, 7)), case.chained_frame(1, [4])]), 7)
+
+    # phases 8 to 14: resets during early-ending walks, each followed by the same IDs. The testbench posts the
+    # requests of phases 8 and 13 one at a time, each with its reset a different number of cycles into its walk.
+    def early_mix(count):
+        kinds = [lambda: early_frame(case, rng.randint(4, 7), rng.randint(2, 3), stale_segment(case)),
+                 lambda: early_segment_frame(case, rng.randint(1, 2), [rng.randint(6, 16), 3], [5], rng.randint(1, 4))]
+        return [kinds[k % 3 == 2]() for k in range(count)]
+
+    def normal_mix(count):
+        return [case.unchained_frame(rng.randint(1, 7)) if k % 2 else case.chained_frame(1, [rng.randint(2, 9)])
+                for k in range(count)]
+
+    landing_fault = case.frame([case.header(chain_offset=8)] + early_words(case, 7, 0))
+
+    # phase 15, run ahead of phase 2 and posted one request at a time: walks whose later segments, read into
+    # the half of the one before, have another chain offset and end at an end-of-list element, then a frame
+    # read that fails after its first beat
+    for k in range(3):
+        case.post(500 + k, case.chained_frame(k % 2, [6, 4], offsets=[3, 0], last_flag=0), 15)
+    for k in range(3):
+        case.post(503 + k, case.chained_frame(k % 2, [6, 8, 8], offsets=[3, 5, 0], last_flag=2), 15)
+    failed = case.unchained_frame(3)
+    case.fault(failed * 128, 128, FAULT_ERROR, 2)
+    case.post(506, failed, 15)
+
+    # phases 16 and 17, run after phase 15: every walk slot of every lane with a 64-element segment, then two
+    # walks a lane, with chain offsets 10 and 0, whose segments land in the slots' other halves while the last
+    # long walk of the lane goes on
+    for k in range(12):
+        case.post(510 + k, case.chained_frame(0, [64]), 16)
+    for k in range(6):
+        frame = case.chained_frame(0, [20, 6], offsets=[10, 0]) if k % 2 == 0 else case.chained_frame(0, [20])
+        case.post(530 + k, frame, 17)
+
+    for phase, ids, frames in ((8, range(0, 9), early_mix(9)), (9, range(0, 9), normal_mix(5) + early_mix(4)),
+                               (10, range(20, 32), early_mix(8) + normal_mix(4)),
+                               (11, range(20, 32), normal_mix(10) + [landing_fault] * 2),
+                               (12, range(40, 52), early_mix(12)), (13, range(60, 66), early_mix(6)),
+                               (14, range(60, 66), normal_mix(3) + early_mix(3))):
+        for message_id, frame in zip(ids, frames):
+            case.post(message_id, frame, phase)
+
+
+ECO_CASES = {
+    "eco": (case_eco, 12),
+}
+
+
 CASES = {
     "workload": (case_workload, 1),
     "capacity": (case_capacity, 10),
     "chained": (case_chained, 2),
+    "interleaved": (case_interleaved, 11),
     "pool": (case_pool, 3),
     "latency": (case_latency, 4),
     "registers": (case_registers, 5),
@@ -491,7 +668,7 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    parser.add_argument("names", nargs="*")
     parser.add_argument("--eco", action="store_true", help="end-of-list rule of the ECO revision")
     parser.add_argument("--out", default=None)
     parser.add_argument("--lanes", type=int, default=3, help="lanes of the built design, for the chained case")
@@ -501,8 +678,11 @@ def main():
     out = Path(arguments.out or ("tests/cases/eco" if arguments.eco else "tests/cases"))
     out.mkdir(parents=True, exist_ok=True)
     command = "python3 model/mqe_cases.py" + (" --eco" if arguments.eco else "")
-    for name in arguments.names:
-        builder, seed = CASES[name]
+    builders = {**CASES, **ECO_CASES} if arguments.eco else CASES
+    for name in arguments.names or sorted(builders):
+        if name not in builders:
+            parser.error(f"no case {name}" + (", or it needs --eco" if name in ECO_CASES else ""))
+        builder, seed = builders[name]
         case = Case(name, seed)
         builder(case)
         count = case.write(out / f"{name}.hex", arguments.eco, command)

@@ -74,6 +74,7 @@ module mqe_landing
   logic [11:0] beat_tag;
   logic beat_last;
   logic beat_error;
+  logic beat_chained;
   logic [31:0] beat_row;
   logic beat_clk;
 
@@ -119,6 +120,9 @@ module mqe_landing
   logic lane_candidate_valid;
   logic [3:0] lane_candidate;
   logic [LANES-1:0] lane_mask;
+  logic [3:0] chained_candidate;
+  logic [LANES-1:0] chained_mask;
+  logic [3:0] frame_lane;
 
   // decisions of this beat
   logic tag_frame;
@@ -201,6 +205,7 @@ module mqe_landing
     beat_last <= input_last;
     beat_error <= input_error;
     beat_first <= expect_first;
+    beat_chained <= (input_data[7:0] != 8'd0) && !input_data[16];
     beat_row <= frame_outstanding[input_tag[9:5] * 32 +: 32];
   end
 
@@ -239,6 +244,7 @@ module mqe_landing
   assign header_no_data = beat_data[16];
   assign header_fault = (header_chain_offset > 8'd7);
   assign resources = slot_candidate_valid && lane_candidate_valid && (allocate_hold == 3'd0);
+  assign frame_lane = beat_chained ? chained_candidate : lane_candidate;
 
   always_comb begin
     if (beat_first) begin
@@ -251,7 +257,7 @@ module mqe_landing
       now_expected = now_frame ? 6'd4 : tag_expected;
       now_id = beat_tag[9:0];
       now_slot = slot_candidate;
-      now_lane = now_segment ? beat_tag[6:3] : lane_candidate;
+      now_lane = now_segment ? beat_tag[6:3] : frame_lane;
       now_context = beat_tag[2:0];
     end else begin
       now_frame = read_frame;
@@ -487,7 +493,8 @@ module mqe_landing
     end
   end
 
-  // lane queue credits, lanes taken in turn
+  // Lane queue credits. Chained and unchained frames each take the lanes in a turn of their own, which
+  // spreads chained frames over the walk slots of every lane in any mix.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_room[l] = (lane_count[l] < COUNT_BITS'(QUEUE_DEPTH));
@@ -500,6 +507,8 @@ module mqe_landing
       lane_candidate_valid <= 1'b0;
       lane_candidate <= '0;
       lane_mask <= '0;
+      chained_candidate <= '0;
+      chained_mask <= '0;
     end else begin
       logic found;
       for (int l = 0; l < LANES; l++) begin
@@ -525,9 +534,27 @@ module mqe_landing
           lane_candidate <= 4'(l);
         end
       end
-      if (allocate) begin
+      found = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_room[l] && chained_mask[l] && !found) begin
+          found = 1'b1;
+          chained_candidate <= 4'(l);
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_room[l] && !found) begin
+          found = 1'b1;
+          chained_candidate <= 4'(l);
+        end
+      end
+      if (allocate && !beat_chained) begin
         for (int l = 0; l < LANES; l++) begin
           lane_mask[l] <= (4'(l) > lane_candidate);
+        end
+      end
+      if (allocate && beat_chained) begin
+        for (int l = 0; l < LANES; l++) begin
+          chained_mask[l] <= (4'(l) > chained_candidate);
         end
       end
     end

@@ -507,6 +507,20 @@ module mqe_tb;
       $display("FIGURE chained_interval %.3f", value);
   endtask
 
+  // every third request chained, measured in whole rounds of 4 x LANES chained requests
+  task automatic test_interleaved();
+    int warmup = parameter_or(PARAMETER_WARMUP, 432);
+    int measure = parameter_or(PARAMETER_MEASURE, 792);
+    real value;
+    queue_phase(0);
+    wait_phase(0);
+    value = interval(warmup, measure);
+    $display("interleaved: %.3f cycles a request from request %0d to %0d, every third chained, %.3f a chained request",
+             value, warmup, measure, 3.0 * value);
+    if (value >= 0)
+      $display("FIGURE interleaved_interval %.3f", value);
+  endtask
+
   task automatic test_pool();
     logic [31:0] value;
     pool_check_on = 1;
@@ -1125,6 +1139,7 @@ module mqe_tb;
       "workload": test_workload();
       "capacity": test_capacity();
       "chained": test_chained();
+      "interleaved": test_interleaved();
       "pool": test_pool();
       "latency": test_latency();
       "registers": test_registers();
