@@ -436,14 +436,23 @@ module mqe_chain_walker
   end
 
 `ifndef SYNTHESIS
+  // checked only once a reset has been seen, since a random start state is not a reachable one
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A segment lands only while its walk waits at the chain element, so a fault never meets an ended
   // walk. The last beat is written in the cycle after the landing report.
-  a_landed_waits: assert property (@(posedge clk) disable iff (!reset_n)
+  a_landed_waits: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     landed_valid |-> context_walk[landed_context] && context_outstanding[landed_context]
                      && !context_active[landed_context])
     else $error("chain walker %0d: segment landed in half %0d with no walk waiting", LANE, landed_context);
 
-  a_write_waits: assert property (@(posedge clk) disable iff (!reset_n)
+  a_write_waits: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     write_valid |-> context_walk[write_address[7:5]] && !context_active[write_address[7:5]]
                     && (context_outstanding[write_address[7:5]]
                         || ($past(landed_valid) && ($past(landed_context) == write_address[7:5]))))
