@@ -63,9 +63,9 @@ It says which run covers a fix, not whether that run passes. The sign-off bench 
        a walk goes into the half that it has just walked (S3). Since R1's change a segment read is issued only
        when the walk reaches its chain element, so the ECO case no longer arises. The rule is kept.
      - ``+test=flow``: 48 two-segment chains, more than the walk slots, so that slots and halves are reused, and
-       six two-segment chains of 40 and 30 elements under a 1,500-cycle stall of ``be_desc_ready``. Not
-       covered: the ECO revision's runs, which need the ECO patch and its cases, and the RTL assertion that a
-       half is written only while its walk waits for that read, which does not exist.
+       six two-segment chains of 40 and 30 elements under a 1,500-cycle stall of ``be_desc_ready``. An assertion
+       in the chain walker fails any run in which a half is written while its walk does not wait for that read.
+       Not covered: the ECO revision's runs, which need the ECO patch and its cases.
    * - R4
      - End of list at ``w3`` with chain offset 9 in an 8-word frame makes the base walk go past ``w7`` into the
        next slot. A chain element that names 200 elements overruns its half.
@@ -269,9 +269,11 @@ findings are V1 to V12.
      - Lanes are taken in turn whatever the frame, so with every third request chained at 3 lanes every chained
        frame goes to one lane, which has 4 walk slots instead of 12.
      - medium
-     - Open. Mixed traffic has no target, and the chained and unchained targets are met. A lane choice that
-       counts each lane's chained frames would spread them.
-     - not covered by a target
+     - Fixed. Chained and unchained frames take the lanes in a turn each, so chained frames spread over the
+       lanes and unchained frames keep their order. With every third request chained the interval fell from
+       45.54 to 35.00 cycles a request, and the sustained workload's port trace is unchanged. Mixed traffic has
+       no target, so the figure is reported and not bounded.
+     - ``+test=interleaved`` (figure ``interleaved_interval``, no bound)
    * - V7
      - The port flops leave reset at the third edge after ``rst_n`` rises, one edge before the logic, and a
        ready computed from the reset state could complete a transfer at the fourth edge.
@@ -295,8 +297,12 @@ findings are V1 to V12.
      - Since a segment is read only at its chain element, the rule that drops a segment fault of an ended walk
        can never act, in either revision.
      - medium
-     - Open. The logic is kept for now; coverage reaches 90% with it, and it stays listed as a weakness.
-     - not covered
+     - The rule is removed. Each half of the chain walker keeps one fault flag, set by a bad chain element or a
+       failed segment read and cleared when the aborted descriptor is sent, and the abort no longer depends on
+       whether the walk is still going on. An assertion in the chain walker fails a run in which a segment lands
+       in a half whose walk is not waiting at its chain element.
+     - ``+test=errors`` (bad chain elements and failed segment reads) and ``+test=flow`` (a failed segment read
+       behind an end-of-list element), with the assertion in every run
    * - V11
      - The specification counted discards of a first beat within four cycles of another frame's in
        ``DISCARDS`` in one place and not in the counter table.

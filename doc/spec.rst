@@ -555,6 +555,16 @@ Taking the slot at the chain element costs the following:
 - A segment read is issued only when the walk reaches the chain element that names it, so a walk never ends
   with a segment read outstanding, in either revision.
 
+Landing gives chained and unchained frames a turn each over the lanes with queue room, and a frame takes the
+next lane of its own kind's turn. A frame is chained when its header has a nonzero chain offset and the no-data
+bit clear. With one turn for both kinds, traffic in which every third request is chained put the chained frames
+of 3 lanes into one lane until its queue was full, and later into one or two lanes at a time, so that 4 or 8
+walk slots served them instead of 12. The interleaved run measures that mix. With one turn it gave 45.54 cycles
+a request (136.6 a chained request) on the RTL before the change, and with two it gives 35.00 on the RTL as
+built (105.0 a chained request, against 104.5 in the chained run). The unchained turn follows unchained frames alone, so the port traces of the sustained workload
+and of the chained run are unchanged. Apart from timing, the choice shows at the ports only in the lane field
+of segment-read tags, whose value the interface leaves to the engine.
+
 The interval is also bounded by the back-end port at ``E`` + ``L`` descriptors (``E`` data elements in the frame,
 ``L`` in the segment) and by the completion channel at 4 + ``B`` beats. The chained workload therefore uses one
 segment per request with ``E`` + ``L`` below 1,280 / (4 x LANES) and ``B`` = ``L`` / 2 above the turnaround. It
@@ -617,6 +627,17 @@ can still queue behind a frame at the host, because the host answers in order: a
 one cycle after a frame read ends 11 cycles late. The chained workload's segment of 64 elements (32 beats) at 3
 lanes leaves a slot 27 cycles of margin, which absorbs that. An unchained stream at the specification's interval spends
 exactly the budget. Once 32 frames wait, frame reads are also spaced by 16 cycles, a quarter of the channel.
+
+Intake checks the first three rules when it fetches a request's frame index, and the spacing at the head of
+its four-deep read queue, where the read passes to the read arbiter. The 16 cycles count from the edge at which
+the last frame read was taken at ``host_rd_``, so the rule also holds while the host holds ``host_rd_ready``
+low. The arbiter reports each frame read taken at the port two cycles late. Once 32 frames wait, intake holds
+the head of its queue while a frame read that it passed on is not yet reported, so at most one frame read
+stands between the grant and the port, and reads fetched in the meantime leave the queue one at a time. A
+granted read is taken one cycle after its grant at the earliest, so while ``host_rd_ready`` stays high the
+reads are spaced exactly as they were when the count started at the grant. Frame reads granted while fewer
+than 32 frames wait are not held back, and up to two of them can still stand in the arbiter when the count
+reaches 32. Those two can leave the port fewer than 16 cycles apart.
 
 Each lane queue holds 256 / LANES frames rounded up to a power of two (128 at 3 lanes, 32 at 8), so that the
 lane queues together can hold every pool slot at any value of LANES and lane-queue room runs out only when the
@@ -709,16 +730,17 @@ the clocks, and the other registers are read at once in the ``reg_clk`` domain.
 Floorplan
 ---------
 
-The floorplan below is the trial floorplan at 3 lanes, built by the flow's scripts from the synthesized area. The
-outline is fixed at RTL freeze, which has not happened, so its figures can still change.
+The floorplan below is built by the flow's scripts at 3 lanes on the outline fixed at RTL freeze.
 
 Outline
 ~~~~~~~
 
-The outline is a rectangle of aspect 3:2 with its long axis east-west. The core is 62% of the synthesized
-netlist's area, cells and macros together. At 3 lanes that gives a core of 327.2 x 218.2 um (71,395 um2) and,
-with a margin of 2.16 um on each side, a die of 331.6 x 222.5 um. The 27 macros take 33,915 um2, which leaves
-about 10,300 um2 for the synthesized cells, and placement raised the utilization to 65%.
+The outline has been fixed since RTL freeze. The die is 334.04 x 224.14 um (74,873 um2, aspect 1.49) with its
+long axis east-west. The core runs from (2.16, 2.16) to (331.776, 221.67) um, 329.616 x 219.51 um (72,354 um2),
+on whole sites and rows. It is the core of the last floorplan that was sized from utilization (62% of the
+synthesized netlist's area, cells and macros together). The flow now sets die and core directly, so a later
+netlist changes the utilization and not the outline. The 27 macros take 33,915 um2. The synthesized netlist starts at 62.1% of the core, and placement
+raises that to about 65%.
 
 The plan's estimate at 8 lanes was 47,960 um2 of macros and about 12,000 um2 of cells, for a core of
 (47,960 + 12,000) / 0.62 = 96,700 um2, about 381 x 254 um.
@@ -801,6 +823,11 @@ or 549 a chain), and chain 31 holds the 244 ``reg_clk`` flops, so no chain mixes
 first stage of a synchronizer. The kit's scan flop has only an inverted output, so each flop's inverted output
 drives the next scan input and the chains invert. In ``shift`` and in scan capture, ``test_mode`` bypasses the
 reset synchronizers so that each reset pin acts directly on its own domain.
+
+The last flop of a chain has no reset, so its output is unknown after reset. Each ``scan_out`` is therefore
+driven by an AND gate with ``test_mode``, added when the chains are stitched. In functional mode every
+``scan_out`` is 0 from reset on, and in ``shift`` and scan capture it follows its chain's last flop one gate
+later. The chains keep their lengths and order.
 
 Timing repair
 ~~~~~~~~~~~~~
@@ -932,9 +959,10 @@ The base design prepares the change in three ways:
 - Placement room beside each walker was planned, and no region keeps it yet.
 
 Because a segment read is issued only when the walk reaches the chain element that names it, an ECO walk that
-ends early has no segment read outstanding. The rules that free a half only once its walk has ended and its
-read has landed, and that discard a segment fault for a walk that has ended, are kept, and no revision
-exercises them.
+ends early has no segment read outstanding. The rule that frees a half only once its walk has ended and its
+read has landed is kept, although no revision exercises it, and an assertion checks that a half is written
+only while its walk waits for that read. A segment fault always finds its walk waiting at the chain element,
+so the chain walker has no rule that discards the fault of a walk that has ended.
 
 Frozen for the ECO are the macro placement, the clock tree and the pin positions. At most 400 cells may be added
 or moved, and each new flop joins the clock leaf of its lane's walker and the scan chain that passes it. The ECO
@@ -968,6 +996,10 @@ interface's rules, and compares every transaction with the model. Its runs are n
      - 432 chained requests with ``E`` = 2 and ``L`` = 192 / ``LANES`` (64 at 3 lanes, 24 at 8), posted as fast
        as the engine takes posts, far faster than it completes them
      - ``chained_interval``
+   * - ``+test=interleaved``
+     - 1,008 requests, every third chained as in the chained run and the rest unchained as in the workload, posted
+       as fast as the engine takes posts
+     - ``interleaved_interval``
    * - ``+test=pool``
      - 700 requests, every third chained, with ``CONTROL`` at 0x1FF and ``be_desc_ready`` low until 1,680
        completion beats have landed or cycle 8,000, so that the pool fills and frames are discarded and read again
@@ -1034,6 +1066,11 @@ The models and figures follow these rules:
 - The chained figure is the mean spacing of last descriptors, in the order they are taken, from the 48th to the
   408th request at 3 lanes. Both numbers are whole rounds of 4 x ``LANES`` requests (4 rounds of warm-up and
   30 rounds), so that the slot pattern does not bias the figure.
+- The interleaved figure is the mean spacing of last descriptors, in the order they are taken, from the 432nd to
+  the 792nd request at 3 lanes, 10 rounds of 3 x 4 x ``LANES`` requests after 12 rounds of warm-up. Up to 128
+  frames can wait, all chained where one lane takes them, so the warm-up covers 128 chained requests, and the
+  window ends 6 rounds before the last post, ahead of the drain in which only chained requests complete. No
+  target covers this figure.
 - ``idle_latency`` is the largest latency over the requests of its run, counted as in Latency.
 
 The capacity run relies on these rules of the design, which the interface leaves open:
@@ -1047,11 +1084,74 @@ The capacity run relies on these rules of the design, which the interface leaves
   of another frame's.
 - Dispatch serves its 2 x ``LANES`` walker queues in turn, so while a lane's walker has an element ready, at
   most 2 x ``LANES`` - 1 descriptors of other walkers are taken before one of its own.
-- Once 40 frames wait, 16 frame reads take at least 60 cycles. The stricter rule of 16 cycles between any two
-  frame reads while 32 or more frames wait (Frame-read throttle and discards) is checked under
-  ``+strict_spacing`` and is not met: intake spaces the reads where it fetches them from the request FIFO,
-  ahead of its four-deep read queue, so they leave in bursts of 2 or 3 about every 22 cycles. That miss is an
-  open item of the sign-off configuration.
+- Once 40 frames wait, each of 16 frame reads is taken at least 16 cycles after the frame read before it,
+  with ``host_rd_ready`` held high (Frame-read throttle and discards).
+
+The ECO revision is tested with its own copy of the testbench, which adds the run ``+eco +test=eco``. Under
+``+eco`` every run reads cases written under the ECO's end-of-list rule, in which the model also names no segment
+read behind an early end, and every run above must pass on the ECO revision as well. The ECO run compares the
+error and early-end bits of every reply frame and reply descriptor with the model, and fails when a segment read
+follows a stale chain element (one that an early end leaves unwalked) while its request is in use, or when a
+group that no reset interrupts has fewer checked replies than it posted. The checks that a bit is absent cannot fail on the base
+revision, which never sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or group
+     - Traffic
+     - Checks that fail on the base revision
+   * - every run above, under ``+eco``
+     - as above, on the ECO cases
+     - capacity, errors, flow and mixed, whose cases hold an end of list ahead of a chain element
+   * - ``+test=eco``, finding S4
+     - six frames with chain offset 7 and end of list at ``w4``, whose ``w7`` is a chain element of length 0 or
+       of 8 elements at an unmapped address that the host answers with an error, then ordinary requests on the
+       same six IDs
+     - error and early-end bits, the count of 4 descriptors, the segment read and ``ERRORS``
+   * - ``+test=eco``, segments alone
+     - six walks of two and three segments, posted one at a time, whose later segments start in the buffer half
+       of the one before with another chain offset and end at an end of list with chain offset 0, then a frame
+       read that fails after its first beat
+     - none
+   * - ``+test=eco``, wrapped halves
+     - four walks of 64 elements in the walk slots of every lane, then two walks a lane with chain offsets 10 and
+       0, whose segments the host holds and lets go while the last long walk of the lane goes on under a
+       back-end that is ready in 20% of cycles, so that the chain walker wraps round to the lower of two ready
+       buffer halves
+     - none
+   * - ``+test=eco``, finding V4
+     - one chained request a lane with a 64-element segment and, once those segments are read, one frame a lane
+       that ends early at ``w3``. The run checks that the chained frames take one lane each and that every early
+       end falls between the landing of the last segment and the first last descriptor of a chained request, so
+       that in each lane the frame walker ends its walk while the chain walker walks. Only the early-ending
+       requests carry the bit.
+     - early-end bit and segment reads of the early-ending requests
+   * - ``+test=eco``, early end in a segment
+     - six requests that end at an end-of-list element of a first, second or 64-element segment whose chain
+       offset is not 0, one next to its chain element and one ahead of a chain element at an unmapped address,
+       then twelve requests without the bit: end of list with chain offset 0, end-of-list flags behind the chain
+       element only, and no data
+     - early-end bit and segment reads
+   * - ``+test=eco``, held bit
+     - three early ends and twelve other requests on IDs of one tracking bank, with a back-end delay of 1,500
+       cycles so that each status waits in the tracking table while the others are written, then the same IDs
+       without an early end
+     - early-end bit and segment reads
+   * - ``+test=eco``, core reset
+     - nine early-ending requests posted one at a time, each with ``rst_n`` asserted 0 to 8 cycles after the
+       last beat of the read that its walk waits for, the same ID posted again as the reset ends and a
+       ``REPLIES`` read at that time, then twelve requests reset after their last descriptors and before their
+       replies, and their IDs again
+     - early-end bit and segment reads of the requests after the resets
+   * - ``+test=eco``, register reset
+     - ``reg_rst_n`` during a burst of twelve early-ending walks, with ``RING_BASE`` at 0 and ``CONTROL`` at its
+       reset value so that the core's settings stay as they are, and an ``IDENT`` read in the first cycle after
+       it
+     - early-end bit and segment reads
+   * - ``+test=eco``, both resets
+     - as for the core reset, with both resets, on six requests at 0 to 5 cycles
+     - early-end bit and segment reads of the requests after the resets
 
 Each restructuring of the walk loop, in the RTL or the placement, must keep port behaviour cycle-exact. The
 testbench prints every port transfer with its cycle under ``+trace``, and a project script compares two such
