@@ -59,6 +59,7 @@
       "tests/cases/capacity.hex",
       "tests/cases/chained.hex",
       "tests/cases/interleaved.hex",
+      "tests/cases/credits.hex",
       "tests/cases/pool.hex",
       "tests/cases/latency.hex",
       "tests/cases/registers.hex",
@@ -73,6 +74,7 @@
       "+test=workload",
       "+test=chained",
       "+test=interleaved",
+      "+test=credits",
       "+test=pool",
       "+test=capacity",
       "+test=latency",

@@ -1000,6 +1000,11 @@ interface's rules, and compares every transaction with the model. Its runs are n
      - 1,008 requests, every third chained as in the chained run and the rest unchained as in the workload, posted
        as fast as the engine takes posts
      - ``interleaved_interval``
+   * - ``+test=credits``
+     - with ``CONTROL`` at 0, four frame reads that fail after their first beat, each followed by one request
+       that must be replied to within 5,000 cycles, then four 64-element walks for every walk slot of each lane
+       under a back-end ready in 20% of cycles and two more walks a lane whose segments land while those go on
+     -
    * - ``+test=pool``
      - 700 requests, every third chained, with ``CONTROL`` at 0x1FF and ``be_desc_ready`` low until 1,680
        completion beats have landed or cycle 8,000, so that the pool fills and frames are discarded and read again
@@ -1085,15 +1090,22 @@ The capacity run relies on these rules of the design, which the interface leaves
 - Dispatch serves its 2 x ``LANES`` walker queues in turn, so while a lane's walker has an element ready, at
   most 2 x ``LANES`` - 1 descriptors of other walkers are taken before one of its own.
 - Once 40 frames wait, each of 16 frame reads is taken at least 16 cycles after the frame read before it,
-  with ``host_rd_ready`` held high (Frame-read throttle and discards).
+  with ``host_rd_ready`` high in half the cycles (Frame-read throttle and discards).
 
-The ECO revision is tested with its own copy of the testbench, which adds the run ``+eco +test=eco``. Under
-``+eco`` every run reads cases written under the ECO's end-of-list rule, in which the model also names no segment
-read behind an early end, and every run above must pass on the ECO revision as well. The ECO run compares the
-error and early-end bits of every reply frame and reply descriptor with the model, and fails when a segment read
-follows a stale chain element (one that an early end leaves unwalked) while its request is in use, or when a
-group that no reset interrupts has fewer checked replies than it posted. The checks that a bit is absent cannot fail on the base
-revision, which never sets it.
+The credits run relies on one more such rule. The chain walker starts one walk at a time, and when a walk ends
+it starts, of the walks whose segments have landed, the one whose buffer half comes next after the ended walk's
+half, counting halves by the low three bits of the segment-read tag from 0 to 7 and round to 0. The bench counts
+a segment as landed for this rule only once it has landed 160 descriptors before the ended walk's last
+descriptor is taken, which covers the 128 entries of the dispatch FIFO, the stages around it and the turns of
+dispatch.
+
+The ECO revision is tested with its own copy of the testbench, on which every run above must pass. Under
+``+eco`` each run reads cases written under the ECO's end-of-list rule, in which the model also names no segment
+read behind an early end. The bench holds at most twelve runs, so the ECO's own groups follow the flow run's
+phases in ``+eco +test=flow``. The groups compare the error and early-end bits of every reply frame and reply
+descriptor with the model, and fail when a segment read follows a stale chain element (one that an early end
+leaves unwalked) while its request is in use, or when a group that no reset interrupts has fewer checked replies
+than it posted. The checks that a bit is absent cannot fail on the base revision, which never sets it.
 
 .. list-table::
    :header-rows: 1
@@ -1103,53 +1115,53 @@ revision, which never sets it.
      - Checks that fail on the base revision
    * - every run above, under ``+eco``
      - as above, on the ECO cases
-     - capacity, errors, flow and mixed, whose cases hold an end of list ahead of a chain element
-   * - ``+test=eco``, finding S4
+     - errors, flow and mixed, whose cases hold an end of list ahead of a chain element
+   * - flow, finding S4
      - six frames with chain offset 7 and end of list at ``w4``, whose ``w7`` is a chain element of length 0 or
        of 8 elements at an unmapped address that the host answers with an error, then ordinary requests on the
        same six IDs
      - error and early-end bits, the count of 4 descriptors, the segment read and ``ERRORS``
-   * - ``+test=eco``, segments alone
+   * - flow, segments alone
      - six walks of two and three segments, posted one at a time, whose later segments start in the buffer half
        of the one before with another chain offset and end at an end of list with chain offset 0, then a frame
        read that fails after its first beat
      - none
-   * - ``+test=eco``, wrapped halves
+   * - flow, wrapped halves
      - four walks of 64 elements in the walk slots of every lane, then two walks a lane with chain offsets 10 and
        0, whose segments the host holds and lets go while the last long walk of the lane goes on under a
        back-end that is ready in 20% of cycles, so that the chain walker wraps round to the lower of two ready
        buffer halves
      - none
-   * - ``+test=eco``, finding V4
+   * - flow, finding V4
      - one chained request a lane with a 64-element segment and, once those segments are read, one frame a lane
        that ends early at ``w3``. The run checks that the chained frames take one lane each and that every early
        end falls between the landing of the last segment and the first last descriptor of a chained request, so
        that in each lane the frame walker ends its walk while the chain walker walks. Only the early-ending
        requests carry the bit.
      - early-end bit and segment reads of the early-ending requests
-   * - ``+test=eco``, early end in a segment
+   * - flow, early end in a segment
      - six requests that end at an end-of-list element of a first, second or 64-element segment whose chain
        offset is not 0, one next to its chain element and one ahead of a chain element at an unmapped address,
        then twelve requests without the bit: end of list with chain offset 0, end-of-list flags behind the chain
        element only, and no data
-     - early-end bit and segment reads
-   * - ``+test=eco``, held bit
+     - early-end bit, error bit and segment reads
+   * - flow, held bit
      - three early ends and twelve other requests on IDs of one tracking bank, with a back-end delay of 1,500
        cycles so that each status waits in the tracking table while the others are written, then the same IDs
        without an early end
-     - early-end bit and segment reads
-   * - ``+test=eco``, core reset
+     - early-end bit, error bit and segment reads
+   * - flow, core reset
      - nine early-ending requests posted one at a time, each with ``rst_n`` asserted 0 to 8 cycles after the
        last beat of the read that its walk waits for, the same ID posted again as the reset ends and a
        ``REPLIES`` read at that time, then twelve requests reset after their last descriptors and before their
        replies, and their IDs again
      - early-end bit and segment reads of the requests after the resets
-   * - ``+test=eco``, register reset
+   * - flow, register reset
      - ``reg_rst_n`` during a burst of twelve early-ending walks, with ``RING_BASE`` at 0 and ``CONTROL`` at its
        reset value so that the core's settings stay as they are, and an ``IDENT`` read in the first cycle after
        it
      - early-end bit and segment reads
-   * - ``+test=eco``, both resets
+   * - flow, both resets
      - as for the core reset, with both resets, on six requests at 0 to 5 cycles
      - early-end bit and segment reads of the requests after the resets
 

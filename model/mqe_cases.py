@@ -393,6 +393,26 @@ def case_capacity(case):
             case.post(next(ids), frame, phase)
 
 
+# Frame reads that fail behind their first beat, each followed by one request under CONTROL 0, so that a failed
+# frame still counted as waiting in any lane stops every later frame read. Then four 64-element walks for every
+# walk slot of each lane and two more walks a lane, whose segments land in the slots' other halves while the
+# long walks go on, so that each lane's chain walker has several ready walks to choose from.
+
+def case_credits(case):
+    rng = case.rng
+    ids = iter(range(600, 1024))
+    for kind, beat in ((FAULT_ERROR, 2), (FAULT_SHORT, 1), (FAULT_LONG, 1), (FAULT_ERROR_END, 2)):
+        index = case.unchained_frame(rng.randint(1, 7))
+        case.fault(index * 128, 128, kind, beat)
+        case.post(next(ids), index, 0)
+        case.post(next(ids), case.unchained_frame(rng.randint(1, 7)), 0)
+    lanes = CHAINED_LANES
+    for _ in range(4 * lanes):
+        case.post(next(ids), case.chained_frame(0, [64]), 1)
+    for k in range(2 * lanes):
+        case.post(next(ids), case.chained_frame(0, [20 if k % 2 else 12]), 2)
+
+
 # walk rules, empty requests, post channels and chain buffer reuse
 
 def case_flow(case):
@@ -656,6 +676,7 @@ CASES = {
     "capacity": (case_capacity, 10),
     "chained": (case_chained, 2),
     "interleaved": (case_interleaved, 11),
+    "credits": (case_credits, 13),
     "pool": (case_pool, 3),
     "latency": (case_latency, 4),
     "registers": (case_registers, 5),

@@ -847,6 +847,184 @@ module mqe_tb;
     check_counters("after the flow cases");
   endtask
 
+  // credits: lane-queue counts after failed frame reads, and the chain walker's turn over its ready halves
+
+  // A failed frame read no longer waits, so with CONTROL at 0 the read of the next request must still go out.
+  task automatic credit_failed_frames();
+    int failed = -1;
+    reg_write_word(CONTROL, 32'h0);
+    for (int r = 0; r < request_total; r++) begin
+      int waited = 0;
+      if (request_phase[r] != 0)
+        continue;
+      u_host.post_queue.push_back(r);
+      while (!settled(r) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!settled(r)) begin
+        if (failed >= 0)
+          fail($sformatf("credits: request %0d (ID %0d) not replied in 5,000 cycles with CONTROL at 0 and no frame waiting, after the frame read of request %0d failed behind its first beat",
+                         r, request_id[r], failed));
+        else
+          fail($sformatf("credits: request %0d (ID %0d) not replied in 5,000 cycles with CONTROL at 0", r,
+                         request_id[r]));
+        finish_run();
+      end
+      if (request_landing_fault[r])
+        failed = r;
+    end
+    reg_write_word(CONTROL, 32'h80);
+  endtask
+
+  // A walk ends only after its last descriptor has been pushed towards the port, and at most TURN_BUFFER
+  // descriptors can be taken between that push and the descriptor itself (128 in the dispatch FIFO, the stages
+  // around it and the walker queues served in turn). So a segment that landed at least that many descriptors
+  // before a walk's last descriptor was taken was ready when the walk ended.
+  localparam int TURN_BUFFER = 160;
+  localparam int TURN_SETTLE = 12;
+  localparam int TURN_LONG = 1;
+  localparam int TURN_WRAPPED = 2;
+  bit turn_on = 0;
+  int turn_taken = 0;
+  int turn_half [int];
+  int turn_lane [int];
+  int turn_landed [int];
+  int turn_end [int];
+  int turn_order [16][$];
+  int turn_long_taken [16];
+
+  function automatic bit turn_request(input int r);
+    return r >= 0 && (request_phase[r] == TURN_LONG || request_phase[r] == TURN_WRAPPED);
+  endfunction
+
+  always @(posedge clk) begin
+    if (turn_on && host_rd_valid === 1'b1 && host_rd_ready === 1'b1 && host_rd_req[91] === 1'b1) begin
+      longint key;
+      key = read_key(host_rd_req[63:0], host_rd_req[79:64]);
+      if (segment_owner.exists(key) && turn_request(segment_owner[key]) && !turn_half.exists(segment_owner[key]))
+      begin
+        turn_half[segment_owner[key]] = int'(host_rd_req[82:80]);
+        turn_lane[segment_owner[key]] = int'(host_rd_req[86:83]);
+      end
+    end
+    if (turn_on) begin
+      foreach (turn_half[r])
+        if (!turn_landed.exists(r) && segment_landed_cycle[r] >= 0 && cycle - segment_landed_cycle[r] >= TURN_SETTLE)
+          turn_landed[r] = turn_taken;
+    end
+    if (turn_on && be_desc_valid === 1'b1 && be_desc_ready === 1'b1) begin
+      int r;
+      r = active[be_desc_data[137:128]];
+      if (turn_request(r) && turn_half.exists(r)) begin
+        if (int'(be_desc_data[159:144]) == frame_descriptors(r))
+          turn_order[turn_lane[r]].push_back(r);
+        if (be_desc_data[168])
+          turn_end[r] = turn_taken;
+        if (request_phase[r] == TURN_LONG)
+          turn_long_taken[turn_lane[r]]++;
+      end
+      turn_taken++;
+    end
+  end
+
+  // turn position, halves numbered by tag bits 2:0
+  function automatic int turn_distance(input int from, input int half);
+    return (half - from + 15) % 8;
+  endfunction
+
+  // After each walk, the walk started next is the first in turn of those known to be ready when it ended.
+  function automatic void turn_check();
+    for (int lane = 0; lane < lanes; lane++) begin
+      int decided = 0;
+      for (int i = 0; i + 1 < turn_order[lane].size(); i++) begin
+        int ended = turn_order[lane][i];
+        int chosen = turn_order[lane][i + 1];
+        int from = turn_half[ended];
+        bit known = 0;
+        for (int j = i + 2; j < turn_order[lane].size(); j++) begin
+          int other = turn_order[lane][j];
+          if (turn_half[other] == from || !turn_landed.exists(other) || !turn_end.exists(ended)
+              || turn_end[ended] - turn_landed[other] < TURN_BUFFER)
+            continue;
+          known = 1;
+          if (turn_distance(from, turn_half[other]) < turn_distance(from, turn_half[chosen]))
+            fail($sformatf("lane %0d: after the walk of request %0d in half %0d, request %0d in half %0d started ahead of request %0d in half %0d, whose segment had landed %0d descriptors before that walk's last",
+                           lane, ended, from, chosen, turn_half[chosen], other, turn_half[other],
+                           turn_end[ended] - turn_landed[other]));
+        end
+        decided += known;
+      end
+      $display("credits: lane %0d started its walks in halves%s, %0d choices among known ready walks", lane,
+               turn_text(lane), decided);
+      if (decided == 0)
+        fail($sformatf("bench: lane %0d never chose among walks known to be ready", lane));
+    end
+  endfunction
+
+  function automatic string turn_text(input int lane);
+    string text = "";
+    foreach (turn_order[lane][i])
+      text = {text, $sformatf(" %0d", turn_half[turn_order[lane][i]])};
+    return text;
+  endfunction
+
+  task automatic turn_wait_reads(input int count, input int start);
+    int waited = 0;
+    while (u_host.segment_reads - start < count && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_host.segment_reads - start < count)
+      fail($sformatf("bench: %0d of %0d segment reads seen in 20,000 cycles", u_host.segment_reads - start, count));
+  endtask
+
+  // Four long walks take every walk slot of each lane under a slow back-end. Two more walks a lane are read into
+  // the slots' other halves and held until half the long descriptors of every lane have been taken, so that
+  // they land while the third or fourth long walk goes on.
+  task automatic credit_turns();
+    int start = u_host.segment_reads;
+    int waited = 0;
+    bit half_done = 0;
+    turn_on = 1;
+    u_host.hold_segments = 1;
+    u_backend.ready_percent = 20;
+    queue_phase(TURN_LONG);
+    turn_wait_reads(phase_size(TURN_LONG), start);
+    u_host.release_segments = phase_size(TURN_LONG);
+    queue_phase(TURN_WRAPPED);
+    turn_wait_reads(phase_size(TURN_LONG) + phase_size(TURN_WRAPPED), start);
+    while (!half_done && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+      half_done = 1;
+      for (int lane = 0; lane < lanes; lane++)
+        if (turn_long_taken[lane] < 2 * 64)
+          half_done = 0;
+    end
+    begin
+      string taken = "";
+      for (int lane = 0; lane < lanes; lane++)
+        taken = {taken, $sformatf(" %0d", turn_long_taken[lane])};
+      $display("credits: held segments let go at cycle %0d with long descriptors taken by lane%s", cycle, taken);
+    end
+    u_host.release_segments = phase_size(TURN_WRAPPED);
+    while (u_host.release_segments > 0)
+      @(posedge clk);
+    u_host.hold_segments = 0;
+    wait_phase(TURN_LONG);
+    wait_phase(TURN_WRAPPED);
+    u_backend.ready_percent = 100;
+    turn_check();
+  endtask
+
+  task automatic test_credits();
+    credit_failed_frames();
+    credit_turns();
+    settle(100);
+    check_counters("after the credit cases");
+  endtask
+
   task automatic after_core_reset(input string what, input int next_phase);
     logic [31:0] value;
     int number;
@@ -1141,6 +1319,7 @@ module mqe_tb;
       "chained": test_chained();
       "interleaved": test_interleaved();
       "pool": test_pool();
+      "credits": test_credits();
       "latency": test_latency();
       "registers": test_registers();
       "errors": test_errors();
