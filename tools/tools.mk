@@ -1,5 +1,7 @@
 SYNTHESIS_TOOL = gatesyn
 LAYOUT_TOOL = /usr/local/bin/laypnr
+# OpenSTA, for the timing of the hand-off views against the layout: the sign-off command times with it
+TIMING_TOOL = openroad
 TOOL_THREADS = 8
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
