@@ -666,9 +666,17 @@ def case_eco(case):
             case.post(message_id, frame, phase)
 
 
-ECO_CASES = {
-    "eco": (case_eco, 12),
-}
+# The bench holds at most twelve runs and the base has twelve, so in the ECO revision the flow run goes on
+# with these groups, as phases from ECO_PHASE on.
+
+ECO_PHASE = 20
+
+
+def case_flow_eco(case):
+    case_flow(case)
+    first = len(case.posts)
+    case_eco(case)
+    case.posts[first:] = [(ECO_PHASE + phase, post) for phase, post in case.posts[first:]]
 
 
 CASES = {
@@ -699,10 +707,12 @@ def main():
     out = Path(arguments.out or ("tests/cases/eco" if arguments.eco else "tests/cases"))
     out.mkdir(parents=True, exist_ok=True)
     command = "python3 model/mqe_cases.py" + (" --eco" if arguments.eco else "")
-    builders = {**CASES, **ECO_CASES} if arguments.eco else CASES
+    builders = dict(CASES)
+    if arguments.eco:
+        builders["flow"] = (case_flow_eco, CASES["flow"][1])
     for name in arguments.names or sorted(builders):
         if name not in builders:
-            parser.error(f"no case {name}" + (", or it needs --eco" if name in ECO_CASES else ""))
+            parser.error(f"no case {name}")
         builder, seed = builders[name]
         case = Case(name, seed)
         builder(case)

@@ -155,10 +155,12 @@ class Model:
             return outcome
 
         elements, offset, index, final = words, chain_offset, 1, FRAME_WORDS - 1
+        chains_reached = 0
         while True:
             element = elements[index]
             if offset != 0 and index == offset:
                 address, length, next_offset = chain_fields(element)
+                chains_reached += 1
                 if elements is words:
                     outcome.frame_descriptors = len(sent)
                 if segment_is_bad(length, next_offset) or self.read_failed(address):
@@ -179,6 +181,10 @@ class Model:
             if ends:
                 if elements is words:
                     outcome.frame_descriptors = len(sent)
+                # a segment is read only once the walk reaches the chain element that names it, so an
+                # early end leaves the rest of the chain unread
+                if self.eco:
+                    del outcome.segment_reads[chains_reached:]
                 return outcome
             index += 1
 

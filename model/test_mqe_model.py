@@ -128,5 +128,113 @@ class Faults(unittest.TestCase):
         self.assertEqual(counters(outcomes), {"REFUSED": 1, "ERRORS": 0, "REPLIES": 2})
 
 
+class EcoRule(unittest.TestCase):
+    def stale_frame(self, stale):
+        return [header(chain_offset=7)] + elements(4, end_at=3) + elements(2, base=0x5000) + [stale]
+
+    def test_stale_chain_element_of_length_zero(self):
+        memory = build(self.stale_frame(chain_element(SEGMENT, 0)))
+        base = run(memory)
+        self.assertTrue(base.error)
+        self.assertEqual(flags(base.descriptors[-1]), (1, 1, 1))
+        eco = run(memory, eco=True)
+        self.assertFalse(eco.error)
+        self.assertTrue(eco.early_end)
+        self.assertEqual(len(eco.descriptors), 4)
+        self.assertEqual([flags(d) for d in eco.descriptors], [(0, 0, 0)] * 3 + [(1, 0, 0)])
+        self.assertEqual(eco.frame_descriptors, 4)
+        self.assertEqual(eco.segment_reads, [])
+        self.assertEqual((eco.reply_beat0 >> 32) & 3, 2)
+        self.assertEqual((eco.reply_low >> 10) & 3, 2)
+
+    def test_stale_chain_element_with_failing_read(self):
+        memory = build(self.stale_frame(chain_element(SEGMENT, 8)), [(SEGMENT, elements(8, base=0x9000))])
+        faults = {SEGMENT: Fault(FAULT_ERROR, 0)}
+        base = run(memory, faults=faults)
+        self.assertTrue(base.error)
+        self.assertEqual(base.segment_reads, [(SEGMENT, 128)])
+        eco = run(memory, faults=faults, eco=True)
+        self.assertFalse(eco.error)
+        self.assertTrue(eco.early_end)
+        self.assertEqual(eco.segment_reads, [])
+        self.assertEqual(len(eco.descriptors), 4)
+
+    def test_end_of_list_in_segment_with_chain(self):
+        segment = elements(3, end_at=1, base=0x9000) + [chain_element(SEGMENT2, 2)] + elements(2, base=0xA000)
+        frame = [header(chain_offset=2)] + elements(1) + [chain_element(SEGMENT, 6, next_offset=3)] + elements(5)
+        memory = build(frame, [(SEGMENT, segment), (SEGMENT2, elements(2, base=0xB000))])
+        base = run(memory)
+        self.assertFalse(base.early_end)
+        self.assertEqual(len(base.descriptors), 1 + 3 + 2)
+        self.assertEqual(base.segment_reads, [(SEGMENT, 96), (SEGMENT2, 32)])
+        eco = run(memory, eco=True)
+        self.assertTrue(eco.early_end)
+        self.assertEqual([d & ((1 << 128) - 1) for d in eco.descriptors], frame[1:2] + segment[:2])
+        self.assertEqual(flags(eco.descriptors[-1]), (1, 0, 0))
+        self.assertEqual(eco.frame_descriptors, 1)
+        self.assertEqual(eco.segment_reads, [(SEGMENT, 96)])
+
+    def test_end_of_list_in_second_segment(self):
+        first = elements(2, base=0x9000) + [chain_element(SEGMENT2, 5, next_offset=4)]
+        second = elements(4, end_at=0, base=0xA000) + [chain_element(0x82000, 3)]
+        frame = [header(chain_offset=1), chain_element(SEGMENT, 3, next_offset=2)] + elements(6)
+        memory = build(frame, [(SEGMENT, first), (SEGMENT2, second)])
+        eco = run(memory, eco=True)
+        self.assertTrue(eco.early_end)
+        self.assertEqual(len(eco.descriptors), 3)
+        self.assertEqual(eco.segment_reads, [(SEGMENT, 48), (SEGMENT2, 80)])
+
+    def test_end_of_list_without_chain_sets_no_bit(self):
+        for eco in (False, True):
+            outcome = run(build([header()] + elements(7, end_at=2)), eco=eco)
+            self.assertFalse(outcome.early_end)
+            self.assertEqual(len(outcome.descriptors), 3)
+            frame = [header(chain_offset=2)] + elements(1) + [chain_element(SEGMENT, 8)] + elements(5)
+            outcome = run(build(frame, [(SEGMENT, elements(8, end_at=2, base=0x9000))]), eco=eco)
+            self.assertFalse(outcome.early_end)
+            self.assertEqual(len(outcome.descriptors), 4)
+            self.assertEqual((outcome.reply_beat0 >> 33) & 1, 0)
+            self.assertEqual((outcome.reply_low >> 11) & 1, 0)
+
+    def test_end_of_list_next_to_chain_element(self):
+        frame = [header(chain_offset=7)] + elements(6, end_at=5) + [chain_element(SEGMENT, 2)]
+        memory = build(frame, [(SEGMENT, elements(2, base=0x9000))])
+        eco = run(memory, eco=True)
+        self.assertTrue(eco.early_end)
+        self.assertEqual(len(eco.descriptors), 6)
+        self.assertEqual(run(memory).segment_reads, [(SEGMENT, 32)])
+
+    def test_bit_belongs_to_its_request(self):
+        chained = [header(chain_offset=1), chain_element(SEGMENT, 4)] + elements(6)
+        early = [header(chain_offset=5)] + elements(4, end_at=0) + [chain_element(SEGMENT2, 2)] + elements(2)
+        memory = build(chained, [(SEGMENT, elements(4, base=0x9000)), (SEGMENT2, elements(2, base=0xA000))])
+        memory.write_words((FRAME + 1) * 128, early)
+        posts = [Post(1, FRAME), Post(2, FRAME + 1), Post(3, FRAME), Post(2, FRAME)]
+        outcomes = Model(memory, eco=True).run(posts)
+        self.assertEqual([o.early_end for o in outcomes], [False, True, False, False])
+        self.assertEqual([len(o.descriptors) for o in outcomes], [4, 1, 4, 4])
+
+    def test_no_data_and_landing_faults_never_set_the_bit(self):
+        frame = [header(chain_offset=3, no_data=True)] + elements(7, end_at=0)
+        outcome = run(build(frame), eco=True)
+        self.assertFalse(outcome.early_end)
+        self.assertEqual(len(outcome.descriptors), 1)
+        frame = [header(chain_offset=9)] + elements(7, end_at=0)
+        outcome = run(build(frame), eco=True)
+        self.assertTrue(outcome.landing_fault)
+        self.assertFalse(outcome.early_end)
+        self.assertEqual((outcome.reply_beat0 >> 33) & 1, 0)
+
+    def test_revisions_agree_without_early_end(self):
+        frame = [header(chain_offset=3)] + elements(2) + [chain_element(SEGMENT, 5, next_offset=3)] + elements(4)
+        segment = elements(3, base=0x9000) + [chain_element(SEGMENT2, 2)] + elements(1)
+        memory = build(frame, [(SEGMENT, segment), (SEGMENT2, elements(2, end_at=1, base=0xA000))])
+        base, eco = run(memory), run(memory, eco=True)
+        self.assertEqual(base.descriptors, eco.descriptors)
+        self.assertEqual(base.segment_reads, eco.segment_reads)
+        self.assertEqual(base.reply_beat0, eco.reply_beat0)
+        self.assertFalse(eco.early_end)
+
+
 if __name__ == "__main__":
     unittest.main()
