@@ -7,8 +7,7 @@ a channel on its east edge. Its register port, clocks, resets and scan pins are 
 ports carry and the rules of each interface are given in Plinth-MQE interface, and the block's design in
 Plinth-MQE specification.
 
-The outline below is the trial floorplan's. It is fixed at RTL freeze, which has not happened, and the pin
-positions can move until then.
+The outline is fixed. The core below is read from the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +15,9 @@ positions can move until then.
    * - Item
      - Value
    * - die
-     - 331.6 x 222.5 um, long axis east-west
+     - 334.04 x 224.14 um, long axis east-west
    * - core
-     - 327.2 x 218.2 um, 2.16 um inside the die on each side
+     - 329.616 x 219.51 um, from (2.16, 2.16) to (331.776, 221.67)
    * - signal layers
      - M1 to M7
    * - supply layers
@@ -231,38 +230,184 @@ the next clock edge. The ECO revision adds one flop per lane to the existing cha
 Hand-off views
 --------------
 
+The views of each revision are made from its routed database, ``6_final.odb``, and go to
+``build/views/<revision>/`` (``VIEWS_OUT`` moves them):
+
+.. code-block:: sh
+
+   make views                                              # base revision, from build/flow
+   make views VIEWS_REVISION=eco VIEWS_RESULTS=<results>   # ECO revision, from its results folder
+   make views-compare                                      # Liberty views against the layout
+   make views-all                                          # both revisions, views and comparison
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Built by
-     - State
-   * - SDC, ``func`` and ``shift`` modes
-     - kept in the repository's constraints
-     - exists
-   * - synthesized netlist, before scan
-     - ``make synth``
-     - exists as a build output, not a hand-off view
-   * - routed netlist with scan and clock tree
-     - ``make final``
-     - not built, detailed routing has not been run
-   * - GDS
-     - ``make final``
-     - not built
-   * - SPEF
-     - no make target yet
-     - not built
-   * - LEF abstract
-     - no make target yet
-     - not built
-   * - Liberty timing model
-     - no make target yet
-     - not built
+   * - File
+     - View
+     - How it is made
+   * - ``mqe.odb``
+     - routed database
+     - copy of ``6_final.odb``
+   * - ``mqe.gds``
+     - GDS
+     - copy of ``6_final.gds``, the flow's merge of the block with the cells' and macros' layouts
+   * - ``mqe.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``: the pins as routed, ``VDD`` and ``VSS`` on M9, and every
+       layer from M1 to M9 blocked over the whole die
+   * - ``mqe.v``
+     - netlist
+     - ``write_verilog``, without tap, filler and decap cells
+   * - ``mqe_ss.spef``, ``mqe_tt.spef``, ``mqe_ff.spef``
+     - parasitics
+     - one extraction with the kit's rules. They hold a single, nominal model, so each corner's file carries
+       the same nominal RC, as at sign-off.
+   * - ``mqe_ss.lib``, ``mqe_tt.lib``, ``mqe_ff.lib``
+     - Liberty timing models of the ``func`` mode
+     - ``write_timing_model`` on the extracted parasitics, in a session with only that corner's cells, from
+       the ``func`` constraints without ``set_driving_cell``
+   * - ``mqe_func.sdc``, ``mqe_shift.sdc``
+     - constraints of each mode
+     - ``scripts/write_views_sdc.py`` from ``constraints/mqe_func.sdc`` and ``constraints/mqe_shift.sdc``
 
-The constraints read the sign-off command's SDC procedures, which count the port budgets from the mean clock
-arrival, so a timing run that reads them needs that installation. The macros' timing views are typical only
-(0.7 V, 25 C), so every timing figure of the block that involves a macro is an estimate, and so will be its
-Liberty model.
+Each session of the model writer has one corner loaded, because with several corners a fast view can take the
+slow corner's clock to output. The driving cell is left out because OpenSTA's model writer counts it into every
+arc (25 ps at the clock pin). The scripts are ``flow/views_layout.tcl``, ``flow/views_reference.tcl`` and
+``flow/views_liberty.tcl``.
+
+The hand-off SDC stands alone. The generator runs the mode's constraints with every SDC command recorded, and
+writes each call out with its values and port lists, below the comments that give its reason. Where the
+constraints use the sign-off command's procedure for the mean clock arrival, the SDC names a
+``-reference_pin``: the register nearest the mean arrival of its clock at SS, TT and FF together, found by that
+procedure on the extracted layout in the comparison's timer (below). The sign-off command picks its register
+at one corner at a time, so its port slacks can differ from this SDC's. Read by OpenSTA at SS on the base
+layout, each mode's SDC left the same endpoints unconstrained as the constraints did, and its port and hold
+slacks lay within 1 ps of theirs.
+
+The models' clock-to-output arcs carry no on-chip variation derate, while their setup and hold arcs already
+hold the block's own 5% derates. The chip's timing must therefore apply its 5% cell-delay derate to the
+``mqe`` instance, as to any cell, and no derate of checks. The writer leaves out path exceptions given with
+``-to``, which in this block are only the bounds and hold exclusions between ``clk`` and ``reg_clk``. Every
+port is taken into, or comes from, a flop of its own clock, so no port arc depends on them. The ``shift`` mode
+has no model and is timed flat with ``mqe_shift.sdc``.
+
+The SRAM macros have typical views only (0.7 V, 25 C), which stand in at SS and FF with a 10% derate. No port
+arc of the models passes through a macro. The following figures involve the macros and are estimates: the
+models' ``minimum_period`` of ``clk`` (895.6, 711.3 and 642.2 ps at SS, TT and FF in the base layout, at SS set
+by a path into a tracking SRAM), the block's internal setup and hold slack, and every SS or FF figure of a path
+into or out of an SRAM.
+
+Comparison of the models with the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command does not judge a flat block's Liberty against its layout, so ``make views-compare`` does.
+At each corner the block is timed twice, in the same timer and with the same ``func`` constraints: as its
+netlist with the extracted parasitics, and as its Liberty model and abstract inside a wrapper with the same
+ports (``flow/views_timing.tcl``, ``scripts/compare_views.py``). Each compared port gets a zero delay to its
+clock at the block's clock pin, the clock uncertainty is set to 0, and a 30 ps slew drives every input and
+both clock pins. The loads are the constraints' 10 fF, and 20 fF on the ``be_`` outputs. For each edge of each
+port the comparison reads the input setup (period less setup slack) and hold (the hold slack negated), or the
+late and early clock to output.
+
+The ports compared are ``host_post_valid``, ``host_post_data[0]`` and ``[63]``, ``host_post_ready``,
+``host_rd_ready``, ``host_rd_valid``, ``host_rd_req[0]`` and ``[127]``, ``host_cpl_valid``,
+``host_cpl_data[0]`` and ``[255]``, ``host_cpl_tag[11]``, ``host_cpl_last``, ``host_cpl_ready``,
+``host_wr_ready``, ``host_wr_valid``, ``host_wr_addr[0]``, ``host_wr_data[255]``, ``host_wr_strb[31]``,
+``host_wr_last``, ``be_desc_ready``, ``be_desc_valid``, ``be_desc_data[0]`` and ``[255]``, ``be_cpl_valid``,
+``be_cpl_data[0]`` and ``[127]``, ``be_cpl_ready``, ``reg_req``, ``reg_write``, ``reg_addr[0]``,
+``reg_wdata[31]``, ``reg_ack`` and ``reg_rdata[31]``: 408 figures over the three corners.
+
+A figure fails where view and layout differ by more than 2 ps. Both are timed alike, so only the model's
+tables should part them. The bound is a quarter of the 8 ps hold uncertainty, the smallest margin at the
+ports, and far below the faults that the comparison must catch: a driving cell counted into every arc
+(25 ps), a missing derate (about 20 ps on the outputs at SS) or the slow clock to output in the fast view
+(150 ps and more). ``make views-compare-bad`` gives it such a fast view, made by
+``tests/cases/views_bad/slow_clock_to_output.py``, and passes only if every output figure of it fails.
+
+Both sides are timed on the timer that ``tools/tools.mk`` names as ``TIMING_TOOL``. The run below was made with the constraints of commit c83610d and these scripts, from the
+routed base layout then in ``build/flow``, the one recorded with commit d568f8c (``6_final.odb``, SHA-256
+beginning ``49d546ff``). ``TIMING_TOOL=openroad`` was given to make, so both sides were timed on OpenSTA, the
+sign-off command's timer. It lists the largest difference of each interface, view less layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, SS
+     - Setup, TT
+     - Setup, FF
+     - Hold
+     - Output, late
+     - Output, early
+   * - ``host_post_``
+     - -0.23
+     - -0.17
+     - -0.12
+     - +0.26
+     - +0.37
+     - -0.27
+   * - ``host_rd_``
+     - **+9.96**
+     - **+3.38**
+     - **+2.54**
+     - +0.24
+     - +0.50
+     - -0.35
+   * - ``host_cpl_``
+     - -0.24
+     - -0.17
+     - -0.11
+     - +0.24
+     - +0.48
+     - -0.32
+   * - ``host_wr_``
+     - -0.28
+     - -0.22
+     - -0.14
+     - +0.24
+     - +0.41
+     - -0.60
+   * - ``be_desc_``
+     - +0.09
+     - +0.30
+     - +0.02
+     - -0.06
+     - +0.37
+     - -0.25
+   * - ``be_cpl_``
+     - +0.20
+     - +0.09
+     - +0.04
+     - -0.17
+     - +0.40
+     - -0.57
+   * - ``reg_``
+     - +0.06
+     - +0.05
+     - +0.06
+     - -0.08
+     - +0.06
+     - -0.20
+
+The hold and output columns give the largest difference over the three corners. The comparison fails on 4 of
+the 408 figures, all of them the setup of ``host_rd_ready``: the model asks 64.90 ps where the layout needs
+54.94 ps (falling input at SS), 37.91 against 34.53 ps at TT and 24.84 against 22.30 ps at FF. The model is
+pessimistic there, so a chip timed with it is safe but loses up to 10 ps of that port's budget. The cause is
+the timer of the layout tool, which writes the models. On the worst path from ``host_rd_ready`` it gives the
+``OA331x1_ASAP7_75t_L`` cell ``u_read_arbiter/_2441_`` 55.9 ps at SS, where OpenSTA gives it 44.3 ps. Timed on
+the layout tool's own timer, view and layout agree on ``host_rd_ready`` within the bound, but the layout side
+then reads the setup of some ``host_cpl_`` and ``be_cpl_`` inputs up to 2.8 ps longer than the model and
+OpenSTA do, and 18 figures fail the bound instead. The bad input failed as it must, on 64 of 64 output
+figures (by 203 to 238 ps on ``be_cpl_ready``).
+
+The base layout of this run has a die of 333.957 x 224.089 um, from the floorplan before the outline was fixed,
+so its abstract has that size, and it predates the RTL changes after commit d568f8c. Its views must be made
+again from the layout rebuilt to the fixed outline, and those of the ECO revision from its final routed
+database.
+
+Not checked here: the SPEF against the sign-off command's own extraction, the abstract's pins against the GDS,
+the GDS beyond its copy, and the models at other slews and loads than the ones above.
 
 Power
 -----
