@@ -78,12 +78,21 @@ eco: route $(STAMPS)/eco.sha
 final: eco $(STAMPS)/final.sha
 	$(ORFS) finish
 
-# the whole sign-off from a clean build, then the project's own checks of the layout; both must pass
+# the whole sign-off of both revisions from a clean build, each followed by the project's own checks of its
+# layout; every part must pass. SIGNOFF_ARGS passes options such as --record or --release.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	status=0; signoff run signoff/mqe.toml --out build/signoff/full -j 8 || status=1; \
-	$(MAKE) ci-route floorplan-check flow-checks scan-check xcheck xcheck-netlist equiv-check || status=1; \
+	$(MAKE) eco-layout
+	status=0; \
+	signoff run signoff/mqe.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) ci-route floorplan-check flow-checks xcheck || status=1; \
+	$(MAKE) scan-check xcheck-netlist equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
+	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v || status=1; \
+	signoff run signoff/mqe_eco.toml --out build/signoff/eco -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-route-report eco-equiv eco-scan-check || status=1; \
+	$(MAKE) xcheck-netlist SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS=$(ECO_CHECKS) || status=1; \
+	$(MAKE) traces || status=1; \
 	exit $$status
 
 # own check of the routed database: unrouted nets, the router's violations and slack after extraction
@@ -168,7 +177,7 @@ ci-early: $(FLOW_RESULTS)/3_place.def
 
 clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports \
-	       $(FLOW_BUILD)/objects $(FLOW_BUILD)/picture $(STAMPS) build/checks
+	       $(FLOW_BUILD)/objects $(FLOW_BUILD)/picture $(STAMPS) build/checks build/eco build/traces
 
 FORCE:
 
