@@ -12,7 +12,7 @@ FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/syn
 	flow/floorplan_pre.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl
-GRT_INPUTS = flow/grt_repair.tcl
+GRT_INPUTS = flow/grt_pre.tcl flow/grt_repair.tcl
 ECO_INPUTS = flow/route_eco.tcl
 FINAL_INPUTS = flow/final_pre.tcl
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/mqe/base

@@ -53,6 +53,7 @@ export HOLD_SLACK_MARGIN = 5
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 
 # global route, with the flow's own repair replaced by POST_GLOBAL_ROUTE_TCL
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_repair.tcl
 
