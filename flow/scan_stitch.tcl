@@ -139,6 +139,7 @@ proc output_net {flop} {
 
 # stitch: scan_in to SI, QN to the next SI, the last QN through its gate to scan_out
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set test_mode [[$block findBTerm test_mode] getNet]
 if {$test_mode == "NULL"} {
   utl::error FLW 926 "test_mode drives nothing"
@@ -167,18 +168,25 @@ foreach entry $chains {
   }
 
   # The last flop has no reset, so scan_out would be unknown after reset in functional mode. A gate
-  # passes it only while test_mode is high.
+  # passes it only while test_mode is high, and a buffer drives the port, since the port buffering
+  # of the flow has already run.
   set tied [$out_port getNet]
   $out_port disconnect
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$number"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$number"]
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$number"]
+  [$buffer findITerm A] connect $gated_net
   set port_net [odb::dbNet_create $block "scan_out_port_$number"]
-  [$gate findITerm Y] connect $port_net
+  [$buffer findITerm Y] connect $port_net
   $out_port connect $port_net
   set pin [$out_port getBBox]
-  $gate setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
-  $gate setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    $cell setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+    $cell setPlacementStatus PLACED
+  }
   if {$tied != "NULL" && [llength [$tied getBTerms]] == 0} {
     foreach iterm [$tied getITerms] {
       set inst [$iterm getInst]
