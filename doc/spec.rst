@@ -876,11 +876,12 @@ run (First placement at 3 and 4 lanes).
 Power grid and IR drop
 ----------------------
 
-M8 and M9 carry power only. The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide and M6 straps
-0.288 um wide at 5.4 um pitch, and an M8 and M9 mesh at 32.4 um pitch (1.0 um and 1.2 um wide) whose M9 straps
-are the block's supply pins. The M8 straps lie between M6 straps, so that the M6 pads of the M5 to M8 via stacks
-touch no other net. The macros' supply pins are M4 stripes across each macro, which the M5 straps cross and
-connect.
+M8 and M9 carry power only. The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide at 5.4 um pitch,
+and an M8 and M9 mesh at 10.8 um pitch (0.5 um and 1.2 um wide) whose M9 straps are the block's supply pins. M6
+carries no straps, because it is the only horizontal signal layer over the macro rows. Each M5 strap joins every
+M8 strap it crosses by a via stack of three cuts a level, whose M6 pad covers four M6 tracks; the full array
+under a 0.5 um strap covered eight, and the global router's overflow under the M8 straps fell to zero with the
+smaller stacks. The macros' supply pins are M4 stripes across each macro, which the M5 straps cross and connect.
 
 The specification's static IR-drop limit is 3% per rail. The block is one level, so all of it is the block's. It
 is checked at the typical corner (0.70 V), which allows 21 mV on each of VDD and VSS, at the power of the
@@ -922,8 +923,10 @@ sustained workload. The analysis takes the specification's macro powers:
 
 The macros draw about 2.1 uW/um2 over their own area, which makes the rows the densest part of the die. The
 cells' power comes from the workload's activity on the final netlist. Because the supply enters over the whole
-block through its M9 pins, most of the drop is in the straps, the via stacks and the rails. No IR-drop analysis
-has been run yet.
+block through its M9 pins, most of the drop is in the straps, the via stacks and the rails. The sign-off IR
+check measured 1.22% (8.5 mV) on the layout of run r14, with three-cut stacks, against 1.17% with the full
+arrays. The flow's own analysis, which feeds the grid differently, reads 3.14% on VDD and 2.83% on VSS there,
+against 2.51% and 2.35% with the full arrays; it is not the sign-off figure.
 
 Threshold voltages
 ------------------
