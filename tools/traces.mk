@@ -3,7 +3,7 @@ TRACE_CASE = tests/cases/workload.hex
 TRACE_BASE_SOURCE ?= .
 TRACE_BASE_NETLIST = $(CHECKS)/netlist/6_final.v
 TRACE_ECO_SOURCE ?= build/eco/source
-TRACE_ECO_RESULTS ?= build/eco/flow/results
+TRACE_ECO_RESULTS ?= $(ECO_RESULTS)
 TRACE_ECO_NETLIST = $(TRACES)/eco/6_final.v
 
 # rtl, sram and tb of a revision's source folder, the package first
