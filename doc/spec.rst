@@ -925,7 +925,7 @@ The macros draw about 2.1 uW/um2 over their own area, which makes the rows the d
 cells' power comes from the workload's activity on the final netlist. Because the supply enters over the whole
 block through its M9 pins, most of the drop is in the straps, the via stacks and the rails. The sign-off IR
 check measured 1.22% (8.5 mV) on the layout of run r14, with three-cut stacks, against 1.17% with the full
-arrays. The flow's own analysis, which feeds the grid differently, reads 3.14% on VDD and 2.83% on VSS there,
+arrays. The flow's own analysis, whose model of the supply differs from the sign-off check's, reads 3.14% on VDD and 2.83% on VSS there,
 against 2.51% and 2.35% with the full arrays; it is not the sign-off figure.
 
 Threshold voltages
