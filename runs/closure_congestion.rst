@@ -191,6 +191,13 @@ read as effects.
      - -4.2
      - +67.8
      - 92,041
+   * - r18
+     - r17 with 100 rounds of rip-up and reroute in the route after repair, for its single-track excesses
+     - 3, 5
+     - not read
+     - not read
+     - not read
+     - not read
 
 WNS and hold are the flow's figures after global routing and its repair, at SS and FF. TNS was 0 in every run
 but r8 (-312.7 ps), r9 (-140.1 ps) and r10 (-378.1 ps). Runs r9 and r10 start from the clock tree of r8, so that
@@ -417,3 +424,10 @@ the sign-off groups other than slack, electrical, clocks, power and IR were not 
 at sign-off is only 2.3 ps. The overflow that is left from one
 placement to the next (0 to 5 tracks) lies over the south row's chain buffers and at the dispatch FIFO pin
 face, where the FIFO writers on the pin side are the next step.
+
+Run r18 left the same five edges as r17, each one track over on one gcell edge: three on M6 at y = 58.1 um in
+the south row under an M8 strap (capacity 2, usage 3, reply nets), and two at the dispatch FIFO pin face in the
+east column (capacity 27, usage 28). More rounds of rip-up changed nothing, and the setting was taken back. The
+layout that the sign-off runs judge has r17's settings, so its detailed routing started with those 5 tracks of
+overflow, all within free tracks, against the rule of starting with none. Only r14, without the scan-output
+buffers, started with none.

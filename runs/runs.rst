@@ -350,3 +350,201 @@ the router's violations. A record of each run that decided something stands besi
      - 0
      - not recorded
      - signoff_full.rst
+   * - r1
+     - c1d7a9a and later, while the RTL changed
+     - 3
+     - global route: outline fixed, floorplan as committed
+     - +83.9
+     - 0
+     - +4.6
+     - 150
+     - not routed
+     - 92,281
+     - closure_congestion.rst
+   * - r2
+     - as r1
+     - 3
+     - global route: host_wr_ pins above the south row
+     - +81.4
+     - 0
+     - -6.1
+     - 171
+     - not routed
+     - 91,325
+     - closure_congestion.rst
+   * - r3
+     - as r1
+     - 3
+     - global route: chain banks faced by bank across lanes, scan-out gates
+     - +75.6
+     - 0
+     - +0.7
+     - 157
+     - not routed
+     - 91,981
+     - closure_congestion.rst
+   * - r4
+     - as r1
+     - 3
+     - global route: r3 with pool banks paired by parity
+     - +39.8
+     - 0
+     - +3.6
+     - 163
+     - not routed
+     - 91,904
+     - closure_congestion.rst
+   * - r5
+     - as r1
+     - 3
+     - global route: r3 with a routing reserve of 0.15 on M5 to M7
+     - +37.6
+     - 0
+     - +1.8
+     - 73
+     - not routed
+     - 92,092
+     - closure_congestion.rst
+   * - r6
+     - as r1
+     - 3
+     - global route: r3 with pool pairing by parity
+     - +85.4
+     - 0
+     - +1.6
+     - 236
+     - not routed
+     - 90,890
+     - closure_congestion.rst
+   * - r7
+     - as r1
+     - 3
+     - global route: r1 with chain pairing by bank and scan-out gates
+     - +38.1
+     - 0
+     - +5.1
+     - 144
+     - not routed
+     - 91,479
+     - closure_congestion.rst
+   * - r8
+     - as r1
+     - 3
+     - global route: r1 with scan-out gates (kept)
+     - -51.8
+     - -312.7
+     - +5.1
+     - 142
+     - not routed
+     - 91,817
+     - closure_congestion.rst
+   * - r9
+     - as r1
+     - 3
+     - global route: reserve 0.05 on M5 to M7, 0.25 outside the macros by regions
+     - -39.0
+     - -140.1
+     - -0.8
+     - 5,969
+     - not routed
+     - 91,956
+     - closure_congestion.rst
+   * - r10
+     - as r1
+     - 3
+     - global route: M6 reserve 0.05, 0.25 in the band by regions
+     - -56.9
+     - -378.1
+     - +5.1
+     - 20
+     - not routed
+     - 91,779
+     - closure_congestion.rst
+   * - r11
+     - as r1
+     - 3
+     - global route: r10 with two-cut M5-to-M8 stacks
+     - +45.4
+     - 0
+     - +0.6
+     - 3
+     - not routed
+     - 91,308
+     - closure_congestion.rst
+   * - r12
+     - as r1
+     - 3
+     - global route: r10 with three-cut stacks
+     - +97.4
+     - 0
+     - +5.1
+     - 2
+     - not routed
+     - 92,244
+     - closure_congestion.rst
+   * - r13
+     - as r1
+     - 3
+     - global route: r12, whole design routed again after repair
+     - +64.6
+     - 0
+     - +0.1
+     - 2
+     - not routed
+     - 92,244
+     - closure_congestion.rst
+   * - r14
+     - c83610d
+     - 3
+     - detailed route, ECO repair: r13 on the frozen base RTL
+     - +104.1 (extracted)
+     - 0
+     - +5.0 (extracted)
+     - 0
+     - 0
+     - 92,320
+     - closure_congestion.rst
+   * - r15
+     - c83610d
+     - 3
+     - global route: r14 with full six-cut via arrays
+     - +43.2
+     - 0
+     - -8.6
+     - 11
+     - not routed
+     - 91,803
+     - closure_congestion.rst
+   * - r16
+     - c83610d
+     - 3
+     - global route: r14 with four-cut stacks
+     - +58.7
+     - 0
+     - -6.1
+     - 0 before repair, 3 after
+     - not routed
+     - 92,316
+     - closure_congestion.rst
+   * - r17
+     - c83610d
+     - 3
+     - global route: r14 with a buffer at each scan output
+     - +49.8
+     - 0
+     - -4.2
+     - 3 before repair, 5 after
+     - not routed
+     - 92,041
+     - closure_congestion.rst
+   * - r18
+     - c83610d
+     - 3
+     - global route: r17 with 100 rounds of rip-up in the route after repair
+     - not read
+     - not read
+     - not read
+     - 3 before repair, 5 after
+     - not routed
+     - not read
+     - closure_congestion.rst
