@@ -945,12 +945,16 @@ appears as bit 33 of reply frame beat 0 and bit 11 of the reply descriptor (Plin
 change waits on a driver qualification, so the base revision keeps following the chain, and both revisions are
 built and signed off.
 
-The change is estimated at about 100 gates and one flop per lane. In each walker the end condition loses its
-chain-offset term. A new flop per lane is set when a walk ends at an end-of-list element with a nonzero chain
-offset, cleared when the lane starts a walk, and drives the early-end bit of that lane's descriptors. Read as 100
-gates in all, the change adds 100 + LANES cells, 103 at 3 lanes, and leaves about 297 for moves within the 400
-that may be added or moved. Read as 100 gates per lane, it adds 101 x LANES cells, which is 303 at 3 lanes and
-still fits, but 808 at 8 lanes. The first ECO trial must count its cells.
+The requirements estimate the change at about 100 gates and one flop per lane. As built it needs no flop. In
+each walker the end condition loses its chain-offset term, and the walker's own descriptor entry, which already
+carries an early-end bit, sets it where the end-of-list flag ends a walk that the base would have continued.
+The bit therefore travels with each walker's descriptors, so that a frame walker's early end never marks a
+chained request that the chain walker of the same lane walks to its end (review finding V4). The element that
+sets it is the request's last descriptor, and dispatch writes the bit into the tracking entry once, where it
+stays until the reply. At the first trial synthesis the patched RTL gave 78,719 cells against the base's 78,723
+and the same 18,225 registers; synthesis optimizes the whole netlist again, so that difference is noise of a
+few hundred cells a unit. On the routed base the ECO stage adds 56 cells (46 logic cells, 7 ties and 3 hold
+buffers), removes 25 and moves none, within the 400 that may be added or moved (Functional ECO run record).
 
 The base design prepares the change in three ways:
 
@@ -959,7 +963,8 @@ The base design prepares the change in three ways:
   reply. The registers on that path are kept by name through synthesis, so the ECO only drives the bits.
 - The walk loop keeps 40 ps of slack at base sign-off. The change adds one load to the end-of-list net and
   removes one gate from the end condition, so 40 ps covers it.
-- Placement room beside each walker was planned, and no region keeps it yet.
+- Placement room beside each walker was planned. The change adds no flop, and its 56 cells found room without
+  moving any cell.
 
 Because a segment read is issued only when the walk reaches the chain element that names it, an ECO walk that
 ends early has no segment read outstanding. The rule that frees a half only once its walk has ended and its
