@@ -19,12 +19,27 @@ set hold_before [sta::worst_slack -min -corner fast]
 utl::info FLW 951 [format "routed: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
   $setup_before $hold_before]
 
+# A repair is judged on estimated wires for the nets that it changes, and their detailed routes can take
+# the margin back (hold at FF fell from +5.1 to +1.2 ps on one pool write-data pin, -0.6 ps at sign-off).
+# Each round therefore extracts again, and the repair is repeated until the margin holds, three times at most.
+proc extract_both_corners {platform spef} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 set block [ord::get_db_block]
-if {$setup_before >= 0 && $hold_before >= $::env(HOLD_SLACK_MARGIN)} {
-  utl::info FLW 952 "routed database kept as it is"
-  close [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt w]
-} else {
+set setup $setup_before
+set hold $hold_before
+set round 0
+close [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt w]
+while {($setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)) && $round < 3} {
+  incr round
+
   # places before the repair, so that the nets of moved cells can be routed again
+  array unset placed
   array set placed {}
   foreach inst [$block getInsts] {
     set placed([$inst getName]) [$inst getLocation]
@@ -56,13 +71,23 @@ if {$setup_before >= 0 && $hold_before >= $::env(HOLD_SLACK_MARGIN)} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 953 "[dict size $touched] nets routed again"
+  utl::info FLW 953 "round $round: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
+
+  extract_both_corners $platform $spef
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  utl::info FLW 954 [format "round %d: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+    $round $setup $hold]
+}
+if {$round == 0} {
+  utl::info FLW 952 "routed database kept as it is"
 }
 
 # the final report takes the repaired database in place of the fill step's
