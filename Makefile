@@ -24,7 +24,7 @@ include tools/checks.mk
 
 .PHONY: all synth floorplan place cts grt route eco final picture signoff clean FORCE
 .PHONY: ci-route route-check-bad
-.PHONY: ci ci-function ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
+.PHONY: ci ci-eco ci-function ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
 .PHONY: script-checks model-test cases
 
 all: place
@@ -165,6 +165,11 @@ ci:
 	$(MAKE) final ci-route
 	$(MAKE) scan-check scan-check-bad equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
 	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v
+	$(MAKE) eco-layout eco-route-report eco-equiv eco-scan-check ci-eco
+
+# the ECO revision's testbench on its patched copy
+ci-eco:
+	signoff run signoff/mqe_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco
 
 ci-function:
 	signoff run signoff/mqe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
