@@ -225,7 +225,8 @@ sets. In the RTL ``scan_out`` is driven 0.
 
 ``scan_en`` also drives the test enable of every clock gate, so the gated clocks run while the chains shift.
 With ``test_mode`` at 1 the reset synchronizers are bypassed and each reset pin acts directly on its domain at
-the next clock edge. The ECO revision adds one flop per lane to the existing chains.
+the next clock edge. Each ``scan_out`` passes an AND gate with ``test_mode`` and a buffer, so it reads 0 in
+functional mode. The ECO revision adds no flop, and its chains are those of the base.
 
 Hand-off views
 --------------
@@ -325,10 +326,10 @@ ports, and far below the faults that the comparison must catch: a driving cell c
 (150 ps and more). ``make views-compare-bad`` gives it such a fast view, made by
 ``tests/cases/views_bad/slow_clock_to_output.py``, and passes only if every output figure of it fails.
 
-Both sides are timed on the timer that ``tools/tools.mk`` names as ``TIMING_TOOL``. The run below was made with the constraints of commit c83610d and these scripts, from the
-routed base layout then in ``build/flow``, the one recorded with commit d568f8c (``6_final.odb``, SHA-256
-beginning ``49d546ff``). ``TIMING_TOOL=openroad`` was given to make, so both sides were timed on OpenSTA, the
-sign-off command's timer. It lists the largest difference of each interface, view less layout, in ps:
+Both sides are timed on the timer that ``tools/tools.mk`` names as ``TIMING_TOOL``, OpenSTA, the sign-off
+command's timer. The run below was made at commit b5bbc34 from the routed base layout of the clean build of
+``make signoff`` (the same layout, rebuilt in the project's build folder, ``6_final.def`` identical). It lists
+the largest difference of each interface, view less layout, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -341,70 +342,67 @@ sign-off command's timer. It lists the largest difference of each interface, vie
      - Output, late
      - Output, early
    * - ``host_post_``
-     - -0.23
-     - -0.17
-     - -0.12
      - +0.26
-     - +0.37
-     - -0.27
-   * - ``host_rd_``
-     - **+9.96**
-     - **+3.38**
-     - **+2.54**
-     - +0.24
-     - +0.50
-     - -0.35
-   * - ``host_cpl_``
-     - -0.24
-     - -0.17
-     - -0.11
-     - +0.24
-     - +0.48
-     - -0.32
-   * - ``host_wr_``
-     - -0.28
-     - -0.22
-     - -0.14
-     - +0.24
-     - +0.41
-     - -0.60
-   * - ``be_desc_``
-     - +0.09
-     - +0.30
-     - +0.02
-     - -0.06
-     - +0.37
-     - -0.25
-   * - ``be_cpl_``
-     - +0.20
-     - +0.09
-     - +0.04
-     - -0.17
-     - +0.40
-     - -0.57
-   * - ``reg_``
-     - +0.06
-     - +0.05
-     - +0.06
-     - -0.08
-     - +0.06
+     - -0.30
      - -0.20
+     - +0.34
+     - +0.33
+     - -0.44
+   * - ``host_rd_``
+     - **+5.20**
+     - **+3.70**
+     - **+2.80**
+     - -0.13
+     - +0.33
+     - -0.43
+   * - ``host_cpl_``
+     - +0.21
+     - +0.09
+     - +0.02
+     - -0.16
+     - +0.35
+     - -0.42
+   * - ``host_wr_``
+     - -0.08
+     - -0.15
+     - -0.10
+     - +0.21
+     - +0.53
+     - -0.93
+   * - ``be_desc_``
+     - +0.19
+     - +0.03
+     - +0.02
+     - -0.04
+     - -0.32
+     - -0.47
+   * - ``be_cpl_``
+     - +0.21
+     - +0.05
+     - +0.07
+     - -0.08
+     - +0.25
+     - -0.72
+   * - ``reg_``
+     - +0.20
+     - +0.17
+     - +0.13
+     - -0.25
+     - -0.24
+     - -0.34
 
 The hold and output columns give the largest difference over the three corners. The comparison fails on 4 of
-the 408 figures, all of them the setup of ``host_rd_ready``: the model asks 64.90 ps where the layout needs
-54.94 ps (falling input at SS), 37.91 against 34.53 ps at TT and 24.84 against 22.30 ps at FF. The model is
-pessimistic there, so a chip timed with it is safe but loses up to 10 ps of that port's budget. The cause is
-the timer of the layout tool, which writes the models. On the worst path from ``host_rd_ready`` it gives the
-``OA331x1_ASAP7_75t_L`` cell ``u_read_arbiter/_2441_`` 55.9 ps at SS, where OpenSTA gives it 44.3 ps. Timed on
-the layout tool's own timer, view and layout agree on ``host_rd_ready`` within the bound, but the layout side
-then reads the setup of some ``host_cpl_`` and ``be_cpl_`` inputs up to 2.8 ps longer than the model and
-OpenSTA do, and 18 figures fail the bound instead. The bad input failed as it must, on 64 of 64 output
-figures (by 203 to 238 ps on ``be_cpl_ready``).
-
-The base layout of this run has a die of 333.957 x 224.089 um, from the floorplan before the outline was fixed,
-so its abstract has that size, and it predates the RTL changes after commit d568f8c. Its views must be made
-again from the layout rebuilt to the fixed outline, and those of the ECO revision from its final routed
-database.
+the 408 figures, all of them the setup of ``host_rd_ready``: the model asks 112.35 ps where the layout needs
+107.15 ps (falling input at SS), 79.45 against 75.75 ps at TT and 62.25 against 59.52 ps at FF. The model is
+pessimistic there, so a chip timed with it is safe but loses up to 5.2 ps of that port's budget. The cause is
+the timer of the layout tool, which writes the models: on an earlier layout it gave the ``OA331x1_ASAP7_75t_L``
+cell on the worst path from ``host_rd_ready`` 55.9 ps at SS, where OpenSTA gave 44.3 ps. Timed on the layout
+tool's own timer, view and layout agreed on ``host_rd_ready``, but 18 other figures failed the bound by up to
+2.8 ps instead. Models written by OpenSTA were tried and fail on 394 of 408 figures, because OpenSTA's model
+writer leaves the 5% derates out of the setup and hold arcs and gives single values where the layout tool's
+models have tables over slew, so the layout tool's models stay. The miss is an open item. The bad input failed
+as it must, on 64 of 64 output figures. The ECO revision's views gave the same four failures, by up to 5.21 ps,
+on the ECO layout of the project's build folder.
 
 Not checked here: the SPEF against the sign-off command's own extraction, the abstract's pins against the GDS,
 the GDS beyond its copy, and the models at other slews and loads than the ones above.
@@ -412,14 +410,15 @@ the GDS beyond its copy, and the models at other slews and loads than the ones a
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, as M9 straps 1.2 um wide at a 32.4 um pitch across the whole block. M8
-straps 1.0 um wide at the same pitch lie under them, and M5 and M6 straps at 5.4 um pitch feed the rails and the
-macros' M4 supply stripes. The chip grid connects to the M9 pins over the whole block.
+The supply pins are ``VDD`` and ``VSS``, as M9 straps 1.2 um wide at a 10.8 um pitch across the whole block. M8
+straps 0.5 um wide at the same pitch lie under them, and M5 straps at 5.4 um pitch feed the rails and the macros'
+M4 supply stripes. The chip grid connects to the M9 pins over the whole block.
 
-The block's static IR drop has not been analysed yet. Its analysis takes the specification's whole limit of 3%
-per rail (21 mV at 0.70 V) at the block's M9 pins, with 70.5 mW of macro power at 3 lanes. The chip's own drop
-to those pins adds to it, so the chip and the block must share the 3% and the block be analysed again against
-its share.
+The sign-off IR check, with the supply fed at the block's M9 pins, measured 1.31% (9.1 mV at 0.70 V) on the base
+layout of b5bbc34, at the sustained workload's power and the specification's 70.5 mW of macro power at 3 lanes.
+The specification's limit of 3% per rail covers the chip's drop to those pins and the block's together, so the
+chip's own drop must stay within the remaining 1.69%, or the block be analysed again against the share that the
+chip gives it. The macro powers are the specification's, and the figure is an estimate.
 
 Software rules
 --------------

@@ -1215,3 +1215,28 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 cycle-exact at the ports by the trace comparison unless it is meant to change them. The first such change came from the sign-off's crossing check: synthesis built the test-mode mux of the port
 reset with a consensus term that kept ``rst_n`` on the port flops' path, so the port reset lost its bypass at
 048ed91, and only the logic reset keeps it for scan.
+
+The later changes, each with its reason and each cycle-exact on the sustained workload's port trace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Change
+     - Reason
+   * - c1d7a9a
+     - chain walker: the fault drop for ended walks removed, assertions of a half's writes added
+     - review findings V10 and R3
+   * - 3ed16b5
+     - intake and read arbiter: frame reads spaced where they are taken at ``host_rd_``
+     - the capacity run under ``+strict_spacing`` failed
+   * - 6153608
+     - landing: a lane turn for chained frames of its own
+     - review finding V6, and the interleaved run
+   * - 31bbc42
+     - chain walker: assertions checked only after a reset has been seen
+     - an assertion fired at time 0 from a random start state
+
+The flow's die and core were fixed to the frozen figures afterwards, since a later netlist had already moved
+the derived outline. The core became 329.616 x 219.51 um, the core of the last floorplan sized from
+utilization, on whole sites and rows.
