@@ -401,7 +401,7 @@ tool's own timer, view and layout agreed on ``host_rd_ready``, but 18 other figu
 2.8 ps instead. Models written by OpenSTA were tried and fail on 394 of 408 figures, because OpenSTA's model
 writer leaves the 5% derates out of the setup and hold arcs and gives single values where the layout tool's
 models have tables over slew, so the layout tool's models stay. The miss is an open item. The bad input failed
-as it must, on 64 of 64 output figures. The ECO revision's views gave the same four failures, by up to 5.21 ps,
+as it must, on 64 of 64 output figures. The ECO revision's views gave the same four failures, by up to 5.20 ps,
 on the ECO layout of the project's build folder.
 
 Not checked here: the SPEF against the sign-off command's own extraction, the abstract's pins against the GDS,

@@ -953,8 +953,8 @@ chained request that the chain walker of the same lane walks to its end (review 
 sets it is the request's last descriptor, and dispatch writes the bit into the tracking entry once, where it
 stays until the reply. At the first trial synthesis the patched RTL gave 78,719 cells against the base's 78,723
 and the same 18,225 registers; synthesis optimizes the whole netlist again, so that difference is noise of a
-few hundred cells a unit. On the routed base the ECO stage adds 56 cells (46 logic cells, 7 ties and 3 hold
-buffers), removes 25 and moves none, within the 400 that may be added or moved (Functional ECO run record).
+few hundred cells a unit. On the signed-off base the ECO stage adds 49 cells and removes 21, and moves none,
+within the 400 that may be added or moved (Functional ECO run record).
 
 The base design prepares the change in three ways:
 
@@ -963,7 +963,7 @@ The base design prepares the change in three ways:
   reply. The registers on that path are kept by name through synthesis, so the ECO only drives the bits.
 - The walk loop keeps 40 ps of slack at base sign-off. The change adds one load to the end-of-list net and
   removes one gate from the end condition, so 40 ps covers it.
-- Placement room beside each walker was planned. The change adds no flop, and its 56 cells found room without
+- Placement room beside each walker was planned. The change adds no flop, and its 49 cells found room without
   moving any cell.
 
 Because a segment read is issued only when the walk reaches the chain element that names it, an ECO walk that

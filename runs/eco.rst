@@ -1,6 +1,10 @@
 Functional ECO: end of list ends every walk
 ===========================================
 
+The stage ran twice: first on the routed base of df3870a, which decided the way the patch is made, then in the
+run of ``make signoff`` from a clean checkout at b5bbc34, on the signed-off base. The second run is the ECO as
+signed off, and its figures are at the end.
+
 The ECO revision ends a walk at an element flagged end of list whatever the chain offset of its frame or
 segment, and marks such a descriptor with the early-end bit (Plinth-MQE specification, Functional ECO). The RTL
 change is a patch to both walkers: ``walk_end`` loses its ``data_end_if_flag`` term, and the descriptor's
@@ -136,3 +140,57 @@ whenever the base is.
 Not checked: the five locked goals that need the testbench or the placement figures, which the goals check
 reported as errors in this partial run, and every other sign-off check, including DRC and LVS of the GDS. The
 slack rests on typical-only views of the SRAM macros, so it is an estimate.
+
+The ECO as signed off
+---------------------
+
+``make signoff`` at b5bbc34 built the base, then the ECO from its patched copy, on the base's routed database of
+the same run. The ECO netlist has 78,198 cells (the base 78,573) and the same registers. The stage reported:
+
+::
+
+    [INFO FLW-0964] 50 cells added, 10 nets with a new driver, 9 pins tied, 8 endpoints rewired
+    [INFO FLW-0965] 21 cells of the base swept, 3 new cells left unused and removed
+    [INFO FLW-0969] clk chains hold 580 to 581 flops
+    [INFO FLW-0971] 6_0_patched: setup 69.3 ps at the slow corner, hold 4.8 ps at the fast corner, walk loop 75.2 ps
+    [INFO FLW-0971] 6_0_repaired: setup 69.3 ps at the slow corner, hold 5.1 ps at the fast corner, walk loop 75.2 ps
+    [INFO FLW-0975] 0 slew, capacitance or fanout violations after the patch
+    [INFO FLW-0973] ECO stage took 25 s
+
+Its whole sign-off ended ``SIGNOFF PASS mqe_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels,
+faults, record``, with the frozen check at 0 changes in ports, pins, pin order, outline and clock tree, and
+the ECO's goal at ``49 (at most 400)``. Its own checks passed: route check (setup +68.7 ps at SS, hold +5.1 ps at
+FF, walk loop +75.0 ps, 0 router violations), equivalence with the patched RTL, scan shift through all 32
+chains, the four-state check on the final netlist, and the port traces (port trace record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, sign-off
+     - ECO, sign-off
+   * - setup at SS, functional (ps)
+     - +78.4
+     - +77.0
+   * - hold at FF (ps)
+     - +2.6
+     - +2.7
+   * - walk loop at SS, flow route check (ps)
+     - +85.4
+     - +75.0
+   * - cells added, removed, resized, moved
+     -
+     - 49, 21, 0, 0
+   * - nets rerouted
+     -
+     - 199
+   * - placed cells
+     - 92,661
+     - 92,689
+   * - router violations, DRC markers judged
+     - 0, 0
+     - 0, 0
+
+The walk loop lost 10.4 ps to the change and keeps +75.0 ps, within the 40 ps that the base kept for it. The
+flow counts 50 cells added and 3 removed again, the sign-off check 49 added; no flop was added, so nothing joined
+a clock leaf or a scan chain. The slack rests on typical-only views of the SRAM macros, so it is an estimate.

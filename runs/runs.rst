@@ -548,3 +548,25 @@ the router's violations. A record of each run that decided something stands besi
      - not routed
      - not read
      - closure_congestion.rst
+   * - signoff-base
+     - b5bbc34
+     - 3
+     - make signoff from a clean checkout: base to GDS, whole sign-off, SIGNOFF PASS
+     - +78.4
+     - 0
+     - +2.6
+     - 5
+     - 0
+     - 92,661 placed
+     - closure.rst
+   * - signoff-eco
+     - b5bbc34
+     - 3
+     - make signoff: ECO stage on the base of the same run, whole sign-off, SIGNOFF PASS
+     - +77.0
+     - 0
+     - +2.7
+     - (ECO, incremental)
+     - 0
+     - 92,689 placed
+     - eco.rst

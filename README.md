@@ -7,68 +7,73 @@ to the back-end protocol engines. For each back-end completion it writes a reply
 into host memory. It is one flat level, `mqe`, in ASAP7 at 1.05 GHz, built with three walker lanes
 (27 SRAM macros).
 
-![Routed layout](runs/layout.png)
+![Layout of the base revision](runs/layout.png)
 
-The picture is the routed layout of the routing record (runs/route_n14.rst): frame pool and one lane's chain
-buffer in the north row, tracking, queues and two lanes' chain buffers in the south row, reply frame buffer and
-dispatch FIFO in the east column, the logic in the band between the rows and in the west strip.
+The routed base layout of b5bbc34, from the clean build of `make signoff` (runs/closure.rst), with the
+standard cells coloured by unit and the macros outlined. The frame pool and lane 0's chain buffer stand in
+the north row, tracking, queues and the chain buffers of lanes 1 and 2 in the south row, the reply frame
+buffer and dispatch FIFO in the east column, and the walkers in the band between the rows and in the west
+strip. The ECO revision is the same layout with 49 cells added and 21 removed, none moved.
 
-**The design is not signed off.** The whole sign-off run on the routed layout of RTL fb8ba0f ended SIGNOFF FAIL
-with 27 checks passed and two failed: the reset crossing of the port flops and the missing record of figures
-(runs/signoff_full.rst). The reset crossing was fixed in the RTL at 048ed91 and passes on the layout rebuilt from
-it, but the whole sign-off has not been run again on that layout. The record stands in signoff/pending.
+Two revisions ship. The base follows a chain element after an end-of-list flag; the ECO revision ends the walk
+there and reports it in the early-end bit of the completion status (doc/spec.rst, Functional ECO). The ECO is
+a patch in eco/ and a scripted stage on the base's routed database.
+
+**The base is signed off**: `make signoff` from a clean checkout at b5bbc34 gave `SIGNOFF PASS mqe` (27
+passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in that run) and every own
+check of the layout passed. The ECO revision in the same run gave `SIGNOFF PASS mqe_eco` (28 passed, its
+frozen macros, clock tree, pins, pin order and outline unchanged; lock, antenna, rebuilt, levels, faults and
+record not applicable). Release 1.0 has not been made: `signoff run --release` has not been run on either
+configuration.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the routed layout of RTL fb8ba0f (runs/signoff_full.rst) unless the
-row names another run. The layout rebuilt at 048ed91, after the reset change, gives +56.4 ps of setup at SS, +3.3 ps
-of hold at FF and a walk loop of +108.4 ps in the flow's own route check.
+Every figure comes from the one `make signoff` run from a clean checkout at b5bbc34 (runs/closure.rst for the
+base, runs/eco.rst for the ECO): "sign-off" is its sign-off run of that revision, "bench" the run of the
+sign-off bench named, "floorplan check" and "flow route check" its own checks of the layout.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +0.102 ns | sign-off |
-| Hold at SS, TT and FF | >= 0 | +0.0041, +0.0031, +0.0016 ns | sign-off |
-| Scan shift mode | 10 ns, setup and hold >= 0 | +0.289 ns setup at SS, +0.0016 ns hold at FF | sign-off |
-| Register clock | 4.0 ns, asynchronous | timed in every mode and corner, crossings bounded to 0.952 ns | sign-off |
-| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port registers within 12 ps of the mean arrival | sign-off |
-| Unchained interval | at most 4.0 cycles | 4.0 | bench +test=workload |
-| Chained interval | at most 1,280 / (4 x 3) = 106.7 cycles | 104.44 (ratio 0.979) | bench +test=chained |
-| West-to-east latency | at most 8 cycles | 7 | bench +test=latency |
-| Outline | 3:2, long axis east-west | die 334.04 x 224.14 um (1.49:1) | route_n14 |
-| Utilization | 62% at the start | 62% at the floorplan, 65.9% placed and routed | sign-off |
-| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | sign-off |
-| SLVT share of cells | at most 25% | 3.4% | route_n14 |
-| Static IR drop | at most 3% per rail | 1.17% (8.2 mV) | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 24.8 ps | sign-off |
-| Placed cells | about 80,000 | 93,055 at 3 lanes | sign-off |
-| Walk loop margin for the ECO | +40 ps at base sign-off | +124.1 ps (flow report, extracted) | route_n14 |
+| Target | Specification | Base (b5bbc34) | ECO revision (b5bbc34) | Run |
+| --- | --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns, setup slack >= 0 | +78.4 ps | +77.0 ps | sign-off |
+| Hold at SS, TT and FF | >= 0 | +13.2, +8.8, +2.6 ps | +13.3, +8.8, +2.7 ps | sign-off |
+| Scan shift mode | 10 ns, setup and hold >= 0 | +254.3 ps setup at SS, +2.6 ps hold at FF | +254.2 ps setup at SS, +2.7 ps hold at FF | sign-off |
+| Register clock | 4.0 ns, asynchronous | timed in every mode and corner, crossings pass | as base | sign-off |
+| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port skew 8.8 ps | met, port skew 8.8 ps | sign-off |
+| Unchained interval | at most 4.0 cycles | 4.0 | 4.0 | bench +test=workload |
+| Chained interval | at most 1,280 / (4 x 3) = 106.7 cycles | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | bench +test=chained |
+| West-to-east latency | at most 8 cycles | 7 | 7 | bench +test=latency |
+| Outline | 3:2, long axis east-west, fixed at RTL freeze | die 334.04 x 224.14 um, 74,872 um2, 1.490:1 | unchanged (frozen) | sign-off |
+| Utilization | 62% at the start | 62.1% at the floorplan, 65.8% routed | 65.8% routed | floorplan check, sign-off |
+| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | met, 0 router violations, 0 DRC markers judged | sign-off |
+| SLVT share of cells | at most 25% | 3.9% | not measured | floorplan check |
+| Static IR drop | at most 3% per rail | 1.31% (9.1 mV) | 1.31% (9.1 mV) | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 31.2 ps | 31.2 ps | sign-off |
+| Placed cells | about 80,000 | 92,661 at 3 lanes | 92,689 | sign-off |
+| Walk loop margin for the ECO | +40 ps at base sign-off | +85.4 ps | +75.0 ps (>= 0) | flow route check |
+| ECO cells added or moved | at most 400 | | 49 added, 0 moved (21 removed) | ECO sign-off |
 
-Slack, power and IR drop rest on typical-only SRAM views with a 10% derate and on the macro powers that the
-specification gives, so they are estimates. The DRC deck ran on 157 of the die's 782 windows.
-
-## RTL freeze
-
-The RTL is frozen at fb8ba0f, and with it the outline: a die of 334.04 x 224.14 um (core 329.67 x 219.78 um,
-72,455 um2), 3:2 with the long axis east-west, from 62% utilization of the frozen netlist (78,820 cells and 27
-macros, 44,960 um2). After the freeze an RTL change needs a reason from a report, a review or a failing test;
-the one made since is the port reset change named above (doc/spec.rst, RTL freeze).
+Mixed traffic has no target: with every third request chained, the bench measures 35.00 cycles a request
+(`+test=interleaved`). Slack, power and IR drop rest on typical-only SRAM views with a 10% derate and on the
+macro powers that the specification gives, so they are estimates.
 
 ## Status
 
-Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes (frozen at fb8ba0f),
-the reset crossing of the port flops (fixed after the freeze, at 048ed91), the testbench with all ten runs passing, coverage and mutants (29 of 30 and 20 of 20), constraints for the
-functional, shift and flow modes, synthesis, the floorplan, placement with 32 stitched scan chains, the clock
-tree, routing with no violation, the GDS, the scan shift simulation, the four-state reset check and the
-equivalence of the final netlist to the RTL.
+Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes, the testbench with all
+twelve runs passing, coverage (99.8% of lines, 99.1% of branches) and mutants (30 of 30 and 20 of 20), the
+frame-read spacing at the port, the review findings V6, V10 and R3, constraints for the functional, shift and
+flow modes, the fixed outline, the base layout to GDS with SIGNOFF PASS, the ECO patch, its tests and its stage
+on the routed base with SIGNOFF PASS, the scan shift, four-state, equivalence and port-trace checks of both revisions, and the
+hand-off views (`make views-all`).
 
-Open (signoff/pending):
+Open:
 
-- runs/signoff.csv, which needs a recording run of the whole sign-off,
-- the 16-cycle frame-read spacing of the specification, which the RTL does not meet (`+strict_spacing`),
-- `scan_out` unknown in functional mode on the netlist.
+- the hand-off views' own comparison fails on the setup of `host_rd_ready`, where the layout tool's models are up
+  to 5.2 ps pessimistic against OpenSTA at SS (signoff/pending, doc/integration.rst),
+- detailed routing of the signed-off layout started with 5 tracks of global-route overflow, all within free
+  tracks (runs/closure.rst),
+- release 1.0 (`signoff run --release` on both configurations) has not been run.
 
-Not done: the hand-off views (LEF, Liberty, SPEF as deliverables), the functional ECO, and the review findings
-V6 and V10 (doc/design_review.rst). Only `SIGNOFF PASS` counts as signed off.
+Only `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
@@ -76,9 +81,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make picture`, the own
-checks `make xcheck`, `make scan-check`, `make equiv-check`, `make trace-compare TRACE_BASE=REV`, and
-`make cases` to regenerate the testbench's case files from the model. `build/` should be a link to a folder
+`make signoff` rebuilds both revisions from a clean build and runs both sign-offs and every own check (about
+two hours). Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
+`make eco-layout` (the ECO on the routed base), `make views-all` (hand-off views of both revisions), `make
+traces` (port traces of both revisions, RTL and netlist), `make picture`, the own checks `make xcheck`,
+`make scan-check`, `make equiv-check`, `make eco-equiv`, `make trace-compare TRACE_BASE=REV`, and `make cases`
+to regenerate the testbench's case files from the model (`make eco-cases` for the ECO's). `build/` should be a link to a folder
 outside the checkout (for example under /var/cache).
 
 ## Tools
@@ -86,7 +94,7 @@ outside the checkout (for example under /var/cache).
 The project needs the installed sign-off command `signoff`, which judges the design (configuration in
 signoff/, locked limits in signoff/mqe.limits.toml). Only its verdict SIGNOFF PASS counts as signed off.
 Synthesis, place and route, simulation and equivalence run on the tools listed in tools/README.rst, through
-OpenROAD-flow-scripts and the ASAP7 platform in `$FLOW_HOME`, with OpenROAD for pictures and Verilator for the
+OpenROAD-flow-scripts and the ASAP7 platform in `$FLOW_HOME`, with KLayout for pictures, OpenSTA for the views' comparison and Verilator for the
 testbench.
 
 ## Layout of the repository
@@ -102,6 +110,8 @@ testbench.
 | flow/ | floorplan, pins, macros, power grid, scan, clock tree and repair scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| eco/ | the ECO revision's RTL and testbench patches and its design file |
+| mk/ | make rules of the hand-off views and of the ECO's patched copy |
+| signoff/ | sign-off configurations of both revisions, locked limits and open items |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the run table and the records of runs that decided something |
