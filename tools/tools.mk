@@ -3,6 +3,8 @@ LAYOUT_TOOL = /usr/local/bin/laypnr
 # OpenSTA, for the timing of the hand-off views against the layout: the sign-off command times with it
 TIMING_TOOL = openroad
 TOOL_THREADS = 8
+# laypnr's own settings for writing the hand-off Liberty models (mk/views.mk)
+VIEWS_LIBERTY_HOOK = tools/views_timer.tcl
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
 UNITS = mqe_intake* mqe_landing* mqe_pool* mqe_frame_walker* mqe_chain_walker* mqe_dispatch* mqe_track* \
