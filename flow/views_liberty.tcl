@@ -20,5 +20,11 @@ read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# The layout tool's own settings for the model's timing, kept with the tools (VIEWS_HOOK): the sign-off
+# timer is the reference that the models must follow.
+if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} {
+  source $::env(VIEWS_HOOK)
+}
+
 set name mqe_[string tolower $corner]
 write_timing_model -library_name $name -cell_name mqe $::env(VIEWS_LIBERTY)

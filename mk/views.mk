@@ -20,7 +20,7 @@ VIEWS_PORTS = host_post_valid host_post_data[0] host_post_data[63] host_post_rea
 	reg_req reg_write reg_addr[0] reg_wdata[31] reg_ack reg_rdata[31]
 VIEWS_SLEW = 30
 # the reference pins and both sides of the comparison are timed on the sign-off command's timer (TIMING_TOOL),
-# since the layout tool's own timer reads some input setups up to 3 ps apart from it
+# the reference that the models must follow
 VIEWS_TIMER ?= $(TIMING_TOOL)
 # View and layout are timed alike on one timer, so only the model's tables should part them. The bound is a
 # quarter of the 8 ps hold uncertainty, the smallest margin at the ports, and far below the faults that it
@@ -97,9 +97,10 @@ $(VIEWS_WORK)/model_func.sdc: $(VIEWS_WORK)/func.reference $(wildcard constraint
 	  --note "set_driving_cell is left out for the Liberty models.")
 
 # Liberty models of the functional mode, one corner to a session
-$(VIEWS_OUT)/mqe_%.lib: $(VIEWS_OUT)/mqe.odb $(VIEWS_WORK)/mqe.spef $(VIEWS_WORK)/model_func.sdc flow/views_liberty.tcl
+$(VIEWS_OUT)/mqe_%.lib: $(VIEWS_OUT)/mqe.odb $(VIEWS_WORK)/mqe.spef $(VIEWS_WORK)/model_func.sdc flow/views_liberty.tcl \
+		$(VIEWS_LIBERTY_HOOK)
 	$(VIEWS_ENV) VIEWS_CORNER=$(call views_upper,$*) VIEWS_DB=$(VIEWS_OUT)/mqe.odb VIEWS_SPEF=$(VIEWS_WORK)/mqe.spef \
-	  VIEWS_SDC=$(VIEWS_WORK)/model_func.sdc VIEWS_LIBERTY=$@ \
+	  VIEWS_SDC=$(VIEWS_WORK)/model_func.sdc VIEWS_LIBERTY=$@ VIEWS_HOOK=$(VIEWS_LIBERTY_HOOK) \
 	  $(LAYOUT_TOOL) -exit -no_splash -threads $(VIEWS_THREADS) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1
 
 # comparison of each Liberty view with the layout at the same corner, both timed alike
