@@ -165,6 +165,12 @@ In the trial tree the skew was 19.5 ps and the port registers lay within 10 ps o
 insertion delay, about 255 to 290 ps to most sinks at SS in the trial tree, is given with the final tree and
 must be balanced against the neighbours' flops. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
+The block's own hold margin is thin: at sign-off the worst hold slack inside it at FF is +2.6 ps in the base
+and +2.7 ps in the ECO revision, on top of the 8 ps uncertainty. Timed flat inside a chip, with the chip's
+clock source and parasitics around it, hold inside a block can read a few ps worse than in the block alone.
+No flat timing of a chip was run here, so the chip's timing should check the block's internal hold at FF, not
+only its ports.
+
 Resets
 ------
 
@@ -267,14 +273,18 @@ The views of each revision are made from its routed database, ``6_final.odb``, a
    * - ``mqe_ss.lib``, ``mqe_tt.lib``, ``mqe_ff.lib``
      - Liberty timing models of the ``func`` mode
      - ``write_timing_model`` on the extracted parasitics, in a session with only that corner's cells, from
-       the ``func`` constraints without ``set_driving_cell``
+       the ``func`` constraints without ``set_driving_cell``, with the inputs of a gate that carry one
+       signal timed one by one (``tools/views_timer.tcl``)
    * - ``mqe_func.sdc``, ``mqe_shift.sdc``
      - constraints of each mode
      - ``scripts/write_views_sdc.py`` from ``constraints/mqe_func.sdc`` and ``constraints/mqe_shift.sdc``
 
 Each session of the model writer has one corner loaded, because with several corners a fast view can take the
-slow corner's clock to output. The driving cell is left out because OpenSTA's model writer counts it into every
-arc (25 ps at the clock pin). The scripts are ``flow/views_layout.tcl``, ``flow/views_reference.tcl`` and
+slow corner's clock to output. The driving cell is left out because the model writer counts it into every
+arc (25 ps at the clock pin). By default the layout tool's timer takes the inputs of a gate that carry one
+signal as switching together and adds a delay for it, which the sign-off command's timer does not; the
+setting in ``tools/views_timer.tcl`` turns that off for the models, so that they follow the timing that the
+block was signed off with (runs/views.rst). The scripts are ``flow/views_layout.tcl``, ``flow/views_reference.tcl`` and
 ``flow/views_liberty.tcl``.
 
 The hand-off SDC stands alone. The generator runs the mode's constraints with every SDC command recorded, and
@@ -327,9 +337,10 @@ ports, and far below the faults that the comparison must catch: a driving cell c
 ``tests/cases/views_bad/slow_clock_to_output.py``, and passes only if every output figure of it fails.
 
 Both sides are timed on the timer that ``tools/tools.mk`` names as ``TIMING_TOOL``, OpenSTA, the sign-off
-command's timer. The run below was made at commit b5bbc34 from the routed base layout of the clean build of
-``make signoff`` (the same layout, rebuilt in the project's build folder, ``6_final.def`` identical). It lists
-the largest difference of each interface, view less layout, in ps:
+command's timer. The run below (run v2 of runs/views.rst) was made at commit 8b8a85e by ``make views-all`` in
+the project's build folder, from the routed layouts of both revisions that the clean build of ``make signoff``
+at b5bbc34 gave (``6_final.def`` identical). It lists the largest difference of each interface in the base
+revision, view less layout, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +360,9 @@ the largest difference of each interface, view less layout, in ps:
      - +0.33
      - -0.44
    * - ``host_rd_``
-     - **+5.20**
-     - **+3.70**
-     - **+2.80**
+     - +0.28
+     - +0.16
+     - +0.06
      - -0.13
      - +0.33
      - -0.43
@@ -365,7 +376,7 @@ the largest difference of each interface, view less layout, in ps:
    * - ``host_wr_``
      - -0.08
      - -0.15
-     - -0.10
+     - -0.12
      - +0.21
      - +0.53
      - -0.93
@@ -391,18 +402,19 @@ the largest difference of each interface, view less layout, in ps:
      - -0.24
      - -0.34
 
-The hold and output columns give the largest difference over the three corners. The comparison fails on 4 of
-the 408 figures, all of them the setup of ``host_rd_ready``: the model asks 112.35 ps where the layout needs
-107.15 ps (falling input at SS), 79.45 against 75.75 ps at TT and 62.25 against 59.52 ps at FF. The model is
-pessimistic there, so a chip timed with it is safe but loses up to 5.2 ps of that port's budget. The cause is
-the timer of the layout tool, which writes the models: on an earlier layout it gave the ``OA331x1_ASAP7_75t_L``
-cell on the worst path from ``host_rd_ready`` 55.9 ps at SS, where OpenSTA gave 44.3 ps. Timed on the layout
-tool's own timer, view and layout agreed on ``host_rd_ready``, but 18 other figures failed the bound by up to
-2.8 ps instead. Models written by OpenSTA were tried and fail on 394 of 408 figures, because OpenSTA's model
-writer leaves the 5% derates out of the setup and hold arcs and gives single values where the layout tool's
-models have tables over slew, so the layout tool's models stay. The miss is an open item. The bad input failed
-as it must, on 64 of 64 output figures. The ECO revision's views gave the same four failures, by up to 5.20 ps,
-on the ECO layout of the project's build folder.
+The hold and output columns give the largest difference over the three corners. All 408 figures lie within
+the 2 ps bound (``VIEWS PASS: 408 figures within 2 ps``), and so do the ECO revision's, whose largest
+differences are within 0.01 ps of the base's. The bad input failed as it must on both revisions, on 64 of 64
+output figures.
+
+Before the setting of ``tools/views_timer.tcl`` (run v1), the comparison failed on 4 of the 408 figures, all
+the setup of ``host_rd_ready``: the model asked 112.35 ps where the layout needs 107.15 ps (falling input at
+SS), 79.45 against 75.75 ps at TT and 62.25 against 59.52 ps at FF. On the worst path from that port, an
+``AO33x2_ASAP7_75t_L`` gate takes the same signal on several inputs, and the layout tool's timer added 7.4 ps
+for them switching together, where the sign-off timer adds nothing. Two earlier attempts had not found that
+cause: models written by OpenSTA fail on 394 of 408 figures, because its model writer leaves the 5% derates
+out of the setup and hold arcs and gives single values where the layout tool's models have tables over slew;
+and timing both sides on the layout tool's own timer moved the failure to 18 other figures, by up to 2.8 ps.
 
 Not checked here: the SPEF against the sign-off command's own extraction, the abstract's pins against the GDS,
 the GDS beyond its copy, and the models at other slews and loads than the ones above.

@@ -62,15 +62,16 @@ Closed: the specification (doc/), the reference model, the RTL of every unit at 
 twelve runs passing, coverage (99.8% of lines, 99.1% of branches) and mutants (30 of 30 and 20 of 20), the
 frame-read spacing at the port, the review findings V6, V10 and R3, constraints for the functional, shift and
 flow modes, the fixed outline, the base layout to GDS with SIGNOFF PASS, the ECO patch, its tests and its stage
-on the routed base with SIGNOFF PASS, the scan shift, four-state, equivalence and port-trace checks of both revisions, and the
-hand-off views (`make views-all`).
+on the routed base with SIGNOFF PASS, the scan shift, four-state, equivalence and port-trace checks of both
+revisions, and the hand-off views (`make views-all`), whose Liberty models agree with the layout within 2 ps
+on all 408 compared figures of each revision (runs/views.rst).
 
 Open:
 
-- the hand-off views' own comparison fails on the setup of `host_rd_ready`, where the layout tool's models are up
-  to 5.2 ps pessimistic against OpenSTA at SS (signoff/pending, doc/integration.rst),
 - detailed routing of the signed-off layout started with 5 tracks of global-route overflow, all within free
   tracks (runs/closure.rst),
+- the block's hold margin at FF is thin (+2.6 ps base, +2.7 ps ECO), and no flat timing of a chip around it was
+  run (doc/integration.rst),
 - release 1.0 (`signoff run --release` on both configurations) has not been run.
 
 Only `SIGNOFF PASS` counts as signed off.
