@@ -28,6 +28,35 @@ The outline is fixed. The core below is read from the routed database.
 The block uses every layer up to M9 over its whole area, so no chip signal or supply strap other than the
 block's own can cross it.
 
+Revisions
+---------
+
+Two revisions of the block ship. They have the same ports, pin positions, outline, macro placement, clock tree
+and scan chains, and each has its own hand-off views (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Built by
+     - Sign-off configuration
+     - What differs
+   * - base
+     - ``make final``, from the RTL and flow scripts of the checkout
+     - ``signoff/mqe.toml``
+     - an element flagged end of list ends the walk only where the chain offset is 0; the early-end bit
+       (bit 33 of reply frame beat 0, bit 11 of the reply descriptor) is always 0
+   * - ECO
+     - ``make eco-layout``: the patch in ``eco/`` on a copy of the RTL, its synthesis, and the ECO stage on the
+       base's routed database (49 cells added, 21 removed, none moved or resized, 199 nets routed again)
+     - ``signoff/mqe_eco.toml``, with the base's frozen items
+     - such an element ends the walk at any chain offset and sets the sticky early-end bit of that request
+       (Plinth-MQE specification, Functional ECO; Plinth-MQE interface, Replies)
+
+A driver that never builds a frame whose end-of-list element has a nonzero chain offset sees no difference at
+the ports: on the sustained workload, which has no such frame, the port traces of both revisions are identical
+(runs/traces.rst). Timing figures of both are given where they differ.
+
 Ports
 -----
 
