@@ -44,14 +44,14 @@ and scan chains, and each has its own hand-off views (below):
    * - base
      - ``make final``, from the RTL and flow scripts of the checkout
      - ``signoff/mqe.toml``
-     - an element flagged end of list ends the walk only where the chain offset is 0; the early-end bit
-       (bit 33 of reply frame beat 0, bit 11 of the reply descriptor) is always 0
+     - An element flagged end of list ends the walk only where the chain offset is 0, and the early-end bit
+       (bit 33 of reply frame beat 0, bit 11 of the reply descriptor) is always 0.
    * - ECO
      - ``make eco-layout``: the patch in ``eco/`` on a copy of the RTL, its synthesis, and the ECO stage on the
        base's routed database (49 cells added, 21 removed, none moved or resized, 199 nets routed again)
      - ``signoff/mqe_eco.toml``, with the base's frozen items
-     - such an element ends the walk at any chain offset and sets the sticky early-end bit of that request
-       (Plinth-MQE specification, Functional ECO; Plinth-MQE interface, Replies)
+     - Such an element ends the walk at any chain offset and sets the sticky early-end bit of that request
+       (Plinth-MQE specification, Functional ECO, and Plinth-MQE interface, Replies).
 
 A driver that never builds a frame whose end-of-list element has a nonzero chain offset sees no difference at
 the ports: on the sustained workload, which has no such frame, the port traces of both revisions are identical
