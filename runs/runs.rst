@@ -364,7 +364,7 @@ the router's violations. A record of each run that decided something stands besi
    * - r2
      - as r1
      - 3
-     - global route: host_wr_ pins above the south row
+     - global route: ``host_wr_`` pins above the south row
      - +81.4
      - 0
      - -6.1
@@ -570,3 +570,25 @@ the router's violations. A record of each run that decided something stands besi
      - 0
      - 92,689 placed
      - eco.rst
+   * - release-base
+     - c1126ad
+     - 3
+     - release run of the base's sign-off on the layout of signoff-base, SIGNOFF PASS (release 1.0)
+     - +78.4
+     - 0
+     - +2.6
+     - 5
+     - 0
+     - 92,661 placed
+     - release.rst
+   * - release-eco
+     - c1126ad
+     - 3
+     - release run of the ECO's sign-off on the layout of signoff-eco, SIGNOFF PASS (release 1.0)
+     - +77.0
+     - 0
+     - +2.7
+     - (ECO, incremental)
+     - 0
+     - 92,689 placed
+     - release.rst

@@ -1,0 +1,56 @@
+Release 1.0
+===========
+
+Release 1.0 is commit c1126ad (tag ``release-1.0``). At that commit ``signoff run --release`` was run on both
+configurations in the project's checkout, on the routed layouts that ``make final`` and ``make eco-layout``
+give there, which are identical to those of the clean build of ``make signoff`` at b5bbc34 (closure record,
+Functional ECO run record). signoff/pending is empty at that commit. The verdict lines:
+
+::
+
+    SIGNOFF PASS mqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both runs held every figure to runs/signoff.csv (``record``: 22 of 22 items for the base, 23 of 23 for the ECO
+revision) and passed ``lock``. Each run took about 50 minutes on 8 cores, one after the other. A first release
+run of the base at 049ed69, whose files differ from c1126ad only in the views' scripts, documents and
+signoff/pending, gave the same verdict and the same figures, all but the bench's run time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - setup at SS, functional and shift (ps)
+     - +78.4, +254.3
+     - +77.0, +254.2
+   * - hold at SS, TT and FF (ps)
+     - +13.2, +8.8, +2.6
+     - +13.3, +8.8, +2.7
+   * - placed cells
+     - 92,661
+     - 92,689
+   * - router violations, DRC violations judged
+     - 0, 0
+     - 0, 0
+   * - static IR drop
+     - 1.31%
+     - 1.31%
+   * - mutants killed, all and control
+     - 100%, 100%
+     - 100%, 100%
+   * - frozen items (ports, pins, pin order, outline, clock tree)
+     - not applicable
+     - 0 changes each
+   * - cells added, removed, resized, moved, and nets rerouted
+     - not applicable
+     - 49, 21, 0, 0, 199
+
+What the runs left out or estimated, from their notes: the DRC deck ran on 157 of the die's 782 windows, and
+66,275 markers (66,376 in the ECO revision) lie in the 15 rules that stock blocks also break and are not judged.
+The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was
+extracted. The SRAMs are black boxes with typical-only timing views, so paths through them, power and IR drop
+are estimates. Mutants 9, 11 and 14 were set aside by the command's rule (a RAM's idle pins, unused reads, order
+of words or scan mode) and redrawn. The equivalence check compared with ``scan_en`` at 0 and left out the 32
+scan outputs, whose shift is checked by the project's own scan simulation.

@@ -16,21 +16,22 @@ buffer and dispatch FIFO in the east column, and the walkers in the band between
 strip. The ECO revision is the same layout with 49 cells added and 21 removed, none moved.
 
 Two revisions ship. The base follows a chain element after an end-of-list flag; the ECO revision ends the walk
-there and reports it in the early-end bit of the completion status (doc/spec.rst, Functional ECO). The ECO is
+there and reports it in the early-end bit of the completion status (Plinth-MQE specification, Functional ECO). The ECO is
 a patch in eco/ and a scripted stage on the base's routed database.
 
-**The base is signed off**: `make signoff` from a clean checkout at b5bbc34 gave `SIGNOFF PASS mqe` (27
-passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in that run) and every own
-check of the layout passed. The ECO revision in the same run gave `SIGNOFF PASS mqe_eco` (28 passed, its
-frozen macros, clock tree, pins, pin order and outline unchanged; lock, antenna, rebuilt, levels, faults and
-record not applicable). Release 1.0 has not been made: `signoff run --release` has not been run on either
-configuration.
+**Release 1.0 is commit c1126ad** (tag `release-1.0`). There `signoff run --release` gave `SIGNOFF PASS mqe: 29
+passed` and `SIGNOFF PASS mqe_eco: 30 passed` (antenna, rebuilt, levels and faults not applicable, and frozen
+for the base), with signoff/pending empty (runs/release.rst). Both runs judged the layouts that `make signoff`
+builds from a clean checkout, where at b5bbc34 it gave `SIGNOFF PASS` for both revisions and every own check
+passed (runs/closure.rst). In the ECO revision the frozen ports, pins, pin order, outline and clock tree are
+unchanged.
 
 ## Targets and results
 
 Every figure comes from the one `make signoff` run from a clean checkout at b5bbc34 (runs/closure.rst for the
 base, runs/eco.rst for the ECO): "sign-off" is its sign-off run of that revision, "bench" the run of the
-sign-off bench named, "floorplan check" and "flow route check" its own checks of the layout.
+sign-off bench named, "floorplan check" and "flow route check" its own checks of the layout. The release runs
+at c1126ad, on the same layouts, gave the same sign-off figures (runs/release.rst).
 
 | Target | Specification | Base (b5bbc34) | ECO revision (b5bbc34) | Run |
 | --- | --- | --- | --- | --- |
@@ -45,7 +46,7 @@ sign-off bench named, "floorplan check" and "flow route check" its own checks of
 | Outline | 3:2, long axis east-west, fixed at RTL freeze | die 334.04 x 224.14 um, 74,872 um2, 1.490:1 | unchanged (frozen) | sign-off |
 | Utilization | 62% at the start | 62.1% at the floorplan, 65.8% routed | 65.8% routed | floorplan check, sign-off |
 | Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | met, 0 router violations, 0 DRC markers judged | sign-off |
-| SLVT share of cells | at most 25% | 3.9% | not measured | floorplan check |
+| SLVT share of cells | at most 25% | 3.9% placed, 3.2% routed | 3.2% routed | floorplan check (routed: on the final DEF, c1126ad) |
 | Static IR drop | at most 3% per rail | 1.31% (9.1 mV) | 1.31% (9.1 mV) | sign-off |
 | Clock-pin slew at TT | at most 60 ps | 31.2 ps | 31.2 ps | sign-off |
 | Placed cells | about 80,000 | 92,661 at 3 lanes | 92,689 | sign-off |
@@ -63,8 +64,8 @@ twelve runs passing, coverage (99.8% of lines, 99.1% of branches) and mutants (3
 frame-read spacing at the port, the review findings V6, V10 and R3, constraints for the functional, shift and
 flow modes, the fixed outline, the base layout to GDS with SIGNOFF PASS, the ECO patch, its tests and its stage
 on the routed base with SIGNOFF PASS, the scan shift, four-state, equivalence and port-trace checks of both
-revisions, and the hand-off views (`make views-all`), whose Liberty models agree with the layout within 2 ps
-on all 408 compared figures of each revision (runs/views.rst).
+revisions, the hand-off views (`make views-all`), whose Liberty models agree with the layout within 2 ps
+on all 408 compared figures of each revision (runs/views.rst), and release 1.0.
 
 Open:
 
@@ -72,7 +73,8 @@ Open:
   tracks (runs/closure.rst),
 - the block's hold margin at FF is thin (+2.6 ps base, +2.7 ps ECO), and no flat timing of a chip around it was
   run (doc/integration.rst),
-- release 1.0 (`signoff run --release` on both configurations) has not been run.
+- the DRC deck of the sign-off ran on 157 of the die's 782 windows, and the kit has no LVS deck, so the GDS's
+  wiring was traced to the cell pins without device extraction (runs/release.rst).
 
 Only `SIGNOFF PASS` counts as signed off.
 
