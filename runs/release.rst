@@ -47,6 +47,20 @@ signoff/pending, gave the same verdict and the same figures, all but the bench's
      - not applicable
      - 49, 21, 0, 0, 199
 
+``make signoff`` was then run in a fresh clone of 423ff7c (the release commit with the README and records that
+name it), with an empty build folder and the locked limits beside it. It rebuilt both revisions to GDS, with
+``6_final.def`` of each identical to the layouts that the release runs judged, and took 99 minutes (make exit 0):
+
+::
+
+    SIGNOFF PASS mqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check that it runs passed on both revisions: the floorplan and scan rules (11 of 11), the placed-design
+checks, the route check, the four-state reset check, the scan shift through all 32 chains
+(``SCAN PASS: 32 chains``), the equivalence of each final netlist with its RTL, and the port traces (base RTL,
+base netlist, ECO RTL and ECO netlist, 26,153 transfers each, identical up to cycle 9,425).
+
 What the runs left out or estimated, from their notes: the DRC deck ran on 157 of the die's 782 windows, and
 66,275 markers (66,376 in the ECO revision) lie in the 15 rules that stock blocks also break and are not judged.
 The kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was

@@ -22,9 +22,9 @@ a patch in eco/ and a scripted stage on the base's routed database.
 **Release 1.0 is commit c1126ad** (tag `release-1.0`). There `signoff run --release` gave `SIGNOFF PASS mqe: 29
 passed` and `SIGNOFF PASS mqe_eco: 30 passed` (antenna, rebuilt, levels and faults not applicable, and frozen
 for the base), with signoff/pending empty (runs/release.rst). Both runs judged the layouts that `make signoff`
-builds from a clean checkout, where at b5bbc34 it gave `SIGNOFF PASS` for both revisions and every own check
-passed (runs/closure.rst). In the ECO revision the frozen ports, pins, pin order, outline and clock tree are
-unchanged.
+builds from a clean checkout. Run in a fresh clone of 423ff7c, it rebuilt those layouts unchanged, gave the
+same two verdicts and passed every own check (runs/release.rst), as it had at b5bbc34 (runs/closure.rst). In
+the ECO revision the frozen ports, pins, pin order, outline and clock tree are unchanged.
 
 ## Targets and results
 
