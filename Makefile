@@ -1,8 +1,38 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-FLOW_BUILD = build/flow
-STAMPS = build/stamps
 LANES ?= 3
+
+# speed grade: standard (1.05 GHz) or fast (1.2 GHz). The constraints take the core period from MQE_GRADE,
+# and each grade builds in a folder of its own.
+GRADE ?= standard
+ifeq ($(GRADE),standard)
+GRADE_BUILD = build
+GRADE_CONFIG = flow/config.mk
+DESIGN_FILE = design.json
+SIGNOFF_NAME = mqe
+SIGNOFF_ECO_NAME = mqe_eco
+TOOL_THREADS = 8
+else ifeq ($(GRADE),fast)
+GRADE_BUILD = build/fast
+GRADE_CONFIG = flow/config_fast.mk
+DESIGN_FILE = design_fast.json
+SIGNOFF_NAME = mqe_fast
+SIGNOFF_ECO_NAME = mqe_fast_eco
+TOOL_THREADS = 6
+else
+$(error GRADE is standard or fast, not $(GRADE))
+endif
+export MQE_GRADE = $(GRADE)
+CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
+GRADES = standard fast
+
+FLOW_BUILD = $(GRADE_BUILD)/flow
+STAMPS = $(GRADE_BUILD)/stamps
+CHECKS = $(GRADE_BUILD)/checks
+ECO_BUILD = $(GRADE_BUILD)/eco
+TRACES = $(GRADE_BUILD)/traces
+VIEWS_ROOT = $(GRADE_BUILD)/views
+SIGNOFF_OUT = build/signoff
 
 RTL_FILES = $(sort $(wildcard rtl/mqe_pkg.sv)) $(filter-out rtl/mqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC = constraints/mqe_flow.sdc
@@ -10,6 +40,9 @@ FLOW_SDC = constraints/mqe_flow.sdc
 # inputs of each layout stage; an edit redoes the flow from the first stage that reads the file
 FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/synth_reports.tcl flow/unit_cells.tcl \
 	flow/floorplan_pre.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+ifeq ($(GRADE),fast)
+FLOORPLAN_INPUTS += $(GRADE_CONFIG)
+endif
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl
 GRT_INPUTS = flow/grt_pre.tcl flow/grt_repair.tcl
@@ -17,14 +50,14 @@ ECO_INPUTS = flow/route_eco.tcl
 FINAL_INPUTS = flow/final_pre.tcl
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/mqe/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/mqe/base
-ROUTE_CHECKS = build/checks/route
+ROUTE_CHECKS = $(CHECKS)/route
 
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts grt route eco final picture signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final picture signoff signoff-grade clean FORCE
 .PHONY: ci-route route-check-bad
-.PHONY: ci ci-eco ci-function ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
+.PHONY: ci ci-flow ci-eco ci-function ci-fast-bench ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
 .PHONY: script-checks model-test cases
 
 all: place
@@ -35,7 +68,8 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 # an edit and never for a touched date
 $(STAMPS)/synth.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@{ cat $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk; echo "LANES=$(LANES)"; } | sha256sum > $@.new
+	@{ cat $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk; echo "LANES=$(LANES)"; } \
+	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 # a stage's stamp changes with its inputs and removes the results of that stage and every later one
@@ -78,18 +112,22 @@ eco: route $(STAMPS)/eco.sha
 final: eco $(STAMPS)/final.sha
 	$(ORFS) finish
 
-# the whole sign-off of both revisions from a clean build, each followed by the project's own checks of its
-# layout; every part must pass. SIGNOFF_ARGS passes options such as --record or --release.
+# the whole sign-off of both grades, each in both revisions, from a clean build
 signoff:
+	status=0; for grade in $(GRADES); do $(MAKE) signoff-grade GRADE=$$grade || status=1; done; exit $$status
+
+# one grade: both revisions from a clean build, each followed by the project's own checks of its layout; every
+# part must pass. SIGNOFF_ARGS passes options such as --record or --release.
+signoff-grade:
 	$(MAKE) clean
 	$(MAKE) final
 	$(MAKE) eco-layout
 	status=0; \
-	signoff run signoff/mqe.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) ci-route floorplan-check flow-checks xcheck || status=1; \
 	$(MAKE) scan-check xcheck-netlist equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
 	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v || status=1; \
-	signoff run signoff/mqe_eco.toml --out build/signoff/eco -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_ECO_NAME).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_ECO_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-route-report eco-equiv eco-scan-check || status=1; \
 	$(MAKE) xcheck-netlist SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS=$(ECO_CHECKS) || status=1; \
 	$(MAKE) traces || status=1; \
@@ -104,12 +142,12 @@ ci-route: eco
 	  --drc $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
 
 route-check-bad:
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	! python3 flow/route_check.py --summary tests/cases/route_bad/route_summary.txt \
-	  --drc tests/cases/route_bad/route_drc.rpt --pending tests/cases/route_bad/pending > build/checks/route_bad.txt
-	grep -q "^FAIL unrouted nets: 1" build/checks/route_bad.txt
-	grep -q "^FAIL hold slack at the fast corner" build/checks/route_bad.txt
-	grep -q "^FAIL router violations" build/checks/route_bad.txt
+	  --drc tests/cases/route_bad/route_drc.rpt --pending tests/cases/route_bad/pending > $(CHECKS)/route_bad.txt
+	grep -q "^FAIL unrouted nets: 1" $(CHECKS)/route_bad.txt
+	grep -q "^FAIL hold slack at the fast corner" $(CHECKS)/route_bad.txt
+	grep -q "^FAIL router violations" $(CHECKS)/route_bad.txt
 
 PICTURE = $(FLOW_BUILD)/picture/layout.png
 PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -127,28 +165,28 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 
 # own checks of the placed design
 flow-checks: place
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
-	$(layout_check) > build/checks/flow.log 2>&1 || true
-	python3 scripts/check_flow_log.py build/checks/flow.log
+	$(layout_check) > $(CHECKS)/flow.log 2>&1 || true
+	python3 scripts/check_flow_log.py $(CHECKS)/flow.log
 
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/config.mk
 
 # each own check must fail on its bad input
 flow-checks-bad: place
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=tests/cases/flow_bad/mqe_bad.sdc \
-	$(layout_check) > build/checks/flow_bad.log 2>&1 || true
-	! python3 scripts/check_flow_log.py build/checks/flow_bad.log > build/checks/flow_bad.txt
-	grep -q "constraint matches nothing" build/checks/flow_bad.txt
+	$(layout_check) > $(CHECKS)/flow_bad.log 2>&1 || true
+	! python3 scripts/check_flow_log.py $(CHECKS)/flow_bad.log > $(CHECKS)/flow_bad.txt
+	grep -q "constraint matches nothing" $(CHECKS)/flow_bad.txt
 
 floorplan-check-bad:
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	status=0; openroad -python -exit scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
-	  --config tests/cases/floorplan_bad/config.mk > build/checks/floorplan_bad.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL)|passed' build/checks/floorplan_bad.log; \
-	test $$status -eq 1 && ! grep -q '^PASS' build/checks/floorplan_bad.log
+	  --config tests/cases/floorplan_bad/config.mk > $(CHECKS)/floorplan_bad.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)|passed' $(CHECKS)/floorplan_bad.log; \
+	test $$status -eq 1 && ! grep -q '^PASS' $(CHECKS)/floorplan_bad.log
 
 model-test:
 	python3 model/test_mqe_model.py
@@ -158,31 +196,43 @@ cases:
 
 script-checks: floorplan-check-bad model-test trace-compare-bad xcheck-bad
 
-# continuous integration
+# continuous integration: the checks of the sources, then the flow of both grades side by side, each at its
+# pinned thread count, then the ECO revision of the standard grade
 ci:
-	$(MAKE) ci-function script-checks route-check-bad xcheck
+	$(MAKE) ci-function ci-fast-bench script-checks route-check-bad xcheck
+	$(MAKE) -j 2 --output-sync=recurse ci-flow-standard ci-flow-fast
+	$(MAKE) eco-layout eco-route-report eco-equiv eco-scan-check ci-eco
+
+ci-flow-%:
+	$(MAKE) ci-flow GRADE=$*
+
+# one grade's flow through detailed routing, with the own checks of its placed and routed layout
+ci-flow:
 	$(MAKE) place flow-checks flow-checks-bad floorplan-check ci-early
 	$(MAKE) final ci-route
 	$(MAKE) scan-check scan-check-bad equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
 	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v
-	$(MAKE) eco-layout eco-route-report eco-equiv eco-scan-check ci-eco
 
 # the ECO revision's testbench on its patched copy
 ci-eco:
-	signoff run signoff/mqe_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci-eco
+	signoff run signoff/mqe_eco.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/ci-eco
 
 ci-function:
-	signoff run signoff/mqe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+	signoff run signoff/mqe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function
+
+# the testbench at the fast grade's period
+ci-fast-bench:
+	signoff run signoff/mqe_fast.toml --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/ci-fast-bench
 
 ci-mutants:
-	signoff run signoff/mqe.toml --only mutants --out build/signoff/ci-mutants
+	signoff run signoff/mqe.toml --only mutants --out $(SIGNOFF_OUT)/ci-mutants
 
 ci-early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/mqe.toml --early $< --out build/signoff/ci-early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $< --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-early
 
 clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports \
-	       $(FLOW_BUILD)/objects $(FLOW_BUILD)/picture $(STAMPS) build/checks build/eco build/traces
+	       $(FLOW_BUILD)/objects $(FLOW_BUILD)/picture $(STAMPS) $(CHECKS) $(ECO_BUILD) $(TRACES)
 
 FORCE:
 

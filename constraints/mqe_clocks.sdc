@@ -23,7 +23,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # toggle, the counter request) or in a core register that takes held data (the CONTROL and RING_BASE copy, the
 # counter select) only once the synchronized toggle or request allows it. Each is bounded to one core period
 # instead of being timed as a synchronous path.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -31,6 +31,6 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Each path from clk to reg_clk ends in an mqe_sync first stage (the settled toggle, the counter acknowledge,
 # the core running flag) or in the read data register, which takes the held counter value only after the
 # synchronized acknowledge. Bounded as above.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,4 +1,5 @@
-set clk_period 952
+source [file join [file dirname [info script]] mqe_grade.sdc]
+set clk_period $core_period
 set reg_clk_period 4000
 source [file join [file dirname [info script]] mqe_clocks.sdc]
 

@@ -54,6 +54,6 @@ foreach {clock ports} [list $core_clock $core_scan $register_clock $register_sca
 # The zero input delay only gives the bound a start point.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # hold has no meaning for an asynchronous input
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

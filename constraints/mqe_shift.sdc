@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] mqe_grade.sdc]
 set clk_period 10000
 set reg_clk_period 10000
 source [file join [file dirname [info script]] mqe_clocks.sdc]

@@ -1,0 +1,21 @@
+include = ["signoff/mqe_fast.limits.toml", "signoff/mqe_common.toml"]
+name = "mqe_fast"
+design = "design_fast.json"
+
+[vars]
+results = "build/fast/flow/results/asap7/mqe/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mqe_func.sdc"]
+vars = { MQE_GRADE = "fast" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mqe_shift.sdc"]
+vars = { MQE_GRADE = "fast" }

@@ -1,0 +1,32 @@
+include = ["signoff/mqe_fast.limits.toml", "signoff/mqe_common.toml"]
+name = "mqe_fast_eco"
+design = "eco/design_fast.json"
+
+# layout of the ECO revision: its files, frozen items and own figures
+[vars]
+results = "build/fast/eco/flow/results/asap7/mqe/base"
+
+[files]
+synth = "build/fast/eco/synth/mqe.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# the routed base is the start, and its macros, clock tree and pins stay as they are
+[frozen]
+start = "build/fast/flow/results/asap7/mqe/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 400
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mqe_func.sdc"]
+vars = { MQE_GRADE = "fast" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mqe_shift.sdc"]
+vars = { MQE_GRADE = "fast" }
