@@ -1,6 +1,6 @@
 SIMULATOR = poppy
 EQUIVALENCE_TOOL = tools/equiv.sh
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_THREADS = 4
 
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/mqe/base
@@ -106,7 +106,7 @@ equiv-check-bad: $(EQUIV_NETLIST)
 
 # port traces of the sustained workload, the working tree against revision TRACE_BASE
 TRACE_BASE ?= HEAD
-TRACE_RUN = --top mqe_tb --seed 1 +test=workload +trace +period_ns=0.952
+TRACE_RUN = --top mqe_tb --seed 1 +test=workload +trace +period_ns=$(CORE_PERIOD_NS)
 TRACE_BENCH = tb/mqe_tb_pkg.sv tb/mqe_tb_host.sv tb/mqe_tb_backend.sv tb/mqe_tb.sv
 
 .PHONY: trace-compare trace-compare-bad

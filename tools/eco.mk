@@ -42,7 +42,7 @@ $(ECO_NETLIST): $(ECO_SOURCE_STAMP) $(FLOW_SDC) tools/synth.tcl
 	cat $(ECO_SYNTH_DIR)/count.txt
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(GRADE_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(ECO_FLOW) \
 	FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_NETLIST) \

@@ -2,7 +2,7 @@ SYNTHESIS_TOOL = gatesyn
 LAYOUT_TOOL = /usr/local/bin/laypnr
 # OpenSTA, for the timing of the hand-off views against the layout: the sign-off command times with it
 TIMING_TOOL = openroad
-TOOL_THREADS = 8
+TOOL_THREADS ?= 8
 # laypnr's own settings for writing the hand-off Liberty models (mk/views.mk)
 VIEWS_LIBERTY_HOOK = tools/views_timer.tcl
 
@@ -17,7 +17,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mqe/base
 LAYOUT_HOLD_ARGS = -hold_missed_only
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(GRADE_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \

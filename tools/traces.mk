@@ -1,4 +1,4 @@
-TRACES = build/traces
+TRACES ?= build/traces
 TRACE_CASE = tests/cases/workload.hex
 TRACE_BASE_SOURCE ?= .
 TRACE_BASE_NETLIST = $(CHECKS)/netlist/6_final.v
