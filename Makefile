@@ -206,12 +206,13 @@ ci:
 ci-flow-%:
 	$(MAKE) ci-flow GRADE=$*
 
-# one grade's flow through detailed routing, with the own checks of its placed and routed layout
+# One grade's flow through detailed routing, with the own checks of its placed and routed layout. The checks'
+# bad inputs do not depend on the grade, so they run in the standard grade alone.
 ci-flow:
-	$(MAKE) place flow-checks flow-checks-bad floorplan-check ci-early
+	$(MAKE) place flow-checks floorplan-check ci-early $(if $(filter standard,$(GRADE)),flow-checks-bad)
 	$(MAKE) final ci-route
-	$(MAKE) scan-check scan-check-bad equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
-	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v
+	$(MAKE) scan-check equiv-check $(if $(filter standard,$(GRADE)),scan-check-bad) \
+	  SCAN_NETLIST=$(CHECKS)/netlist/6_final.v EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v
 
 # the ECO revision's testbench on its patched copy
 ci-eco:

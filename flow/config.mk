@@ -31,7 +31,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_ROWS_HALO_X = 3.6
 export MACRO_ROWS_HALO_Y = 0.54
+# depth of the soft keep-out in front of the dispatch FIFO pins (um), and the density cap east of it (%)
+export DISPATCH_FACE_KEEPOUT = 7.02
+export DISPATCH_OPEN_DENSITY = 40
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+# cuts a level in each M5 to M8 via stack
+export PDN_STACK_ROWS = 3
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
@@ -50,10 +55,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_reports.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+# hold margin of the macro input pins on top of HOLD_SLACK_MARGIN, in ps
+export MACRO_HOLD_MARGIN = 0
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 
 # global route, with the flow's own repair replaced by POST_GLOBAL_ROUTE_TCL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_pre.tcl
+# M6 reserve over the macros, and in the band between the macro rows
+export GRT_M6_ADJUSTMENT = 0.05
+export GRT_BAND_M6_ADJUSTMENT = 0.25
+# gcells kept out of the band regions at each row's edge (um)
+export GRT_BAND_INSET = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_repair.tcl
 

@@ -4,7 +4,7 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_right [ord::dbu_to_microns [$die xMax]]
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 $::env(GRT_M6_ADJUSTMENT)
 
 # band between the north and south rows: the macros on the core's edge and those stacked on them
 set core [$block getCoreArea]
@@ -29,6 +29,11 @@ proc row_edge {macros edge inner} {
 }
 set south_top [row_edge $macros [$core yMin] 1]
 set north_bottom [row_edge $macros [$core yMax] -1]
+
+# The gcells that straddle a row's edge lie mostly over the macros, where no cell pin needs the reserve.
+# GRT_BAND_INSET keeps them out of the band regions.
+set south_top [expr {$south_top + $::env(GRT_BAND_INSET)}]
+set north_bottom [expr {$north_bottom - $::env(GRT_BAND_INSET)}]
 
 # The M5 to M8 via pads already take most M6 tracks in the gcells under each M8 strap, and a region's
 # reserve comes on top of that, so those gcells stay out of the regions. The router also cuts the
@@ -57,14 +62,14 @@ foreach strap [lsort -real -index 0 [lsort -unique $straps]] {
     continue
   }
   if {$low > $y + $gcell} {
-    set_global_routing_region_adjustment [list 0 $y $die_right $low] -layer M6 -adjustment 0.25
+    set_global_routing_region_adjustment [list 0 $y $die_right $low] -layer M6 -adjustment $::env(GRT_BAND_M6_ADJUSTMENT)
     incr regions
   }
   set y [expr {max($y, $high)}]
 }
 if {$north_bottom > $y + $gcell} {
-  set_global_routing_region_adjustment [list 0 $y $die_right $north_bottom] -layer M6 -adjustment 0.25
+  set_global_routing_region_adjustment [list 0 $y $die_right $north_bottom] -layer M6 -adjustment $::env(GRT_BAND_M6_ADJUSTMENT)
   incr regions
 }
-utl::info FLW 942 [format "M6 reserve 0.05, and 0.25 in %d band regions from %.2f to %.2f um" \
-  $regions $south_top $north_bottom]
+utl::info FLW 942 [format "M6 reserve %s, and %s in %d band regions from %.2f to %.2f um" \
+  $::env(GRT_M6_ADJUSTMENT) $::env(GRT_BAND_M6_ADJUSTMENT) $regions $south_top $north_bottom]

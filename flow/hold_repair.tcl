@@ -21,7 +21,18 @@ proc repair_with_loops_kept {} {
   set loop_nets [lsort -unique [get_nets -quiet -of_objects $loop_pins]]
   utl::info FLW 941 "[llength $loop_nets] walk-loop nets kept free of hold cells"
   set_dont_touch $loop_nets
+
+  # Macro inputs may keep a hold margin of their own. Their views are typical only, and sign-off's
+  # extraction read their hold about 2.5 ps below the flow's, so the constraints' 8 ps of hold uncertainty
+  # is raised on their clock pins alone while hold is repaired.
+  set macro_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == clk"]
+  if {$::env(MACRO_HOLD_MARGIN) > 0} {
+    set_clock_uncertainty -hold [expr {8 + $::env(MACRO_HOLD_MARGIN)}] $macro_clocks
+  }
   repair_timing_helper -max_buffer_percent 40 {*}[env_var_or_empty HOLD_REPAIR_ARGS]
+  if {$::env(MACRO_HOLD_MARGIN) > 0} {
+    unset_clock_uncertainty -hold $macro_clocks
+  }
   unset_dont_touch $loop_nets
 
   # the loop nets themselves may then be buffered and sized for setup

@@ -205,16 +205,16 @@ create_blockage -soft -region [lmap value [list [$even_box xMin] [$even_box yMax
 foreach fifo $dispatch {
   set box [$fifo getBBox]
   create_blockage -soft -region [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] \
-    [expr {[ord::dbu_to_microns [$box xMax]] + $::macro_grid(channel)}] [ord::dbu_to_microns [$box yMax]]]
+    [expr {[ord::dbu_to_microns [$box xMax]] + $::env(DISPATCH_FACE_KEEPOUT)}] [ord::dbu_to_microns [$box yMax]]]
 }
 
 # The dispatch logic gathers in front of the FIFO pins, where their 1,024 read and write data wires
 # enter on every M4 track. A density cap in the open half spreads it, so that M3 there keeps tracks
 # for those wires.
-set open_left [expr {[ord::dbu_to_microns [[$even_fifo getBBox] xMax]] + $::macro_grid(channel)}]
+set open_left [expr {[ord::dbu_to_microns [[$even_fifo getBBox] xMax]] + $::env(DISPATCH_FACE_KEEPOUT)}]
 set open_bottom [ord::dbu_to_microns [[[lindex $frames 2] getBBox] yMax]]
 set open_top [ord::dbu_to_microns [[[lindex $frames 0] getBBox] yMin]]
-create_blockage -region [list $open_left $open_bottom $core_right $open_top] -max_density 40
+create_blockage -region [list $open_left $open_bottom $core_right $open_top] -max_density $::env(DISPATCH_OPEN_DENSITY)
 
 # rows left above a macro that the pin grid keeps off the core edge take no cells in global placement.
 # The blockage is soft because a hard one would lie over the taps there.

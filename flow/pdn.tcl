@@ -20,10 +20,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # V6 and V7 cuts need 45 nm of space, V8 cuts a 114 nm pitch.
-# Each M5 to M8 stack keeps three cuts a level. Its M6 pad is then 0.21 um tall and covers four M6
-# tracks, where the full array under the 0.5 um strap covers eight, and M6 is the only horizontal
+# Each M5 to M8 stack keeps PDN_STACK_ROWS cuts a level. At three its M6 pad is 0.21 um tall and covers
+# four M6 tracks, where the full array under the 0.5 um strap covers eight, and M6 is the only horizontal
 # signal layer over the macros.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 3
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows $::env(PDN_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins are M4 stripes under the M5 straps
