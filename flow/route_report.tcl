@@ -50,11 +50,16 @@ foreach net [$block getNets] {
 set pool [get_cells {u_pool/g_bank*.u_sram/u_macro}]
 set pool_address [get_pins -of_objects $pool -filter "name =~ addr_in* || name =~ ce_in"]
 
+# the worst path over every path group
 proc worst {args} {
+  set slacks {}
   foreach path [find_timing_paths {*}$args -group_path_count 1] {
-    return [format "%.1f" [get_property $path slack]]
+    lappend slacks [get_property $path slack]
   }
-  return "none"
+  if {$slacks == {}} {
+    return "none"
+  }
+  return [format "%.1f" [tcl::mathfunc::min {*}$slacks]]
 }
 
 # largest slew at a clock pin of a register or macro at typical
@@ -108,6 +113,31 @@ puts $summary [format "ROUTE hold_tns_fast_ps %.1f" [sta::total_negative_slack -
 puts $summary [format "ROUTE hold_wns_slow_ps %.1f" [sta::worst_slack -min -corner slow]]
 puts $summary "ROUTE walk_loop_slow_ps [worst -path_delay max -corner slow -from $pool -to $pool_address]"
 puts $summary [format "ROUTE clock_pin_slew_typical_ps %.1f" $clock_slew]
+
+# worst setup slack of each path class at the slow corner
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+set chains [get_cells {g_lane*.u_chain/u_*/u_macro}]
+set chain_address [get_pins -of_objects $chains -filter "name =~ addr_in* || name =~ ce_in"]
+set flops [get_cells [all_registers -cells] -filter "ref_name !~ fakeram*"]
+set register_data [get_pins -of_objects $flops -filter "direction == input && name != CLK"]
+set register_clocks [get_pins -of_objects $flops -filter "name == CLK"]
+foreach {class from to} [list \
+    chain_loop $chains $chain_address \
+    macro_read $macros $register_data \
+    macro_input $register_clocks $macro_inputs \
+    port_input [all_inputs -no_clocks] {} \
+    port_output {} [all_outputs] \
+    register $register_clocks $register_data] {
+  set range {}
+  if {$from != {}} {
+    lappend range -from $from
+  }
+  if {$to != {}} {
+    lappend range -to $to
+  }
+  puts $summary "ROUTE class_${class}_slow_ps [worst -path_delay max -corner slow {*}$range]"
+}
 puts $summary [format "ROUTE port_register_offset_typical_ps %.1f" $port_offset]
 close $summary
 puts [exec cat $reports/route_summary.txt]

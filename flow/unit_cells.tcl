@@ -2,6 +2,7 @@
 proc write_unit_cells {path} {
   array set cells {}
   array set area {}
+  array set unit_slvt {}
   set total 0
   set total_area 0.0
   set slvt 0
@@ -24,15 +25,17 @@ proc write_unit_cells {path} {
     set total_area [expr {$total_area + $cell_area}]
     if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
       incr slvt
+      incr unit_slvt($unit)
     }
   }
 
   set out [open $path w]
-  puts $out [format "%-28s %8s %10s" unit cells area_um2]
+  puts $out [format "%-28s %8s %10s %8s" unit cells area_um2 slvt]
   foreach unit [lsort [array names cells]] {
-    puts $out [format "%-28s %8d %10.1f" $unit $cells($unit) $area($unit)]
+    set unit_count [expr {[info exists unit_slvt($unit)] ? $unit_slvt($unit) : 0}]
+    puts $out [format "%-28s %8d %10.1f %8d" $unit $cells($unit) $area($unit) $unit_count]
   }
-  puts $out [format "%-28s %8d %10.1f" total $total $total_area]
+  puts $out [format "%-28s %8d %10.1f %8d" total $total $total_area $slvt]
   puts $out [format "SLVT cells %d of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / max(1, $total)}]]
   close $out
 }
