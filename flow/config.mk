@@ -69,5 +69,8 @@ export GRT_BAND_INSET = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_repair.tcl
 
+# repair on the routed database: 1 sets the port delays again on the routed tree
+export ROUTED_PORT_REFERENCE = 0
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl

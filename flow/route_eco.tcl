@@ -14,6 +14,19 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# The stage's port delays count from the register that stood nearest the mean clock arrival when the tree was
+# built, and repair and routing have moved that mean since. Where ROUTED_PORT_REFERENCE is 1 the delays are set
+# again on the extracted routed tree, as sign-off sets them, so that the port paths are repaired against the
+# same reference as sign-off's.
+if {$::env(ROUTED_PORT_REFERENCE)} {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+}
+
 set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 utl::info FLW 951 [format "routed: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
