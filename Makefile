@@ -203,8 +203,9 @@ ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-flow-standard ci-flow-fast
 	$(MAKE) eco-layout eco-route-report eco-equiv eco-scan-check ci-eco
 
+# each grade's steps run one after the other, since later ones read what earlier ones built
 ci-flow-%:
-	$(MAKE) ci-flow GRADE=$*
+	$(MAKE) -j1 ci-flow GRADE=$*
 
 # One grade's flow through detailed routing, with the own checks of its placed and routed layout. The checks'
 # bad inputs do not depend on the grade, so they run in the standard grade alone.
