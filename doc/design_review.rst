@@ -315,3 +315,77 @@ findings are V1 to V12.
      - low
      - Corrected in the specification.
      - first placement record
+
+Review of the fast grade's timing plan
+--------------------------------------
+
+The timing plan of the 1.2 GHz grade (Plinth-MQE specification, Speed grades) was reviewed in the same way,
+against the requirements and the specification alone, by recomputing its budgets. It was written after the
+grade's first layouts, so its figures could be checked against them. The findings are G1 to G9. No
+architecture changed with the grade, so the rest of the plan was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - G1
+     - The plan left 328 - 190 - 73 = 65 ps from ``be_desc_ready`` to dispatch's port clock gate, below the
+       +71.3 ps that sign-off read on that path, so one of the figures was wrong.
+     - medium
+     - The 190 ps was the reply engine's gate. Each gate's own early arrival is now given from the fast base:
+       166 ps for the reply engine's and 117 ps for dispatch's, with 67 ps of setup, which leaves 190 and 145 ps.
+     - sign-off of ``mqe_fast`` (input ports)
+   * - G2
+     - The flop's clock to output and setup (80 and 25 ps) differed from Pipeline's (90 and 20 ps), so the
+       output budgets read 345 and 250 ps where Pipeline's figures give 333 and 238.
+     - medium
+     - Pipeline's figures are used, and the port and macro-input budgets recomputed.
+     - sign-off of ``mqe_fast`` (output ports)
+   * - G3
+     - The tracking table's worst path ends at a bank's write data, which Memories said no view checks.
+     - medium
+     - Memories was wrong: every macro view has setup and hold checks on write data, and sign-off times them.
+       Memories and Verification are corrected.
+     - sign-off of both grades (slack)
+   * - G4
+     - With a host round trip fixed at 1,219 ns in place of 1,280 cycles, the fast grade needs 1,463 cycles and
+       the chained interval at 3 lanes grows to about 121 cycles against 106.7.
+     - medium
+     - The requirements give the round trip in cycles, and the bench's host answers in cycles of the grade's
+       clock. The plan and the integration notes now say what a host fixed in time gives.
+     - ``+test=chained`` at 0.833 ns
+   * - G5
+     - Unit delays were given as derated in one place and as nominal in another, so the walk loop's levels of
+       the two grades were compared on different bases.
+     - low
+     - Gate delays are given before and after the derate, wires before it.
+     - none (plan figures)
+   * - G6
+     - Functional ECO kept 40 ps for the ECO without naming the grade, and the 10.4 ps that the ECO cost was not
+       given there.
+     - low
+     - Both reserves and the ECO's measured cost are given.
+     - route check of each grade's ECO (walk loop)
+   * - G7
+     - The plan said that no target is scaled, yet bounds crossings by 0.833 ns, and called that bound the
+       specification's, which the requirements do not give.
+     - low
+     - It is the block's own bound, set by each grade's limits, and the text says so.
+     - sign-off of ``mqe_fast`` (sdc, constrained)
+   * - G8
+     - The register port holds 330 SLVT cells, a use that the SLVT plan did not name.
+     - low
+     - Named in the plan with its likely cause, the shorter bound on its paths into the core domain. The
+       block's share stays 5.5%.
+     - floorplan check and the final cell report
+   * - G9
+     - Resets gave the core reset's least length as 14.3 ns, which holds at 0.952 ns only; at 0.833 ns it is
+       12.5 ns against the 12 ns of three ``reg_clk`` periods.
+     - low
+     - The fast grade's figure is given. It still exceeds three ``reg_clk`` periods.
+     - ``+test=resets`` at 0.833 ns

@@ -287,11 +287,10 @@ um2, which is 33,915 um2 at 3 lanes and 47,960 um2 at 8. All pins of each macro 
 M1 to M4 are blocked over it.
 
 The platform gives each macro a typical view only (0.7 V, 25 C), with 218 ps from clock to read data and 50 ps
-of setup and hold on address, enable and write enable. Sign-off derates these views by 10%, so every timing
-figure below that involves a macro is an estimate. The views of ``fakeram_256x128`` and ``fakeram_256x64`` have
-no setup or hold check on write data. Write data is therefore launched from the same flop stage as the address
-and placed with it, so that the address check also covers it. Their delay does not grow with load either, so the
-read data of every macro is buffered at its channel mouth.
+of setup and hold on address, enable, write enable and write data. Sign-off derates these views by 10%, so every
+timing figure below that involves a macro is an estimate. Write data is launched from the same flop stage as the
+address and placed with it. The views' delay does not grow with load, so the read data of every macro is
+buffered at its channel mouth.
 
 The project writes its own simulation model of each macro, because the shipped model of ``fakeram7_64x256`` is
 empty and those of the other two OR each write into the stored word. The models give read data one cycle after
@@ -317,14 +316,18 @@ Clocks and modes
      - 10 ns
      - the register port and the registers of ``mqe_regs``
 
+The table gives the standard grade. In the fast grade ``clk`` runs at 0.833 ns (1.2 GHz) in ``func``, and
+everything else is the same (Speed grades).
+
 Two modes are timed. ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1 and runs both
 clocks at 100 MHz under the same names. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS, TT and FF, with 5% derates on cells and nets and 10% on the
 macros.
 
 Every crossing between the clocks is either a two-flop synchronizer (``mqe_sync``) on a level or toggle, or data
-held stable while such a signal says it is ready. Each crossing path is bounded by the specification's longest
-crossing delay of 0.952 ns, and its hold check is removed because the clocks are asynchronous.
+held stable while such a signal says it is ready. Each crossing path is bounded by one core period (0.952 ns, or
+0.833 ns in the fast grade), the block's own bound that each grade's limits set, and its hold check is removed
+because the clocks are asynchronous.
 
 Clock gating uses ``mqe_clock_gate``, which contains the kit's integrated clock gate ``ICGx1_ASAP7_75t_L`` with
 its test enable driven by ``scan_en``. The gates drive only data registers: the beat and write registers of
@@ -384,7 +387,7 @@ The minimum lengths cover everything that each reset must clear, for these reaso
   held in flops. A macro read in flight returns its data into a register whose valid flop is still held in
   reset.
 - The core's reset state is passed to the ``reg_clk`` domain through a two-flop synchronizer. It lasts at least
-  15 ``clk`` cycles (14.3 ns), longer than three ``reg_clk`` periods (12 ns). At least three ``reg_clk`` edges
+  15 ``clk`` cycles (14.3 ns, or 12.5 ns in the fast grade), longer than three ``reg_clk`` periods (12 ns). At least three ``reg_clk`` edges
   fall inside it, so at least one of them samples it clear of both its transitions. The register port then
   completes a waiting access to a core register with read data 0. In the other direction, the register domain's
   reset state lasts at least 3 ``reg_clk`` cycles (12 ns), which is more than 12 ``clk`` cycles.
@@ -935,6 +938,282 @@ Cells are LVT. SLVT cells may make up at most 25% of the cells, and timing repai
 on port paths first. The trial layout had 4.8% SLVT after placement and 7.5% after global routing. The clock
 gate cell is the LVT ``ICGx1_ASAP7_75t_L``, and no RVT cell is used.
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, with the same ports, die, pin positions, pin order and
+supply pins, so that either drops into the chip's floorplan in place of the other. The standard grade runs
+``clk`` at 0.952 ns (1.05 GHz) and the fast grade at 0.833 ns (1.2 GHz), both at SS, 0.63 V and 100 C. Every
+other target is the same in both grades, and none is scaled: the setup and hold uncertainties, the derates,
+hold at SS, TT and FF, the shift mode at 100 MHz, ``reg_clk`` at 250 MHz, the port budgets as absolute delays,
+the SLVT share, the IR-drop limit, the signal layers and the throughput and latency in cycles. The block's own
+bound on crossings and asynchronous inputs follows the core period, as the limits of each grade set it, so it
+is 0.833 ns in the fast grade. Both revisions ship in both grades, and each ECO is applied to the routed base
+of its own grade.
+
+The requirements give the chain fetch round trip as 1,280 cycles, and the bench's host answers in 1,280 cycles of
+the grade's own clock. A host whose round trip is fixed in time would take 1,280 x 0.952 / 0.833 = 1,463 cycles
+at 0.833 ns, and the chained interval would grow with it, to about 121 cycles at 3 lanes against the 106.7 that
+the requirements allow (Plinth-MQE integration notes, Speed grades).
+
+The constraints take the core period from the grade in one place (``constraints/mqe_grade.sdc``), and the
+flow settings of the fast grade stand in ``flow/config_fast.mk`` on top of the standard grade's. Macro rows,
+pin positions and the M8 and M9 mesh are the same in both grades, and synthesis, placement, the clock tree and
+routing are run afresh for each.
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+The release sign-off of the standard grade gives each path class the slack below at SS. Taking away the 119 ps
+by which the period shrinks gives what the same layout would read at 0.833 ns. The fast grade is synthesized
+and repaired at its own period, so these figures show where the work lies, not the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Worst path at 0.952 ns
+     - Slack at 0.952 ns (ps)
+     - The same at 0.833 ns (ps)
+     - Endpoints
+   * - tracking table inputs
+     - ``u_track/modify_write`` to tracking bank 0's write data
+     - +78.4
+     - -40.6
+     - 240
+   * - chain bank read data to the chain walker's flops
+     - lane 2's even bank, bit 127, to ``next_length``
+     - +84.9
+     - -34.1
+     - 2,295
+   * - flop to flop
+     - lane 1's frame walker count to dispatch
+     - +86.6
+     - -32.4
+     - 33,055
+   * - walk loop
+     - pool bank 0's bit 127 to bank 7's address
+     - +87.9
+     - -31.1
+     - 72
+   * - pool read data to the frame walkers' flops
+     - bank 7's bit 127 to lane 0's bank select
+     - +88.4
+     - -30.6
+     - 326
+   * - input ports
+     - ``be_desc_ready`` to dispatch's port clock gate
+     - +115.1
+     - -3.9
+     - 711
+   * - read data of the other macros
+     - reply frame buffer to the reply engine's output queue
+     - +122.6
+     - +3.6
+     - 174
+   * - output ports
+     - reply port register to ``host_wr_data``
+     - +147.0
+     - +28.0
+     - 777
+   * - other macro inputs from flops
+     - reply engine to the reply-free cache's address
+     - +168.7
+     - +49.7
+     - 3,167
+   * - chain loop
+     - lane 1's odd bank, bit 127, to its even bank's address
+     - +220.2
+     - +101.2
+     - 54
+
+The tracking table's worst path was not short of logic. Its write enable drove the 256 write-data selects of
+the four banks through a chain of 40 buffers, each with a few loads, which repair had built at the standard
+period and had no reason to rebuild while the path met. At its own period repair drives them from a buffer
+tree. The other classes need a faster cell on their worst paths, not another structure, and each had its
+worst path in the walkers or at the pool, where the standard grade already used SLVT cells.
+
+The budgets of the main classes at SS follow. Every figure of a macro rests on its typical-only view with the
+10% derate, so it is an estimate. A flop is taken at about 90 ps from clock to output and 20 ps of setup with
+the 5% derate, as in Pipeline, and a wire at 0.6 ps/um before the derate. An LVT gate takes about 28 ps and an
+SLVT gate about 22 ps before the derate, 29 and 23 ps after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Walk loop (ps)
+     - Chain loop (ps)
+     - Macro read data to flops (ps)
+     - Flops to macro inputs (ps)
+   * - clock period less setup uncertainty
+     - 803
+     - 803
+     - 803
+     - 803
+   * - macro clock to read data, 218 ps with 10% derate
+     - -240
+     - -240
+     - -240
+     -
+   * - flop clock to output
+     -
+     -
+     -
+     - -90
+   * - macro setup of address, enable and write data, 50 ps with 10% derate, or flop setup
+     - -55
+     - -55
+     - -20
+     - -55
+   * - clock skew between launch and capture
+     - -30
+     - -30
+     - -30
+     - -30
+   * - wire (walk loop about 315 um, chain loop about 73 um, others as placed)
+     - -198
+     - -46
+     -
+     -
+   * - kept for the ECO at base sign-off
+     - -15
+     - -15
+     -
+     -
+   * - left for logic, wire and hold cells
+     - 265
+     - 417
+     - 513
+     - 628
+
+At the standard grade the loop kept 40 ps for the ECO, which took 10.4 ps of it (from +85.4 to +75.0 ps,
+Functional ECO run record). The fast grade keeps 15 ps. The walk loop's 265 ps hold about 11 SLVT levels of
+23 ps, where the standard grade's 359 ps held 12 LVT levels of 29 ps, so the loop runs in SLVT cells. The macro
+inputs must also meet the macros' 50 ps of hold at FF, and the hold cells in front of them count against the
+628 ps, up to about 125 ps for the slowest delay cell at SS.
+
+The port budgets leave the following inside the block at 0.833 ns. The ready inputs that load a port register
+reach the enable of that register's clock gate, whose own clock arrives ahead of the mean arrival at the
+registers, and whose setup is 67 ps. In the fast grade's base the reply engine's port gate is clocked 166 ps
+ahead and dispatch's 117 ps ahead, which leaves about 190 ps from ``host_wr_ready`` to its gate and 145 ps from
+``be_desc_ready`` to its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - External delay (ps)
+     - Left inside: period - 30 - delay (ps)
+     - Input, after about 20 ps of flop setup (ps)
+     - Output, after about 90 ps of clock to output (ps)
+   * - host, west edge
+     - 380
+     - 423
+     - about 403
+     - about 333
+   * - back-end, east edge
+     - 475
+     - 328
+     - about 308
+     - about 238
+   * - register port, south edge
+     - 1,800 (period 4,000)
+     - 2,170
+     - about 2,150
+     - about 2,080
+
+The 256-bit buses between the macro rows cross up to 300 um, about 190 ps of wire, and keep the registers that
+the standard grade has.
+
+SLVT budget
+~~~~~~~~~~~
+
+Synthesis and repair take LVT and SLVT cells alike and give a path SLVT cells only where it misses, so that no
+cell is swapped to SLVT wholesale. SLVT cells are planned on the walk loops, on the read data of the pool and
+the chain buffers, on the ready inputs into the port clock gates and in the repair's own buffers on those
+paths, at most 10% of the cells in all, against the specification's 25%. The register port was not planned for
+SLVT, yet holds 330 SLVT cells after layout where synthesis gave it 8. Its paths into the core domain are held
+to the bound of one core period, and repair sped them up for the shorter bound, which is the likely cause; the
+register port's own budgets at 4 ns do not need them. The routed base of the fast grade
+has 5,196 SLVT cells of 93,683 (5.5%), against 2,930 of 92,160 (3.2%) at the standard grade. By unit
+(``final_cells.txt`` of the final report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - SLVT cells
+   * - buffers and hold cells added by layout
+     - 17,125
+     - 3,079
+   * - chain walkers
+     - 13,836
+     - 413
+   * - register port (``u_regs``)
+     - 1,078
+     - 330
+   * - frame walkers
+     - 17,004
+     - 269
+   * - frame pool arbitration (``u_pool``)
+     - 1,880
+     - 246
+   * - reply engine
+     - 10,618
+     - 222
+   * - landing
+     - 12,202
+     - 214
+   * - dispatch
+     - 6,876
+     - 199
+   * - intake
+     - 10,076
+     - 138
+   * - read arbiter, tracking table, reset synchronizers
+     - 2,988
+     - 86
+   * - total
+     - 93,683
+     - 5,196
+
+Results
+~~~~~~~
+
+The fast grade's routed base gave these worst paths at SS at sign-off (Fast grade run record). Each class met
+its budget, and the walk loop keeps more than the 15 ps planned for the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Slack at 0.833 ns (ps)
+   * - chain bank read data to the chain walker's flops
+     - +55.2
+   * - pool read data to the frame walkers' flops
+     - +57.9
+   * - walk loop
+     - +70.4
+   * - input ports (``be_desc_ready`` to dispatch's port clock gate)
+     - +71.3
+   * - read data of the other macros
+     - +76.0
+   * - flop to flop
+     - +85.6
+   * - output ports
+     - +90.8
+   * - other macro inputs from flops
+     - +98.1
+   * - tracking table inputs
+     - +103.9
+   * - chain loop
+     - +128.4
+
+No useful skew is used: the tree of the fast grade is built like the standard grade's, with the shared branches
+of the walk-loop banks.
+
 Functional ECO
 --------------
 
@@ -961,8 +1240,9 @@ The base design prepares the change in three ways:
 - Each walker's descriptor entry carries an early-end bit, tied low in the base. Dispatch passes it with the
   request's last descriptor into bit 49 of the tracking entry, and the reply engine copies that bit into the
   reply. The registers on that path are kept by name through synthesis, so the ECO only drives the bits.
-- The walk loop keeps 40 ps of slack at base sign-off. The change adds one load to the end-of-list net and
-  removes one gate from the end condition, so 40 ps covers it.
+- The walk loop keeps 40 ps of slack at base sign-off in the standard grade, and 15 ps in the fast grade
+  (Speed grades). The change adds one load to the end-of-list net and removes one gate from the end
+  condition, and it took 10.4 ps of the loop's slack in the standard grade.
 - Placement room beside each walker was planned. The change adds no flop, and its 49 cells found room without
   moving any cell.
 
@@ -1191,11 +1471,12 @@ scripts cover the rest:
 - a short four-state simulation of the RTL from an unknown start in which no valid, ready or acknowledge
   output is unknown after reset (``make xcheck``), in CI,
 - the equivalence of the last netlist of the flow to the RTL (``make equiv-check``), in CI,
-- the same four-state simulation on the placed netlist (``make xcheck-netlist``), which fails on ``scan_out``
-  alone: each chain ends on a data flop without reset, so ``scan_out`` is unknown in functional mode until the
-  chains have been shifted. It is not in CI and stands in the open items,
-- a check that write data into the two macro types without write-data checks arrives no later than their
-  address, which does not exist yet.
+- the same four-state simulation on the final netlist (``make xcheck-netlist``), in ``make signoff``. Each
+  ``scan_out`` passes a gate with ``test_mode``, so it is known in functional mode although each chain ends
+  on a data flop without reset.
+
+Write data into the macros needs no check of its own, since every macro view has setup and hold checks on it,
+which sign-off times.
 
 The block is flat, so no timing script across a hierarchy is needed.
 

@@ -6,6 +6,10 @@ constraints of the flow mode, taken at the last stage named except for the layou
 slacks are those at global routing. Overflow is the global router's before its repair, in tracks. DRC counts
 the router's violations. A record of each run that decided something stands beside this file.
 
+Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
+started, after repair, and their slacks are sign-off's where a sign-off run judged the layout (f1, f8), the route
+check's where the layout was routed, and those at global route where marked.
+
 .. list-table::
    :header-rows: 1
 
@@ -592,3 +596,168 @@ the router's violations. A record of each run that decided something stands besi
      - 0
      - 92,689 placed
      - release.rst
+   * - f1
+     - 89a50ca
+     - 3
+     - fast grade on the standard grade's settings: to GDS, whole sign-off (only record failed)
+     - +21.6
+     - 0
+     - +1.1
+     - 10
+     - 0
+     - 92,596 placed
+     - fast_grade.rst
+   * - f2a
+     - 89a50ca
+     - 3
+     - global route: two cuts a level in the supply stacks, macro hold margin 5 ps
+     - -30.7
+     - -30.7
+     - -3.5
+     - 2
+     - not routed
+     - 91,871
+     - fast_grade.rst
+   * - f2b
+     - 89a50ca
+     - 3
+     - global route: f2a with 15% of M6 kept in the band
+     - -13.1
+     - -17.7
+     - -5.7
+     - 5
+     - not routed
+     - 91,821
+     - fast_grade.rst
+   * - f2c
+     - 89a50ca
+     - 3
+     - global route: one cut a level, macro hold margin 5 ps
+     - -63.9
+     - -101.2
+     - -3.8
+     - 2
+     - not routed
+     - 92,622
+     - fast_grade.rst
+   * - f2d
+     - 89a50ca
+     - 3
+     - global route: f2a's tree with no M6 reserve outside the band
+     - -7.2
+     - -7.2
+     - -2.9
+     - 1
+     - not routed
+     - 91,830
+     - fast_grade.rst
+   * - f3a
+     - 89a50ca
+     - 3
+     - route: f2d with a hold margin of 6 ps; stopped before the final report
+     - +9.3 (global route)
+     - 0
+     - -0.3 (global route)
+     - 3
+     - 0
+     - not read
+     - fast_grade.rst
+   * - f3b
+     - 89a50ca
+     - 3
+     - route: f3a with 15% of M6 kept in the band; stopped before the final report
+     - +8.8 (global route)
+     - 0
+     - +2.4 (global route)
+     - 2
+     - 0
+     - not read
+     - fast_grade.rst
+   * - f4a
+     - 89a50ca
+     - 3
+     - route: f3b with the FIFO keep-out at 14.04 um; ended in an error before the final report
+     - +37.8 (global route)
+     - 0
+     - -0.2 (global route)
+     - 4
+     - 0
+     - not read
+     - fast_grade.rst
+   * - f4b
+     - 89a50ca
+     - 3
+     - route: f3b with a density cap of 30% east of the FIFOs; ended in an error before the final report
+     - +17.4 (global route)
+     - 0
+     - -0.5 (global route)
+     - 5
+     - 0
+     - not read
+     - fast_grade.rst
+   * - f5a
+     - 89a50ca
+     - 3
+     - to GDS: f4a with the band regions one gcell inside the rows' edges
+     - +18.7 (global route)
+     - 0
+     - -2.8 (global route)
+     - 2
+     - 0
+     - 93,309 at global route
+     - fast_grade.rst
+   * - f5b
+     - 89a50ca
+     - 3
+     - to GDS: f5a with 15% of M6 kept in the band, route check
+     - +32.4
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 93,673 routed
+     - fast_grade.rst
+   * - f6a, f6b
+     - 89a50ca
+     - 3
+     - global route: f5b and f5a with a 10% reserve on M5 and M7 over the macros
+     - not read
+     - not read
+     - not read
+     - 618, 616
+     - not routed
+     - not read
+     - fast_grade.rst
+   * - f7a
+     - 89a50ca
+     - 3
+     - to GDS: f5b with one cut a level
+     - +19.3 (global route)
+     - 0
+     - -4.8 (global route)
+     - 2
+     - 0
+     - 93,407 at global route
+     - fast_grade.rst
+   * - f7b
+     - 89a50ca
+     - 3
+     - to GDS: f5b with a density cap of 30% east of the FIFOs
+     - -61.6 (global route)
+     - -69.4
+     - -5.1 (global route)
+     - 0
+     - 0
+     - 92,894 at global route
+     - fast_grade.rst
+   * - f8
+     - 4f6a70f
+     - 3
+     - to GDS: f5b with the port delays set again on the routed tree; sign-off slack, electrical
+     - +55.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 93,683 routed
+     - fast_grade.rst

@@ -70,3 +70,20 @@ difference of any figure is 0.93 ps (early clock to output of ``host_wr_`` at SS
 the other interfaces moved by at most 0.02 ps from v1. ``make views-compare-bad`` (the fast view given the slow view's clock to output) failed
 as it must on both revisions, on 64 of 64 output figures. The open item ``views-compare`` was taken out of
 signoff/pending.
+
+Run v3: the fast grade
+----------------------
+
+Commit 4f6a70f, with the views' make rules unchanged: ``make views-all GRADE=fast`` wrote the views of both
+revisions of the fast grade into ``build/fast/views`` from the routed layouts of ``make final GRADE=fast`` and
+``make eco-layout GRADE=fast`` in the project's build folder (the base identical to run f8 of the Fast grade run
+record), and compared them:
+
+.. code-block:: text
+
+   VIEWS PASS: 408 figures within 2 ps      (base)
+   VIEWS PASS: 408 figures within 2 ps      (ECO revision)
+
+The largest difference of any figure is 0.67 ps in both revisions (early clock to output of ``reg_`` at SS).
+The models' ``minimum_period`` of ``clk`` is 779.1, 647.1 and 585.6 ps at SS, TT and FF in the base. The bad
+input of the comparison was not run again on this grade, since it does not depend on the grade.
