@@ -2,10 +2,10 @@ Plinth-MQE integration notes
 ============================
 
 Plinth-MQE is delivered as one hard block, ``mqe``, in ASAP7, built with ``LANES`` = 3 (``IDENT`` reads
-0x4D51_0003). It abuts the PCIe transaction layer on its west edge and faces the back-end protocol engines across
-a channel on its east edge. Its register port, clocks, resets and scan pins are on the south edge. What the
-ports carry and the rules of each interface are given in Plinth-MQE interface, and the block's design in
-Plinth-MQE specification.
+0x4D51_0003), in two speed grades and two revisions. It abuts the PCIe transaction layer on its west edge and
+faces the back-end protocol engines across a channel on its east edge. Its register port, clocks, resets and scan
+pins are on the south edge. What the ports carry and the rules of each interface are given in Plinth-MQE
+interface, and the block's design in Plinth-MQE specification.
 
 The outline is fixed. The core below is read from the routed database.
 
@@ -56,6 +56,70 @@ and scan chains, and each has its own hand-off views (below):
 A driver that never builds a frame whose end-of-list element has a nonzero chain offset sees no difference at
 the ports: on the sustained workload, which has no such frame, the port traces of both revisions are identical
 (runs/traces.rst). Timing figures of both are given where they differ.
+
+Speed grades
+------------
+
+Each revision is built in two speed grades, whose targets differ only in the core clock's period. Either grade
+drops into the same place in the chip's floorplan: the RTL, the ports, the die, the pin positions and order,
+the supply pins and the M8 and M9 mesh are the same, and so are ``reg_clk``, the shift mode and every port
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard grade
+     - Fast grade
+   * - ``clk`` in ``func`` at SS, 0.63 V, 100 C
+     - 0.952 ns (1.05 GHz)
+     - 0.833 ns (1.2 GHz)
+   * - bound on crossings and the resets' paths
+     - 0.952 ns
+     - 0.833 ns
+   * - built by
+     - ``make final``, ``make eco-layout``
+     - ``make final GRADE=fast``, ``make eco-layout GRADE=fast``
+   * - build folder
+     - ``build/``
+     - ``build/fast/``
+   * - sign-off configurations
+     - ``signoff/mqe.toml``, ``signoff/mqe_eco.toml``
+     - ``signoff/mqe_fast.toml``, ``signoff/mqe_fast_eco.toml``
+   * - flow settings
+     - ``flow/config.mk``
+     - ``flow/config_fast.mk``: two-cut supply via stacks under M8, the M6 reserve, the keep-out at the
+       dispatch FIFO pins, hold margins and the port reference of the routed repair
+   * - clock insertion delay at SS, mean of the registers
+     - 263.1 ps
+     - 258.9 ps
+   * - worst hold slack inside the block at FF, base and ECO
+     - +2.6 and +2.7 ps
+     - +5.2 and +5.2 ps
+   * - power on the sustained workload, base
+     - 184.3 mW at 1.05 GHz
+     - 201.1 mW at 1.2 GHz
+   * - static IR drop, base
+     - 1.31%
+     - 1.69%
+   * - SLVT cells, routed base
+     - 3.2%
+     - 5.5%
+
+The figures come from the sign-off runs of ``make signoff-grade`` at 4f6a70f (runs/signoff_grades.rst). In the
+fast grade the ECO stage adds 58 cells and removes 21 on its own grade's base, and moves none. Inside the block
+the two grades are placed, clocked and routed separately, so their cells, wires and trees differ. At the chip
+level the grade changes the period that the block's clock must have, the insertion delay that the chip's tree
+balances against, and the timing views: each grade has its own Liberty models, SPEF and SDC, and a chip built
+with one grade's views must not be timed with the other's. The power grid feeds both from the same M9 pins, and
+the fast grade draws more current at its higher clock.
+
+Throughput and latency are the same in cycles of each grade's clock. The testbench's host answers a chain fetch
+in 1,280 cycles, as the requirements give the round trip. A host whose round trip is fixed in time takes more
+cycles of the faster clock: 1,280 cycles at 0.952 ns are 1,219 ns, which is 1,463 cycles at 0.833 ns, and the
+chained interval at 3 lanes then grows from 104.5 to about 121 cycles, above the 106.7 cycles that the
+requirements allow. Chained requests are then taken at about the standard grade's rate in time (121 x 0.833 =
+101 ns against 104.5 x 0.952 = 99 ns).
 
 Ports
 -----
@@ -165,7 +229,8 @@ budgets, which count from the mean clock arrival at the block's port registers:
      - ``BUFx4_ASAP7_75t_L``
      - 10 fF
 
-``rst_n`` and ``reg_rst_n`` are bounded to 0.952 ns from the pin to their first flops and have no hold check.
+``rst_n`` and ``reg_rst_n`` are bounded to one core period (0.952 ns, or 0.833 ns in the fast grade) from the
+pin to their first flops and have no hold check.
 ``scan_en`` and ``test_mode`` are constant in each timed mode.
 
 Clocks
@@ -179,7 +244,7 @@ Clocks
      - ``shift``
      - Source
    * - ``clk``
-     - 1.05 GHz (0.952 ns)
+     - 1.05 GHz (0.952 ns), or 1.2 GHz (0.833 ns) in the fast grade
      - 100 MHz
      - the clock of the transaction layer's and the back-end fabric's interfaces, since every west and east
        port is sampled and driven on its rising edge
@@ -195,7 +260,8 @@ insertion delay, about 255 to 290 ps to most sinks at SS in the trial tree, is g
 must be balanced against the neighbours' flops. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 The block's own hold margin is thin: at sign-off the worst hold slack inside it at FF is +2.6 ps in the base
-and +2.7 ps in the ECO revision, on top of the 8 ps uncertainty. Timed flat inside a chip, with the chip's
+and +2.7 ps in the ECO revision of the standard grade, and +5.2 ps in both revisions of the fast grade, on top
+of the 8 ps uncertainty. Timed flat inside a chip, with the chip's
 clock source and parasitics around it, hold inside a block can read a few ps worse than in the block alone.
 No flat timing of a chip was run here, so the chip's timing should check the block's internal hold at FF, not
 only its ports.
@@ -267,7 +333,8 @@ Hand-off views
 --------------
 
 The views of each revision are made from its routed database, ``6_final.odb``, and go to
-``build/views/<revision>/`` (``VIEWS_OUT`` moves them):
+``build/views/<revision>/``, or ``build/fast/views/<revision>/`` with ``GRADE=fast`` (``VIEWS_OUT`` moves
+them):
 
 .. code-block:: sh
 
@@ -275,6 +342,7 @@ The views of each revision are made from its routed database, ``6_final.odb``, a
    make views VIEWS_REVISION=eco VIEWS_RESULTS=<results>   # ECO revision, from its results folder
    make views-compare                                      # Liberty views against the layout
    make views-all                                          # both revisions, views and comparison
+   make views-all GRADE=fast                               # the same for the fast grade
 
 .. list-table::
    :header-rows: 1
@@ -457,9 +525,11 @@ M4 supply stripes. The chip grid connects to the M9 pins over the whole block.
 
 The sign-off IR check, with the supply fed at the block's M9 pins, measured 1.31% (9.1 mV at 0.70 V) on the base
 layout of b5bbc34, at the sustained workload's power and the specification's 70.5 mW of macro power at 3 lanes.
-The specification's limit of 3% per rail covers the chip's drop to those pins and the block's together, so the
-chip's own drop must stay within the remaining 1.69%, or the block be analysed again against the share that the
-chip gives it. The macro powers are the specification's, and the figure is an estimate.
+In the fast grade, whose M5 to M8 via stacks have two cuts a level in place of three, it measured
+1.69% (11.8 mV) at 201.1 mW. The specification's limit of 3% per rail covers the
+chip's drop to those pins and the block's together, so the chip's own drop must stay within the remaining
+share (1.69% with the standard grade, 1.31% with the fast one), or the block be analysed again
+against the share that the chip gives it. The macro powers are the specification's, and the figure is an estimate.
 
 Software rules
 --------------

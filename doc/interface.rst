@@ -21,7 +21,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.05 GHz (0.952 ns). Every port but the register port is sampled and driven on its rising edge.
+     - Core clock, 1.05 GHz (0.952 ns), or 1.2 GHz (0.833 ns) in the fast grade. Every port but the register
+       port is sampled and driven on its rising edge.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous to ``clk``. Minimum length 16 ``clk`` cycles.

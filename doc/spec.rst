@@ -387,10 +387,11 @@ The minimum lengths cover everything that each reset must clear, for these reaso
   held in flops. A macro read in flight returns its data into a register whose valid flop is still held in
   reset.
 - The core's reset state is passed to the ``reg_clk`` domain through a two-flop synchronizer. It lasts at least
-  15 ``clk`` cycles (14.3 ns, or 12.5 ns in the fast grade), longer than three ``reg_clk`` periods (12 ns). At least three ``reg_clk`` edges
-  fall inside it, so at least one of them samples it clear of both its transitions. The register port then
-  completes a waiting access to a core register with read data 0. In the other direction, the register domain's
-  reset state lasts at least 3 ``reg_clk`` cycles (12 ns), which is more than 12 ``clk`` cycles.
+  15 ``clk`` cycles (14.3 ns, or 12.5 ns in the fast grade), longer than three ``reg_clk`` periods (12 ns). At
+  least three ``reg_clk`` edges fall inside it, so at least one of them samples it clear of both its transitions.
+  The register port then completes a waiting access to a core register with read data 0. In the other direction,
+  the register domain's reset state lasts at least 3 ``reg_clk`` cycles (12 ns), which is more than 12 ``clk``
+  cycles.
 - ``rst_n`` returns the core's copies of ``CONTROL`` and ``RING_BASE`` to their reset values, and marks the
   held copy in the ``reg_clk`` domain as not yet taken, so that the core takes it again as it leaves reset.
   Software therefore sees the registers survive ``rst_n`` alone. The held copy changes only after a register

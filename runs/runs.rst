@@ -761,3 +761,47 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - 93,683 routed
      - fast_grade.rst
+   * - signoff-grade standard
+     - 4f6a70f
+     - 3
+     - make signoff-grade from a clean checkout: standard base to GDS, whole sign-off with --record, SIGNOFF PASS
+     - +78.4
+     - 0
+     - +2.6
+     - 5
+     - 0
+     - 92,661 placed
+     - signoff_grades.rst
+   * - signoff-grade standard ECO
+     - 4f6a70f
+     - 3
+     - the same run: ECO stage on that base, whole sign-off with --record, SIGNOFF PASS
+     - +77.0
+     - 0
+     - +2.7
+     - (ECO, incremental)
+     - 0
+     - 92,689 placed
+     - signoff_grades.rst
+   * - signoff-grade fast
+     - 4f6a70f
+     - 3
+     - make signoff-grade GRADE=fast from a clean checkout: fast base to GDS, whole sign-off with --record, SIGNOFF PASS
+     - +55.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 94,184 placed
+     - signoff_grades.rst
+   * - signoff-grade fast ECO
+     - 4f6a70f
+     - 3
+     - the same run: ECO stage on the fast base, whole sign-off with --record, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +5.2
+     - (ECO, incremental)
+     - 0
+     - 94,221 placed
+     - signoff_grades.rst
