@@ -930,14 +930,17 @@ cells' power comes from the workload's activity on the final netlist. Because th
 block through its M9 pins, most of the drop is in the straps, the via stacks and the rails. The sign-off IR
 check measured 1.22% (8.5 mV) on the layout of run r14, with three-cut stacks, against 1.17% with the full
 arrays. The flow's own analysis, whose model of the supply differs from the sign-off check's, reads 3.14% on VDD and 2.83% on VSS there,
-against 2.51% and 2.35% with the full arrays; it is not the sign-off figure.
+against 2.51% and 2.35% with the full arrays; it is not the sign-off figure. On the signed-off layouts the
+sign-off IR check measured 1.31% (9.1 mV) in the standard grade and 1.69% (11.8 mV) in the fast grade, whose
+stacks have two cuts a level and whose cells draw more at 1.2 GHz (201.1 mW against 184.3 mW in all).
 
 Threshold voltages
 ------------------
 
 Cells are LVT. SLVT cells may make up at most 25% of the cells, and timing repair uses them on the walk loops and
 on port paths first. The trial layout had 4.8% SLVT after placement and 7.5% after global routing. The clock
-gate cell is the LVT ``ICGx1_ASAP7_75t_L``, and no RVT cell is used.
+gate cell is the LVT ``ICGx1_ASAP7_75t_L``, and no RVT cell is used. The fast grade's SLVT budget is given
+with its timing plan (Speed grades).
 
 Speed grades
 ------------
@@ -960,7 +963,9 @@ the requirements allow (Plinth-MQE integration notes, Speed grades).
 The constraints take the core period from the grade in one place (``constraints/mqe_grade.sdc``), and the
 flow settings of the fast grade stand in ``flow/config_fast.mk`` on top of the standard grade's. Macro rows,
 pin positions and the M8 and M9 mesh are the same in both grades, and synthesis, placement, the clock tree and
-routing are run afresh for each.
+routing are run afresh for each. Below M8 the fast grade's M5 to M8 via stacks have two cuts a level in place of
+three, which leaves M6 one more track under each M8 strap; its static IR drop is 1.69% against the standard
+grade's 1.31% (Power grid and IR drop).
 
 Budgets at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~
