@@ -68,3 +68,64 @@ extracted. The SRAMs are black boxes with typical-only timing views, so paths th
 are estimates. Mutants 9, 11 and 14 were set aside by the command's rule (a RAM's idle pins, unused reads, order
 of words or scan mode) and redrawn. The equivalence check compared with ``scan_en`` at 0 and left out the 32
 scan outputs, whose shift is checked by the project's own scan simulation.
+
+Release 1.1
+===========
+
+Release 1.1 adds the fast grade (0.833 ns) to both revisions, and is commit a4b130f. ``signoff run --release``
+was run on all four configurations in the project's checkout, on the layouts that ``make final`` and ``make
+eco-layout`` give there for each grade, whose ``6_final.def`` are identical to those of the clean sign-off of
+both grades (Sign-off of both grades run record) and, in the standard grade, to release 1.0's. signoff/pending is
+empty. The fast grade's two runs read the files of 52681ae, and the standard grade's two those of a4b130f; the
+two commits differ only in the specification's text. The verdict lines:
+
+::
+
+    SIGNOFF PASS mqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run held its figures to runs/signoff.csv (``record``: 22 of 22 items for each base, 23 of 23 for each ECO
+revision) and passed ``lock``. The runs took 57 and 55 minutes for the fast grade, side by side, and
+44 and 43 minutes, side by side with part of the fast grade's for the standard grade. The standard grade's figures are those of release 1.0; the fast grade's
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fast base
+     - Fast ECO revision
+   * - setup at SS, functional and shift (ps)
+     - +55.2, +228.3
+     - +33.6, +228.3
+   * - hold at SS, TT and FF (ps)
+     - +11.4, +8.0, +5.2
+     - +11.8, +8.0, +5.2
+   * - placed cells
+     - 94,184
+     - 94,221
+   * - router violations, DRC violations judged
+     - 0, 0
+     - 0, 0
+   * - static IR drop
+     - 1.69% (11.8 mV)
+     - 1.69% (11.8 mV)
+   * - power, sustained workload at 1.2 GHz
+     - 201.1 mW
+     - 201.1 mW
+   * - frozen items (ports, pins, pin order, outline, clock tree)
+     - not applicable
+     - 0 changes each
+   * - cells added, removed, resized and moved
+     - not applicable
+     - 58, 21, 0, 0
+
+The fast grade's runs left out or estimated what the standard grade's do, by their notes. The DRC deck ran on
+157 of the die's 782 windows, and 63,331 markers (63,528 in the ECO revision) lie in 14 rules that stock blocks
+also break and are not judged. There is no LVS deck, so the wiring was traced to the cells' pins. Paths through
+the SRAMs, power and IR drop are estimates on typical-only views. Mutants 9, 11 and 14 were set aside by the
+command's rule and redrawn. ``make signoff`` from a clean checkout of the release commit itself was
+not run again after the release runs; its two grades had run at 4f6a70f, whose build files are those of the
+release.

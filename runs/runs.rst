@@ -805,3 +805,47 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - 94,221 placed
      - signoff_grades.rst
+   * - release-fast
+     - 52681ae
+     - 3
+     - release run of the fast base's sign-off on the layout of signoff-grade fast, SIGNOFF PASS (release 1.1)
+     - +55.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 94,184 placed
+     - release.rst
+   * - release-fast-eco
+     - 52681ae
+     - 3
+     - release run of the fast ECO's sign-off on the layout of signoff-grade fast ECO, SIGNOFF PASS (release 1.1)
+     - +33.6
+     - 0
+     - +5.2
+     - (ECO, incremental)
+     - 0
+     - 94,221 placed
+     - release.rst
+   * - release-standard
+     - a4b130f
+     - 3
+     - release run of the standard base's sign-off with the shared configuration, on the layout of release 1.0, SIGNOFF PASS (release 1.1)
+     - +78.4
+     - 0
+     - +2.6
+     - 5
+     - 0
+     - 92,661 placed
+     - release.rst
+   * - release-standard-eco
+     - a4b130f
+     - 3
+     - release run of the standard ECO's sign-off with the shared configuration, on the layout of release 1.0, SIGNOFF PASS (release 1.1)
+     - +77.0
+     - 0
+     - +2.7
+     - (ECO, incremental)
+     - 0
+     - 92,689 placed
+     - release.rst

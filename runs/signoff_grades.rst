@@ -135,6 +135,6 @@ whose end condition the patch changes: ``data_end_if_flag`` (+33.6), ``data_end_
 Not run
 -------
 
-``signoff run --release`` was not run on any of the four configurations, so release 1.1 is not made. The
-standard grade's configurations changed since release 1.0 (shared macro, crossing and scan entries, and the
-grade's variable in each mode) and passed here as a whole run, not as a release run.
+``make signoff`` itself, which runs the two targets one after the other, was not run as one command. The two
+targets ran side by side in separate clones. The release runs that followed are recorded in runs/release.rst
+(Release 1.1).
