@@ -87,9 +87,8 @@ two commits differ only in the specification's text. The verdict lines:
     SIGNOFF PASS mqe_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Each run held its figures to runs/signoff.csv (``record``: 22 of 22 items for each base, 23 of 23 for each ECO
-revision) and passed ``lock``. The runs took 57 and 55 minutes for the fast grade, side by side, and
-44 and 43 minutes, side by side with part of the fast grade's for the standard grade. The standard grade's figures are those of release 1.0; the fast grade's
-are:
+revision) and passed ``lock``. The fast grade's runs took 57 and 55 minutes side by side, and the standard
+grade's 44 and 43 minutes. The standard grade's figures are those of release 1.0, and the fast grade's are:
 
 .. list-table::
    :header-rows: 1
