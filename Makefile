@@ -12,6 +12,8 @@ DESIGN_FILE = design.json
 SIGNOFF_NAME = mqe
 SIGNOFF_ECO_NAME = mqe_eco
 TOOL_THREADS = 8
+# walk-loop slack that the base keeps at the route check for a later metal-only change (ps)
+WALK_LOOP_MARGIN = 40
 else ifeq ($(GRADE),fast)
 GRADE_BUILD = build/fast
 GRADE_CONFIG = flow/config_fast.mk
@@ -19,6 +21,7 @@ DESIGN_FILE = design_fast.json
 SIGNOFF_NAME = mqe_fast
 SIGNOFF_ECO_NAME = mqe_fast_eco
 TOOL_THREADS = 6
+WALK_LOOP_MARGIN = 40
 else
 $(error GRADE is standard or fast, not $(GRADE))
 endif
@@ -43,7 +46,7 @@ FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/syn
 ifeq ($(GRADE),fast)
 FLOORPLAN_INPUTS += $(GRADE_CONFIG)
 endif
-PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl
 GRT_INPUTS = flow/grt_pre.tcl flow/grt_repair.tcl
 ECO_INPUTS = flow/route_eco.tcl
@@ -59,6 +62,7 @@ include tools/checks.mk
 .PHONY: ci-route route-check-bad
 .PHONY: ci ci-flow ci-eco ci-function ci-fast-bench ci-mutants ci-early flow-checks flow-checks-bad floorplan-check floorplan-check-bad
 .PHONY: script-checks model-test cases
+.PHONY: spares-check spares-check-bad spare-report
 
 all: place
 
@@ -112,9 +116,14 @@ eco: route $(STAMPS)/eco.sha
 final: eco $(STAMPS)/final.sha
 	$(ORFS) finish
 
-# the whole sign-off of both grades, each in both revisions, from a clean build
+# the whole sign-off of both grades, each in both revisions, from a clean build. The grades build in folders of
+# their own and run side by side; the ECO's patched copy of the sources is shared, so it is made first.
 signoff:
-	status=0; for grade in $(GRADES); do $(MAKE) signoff-grade GRADE=$$grade || status=1; done; exit $$status
+	$(MAKE) eco-source
+	$(MAKE) -j 2 --output-sync=recurse $(addprefix signoff-grade-,$(GRADES))
+
+signoff-grade-%:
+	$(MAKE) -j1 signoff-grade GRADE=$*
 
 # one grade: both revisions from a clean build, each followed by the project's own checks of its layout; every
 # part must pass. SIGNOFF_ARGS passes options such as --record or --release.
@@ -124,22 +133,29 @@ signoff-grade:
 	$(MAKE) eco-layout
 	status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) ci-route floorplan-check flow-checks xcheck || status=1; \
+	$(MAKE) ci-route floorplan-check flow-checks xcheck spare-report || status=1; \
+	$(MAKE) spares-check SPARES_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
 	$(MAKE) scan-check xcheck-netlist equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
 	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v || status=1; \
 	signoff run signoff/$(SIGNOFF_ECO_NAME).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_ECO_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-route-report eco-equiv eco-scan-check || status=1; \
+	$(MAKE) eco-route-report eco-layers eco-equiv eco-scan-check || status=1; \
 	$(MAKE) xcheck-netlist SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS=$(ECO_CHECKS) || status=1; \
 	$(MAKE) traces || status=1; \
 	exit $$status
 
-# own check of the routed database: unrouted nets, the router's violations and slack after extraction
+# own check of the routed database: unrouted nets, the router's violations and slack after extraction. Each corner
+# is timed in a session of its own, and the typical session writes the SPEF that the other two read.
 ci-route: eco
 	mkdir -p $(ROUTE_CHECKS)
-	PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_DB=$(FLOW_RESULTS)/6_1_fill.odb ROUTE_SDC=$(FLOW_SDC) \
-	ROUTE_SPEF=$(ROUTE_CHECKS)/mqe.spef ROUTE_REPORTS=$(ROUTE_CHECKS) $(route_report) > $(ROUTE_CHECKS)/report.log 2>&1
-	python3 flow/route_check.py --summary $(ROUTE_CHECKS)/route_summary.txt \
-	  --drc $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
+	rm -f $(ROUTE_CHECKS)/route_summary* $(ROUTE_CHECKS)/mqe.spef
+	for corner in typical slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_DB=$(FLOW_RESULTS)/6_1_fill.odb ROUTE_SDC=$(FLOW_SDC) ROUTE_CORNER=$$corner \
+	  ROUTE_SPEF=$(ROUTE_CHECKS)/mqe.spef ROUTE_REPORTS=$(ROUTE_CHECKS) $(route_report) \
+	    > $(ROUTE_CHECKS)/report_$$corner.log 2>&1 || { tail -n 20 $(ROUTE_CHECKS)/report_$$corner.log; exit 1; }; \
+	done
+	python3 flow/route_check.py --summary $(addprefix $(ROUTE_CHECKS)/route_summary_,typical.txt slow.txt fast.txt) \
+	  --drc $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/5_4_eco_drc.rpt --pending signoff/pending \
+	  --walk-loop-margin $(WALK_LOOP_MARGIN)
 
 route-check-bad:
 	mkdir -p $(CHECKS)
@@ -148,6 +164,13 @@ route-check-bad:
 	grep -q "^FAIL unrouted nets: 1" $(CHECKS)/route_bad.txt
 	grep -q "^FAIL hold slack at the fast corner" $(CHECKS)/route_bad.txt
 	grep -q "^FAIL router violations" $(CHECKS)/route_bad.txt
+	! python3 flow/route_check.py --summary tests/cases/route_bad/route_summary.txt tests/cases/route_bad/route_summary.txt \
+	  --drc tests/cases/route_bad/route_drc.rpt --pending tests/cases/route_bad/pending > $(CHECKS)/route_bad_twice.txt
+	grep -q "^FAIL .* again$$" $(CHECKS)/route_bad_twice.txt
+	! python3 flow/route_check.py --summary tests/cases/route_bad/route_summary.txt \
+	  --drc tests/cases/route_bad/route_drc.rpt --pending tests/cases/route_bad/pending --walk-loop-margin 80 \
+	  > $(CHECKS)/route_bad_loop.txt
+	grep -q "^FAIL walk loop slack at the slow corner" $(CHECKS)/route_bad_loop.txt
 
 PICTURE = $(FLOW_BUILD)/picture/layout.png
 PICTURE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -173,6 +196,12 @@ flow-checks: place
 floorplan-check: $(FLOW_RESULTS)/3_place.def
 	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/config.mk
 
+# spare cells of the placed layout, and of SPARES_DEF as well when it is given (the final layout, for example)
+SPARE_CHECK = openroad -python -exit scripts/check_spares.py --config $(GRADE_CONFIG) \
+	--plan $(FLOW_REPORTS)/spare_plan.tsv --chains $(FLOW_REPORTS)/scan_chains.tsv
+spares-check: $(FLOW_RESULTS)/3_place.def
+	status=0; for layout in $< $(SPARES_DEF); do $(SPARE_CHECK) --def $$layout || status=1; done; test $$status -eq 0
+
 # each own check must fail on its bad input
 flow-checks-bad: place
 	mkdir -p $(CHECKS)
@@ -188,6 +217,30 @@ floorplan-check-bad:
 	grep -E '^(PASS|FAIL)|passed' $(CHECKS)/floorplan_bad.log; \
 	test $$status -eq 1 && ! grep -q '^PASS' $(CHECKS)/floorplan_bad.log
 
+# area, leakage and clock power of the spares, and the utilization with and without them, on the final layout
+SPARE_REPORT = $(CHECKS)/spares/spare_cost.txt
+spare-report: final
+	mkdir -p $(dir $(SPARE_REPORT))
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DB=$(FLOW_RESULTS)/6_final.odb SPARE_SDC=$(FLOW_SDC) \
+	SPARE_REPORT=$(SPARE_REPORT) $(spare_report) > $(dir $(SPARE_REPORT))spare_report.log 2>&1
+	cat $(SPARE_REPORT)
+
+# bad input: the placed layout with one spare removed, one resized, one input off its tie and one flop's clock
+# behind a clock gate; each of those items must fail
+SPARES_BAD = $(CHECKS)/spares_bad
+spares-check-bad: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(SPARES_BAD)
+	openroad -python -exit tests/cases/spares_bad/break_spares.py --def $< --remove spare_000_NAND2x1_0 \
+	  --resize spare_001_BUFx2_0:BUFx4_ASAP7_75t_L --untie spare_002_AND2x2_0:A --gate-clock spare_003_SDFHx1_0 \
+	  -o $(SPARES_BAD)/placed.def > $(SPARES_BAD)/break.log 2>&1 || { cat $(SPARES_BAD)/break.log; exit 1; }
+	status=0; $(SPARE_CHECK) --def $(SPARES_BAD)/placed.def > $(SPARES_BAD)/check.log 2>&1 || status=$$?; \
+	log=$(SPARES_BAD)/check.log; grep -E '^(PASS|FAIL)|passed' $$log; \
+	test $$status -eq 1 && \
+	grep -q '^FAIL  spare kinds:' $$log && grep -qx ' *spare_000_NAND2x1_0 is missing' $$log && \
+	grep -q '^ *spare_001_BUFx2_0 is BUFx4_ASAP7_75t_L, ' $$log && \
+	grep -q '^FAIL  spare ties:' $$log && grep -q '^ *spare_002_AND2x2_0/A is on .*, not on spare_002_low$$' $$log && \
+	grep -q '^FAIL  spare flops:' $$log && grep -q '^ *spare_003_SDFHx1_0 CLK .*: the clock gate ' $$log
+
 model-test:
 	python3 model/test_mqe_model.py
 
@@ -197,11 +250,11 @@ cases:
 script-checks: floorplan-check-bad model-test trace-compare-bad xcheck-bad
 
 # continuous integration: the checks of the sources, then the flow of both grades side by side, each at its
-# pinned thread count, then the ECO revision of the standard grade
+# pinned thread count, then the metal-only ECO revision of the standard grade
 ci:
 	$(MAKE) ci-function ci-fast-bench script-checks route-check-bad xcheck
 	$(MAKE) -j 2 --output-sync=recurse ci-flow-standard ci-flow-fast
-	$(MAKE) eco-layout eco-route-report eco-equiv eco-scan-check ci-eco
+	$(MAKE) eco-layout eco-route-report eco-layers eco-equiv eco-scan-check ci-eco
 
 # each grade's steps run one after the other, since later ones read what earlier ones built
 ci-flow-%:
@@ -210,8 +263,10 @@ ci-flow-%:
 # One grade's flow through detailed routing, with the own checks of its placed and routed layout. The checks'
 # bad inputs do not depend on the grade, so they run in the standard grade alone.
 ci-flow:
-	$(MAKE) place flow-checks floorplan-check ci-early $(if $(filter standard,$(GRADE)),flow-checks-bad)
+	$(MAKE) place flow-checks floorplan-check spares-check ci-early \
+	  $(if $(filter standard,$(GRADE)),flow-checks-bad spares-check-bad)
 	$(MAKE) final ci-route
+	$(MAKE) spares-check SPARES_DEF=$(FLOW_RESULTS)/6_final.def
 	$(MAKE) scan-check equiv-check $(if $(filter standard,$(GRADE)),scan-check-bad) \
 	  SCAN_NETLIST=$(CHECKS)/netlist/6_final.v EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v
 
@@ -234,7 +289,8 @@ ci-early: $(FLOW_RESULTS)/3_place.def
 
 clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports \
-	       $(FLOW_BUILD)/objects $(FLOW_BUILD)/picture $(STAMPS) $(CHECKS) $(ECO_BUILD) $(TRACES)
+	       $(FLOW_BUILD)/objects $(FLOW_BUILD)/picture $(STAMPS) $(CHECKS) $(TRACES) \
+	       $(addprefix $(ECO_BUILD)/,synth flow patch checks)
 
 FORCE:
 

@@ -1,3 +1,9 @@
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "spare_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source [file join [file dirname [info script]] hold_repair.tcl]
 source [file join [file dirname [info script]] stage_reports.tcl]
 

@@ -1,3 +1,10 @@
+# spare flops are sinks of the tree, and the tree builder stops on a dont_touch sink
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # the banks of one walk loop share their clock path down to a root buffer amid them, so that the
 # variation of the tree above it cancels between launch and capture
 proc shared_clock {name macros} {

@@ -26,12 +26,15 @@ UNITS = {
 OTHER = "clock tree, repair, top"
 GREY = 0xA8A8A8
 MACROS = "macros, tinted by unit"
+SPARES = "spare clusters"
+SPARE_MARGIN_UM = 1.0
 LEGEND = [
     ["intake", "landing", "pool", "read arbiter"],
     ["frame walker 0", "frame walker 1", "frame walker 2", "dispatch"],
     ["chain walker 0", "chain walker 1", "chain walker 2", "track"],
-    ["reply", "regs", OTHER, MACROS],
+    ["reply", "regs", OTHER, MACROS, SPARES],
 ]
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
 
 parser = argparse.ArgumentParser(description="placed cells coloured by unit, macros outlined")
 parser.add_argument("--def", dest="def_file", required=True)
@@ -62,6 +65,7 @@ patterns = [(re.compile(pattern), label) for label, (_, pattern) in UNITS.items(
 lane = re.compile(r"g_lane\[\d+\]\.")
 cells = {label: [] for label in list(UNITS) + [OTHER]}
 macros = {label: [] for label in list(UNITS) + [OTHER]}
+clusters = {}
 placement = re.compile(r"^-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 scale = 1000
 die = None
@@ -99,6 +103,11 @@ with open(arguments.def_file) as handle:
             if orientation in ("E", "W", "FE", "FW"):
                 width, height = height, width
             name = name.replace("\\", "")
+            spare = SPARE_NAME.match(name)
+            if spare:
+                box = db.DBox(int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height)
+                clusters[spare.group(1)] = clusters[spare.group(1)] + box if spare.group(1) in clusters else box
+                continue
             unit = next((label for pattern, label in patterns if pattern.match(name)), OTHER)
             if unit == OTHER and lane.match(name):
                 raise SystemExit(f"no colour for the lane of {name}")
@@ -114,6 +123,7 @@ top = layout.create_cell("picture")
 cell_layers = {label: layout.layer(1 + index, 0) for index, label in enumerate(cells)}
 macro_layers = {label: layout.layer(101 + index, 0) for index, label in enumerate(macros)}
 die_layer = layout.layer(200, 0)
+spare_layer = layout.layer(202, 0)
 text_layer = layout.layer(201, 0)
 for label, boxes in cells.items():
     for box in boxes:
@@ -122,6 +132,8 @@ for label, boxes in macros.items():
     for box in boxes:
         top.shapes(macro_layers[label]).insert(box)
 top.shapes(die_layer).insert(die)
+for box in clusters.values():
+    top.shapes(spare_layer).insert(box.enlarged(SPARE_MARGIN_UM, SPARE_MARGIN_UM))
 
 # legend below the die
 pixel = die.width() / (arguments.width * 0.83)
@@ -133,7 +145,7 @@ for column, labels in enumerate(LEGEND):
     for row, label in enumerate(labels):
         x = die.left + column * column_width
         y = legend_top - (row + 1) * row_height
-        swatch_layer = macro_layers[OTHER] if label == MACROS else cell_layers[label]
+        swatch_layer = {MACROS: macro_layers[OTHER], SPARES: spare_layer}.get(label) or cell_layers[label]
         top.shapes(swatch_layer).insert(db.DBox(x, y, x + swatch, y + swatch))
         text = db.DText(label, db.DTrans(db.DVector(x + swatch + 6 * pixel, y + swatch / 2)))
         text.valign = db.VAlign.VAlignCenter
@@ -174,8 +186,10 @@ for label in UNITS:
     show(cell_layers[label], colours[label], colours[label], 0)
 for label in macros:
     show(macro_layers[label], tint(colours[label]), 0x000000, 0, 1)
+show(spare_layer, 0x000000, 0x000000, 1, 2)
 show(die_layer, 0x000000, 0x000000, 1, 1)
 show(text_layer, 0x000000, 0x000000, 0)
 view.max_hier()
 view.save_image_with_options(arguments.output, arguments.width, arguments.height, 0, 2, 0, area, False)
-print(f"{sum(map(len, cells.values()))} cells and {sum(map(len, macros.values()))} macros drawn: {arguments.output}")
+print(f"{sum(map(len, cells.values()))} cells, {len(clusters)} spare clusters and {sum(map(len, macros.values()))} "
+      f"macros drawn: {arguments.output}")

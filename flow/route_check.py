@@ -18,19 +18,28 @@ class CannotRun(Exception):
     pass
 
 
-def read_summary(path):
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise CannotRun(f"no route summary: {error}")
+# one summary from each corner's session, and each figure from exactly one of them
+def read_summaries(paths):
     figures = {}
-    for line in lines:
-        match = SUMMARY_LINE.match(line.strip())
-        if match:
-            figures[match.group(1)] = float(match.group(2))
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            raise CannotRun(f"no route summary: {error}")
+        found = {}
+        for line in lines:
+            match = SUMMARY_LINE.match(line.strip())
+            if match:
+                found[match.group(1)] = float(match.group(2))
+        if not found:
+            raise CannotRun(f"{path} gives no figure")
+        twice = sorted(found.keys() & figures.keys())
+        if twice:
+            raise CannotRun(f"{path} gives {', '.join(twice)} again")
+        figures.update(found)
     missing = sorted({name for _, name, _, _ in CHECKS} - figures.keys())
     if missing:
-        raise CannotRun(f"{path} gives no {', '.join(missing)}")
+        raise CannotRun(f"{' '.join(paths)} give no {', '.join(missing)}")
     return figures
 
 
@@ -52,13 +61,21 @@ def pending_keys(path):
 
 def main(argv):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--summary", required=True, help="route_summary.txt of flow/route_report.tcl")
+    parser.add_argument("--summary", required=True, nargs="+",
+                        help="the route summaries that flow/route_report.tcl writes, one for each corner")
     parser.add_argument("--drc", required=True, nargs="+", help="the router's reports of violations left")
     parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--walk-loop-margin", type=float,
+                        help="slack in ps that the base keeps on the walk loop for a later change")
     args = parser.parse_args(argv[1:])
+    checks = list(CHECKS)
+    if args.walk_loop_margin is not None:
+        margin = args.walk_loop_margin
+        checks.append(("route_walk_loop", "walk_loop_slow_ps", lambda value: value >= margin,
+                       f"walk loop slack at the slow corner, {margin:g} ps kept for a change (ps)"))
 
     try:
-        figures = read_summary(args.summary)
+        figures = read_summaries(args.summary)
         violations = {path: count_violations(path) for path in args.drc}
         pending = pending_keys(args.pending)
     except CannotRun as error:
@@ -66,7 +83,11 @@ def main(argv):
         return 1
 
     failed = 0
-    for key, name, good, label in CHECKS:
+    for key, name, good, label in checks:
+        if name not in figures:
+            print(f"FAIL {label}: not in the summaries")
+            failed += 1
+            continue
         value = figures[name]
         if good(value):
             print(f"PASS {label}: {value:g}")
@@ -83,7 +104,7 @@ def main(argv):
         else:
             print(f"FAIL router violations in {path}: {count}")
             failed += 1
-    print(f"{len(CHECKS) + len(violations) - failed} passed, {failed} failed")
+    print(f"{len(checks) + len(violations) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

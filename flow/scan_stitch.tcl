@@ -71,6 +71,8 @@ proc first_stage {flop clock} {
 }
 set ::scan_reset_ports $reset_ports
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # scan flops by clock
 array set flops {}
 set total 0
@@ -203,4 +205,9 @@ foreach entry $chains {
   incr number
 }
 close $report
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 global_connect

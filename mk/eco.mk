@@ -24,3 +24,11 @@ eco-source: $(ECO_SOURCE)/patched.sha
 # base cases under the ECO's end-of-list rule, and the ECO's own
 eco-cases:
 	python3 model/mqe_cases.py --eco --out $(ECO_CASES)
+
+# metal and via layers whose wiring the ECO changed, against the routed base
+.PHONY: eco-layers
+eco-layers:
+	mkdir -p $(ECO_CHECKS)
+	python3 scripts/eco_layers.py --base $(FLOW_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	  > $(ECO_CHECKS)/layers.txt
+	cat $(ECO_CHECKS)/layers.txt

@@ -135,7 +135,8 @@ layout_ends = endpoints(layout)
 new_registers = sorted(name for name, (master, _) in eco.instances.items()
                        if eco_netlist.is_sequential(master) and name not in layout.instances)
 removed_registers = sorted(name for name, (master, _) in layout.instances.items()
-                           if eco_netlist.is_sequential(master) and name not in eco.instances)
+                           if eco_netlist.is_sequential(master) and name not in eco.instances
+                           and not name.startswith("spare_"))
 def differing(values):
     found = []
     for end, net in sorted(eco_ends.items()):

@@ -11,15 +11,21 @@ synth = "build/fast/eco/synth/mqe.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# the routed base is the start, and its macros, clock tree and pins stay as they are
+# The routed base is the start, and its macros, clock tree and pins stay as they are. The change is made on
+# metal layers only, on the spares of the base, so every cell and filler keeps its master and place.
 [frozen]
 start = "build/fast/flow/results/asap7/mqe/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 400
+
+[[goal]]
+figure = "eco_base_cells_changed"
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 0
 
 [[mode]]
 name = "func"
