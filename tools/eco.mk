@@ -16,6 +16,7 @@ ECO_START ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_SDC ?= $(FLOW_RESULTS)/6_final.sdc
 ECO_BASE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 ECO_BASE_CHAINS ?= $(FLOW_REPORTS)/scan_chains.tsv
+ECO_SPARE_PLAN ?= $(FLOW_REPORTS)/spare_plan.tsv
 
 .PHONY: eco-synth eco-layout eco-equiv eco-scan-check eco-route-report
 
@@ -66,11 +67,12 @@ $(ECO_BUILD)/patch/patch.tsv: $(ECO_NETLIST) $(ECO_RESULTS)/6_0_base.v scripts/e
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/eco_cones.py --eco $(ECO_NETLIST) --layout $(ECO_RESULTS)/6_0_base.v \
 	  -o $@ --report $(ECO_BUILD)/patch/cones.txt
 
-# patch, placement, routing and repair on the base, then the base's final report and GDS merge
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/patch/patch.tsv $(ECO_RESULTS)/6_0_base.odb $(ECO_BASE_CHAINS) \
-	  flow/eco_stage.tcl flow/eco_patch.tcl flow/hold_repair.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_PATCH=$(CURDIR)/$(ECO_BUILD)/patch/patch.tsv ECO_CHAINS=$(CURDIR)/$(ECO_BASE_CHAINS)
+# patch on the spares of the base, on metal layers only; the chains stay those of the base
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/patch/patch.tsv $(ECO_RESULTS)/6_0_base.odb $(ECO_BASE_CHAINS) $(ECO_SPARE_PLAN) \
+	  flow/eco_metal.tcl flow/eco_spares.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_PATCH=$(CURDIR)/$(ECO_BUILD)/patch/patch.tsv ECO_SPARE_PLAN=$(CURDIR)/$(ECO_SPARE_PLAN)
+	cp $(ECO_BASE_CHAINS) $(ECO_RESULTS)/scan_chains.tsv
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_pre.tcl
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
@@ -96,8 +98,12 @@ eco-scan-check:
 # timing on extracted parasitics, unrouted nets and router violations of the ECO, as ci-route reports the base
 eco-route-report:
 	mkdir -p $(ECO_CHECKS)/route
-	PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_DB=$(ECO_RESULTS)/6_final.odb ROUTE_SDC=$(FLOW_SDC) \
-	ROUTE_SPEF=$(ECO_CHECKS)/route/mqe.spef ROUTE_REPORTS=$(ECO_CHECKS)/route \
-	$(LAYOUT_TOOL) -exit -no_splash -threads $(ECO_THREADS) flow/route_report.tcl > $(ECO_CHECKS)/route/report.log 2>&1
-	python3 flow/route_check.py --summary $(ECO_CHECKS)/route/route_summary.txt \
+	rm -f $(ECO_CHECKS)/route/route_summary* $(ECO_CHECKS)/route/mqe.spef
+	for corner in typical slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_DB=$(ECO_RESULTS)/6_final.odb ROUTE_SDC=$(FLOW_SDC) ROUTE_CORNER=$$corner \
+	  ROUTE_SPEF=$(ECO_CHECKS)/route/mqe.spef ROUTE_REPORTS=$(ECO_CHECKS)/route \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(ECO_THREADS) flow/route_report.tcl \
+	    > $(ECO_CHECKS)/route/report_$$corner.log 2>&1 || { tail -n 20 $(ECO_CHECKS)/route/report_$$corner.log; exit 1; }; \
+	done
+	python3 flow/route_check.py --summary $(addprefix $(ECO_CHECKS)/route/route_summary_,typical.txt slow.txt fast.txt) \
 	  --drc $(ECO_REPORTS)/6_0_eco_drc.rpt --pending signoff/pending

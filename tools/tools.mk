@@ -63,3 +63,8 @@ endef
 define route_report
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(TOOL_THREADS) flow/route_report.tcl
 endef
+
+# area, leakage and clock power of the spare cells
+define spare_report
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(TOOL_THREADS) flow/spare_report.tcl
+endef
