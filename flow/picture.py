@@ -40,7 +40,7 @@ parser = argparse.ArgumentParser(description="placed cells coloured by unit, mac
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the size and class of every master")
 parser.add_argument("--width", type=int, default=800)
-parser.add_argument("--height", type=int, default=540)
+parser.add_argument("--height", type=int, default=580)
 parser.add_argument("-o", "--output", required=True)
 arguments = parser.parse_args()
 
