@@ -225,13 +225,15 @@ spare-report: final
 	SPARE_REPORT=$(SPARE_REPORT) $(spare_report) > $(dir $(SPARE_REPORT))spare_report.log 2>&1
 	cat $(SPARE_REPORT)
 
-# bad input: the placed layout with one spare removed, one resized, one input off its tie and one flop's clock
-# behind a clock gate; each of those items must fail
+# bad input: the placed layout with one spare removed, one resized, one input off its tie, one flop's clock
+# behind a clock gate, every spare of one kind removed and one cluster moved off its anchor; each of those
+# items must fail
 SPARES_BAD = $(CHECKS)/spares_bad
 spares-check-bad: $(FLOW_RESULTS)/3_place.def
 	mkdir -p $(SPARES_BAD)
 	openroad -python -exit tests/cases/spares_bad/break_spares.py --def $< --remove spare_000_NAND2x1_0 \
 	  --resize spare_001_BUFx2_0:BUFx4_ASAP7_75t_L --untie spare_002_AND2x2_0:A --gate-clock spare_003_SDFHx1_0 \
+	  --remove-kind XOR2x1 --shift-cluster 010:30 \
 	  -o $(SPARES_BAD)/placed.def > $(SPARES_BAD)/break.log 2>&1 || { cat $(SPARES_BAD)/break.log; exit 1; }
 	status=0; $(SPARE_CHECK) --def $(SPARES_BAD)/placed.def > $(SPARES_BAD)/check.log 2>&1 || status=$$?; \
 	log=$(SPARES_BAD)/check.log; grep -E '^(PASS|FAIL)|passed' $$log; \
@@ -239,7 +241,10 @@ spares-check-bad: $(FLOW_RESULTS)/3_place.def
 	grep -q '^FAIL  spare kinds:' $$log && grep -qx ' *spare_000_NAND2x1_0 is missing' $$log && \
 	grep -q '^ *spare_001_BUFx2_0 is BUFx4_ASAP7_75t_L, ' $$log && \
 	grep -q '^FAIL  spare ties:' $$log && grep -q '^ *spare_002_AND2x2_0/A is on .*, not on spare_002_low$$' $$log && \
-	grep -q '^FAIL  spare flops:' $$log && grep -q '^ *spare_003_SDFHx1_0 CLK .*: the clock gate ' $$log
+	grep -q '^FAIL  spare flops:' $$log && grep -q '^ *spare_003_SDFHx1_0 CLK .*: the clock gate ' $$log && \
+	grep -q '^FAIL  spare regions:' $$log && grep -q '^ *cluster 010 lies [0-9.]* um from its anchor' $$log && \
+	grep -q '^FAIL  spare distance:' $$log && grep -q '^FAIL  spare distance at the walkers:' $$log && \
+	grep -q '^ *no XOR2x1 spare is left' $$log
 
 model-test:
 	python3 model/test_mqe_model.py

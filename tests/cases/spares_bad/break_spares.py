@@ -17,6 +17,8 @@ parser.add_argument("--remove", required=True, metavar="INSTANCE")
 parser.add_argument("--resize", required=True, metavar="INSTANCE:MASTER")
 parser.add_argument("--untie", required=True, metavar="INSTANCE:PIN")
 parser.add_argument("--gate-clock", required=True, metavar="INSTANCE")
+parser.add_argument("--remove-kind", metavar="KIND", help="every spare of this kind removed")
+parser.add_argument("--shift-cluster", metavar="CLUSTER:UM", help="a whole cluster moved east by this much")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args(sys.argv[1:])
 
@@ -78,6 +80,24 @@ clock.disconnect()
 clock.connect(gate.findITerm("GCLK").getNet())
 print(f"{args.gate_clock}/CLK moved onto {plain(gate.findITerm('GCLK').getNet().getName())}, "
       f"the output of {plain(gate.getName())}")
+
+# every spare of one kind gone, so that no cell finds one near
+if args.remove_kind:
+    gone = [inst for inst in block.getInsts() if plain(inst.getName()).startswith("spare_")
+            and f"_{args.remove_kind}_" in plain(inst.getName())]
+    for inst in gone:
+        odb.dbInst_destroy(inst)
+    print(f"{len(gone)} spares of kind {args.remove_kind} removed")
+
+# a cluster carried away from its anchor
+if args.shift_cluster:
+    cluster, _, distance = args.shift_cluster.partition(":")
+    step = int(float(distance) * block.getDbUnitsPerMicron())
+    moved = [inst for inst in block.getInsts() if plain(inst.getName()).startswith(f"spare_{cluster}_")]
+    for inst in moved:
+        x, y = inst.getLocation()
+        inst.setLocation(x + step, y)
+    print(f"{len(moved)} cells of cluster {cluster} moved {distance} um east")
 
 odb.write_def(block, args.output)
 print(f"wrote {args.output}")
