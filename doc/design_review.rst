@@ -389,3 +389,124 @@ architecture changed with the grade, so the rest of the plan was not reviewed ag
      - low
      - The fast grade's figure is given. It still exceeds three ``reg_clk`` periods.
      - ``+test=resets`` at 0.833 ns
+
+Review of the spare-cell plan
+-----------------------------
+
+The spare-cell plan and the metal-only ECO (Plinth-MQE specification, Spare cells and Functional ECO) were
+reviewed by a reader who had no part in them and was given only the requirements and the specification. It
+was made on the figures of the first layouts with spares, and worked four cases through the plan: the ECO's
+cone placed on the spares near the walk loop, a spare flop in a chain under scan shift, repair after the spares
+are placed, and equivalence and four-state simulation with the spares present. The findings are P1 to P13.
+The reader found sound the cell totals against both grades' ECOs, the cost arithmetic, the standard grade's
+walk-loop cost, the spare flops under shift and capture, their clock-tree sinks, the protection from repair,
+the spares under equivalence and four-state simulation, and the rules that keep the change on metal only. The
+rows give each fix as built for run s9 (Spare cells in both bases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - P1
+     - The fast base kept 15 ps of walk-loop slack for the change, and the metal-only change took 21.1 ps of
+       it on the first layouts (+63.9 to +42.8 ps). A base that met exactly its 15 ps would end at -6.1 ps, and
+       the stage does not repair setup.
+     - high
+     - Both grades' bases keep 40 ps on the walk loop for the change, and the route check of each base fails
+       below it. In run s9 the bases had +111.5 and +42.2 ps.
+     - route check of each base (walk loop), ``make route-check-bad``
+   * - P2
+     - The distance bound of the spare check (box width plus height plus 8 um, about 45 um on the band's grid)
+       allowed about 63 ps of wire and cell on the walk loop, over the 40 ps kept, and the frame walkers in the
+       west strip stood on the 40 um grid, where a walker cell was up to 64.5 um from a spare.
+     - high
+     - The west strip takes the band's 20 um pitch over its whole height. The spare check bounds every walker
+       cell on the fine grid to 27 um from a spare of each logic kind, the distance that (40 - 6) ps allows out
+       and back at 0.63 ps/um, where 6 ps is the cost of an LVT spare in place of an SLVT gate. Walker cells on
+       the coarse grid, in the macro rows' channels where no cluster may stand, stay unbounded and are only
+       reported. In run s9 the largest was 37.2 um (standard grade), about 53 ps with the spare's own cost, so
+       this remains a weakness of the plan.
+     - spare check of each base (spare distance at the walkers)
+   * - P3
+     - A walker's share of the larger ECO is 3 ``AO32x1`` and 2 each of ``AND3x1``, ``AND4x1`` and
+       ``HB1xp67``, where a cluster held 2, 1, 1 and 1, and the nearest-spare mapping could give the near spare
+       to a cell off the loop first.
+     - medium
+     - A cluster holds 3 ``AO32x1`` and 2 each of ``AND3x1``, ``AND4x1`` and ``HB1xp67``, 26 cells in all. The
+       stage maps the patch cells on walk-loop nets first, 5 of 41 in the standard grade and 6 of 41 in the fast
+       grade in run s9.
+     - ECO stage of each grade (spares used, walk loop)
+   * - P4
+     - The patch comes from a new synthesis, which can choose a cell type that no cluster holds, and the change
+       could then not be made on metal only.
+     - medium
+     - The stage stops with the missing master named before it rewires any net of the base, so such a patch is
+       seen at once. Synthesis of the patch onto the spare kinds alone is not built. The ECO of this design uses
+       only kinds that the clusters hold.
+     - ECO stage of each grade
+   * - P5
+     - The stage's hold repair took any end under the margin, could put a delay cell on a bank's address pin
+       of the walk loop, and said nothing of a miss left after its rounds.
+     - medium
+     - Only ends in the fan-out of the changed nets are repaired, and no macro pin takes a hold cell, the walk
+       loop's bank pins included. A miss left after three rounds is reported. In run s9 no end needed a hold
+       cell in either grade.
+     - ECO stage of each grade, route check of each ECO (hold)
+   * - P6
+     - A spare flop was chosen by distance alone, so a ``reg_clk`` register could take a ``clk`` spare.
+     - medium
+     - A new flop takes only a spare whose clock pin reaches the same clock port as its register's sinks, through
+       buffers and inverters alone. Spare flops stand on ungated leaves, so a register of a gated group needs its
+       enable as logic in front of D. The match finds no port behind a clock gate, and for such a register the
+       stage takes the nearest spare flop of either clock, which stays open with P7.
+     - ECO stage (a patch with no flop in this design, so not run on one)
+   * - P7
+     - A used spare flop keeps its ``spare_`` name and holds the register through its QN, and no register map
+       was given for the equivalence proof of a change with a flop.
+     - medium
+     - None in this revision, since the ECO adds no flop. A change with a flop needs a register map with
+       polarity for the proof, which the specification lists as open (Spare cells).
+     - open
+   * - P8
+     - ``BUFx2`` was said to serve setup repair, which the stage does not do.
+     - low
+     - The text gives ``BUFx2`` to buffering and slew, and to hold where no ``HB1xp67`` is left, and says that
+       a setup miss stops the stage.
+     - none (plan text)
+   * - P9
+     - Each cluster's low tie drives every spare input of the cluster (about 60 pins), and no fanout or
+       capacitance figure was given against the limits.
+     - low
+     - The tie nets are short and within the cluster, whose 26 cells put 71 pins on the low net. Sign-off's
+       electrical check judges every net's slew, capacitance and fanout on both bases.
+     - sign-off of each base (electrical)
+   * - P10
+     - Long new wires into x1 inputs could break antenna rules, and the stock fix adds diodes, which a
+       metal-only change may not.
+     - low
+     - The kit has no antenna rules, so sign-off's antenna check has nothing to judge on either grade. A kit
+       with such rules would need layer changes only.
+     - sign-off of each ECO (antenna not applicable)
+   * - P11
+     - The router also moves some wires of neighbouring nets, and nothing kept the clock nets' wires.
+     - low
+     - The frozen check compares the tree's cells, places and sinks, and sign-off times the ECO on its own
+       extracted parasitics, so a moved clock wire shows as skew there.
+     - sign-off of each ECO (frozen, slack, clocks)
+   * - P12
+     - The spare check's tie and open-output items would fail every used spare on the ECO's layout.
+     - low
+     - The spare check runs on the bases, and the ECO stage reports the spares used and left in each region.
+     - spare check of each base, ECO stage report
+   * - P13
+     - Macro rows derived the band and strip from an older core, 327.2 x 218.2 um, where the outline and the
+       spare grid use 329.6 x 219.5 um.
+     - low
+     - Macro rows gives the core as built, 329.616 x 219.51 um, with the band from 86.26 to 137.16 um
+       (50.90 um) and the west strip to x 49.84 um.
+     - spare check of each base (spare regions), which reports the band and the strip

@@ -32,7 +32,7 @@ Revisions
 ---------
 
 Two revisions of the block ship. They have the same ports, pin positions, outline, macro placement, clock tree
-and scan chains, and each has its own hand-off views (below):
+and scan chains, with the same cells in the same places, and each has its own hand-off views (below):
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,8 @@ and scan chains, and each has its own hand-off views (below):
        (bit 33 of reply frame beat 0, bit 11 of the reply descriptor) is always 0.
    * - ECO
      - ``make eco-layout``: the patch in ``eco/`` on a copy of the RTL, its synthesis, and the ECO stage on the
-       base's routed database (49 cells added, 21 removed, none moved or resized, 199 nets routed again)
+       base's routed database, on metal layers only (in run s9 of the standard grade, 41 spare cells used, 18
+       base cells disconnected, and no cell added, moved, resized or removed)
      - ``signoff/mqe_eco.toml``, with the base's frozen items
      - Such an element ends the walk at any chain offset and sets the sticky early-end bit of that request
        (Plinth-MQE specification, Functional ECO, and Plinth-MQE interface, Replies).
@@ -88,8 +89,7 @@ budget.
      - ``signoff/mqe_fast.toml``, ``signoff/mqe_fast_eco.toml``
    * - flow settings
      - ``flow/config.mk``
-     - ``flow/config_fast.mk``: two-cut supply via stacks under M8, the M6 reserve, the keep-out at the
-       dispatch FIFO pins, hold margins and the port reference of the routed repair
+     - ``flow/config_fast.mk``, which includes ``flow/config.mk`` and changes none of its settings
    * - clock insertion delay at SS, mean of the registers
      - 263.1 ps
      - 258.9 ps
@@ -106,13 +106,15 @@ budget.
      - 3.2%
      - 5.5%
 
-The figures come from the sign-off runs of ``make signoff-grade`` at 4f6a70f (runs/signoff_grades.rst). In the
-fast grade the ECO stage adds 58 cells and removes 21 on its own grade's base, and moves none. Inside the block
-the two grades are placed, clocked and routed separately, so their cells, wires and trees differ. At the chip
-level the grade changes the period that the block's clock must have, the insertion delay that the chip's tree
-balances against, and the timing views: each grade has its own Liberty models, SPEF and SDC, and a chip built
-with one grade's views must not be timed with the other's. The power grid feeds both from the same M9 pins, and
-the fast grade draws more current at its higher clock.
+The figures come from the sign-off runs of ``make signoff-grade`` at 4f6a70f (runs/signoff_grades.rst), whose
+layouts had no spare cells, and whose standard grade still had its own via stacks, keep-out, hold margins,
+global-route reserves and port reference. Both grades now share those settings. In run s9 the ECO stage used 41
+spare cells of each grade's base, none of them for hold (Spare cells in both bases). Inside the block the two
+grades are placed, clocked and routed separately, so their cells, wires and trees differ. At the chip level the
+grade changes the period that the block's clock must have, the insertion delay that the chip's tree balances
+against, and the timing views: each grade has its own Liberty models, SPEF and SDC, and a chip built with one
+grade's views must not be timed with the other's. The power grid feeds both from the same M9 pins, and the fast
+grade draws more current at its higher clock.
 
 Throughput and latency are the same in cycles of each grade's clock. The testbench's host answers a chain fetch
 in 1,280 cycles, as the requirements give the round trip. A host whose round trip is fixed in time takes more
@@ -259,9 +261,10 @@ In the trial tree the skew was 19.5 ps and the port registers lay within 10 ps o
 insertion delay, about 255 to 290 ps to most sinks at SS in the trial tree, is given with the final tree and
 must be balanced against the neighbours' flops. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
-The block's own hold margin is thin: at sign-off the worst hold slack inside it at FF is +2.6 ps in the base
-and +2.7 ps in the ECO revision of the standard grade, and +5.2 ps in both revisions of the fast grade, on top
-of the 8 ps uncertainty. Timed flat inside a chip, with the chip's
+The block's own hold margin is thin: at the sign-off of release 1.1, before the spare cells, the worst hold slack
+inside it at FF was +2.6 ps in the base and +2.7 ps in the ECO revision of the standard grade, and +5.2 ps in
+both revisions of the fast grade, on top of the 8 ps uncertainty. The route check of run s9 read +6.1 ps at FF
+in the base of each grade. Timed flat inside a chip, with the chip's
 clock source and parasitics around it, hold inside a block can read a few ps worse than in the block alone.
 No flat timing of a chip was run here, so the chip's timing should check the block's internal hold at FF, not
 only its ports.
@@ -524,12 +527,65 @@ straps 0.5 um wide at the same pitch lie under them, and M5 straps at 5.4 um pit
 M4 supply stripes. The chip grid connects to the M9 pins over the whole block.
 
 The sign-off IR check, with the supply fed at the block's M9 pins, measured 1.31% (9.1 mV at 0.70 V) on the base
-layout of b5bbc34, at the sustained workload's power and the specification's 70.5 mW of macro power at 3 lanes.
-In the fast grade, whose M5 to M8 via stacks have two cuts a level in place of three, it measured
-1.69% (11.8 mV) at 201.1 mW. The specification's limit of 3% per rail covers the
-chip's drop to those pins and the block's together, so the chip's own drop must stay within the remaining
-share (1.69% with the standard grade, 1.31% with the fast one), or the block be analysed again
-against the share that the chip gives it. The macro powers are the specification's, and the figure is an estimate.
+layout of b5bbc34, at the sustained workload's power and the specification's 70.5 mW of macro power at 3 lanes. In
+the fast grade, whose M5 to M8 via stacks then had two cuts a level where the standard grade's had three, it
+measured 1.69% (11.8 mV) at 201.1 mW. Both grades now have two cuts, and these layouts had no spare cells. The
+specification's limit of 3% per rail covers the chip's drop to those pins and the block's together, so the chip's
+own drop must stay within the remaining share (1.69% with the standard grade, 1.31% with the fast one), or the
+block be analysed again against the share that the chip gives it. The macro powers are the specification's, and the
+figure is an estimate.
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+The base of each grade carries 63 clusters of 26 spare cells over the whole core, 1,638 cells and 171.8 um2 in
+all, and the ECO revision is made on them by changes to metal and via shapes alone (Plinth-MQE specification,
+Spare cells). Each cell, filler and decap of the base keeps its master and place in the ECO revision. For the
+chip this has the following effects.
+
+No pin moves. The ports, pin shapes, pin order and outline are frozen for the ECO, and its sign-off holds them.
+
+The base's abstract stands for both revisions. The ECO's LEF has the same pins, supply pins and outline, and it
+could differ from the base's only in routing obstructions on M1 to M7. The abstract blocks each layer from M1 to
+M9 over the whole die, so even those are not expected to differ. A chip floorplan and route made with the base's
+LEF need no change for the ECO revision. The chip team must refresh the views below when it takes the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - In the ECO revision
+   * - ``mqe.gds``
+     - changed shapes on M1 to M7 and the vias between them, every other layer as in the base
+   * - ``mqe.v``
+     - the same instances, with the spares that the change uses and the base cells that it replaces on other nets
+   * - ``mqe_ss.lib``, ``mqe_tt.lib``, ``mqe_ff.lib``
+     - the ECO's own models
+   * - ``mqe_ss.spef``, ``mqe_tt.spef``, ``mqe_ff.spef``
+     - the ECO's own parasitics
+   * - ``mqe_func.sdc``, ``mqe_shift.sdc``
+     - the same constraints, with the reference register found again on the ECO's layout
+   * - ``mqe.odb``
+     - the ECO's routed database
+
+The ECO's timing models and parasitics are made from its own routed database, and a chip that takes the ECO's
+GDS must be timed with them, not with the base's.
+
+A metal-only revision needs new masks only for the block's metal and via layers, at most M1 to M7 and the vias
+between them. Every layer below M1, and M8, M9 and the vias V7 and V8, are those of the base. In run s9 the ECO
+changed the wiring of 225 nets in the standard grade and 211 in the fast grade, on M1 to M7 and the vias V1 to
+V6.
+
+The power grid and the supply pins are unchanged. In run s9 the spares of either grade leak 1.44 uW at TT and
+14.5 uW at SS. The 63 spare flops hang below no clock gate, and their clock and internal power at TT is
+115.6 uW at 1.05 GHz in the standard grade and 130.4 uW at 1.2 GHz in the fast grade, under 0.1% of the block's
+power. The IR-drop figures in Power were measured on layouts without spares.
+
+Each spare flop is a link of a scan chain in both revisions, and in capture it takes 0 in the base. The chains
+therefore hold one flop more for each cluster than the function's flops alone, 61 more on chains 0 to 30 and 2 more
+on chain 31, and patterns must be made from the routed netlist of the revision that is built. The spares' names
+begin with ``spare_``, and the outputs of the spare gates are open in the base, so a chip check that reports open
+outputs can separate them by that prefix.
 
 Software rules
 --------------

@@ -753,19 +753,23 @@ Macro rows
 ~~~~~~~~~~
 
 Macros stand in facing pairs. The west macro of each pair is mirrored, so that the pins of both face a shared
-channel of 7.02 um. A pair of ``fakeram_256x128`` is 40.46 um wide, and ``fakeram_256x64`` macros stand two high
-to make pairs of the same size. The pairs stand in a north row and a south row, each 84.0 um tall, with the band
-for the logic between them. The ``fakeram7_64x256`` pairs (73.52 um wide) stand in an east column, and the rest
-of the width is the west strip. The macros keep a halo of 3.6 um east and west and 0.54 um north and south, and
-each is moved by whole rows until its M4 pins lie on the routing tracks.
+channel of 7.02 um. A pair of ``fakeram_256x128`` is 40.46 um wide, and ``fakeram_256x64`` macros stand two high to
+make pairs of the same size. The pairs stand in a north row and a south row, each 84.0 um tall, with the band for
+the logic between them. The ``fakeram7_64x256`` macros stand in an east column 77.30 um wide, whose reply frame
+pairs share a channel of 10.8 um, and the rest of the width is the west strip. The macros keep a halo of 3.6 um
+east and west and 0.54 um north and south, and each is moved by whole rows until its M4 pins lie on the routing
+tracks.
 
-The chain pairs are shared between the rows by count, not by the rows' width. The north row takes (LANES - 1) / 2 of
-them, rounded down, after the four pool pairs, and the south row the rest, after its two stacked pairs. At 3
-lanes the north row holds five pairs (202.3 um) and the south row four (161.8 um). With all three chain pairs north, the north row
-would hold seven pairs (283.2 um). With the east column (73.5 um), the 2 um kept beside it and the narrowest
-west strip that the scripts allow (14 um), that would need 372.7 um against a core of 327.2 um. As built the
-rows span 5 x 40.46 = 202.3 um, so the west strip is 327.2 - 73.52 - 202.3 - 2.0 = 49.4 um and the band
-218.2 - 2 x 84.0 = 50.2 um.
+The chain pairs are shared between the rows by count, not by the rows' width. The north row takes (LANES - 1) / 2
+of them, rounded down, after the four pool pairs, and the south row the rest, after its two stacked pairs. At 3
+lanes the north row holds five pairs and the south row four, at a pitch of 40.53 um, which keeps 0.072 um between
+pairs. With all three chain pairs north, the north row would hold seven pairs (283.7 um). With the east column,
+the 2 um kept beside it and the narrowest west strip that the scripts allow (14 um), that would need 377.0 um
+against a core 329.616 um wide. As built the rows span 5 x 40.53 = 202.66 um, so the west strip is
+329.616 - 77.30 - 202.66 - 2.0 = 47.66 um, which the site grid makes 47.68 um, to x 49.84 um. Over the core's
+height of 219.51 um, the south row's stacked pairs (two macros of 42.0 um and a gap of 0.096 um) end at 86.26 um,
+and the north row, set on the row grid and moved down until its pins lie on the tracks, starts at 137.16 um. The
+band between them is 50.90 um.
 
 .. list-table::
    :header-rows: 1
@@ -787,11 +791,19 @@ rows span 5 x 40.46 = 202.3 um, so the west strip is 327.2 - 73.52 - 202.3 - 2.0
      - north pair as the north row, the others as the south row
 
 At 8 lanes the same rules put the chain buffers of lanes 0 to 2 in the north row and of lanes 3 to 7 in the
-south row, seven pairs (283 um) in each, with a west strip of about 22 um. The scripts find macros and ports by
+south row, seven pairs (283.7 um) in each, with a west strip of about 18 um. The scripts find macros and ports by
 name pattern, so a change of ``LANES`` moves them without edits.
 
 No region holds the logic. In the trial placement the frame walkers and landing stand in the west strip, the
 chain walkers in the band, and intake, the reply engine and dispatch towards the east column.
+
+Soft keep-outs take no cells in global placement. They cover the channels of the east column's reply frame pairs,
+the slot between the two dispatch FIFOs, a strip of 14.04 um (``DISPATCH_FACE_KEEPOUT``) in front of each FIFO's
+pins, and the rows left between the north row's macros and the core's edge. East of that strip, between the
+column's frame pairs, global placement holds the density to 40% (``DISPATCH_OPEN_DENSITY``). This spreads the
+dispatch logic, so that M3 keeps tracks for the FIFOs' 1,024 read and write data wires, which enter on every M4
+track. Both grades use these values. With a strip of 7.02 um, which the standard grade had before the spare cells,
+M3 ran one track over at the FIFO pin face in the fast grade.
 
 Pins
 ~~~~
@@ -800,7 +812,11 @@ Host interfaces (889 pins) are on the west edge and back-end interfaces (388 pin
 The east column blocks M4 at the edge, so no east pin stands in front of its macros. The register port, the
 clocks, the resets, ``scan_en``, ``test_mode`` and the 64 scan pins (145 pins in all) are on the south edge on M5
 and M7, with ``clk`` within 4 um of the middle. Signals use M1 to M7, and the 256-bit buses that cross the die
-run on M5 to M7 over the macros and in the band.
+run on M5 to M7 over the macros and in the band. Global routing keeps no M6 reserve over the macros
+(``GRT_M6_ADJUSTMENT``), where no cell pin lies under M6, and 15% of M6 in the band
+(``GRT_BAND_M6_ADJUSTMENT``), where 25% left two tracks of overflow. The band's regions start 0.6 um inside the
+rows' edges (``GRT_BAND_INSET``), because M6 ran one track over at the tracking table's channel mouth. Both grades
+use these values.
 
 Clock tree
 ~~~~~~~~~~
@@ -839,7 +855,11 @@ Timing repair
 Setup is repaired from placement on, and hold after the clock tree and again after global routing. During hold
 repair every net between a pool or chain bank's read data and the next bank's address or enable is set
 ``dont_touch``, so that the hold cells land on the short branches into the banks. A setup-only pass may then
-size and buffer those nets. The hold margin is 5 ps.
+size and buffer those nets. The hold margin is 6 ps (``HOLD_SLACK_MARGIN``), and macro input pins take 5 ps more
+(``MACRO_HOLD_MARGIN``), in both grades. With a margin of 5 ps on every end, sign-off had read hold at FF of
+1.1 ps on a FIFO write data pin and 2.6 ps on a back-end input. Repair on the routed database sets the port
+delays again on the routed tree (``ROUTED_PORT_REFERENCE``), because against the reference of the clock tree
+stage the route check read the back-end inputs' hold 4.8 ps below the margin.
 
 .. list-table::
    :header-rows: 1
@@ -880,12 +900,14 @@ run (First placement at 3 and 4 lanes).
 Power grid and IR drop
 ----------------------
 
-M8 and M9 carry power only. The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide at 5.4 um pitch,
-and an M8 and M9 mesh at 10.8 um pitch (0.5 um and 1.2 um wide) whose M9 straps are the block's supply pins. M6
-carries no straps, because it is the only horizontal signal layer over the macro rows. Each M5 strap joins every
-M8 strap it crosses by a via stack of three cuts a level, whose M6 pad covers four M6 tracks; the full array
-under a 0.5 um strap covered eight, and the global router's overflow under the M8 straps fell to zero with the
-smaller stacks. The macros' supply pins are M4 stripes across each macro, which the M5 straps cross and connect.
+M8 and M9 carry power only. The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide at 5.4 um pitch, and
+an M8 and M9 mesh at 10.8 um pitch (0.5 um and 1.2 um wide) whose M9 straps are the block's supply pins. M6 carries
+no straps, because it is the only horizontal signal layer over the macro rows. Each M5 strap joins every M8 strap
+it crosses by a via stack of two cuts a level (``PDN_STACK_ROWS``) in both grades. The full array under a 0.5 um
+strap covered eight M6 tracks with its pad and a stack of three cuts four, and the global router's overflow under
+the M8 straps fell to zero with three cuts. Two cuts leave M6 one more track under each M8 strap, where the reply
+unit's wires across the south row ran one track over with three. The macros' supply pins are M4 stripes across each
+macro, which the M5 straps cross and connect.
 
 The specification's static IR-drop limit is 3% per rail. The block is one level, so all of it is the block's. It
 is checked at the typical corner (0.70 V), which allows 21 mV on each of VDD and VSS, at the power of the
@@ -925,14 +947,15 @@ sustained workload. The analysis takes the specification's macro powers:
      - 37
      - 100.5 mW (144 mA at 0.70 V)
 
-The macros draw about 2.1 uW/um2 over their own area, which makes the rows the densest part of the die. The
-cells' power comes from the workload's activity on the final netlist. Because the supply enters over the whole
-block through its M9 pins, most of the drop is in the straps, the via stacks and the rails. The sign-off IR
-check measured 1.22% (8.5 mV) on the layout of run r14, with three-cut stacks, against 1.17% with the full
-arrays. The flow's own analysis, whose model of the supply differs from the sign-off check's, reads 3.14% on VDD and 2.83% on VSS there,
-against 2.51% and 2.35% with the full arrays; it is not the sign-off figure. On the signed-off layouts the
-sign-off IR check measured 1.31% (9.1 mV) in the standard grade and 1.69% (11.8 mV) in the fast grade, whose
-stacks have two cuts a level and whose cells draw more at 1.2 GHz (201.1 mW against 184.3 mW in all).
+The macros draw about 2.1 uW/um2 over their own area, which makes the rows the densest part of the die. The cells'
+power comes from the workload's activity on the final netlist. Because the supply enters over the whole block
+through its M9 pins, most of the drop is in the straps, the via stacks and the rails. The sign-off IR check
+measured 1.22% (8.5 mV) on the layout of run r14, with three-cut stacks, against 1.17% with the full arrays. The
+flow's own analysis, whose model of the supply differs from the sign-off check's, reads 3.14% on VDD and 2.83% on
+VSS there, against 2.51% and 2.35% with the full arrays. It is not the sign-off figure. On the signed-off layouts
+of release 1.1, which had no spare cells, the sign-off IR check measured 1.31% (9.1 mV) in the standard grade,
+whose stacks then had three cuts, and 1.69% (11.8 mV) in the fast grade, with two cuts and cells that draw more at
+1.2 GHz (201.1 mW against 184.3 mW in all).
 
 Threshold voltages
 ------------------
@@ -960,12 +983,13 @@ the grade's own clock. A host whose round trip is fixed in time would take 1,280
 at 0.833 ns, and the chained interval would grow with it, to about 121 cycles at 3 lanes against the 106.7 that
 the requirements allow (Plinth-MQE integration notes, Speed grades).
 
-The constraints take the core period from the grade in one place (``constraints/mqe_grade.sdc``), and the
-flow settings of the fast grade stand in ``flow/config_fast.mk`` on top of the standard grade's. Macro rows,
-pin positions and the M8 and M9 mesh are the same in both grades, and synthesis, placement, the clock tree and
-routing are run afresh for each. Below M8 the fast grade's M5 to M8 via stacks have two cuts a level in place of
-three, which leaves M6 one more track under each M8 strap; its static IR drop is 1.69% against the standard
-grade's 1.31% (Power grid and IR drop).
+The constraints take the core period from the grade in one place (``constraints/mqe_grade.sdc``). Both grades
+share every flow setting, since ``flow/config_fast.mk`` only includes ``flow/config.mk``, and synthesis,
+placement, the clock tree and routing are run afresh for each at its own period. Macro rows, keep-outs, pin
+positions, the power grid with its via stacks, the hold margins, the global-route reserves and the spare plan are
+therefore the same in both grades. The via stacks of two cuts, the keep-out of 14.04 um at the dispatch FIFO
+pins, the hold margins of 6 and 5 ps, the global-route reserves and the routed port reference were the fast
+grade's own settings until the spare cells were added, and the standard grade has used them since.
 
 Budgets at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1083,21 +1107,21 @@ SLVT gate about 22 ps before the derate, 29 and 23 ps after it.
      -
      -
    * - kept for the ECO at base sign-off
-     - -15
-     - -15
+     - -40
+     - -40
      -
      -
    * - left for logic, wire and hold cells
-     - 265
-     - 417
+     - 240
+     - 392
      - 513
      - 628
 
-At the standard grade the loop kept 40 ps for the ECO, which took 10.4 ps of it (from +85.4 to +75.0 ps,
-Functional ECO run record). The fast grade keeps 15 ps. The walk loop's 265 ps hold about 11 SLVT levels of
-23 ps, where the standard grade's 359 ps held 12 LVT levels of 29 ps, so the loop runs in SLVT cells. The macro
-inputs must also meet the macros' 50 ps of hold at FF, and the hold cells in front of them count against the
-628 ps, up to about 125 ps for the slowest delay cell at SS.
+Both grades keep 40 ps on the walk loop and the chain loop for the ECO. The fast grade's plan kept 15 ps, which the
+change on spare cells exceeded on the first layouts with spares (Functional ECO). The walk loop's 240 ps hold about
+10 SLVT levels of 23 ps, where the standard grade's 359 ps held 12 LVT levels of 29 ps, so the loop runs in SLVT
+cells. The macro inputs must also meet the macros' 50 ps of hold at FF, and the hold cells in front of them count
+against the 628 ps, up to about 125 ps for the slowest delay cell at SS.
 
 The port budgets leave the following inside the block at 0.833 ns. The ready inputs that load a port register
 reach the enable of that register's clock gate, whose own clock arrives ahead of the mean arrival at the
@@ -1188,8 +1212,9 @@ has 5,196 SLVT cells of 93,683 (5.5%), against 2,930 of 92,160 (3.2%) at the sta
 Results
 ~~~~~~~
 
-The fast grade's routed base gave these worst paths at SS at sign-off (Fast grade run record). Each class met
-its budget, and the walk loop keeps more than the 15 ps planned for the ECO.
+The fast grade's routed base of release 1.1, which had no spare cells, gave these worst paths at SS at sign-off
+(Fast grade run record). Each class met its budget, and the walk loop kept more than the 40 ps that both grades
+now keep for the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -1220,6 +1245,351 @@ its budget, and the walk loop keeps more than the 15 ps planned for the ECO.
 No useful skew is used: the tree of the fast grade is built like the standard grade's, with the shared branches
 of the walk-loop banks.
 
+With the spare cells, the fast grade's detailed routing in run s9 started with 6 tracks of global-route overflow
+on 6 gcell edges at the odd dispatch FIFO's pin face (x 285.6 to 291.8 um, y 127.1 to 129.4 um), each edge with
+free tracks, and the router ended without violations. That overflow is open, while the standard grade's detailed
+routing started without overflow.
+
+Spare cells
+-----------
+
+The base layout of each grade carries spare cells, so that a late change can be made on the metal layers alone.
+Such a change keeps each cell, filler and decap of the base with its master and place, and alters only metal and
+via shapes. The spares stand in clusters of 26 LVT cells, which the flow places among the logic after global
+placement (``flow/spares.tcl``). Both grades have the same plan, and the figures of this section come from run
+s9 of both (Spare cells in both bases).
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+The contents follow from the all-layer ECO of release 1.1 (Functional ECO). Sign-off's frozen check of that ECO
+lists 49 added cells in the standard grade and 58 in the fast grade, fill and decap aside. In each grade 41 of
+them are logic cells, and the rest are tie cells, one for each tied pin, and hold buffers. They lie in the six
+walkers (a frame walker and a chain walker in each of three lanes), on the walk loop's end condition and on the
+early-end bit. No flop was added. A metal-only change cannot size a cell, so the spares have the masters that the
+ECO chose, drive strength included, and like those they are LVT.
+
+A cluster holds one walker's share of the larger grade's count of each kind, rounded up, so that the cluster
+nearest a walker can serve it alone. Spread over the six walkers, the fast grade's 17 ``AO32x1`` give a walker
+2.8, the standard grade's 8 ``AND3x1`` give it 1.3, and the fast grade's 7 ``AND4x1`` and 7 ``HB1xp67`` give it
+1.2 each. A cluster therefore holds 3 ``AO32x1`` and 2 each of ``AND3x1``, ``AND4x1`` and ``HB1xp67``. Every
+other kind of the ECO comes to less than one a walker and takes one cell. The remaining cells serve the repairs
+that a metal-only change may need, and the changes that a block of this kind sees late: a status bit, a gating
+term, a select fix, or a flop in a unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (``_ASAP7_75t_L``)
+     - In a cluster
+     - All-layer ECO, standard
+     - All-layer ECO, fast
+     - Use
+   * - ``AO32x1``
+     - 3
+     - 14
+     - 17
+     - the ECO's logic, its most used kind
+   * - ``AND3x1``
+     - 2
+     - 8
+     - 4
+     - the ECO's logic
+   * - ``AND4x1``
+     - 2
+     - 4
+     - 7
+     - the ECO's logic
+   * - ``AO21x1``
+     - 1
+     - 5
+     - 2
+     - the ECO's logic
+   * - ``OAI22x1``
+     - 1
+     - 3
+     - 3
+     - the ECO's logic
+   * - ``AO33x2``
+     - 1
+     - 2
+     - 0
+     - the ECO's logic
+   * - ``AO332x1``
+     - 1
+     - 0
+     - 1
+     - the ECO's logic
+   * - ``AND2x2``
+     - 1
+     - 2
+     - 2
+     - the ECO's logic
+   * - ``NOR2x1``
+     - 1
+     - 2
+     - 0
+     - the ECO's logic
+   * - ``NAND2x1``
+     - 1
+     - 0
+     - 0
+     - a gating term
+   * - ``OR2x2``
+     - 1
+     - 0
+     - 0
+     - a gating term
+   * - ``XOR2x1``
+     - 1
+     - 0
+     - 0
+     - a status or parity bit
+   * - ``AO22x1``
+     - 1
+     - 0
+     - 0
+     - a select fix (a 2:1 select with an ``INVx1``)
+   * - ``INVx1``
+     - 2
+     - 1
+     - 5
+     - the ECO's logic, and inversion in a change
+   * - ``BUFx2``
+     - 2
+     - 0
+     - 0
+     - buffering and slew in a change, and hold where no ``HB1xp67`` is left
+   * - ``HB1xp67``
+     - 2
+     - 2
+     - 7
+     - the delay cell of hold repair
+   * - ``SDFHx1``
+     - 1
+     - 0
+     - 0
+     - a late flop, as the scan flop that each register is mapped to
+   * - ``TIELOx1``
+     - 1
+     - 6
+     - 10
+     - the cluster's low net, which ties the spares' inputs and takes a change's ties to 0
+   * - ``TIEHIx1``
+     - 1
+     - 0
+     - 0
+     - the cluster's high net, for a change's ties to 1
+   * - total
+     - 26
+     - 49
+     - 58
+     -
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters stand on a grid of boxes over the whole core. The grid has a pitch of 20 um (``SPARE_BAND_PITCH``)
+in the two regions where the walkers stand, and of 40 um (``SPARE_PITCH``) elsewhere. The fine regions are the
+band between the macro rows, from 86.26 to 137.16 um, west of the first macro that reaches into it (the dispatch
+FIFOs, from x 253.48 um), and the west strip, west of every macro (to x 49.84 um), over the core's whole height.
+The frame walkers stand in the west strip and the chain walkers in the band. The band is found from the macros,
+as the global-route settings find it. Each region takes the whole number of columns and rows nearest its pitch,
+which gives the boxes below. The spare check reports the boxes of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Pitch (um)
+     - Columns x rows
+     - Box (um)
+     - Distance bound (um)
+   * - band, west of the dispatch FIFOs
+     - 20
+     - 13 x 3
+     - 19.33 x 16.97
+     - 44.3
+   * - west strip, south and north of the band
+     - 20
+     - 2 x 4 on each side
+     - 23.84 x 21.03 and 21.13
+     - 52.9 and 53.0
+   * - south and north of the band, east of the west strip
+     - 40
+     - 7 x 2 on each side
+     - 40.28 x 42.05 and 42.26
+     - 90.3 and 90.5
+   * - band, east of the dispatch FIFOs
+     - 40
+     - 2 x 1
+     - 39.15 x 50.90
+     - 98.0
+
+Each box that holds cells of a unit gets one cluster, placed at the unit cell nearest the box's centre. Only a
+cell that lies on a row at global placement, outside the floorplan's soft keep-outs (Macro rows) and at least
+6 um (``SPARE_MACRO_CLEARANCE``) from every macro, can anchor a cluster. Global placement leaves some cells over
+the macros and their halos, where no row lies, and the legaliser would carry a whole cluster from there tens of
+um away. The keep-outs, the channels between the macros and the channels' mouths are kept for wires, and first
+layouts with clusters at a mouth of the south row and in the east column's channel ended global routing with a
+track of overflow there. The clearance is more than half the widest channel (10.8 um, in the east column), so no
+cluster stands in a channel or at its mouth. The detailed placer then legalises the clusters with the rest of the
+logic.
+
+The fine grid of the band ends at the dispatch FIFOs. The floorplan keeps the dispatch logic in front of the FIFO
+pins sparse for the FIFOs' wires (Macro rows), and a layout of the fast grade with the band's pitch up to the FIFO
+face (run s3) ended global routing with 8 tracks of overflow there. East of the FIFOs' west edge the coarse grid
+therefore holds.
+
+Connections
+~~~~~~~~~~~
+
+Each signal input of a spare other than ``CLK``, ``SE`` and ``SI`` is on its cluster's low net, which the
+cluster's ``TIELOx1`` drives. No spare gate switches, and each draws only leakage. The cluster's ``TIEHIx1``
+drives the high net, which has no load in the base. The outputs of the spare gates are left open, so they load
+no net of the base.
+
+The spare flop is a sink of the built clock tree. Before the tree is built, its ``CLK`` pin is put on the port
+net of its clock, never behind a clock gate, so the tree builder makes it a sink on a leaf of that clock. Its
+``SE`` is on ``scan_en`` and its ``D`` on the low net. The chains are stitched after the spares are created and
+order all scan flops by location, so each spare flop is a link of the chain that passes it. In shift ``SE``
+selects ``SI`` and a spare flop shifts like any other link, and in capture it takes 0. A change that uses a spare
+flop connects its ``D`` and adds loads to the net of ``QN``, which keeps the next link's scan input. Its clock
+leaf and its chain link stay, so neither the tree nor the chain order changes.
+
+A cluster's flop takes the clock of the nearest function flop. A clock that gets fewer than two spare flops that
+way takes the flops of the clusters nearest the middle of its registers until it has two. Only ``reg_clk``, whose registers
+are few, needs that rule. In each grade 61 spare flops are on ``clk`` and 2 on ``reg_clk``, and the two join
+chain 31 with the other ``reg_clk`` flops.
+
+Names
+~~~~~
+
+Each spare instance's name begins with ``spare_``, and the spare check fails on any other cell so named. Cluster
+``NNN`` holds ``spare_NNN_<kind>_<k>``, ``spare_NNN_tielo`` and ``spare_NNN_tiehi``, and its tie nets are
+``spare_NNN_low`` and ``spare_NNN_high``. Any report can separate the spares by this prefix. The spare check and
+the cost report count them by it, the ECO stage finds free spares by it, and the cone comparison of a change leaves
+``spare_`` registers out of those that the change removes. A spare keeps its name when a change uses it, and the
+ECO stage lists each spare that it used, with the cell of the patch that it stands for, in ``spare_use.tsv``.
+
+Protection in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare and its cluster's tie nets are ``dont_touch`` from their creation to the end of the flow, so no
+repair sizes, buffers or removes them. The spare flops take the attribute once the chains are stitched. They are
+freed while the clock tree is built, because the tree builder stops on a ``dont_touch`` sink, and take it again
+after the tree (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``).
+
+The spare check (``scripts/check_spares.py``, ``make spares-check``) holds the plan on the placed and on the final
+layout, in CI and in ``make signoff``. It fails where a cluster's count of a kind differs from the table above, so
+a resized or removed spare fails. It also checks the clusters of each region against the grid, the distance bounds,
+the ties and the open outputs, and the clock, ``SE``, ``D`` and chain link of each spare flop. A cell is at most
+its box's width plus height from the cluster in the same box, and the legaliser moves a cluster's cells up to
+about 8 um, so the check bounds each function cell's distance to the nearest spare of each kind by its box's width
+plus height plus 8 um (the table above).
+
+The walk loop needs a closer bound. A gate of the loop that a change moves onto a spare adds the wire out to the
+spare and back, at 0.63 ps/um with the derate, and an LVT spare in place of an SLVT gate adds about 6 ps (Speed
+grades). Within the 40 ps that the base keeps on the loop, a spare may therefore stand at most
+(40 - 6) / (2 x 0.63) = 27 um from the walker cell that it joins. The check holds every walker cell on the fine
+grid to 27 um from a spare of each logic kind. Walker cells on the coarse grid stand in the macro rows' channels,
+where no cluster may stand, and the check reports their distance without bounding it. In run s9 the largest was
+37.2 um in the standard grade, which would cost about 53 ps, more than the 40 ps kept, so a change on such a cell
+can miss setup and stop the ECO stage.
+
+``make spares-check-bad`` gives the check a placed layout with one spare removed, one resized, one input taken off
+its tie and one flop clocked behind a clock gate, and passes only if each of those items fails.
+
+Cost
+~~~~
+
+The cost of the spares in the final databases of run s9 (``make spare-report`` and the spare check) is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - clusters
+     - 63
+     - 63
+   * - spare cells, ties included
+     - 1,638
+     - 1,638
+   * - area of the spares
+     - 171.8 um2, 0.24% of the core
+     - 171.8 um2, 0.24% of the core
+   * - utilization of the core by cells and macros, final layout, taps and fill aside
+     - 65.82% with the spares, 65.58% without
+     - 66.20% with the spares, 65.96% without
+   * - utilization at placement, taps included (spare check)
+     - 65.39% with the spares, 65.15% without
+     - 65.64% with the spares, 65.40% without
+   * - leakage of the spares
+     - 1.44 uW at TT, 14.5 uW at SS
+     - 1.44 uW at TT, 14.5 uW at SS
+   * - clock and internal power of the 63 spare flops at TT
+     - 115.6 uW at 1.05 GHz
+     - 130.4 uW at 1.2 GHz
+   * - largest distance from a function cell to the nearest spare of a kind, fine and coarse grid
+     - 23.9 um and 77.2 um
+     - 24.1 um and 77.3 um
+   * - largest distance from a walker cell on the fine grid to the nearest spare of a logic kind
+     - 23.1 um
+     - 22.9 um
+
+The spare flops hang below no clock gate, so their clocks toggle in each cycle and they take most of the spares'
+power, which stays well under 0.1% of the block's. On the standard base of run s2, with the first plan's clusters of 22
+cells, sign-off's logic and layout checks passed with the spares present.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change is made by the ECO stage (``flow/eco_metal.tcl`` with ``flow/eco_spares.tcl``) on the
+base's routed database, ``6_final.odb``. The patch is found as for the all-layer ECO (``scripts/eco_cones.py``).
+The cones of the changed netlist and of the base are compared by simulation, a pin whose register the change no
+longer reads is tied, a net whose function changes takes a new driver, and each endpoint left takes a copy of
+its cone. The stage works by these rules:
+
+- Patch cells on nets of the walk loop are mapped first, so that the spares nearest the loop serve it.
+- Each new cell takes the nearest free spare of its master, measured to the middle of the base cells on its
+  nets. A cell with only new nets follows its new neighbours.
+- A new flop takes only a spare flop whose clock pin reaches the same clock port as its register's sinks,
+  through buffers and inverters alone.
+- A tie goes to the low or high net of the nearest cluster.
+- A base cell that drives nothing after the change stays in place, with each pin disconnected and its inputs on
+  the nearest low net.
+- The wires of the changed nets are removed, and global and detailed routing route those nets again
+  incrementally.
+- Hold is repaired only at ends in the fan-out of the changed nets. Each such end below the margin of 6 ps at FF
+  (``HOLD_SLACK_MARGIN``) takes the nearest free ``HB1xp67`` spare, or a ``BUFx2`` where none is left, in front
+  of its pin, in up to three rounds. No macro pin takes a hold cell, so none lands on a bank pin of the walk
+  loop, whose setup it would cost. A miss left after the rounds is reported.
+- Setup is not repaired in the stage, and a setup miss stops it.
+
+After routing, the stage checks that each cell of the base has kept its master, place and orientation, and stops
+otherwise. The base's final report and GDS merge then write the results. Sign-off's frozen check compares the
+final layout with the base's routed DEF. It keeps the ports, pins, pin order, outline and clock tree, and the base
+layers, which hold the same cells in the same places, fill included. The ECO's goal ``eco_base_cells_changed``
+allows 0 cells added, moved, resized and removed, beside the specification's limit of 400 cells added or moved.
+
+Limits
+~~~~~~
+
+These limits of the plan remain:
+
+- A patch cell whose master no cluster holds, or of which no free spare is left, stops the stage with the master
+  named, before any net of the base is rewired. The patch comes from a new synthesis, which can choose such a
+  master, and synthesis of the patch onto the spare kinds alone is not built. The ECO of this design uses only
+  kinds that the clusters hold.
+- A change with a flop needs a register map with polarity for its equivalence proof, because a used spare flop
+  keeps its ``spare_`` name and holds the register on its ``QN``. That map is open, since this ECO adds no flop.
+  The clock match finds no port behind a clock gate, and the stage then takes the nearest spare flop of either
+  clock. A register of a gated group also needs its enable as logic in front of ``D``, because the spare flops
+  stand on ungated leaves.
+
 Functional ECO
 --------------
 
@@ -1238,19 +1608,25 @@ chained request that the chain walker of the same lane walks to its end (review 
 sets it is the request's last descriptor, and dispatch writes the bit into the tracking entry once, where it
 stays until the reply. At the first trial synthesis the patched RTL gave 78,719 cells against the base's 78,723
 and the same 18,225 registers; synthesis optimizes the whole netlist again, so that difference is noise of a
-few hundred cells a unit. On the signed-off base the ECO stage adds 49 cells and removes 21, and moves none,
-within the 400 that may be added or moved (Functional ECO run record).
+few hundred cells a unit.
+
+The ECO revision of each grade is made on metal layers only, on the spare cells of that grade's base (Spare
+cells). Each cell, filler and decap of the base keeps its master and place, the patch lands on spares, and the
+gates that it replaces stay in place, disconnected. No cell is added, moved, resized or removed, against the
+specification's limit of 400 cells added or moved.
 
 The base design prepares the change in three ways:
 
 - Each walker's descriptor entry carries an early-end bit, tied low in the base. Dispatch passes it with the
   request's last descriptor into bit 49 of the tracking entry, and the reply engine copies that bit into the
   reply. The registers on that path are kept by name through synthesis, so the ECO only drives the bits.
-- The walk loop keeps 40 ps of slack at base sign-off in the standard grade, and 15 ps in the fast grade
-  (Speed grades). The change adds one load to the end-of-list net and removes one gate from the end
-  condition, and it took 10.4 ps of the loop's slack in the standard grade.
-- Placement room beside each walker was planned. The change adds no flop, and its 49 cells found room without
-  moving any cell.
+- The walk loop keeps 40 ps of slack at base sign-off in both grades (Speed grades), and the route check of each
+  base fails below it. The change adds one load to the end-of-list net and removes one gate from the end
+  condition. The all-layer ECO, whose cells stood beside the logic, took 10.4 ps of the loop's slack in the
+  standard grade. On the first layouts with spares the change took 22.1 ps in the standard grade and 21.1 ps in
+  the fast grade, which then kept only 15 ps, so both grades now keep 40 ps.
+- The base carries spare clusters over the whole core, on the fine grid in the band and the west strip where the
+  walkers stand (Spare cells), so the patch finds spares of each master that it needs near each walker.
 
 Because a segment read is issued only when the walk reaches the chain element that names it, an ECO walk that
 ends early has no segment read outstanding. The rule that frees a half only once its walk has ended and its
@@ -1259,10 +1635,67 @@ only while its walk waits for that read. A segment fault always finds its walk w
 so the chain walker has no rule that discards the fault of a walk that has ended.
 
 Frozen for the ECO are the macro placement, the clock tree and the pin positions. At most 400 cells may be added
-or moved, and each new flop joins the clock leaf of its lane's walker and the scan chain that passes it. The ECO
-is a script on the base's routed database. Its RTL and test changes are a patch that the build applies to a copy,
-so that the base's RTL and scripts stay as they are. The ECO netlist is proved equivalent to the changed RTL, and
-the ECO has its own sign-off configuration with the same limits, a table of frozen items and its own figures.
+or moved, and each new flop joins an existing clock leaf and scan chain. The metal-only revision holds more than
+that, since the base layers stay as they are. A flop that a change needs is a spare flop, which is already a sink
+on a leaf of the clock tree and a link of a scan chain. The ECO is a script on the base's routed database. Its
+RTL and test changes are a patch that the build applies to a copy, so that the base's RTL and scripts stay as
+they are. The ECO netlist is proved equivalent to the changed RTL, and the ECO has its own sign-off configuration
+with the same limits, a table of frozen items that includes the base layers, and its own figures.
+
+The ECO stage gave these figures in run s9 (Spare cells in both bases). The slacks come from the route check of
+the base and from the stage's own timing after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - patch cells, of them on walk-loop nets
+     - 41, 5
+     - 41, 6
+   * - spares used, of them for hold
+     - 41, 0
+     - 41, 0
+   * - base cells left disconnected
+     - 18
+     - 21
+   * - pins tied to a cluster's low or high net
+     - 6
+     - 12
+   * - nets routed again by the stage
+     - 182
+     - 177
+   * - nets whose wiring differs from the base's, of them new
+     - 225, 31
+     - 211, 31
+   * - router violations, base and ECO
+     - 0, 0
+     - 0, 0
+   * - walk loop at SS, base and ECO (ps)
+     - +111.5 and +98.2
+     - +42.2 and +36.9
+   * - walk-loop slack taken by the change (ps)
+     - 13.3
+     - 5.3
+   * - worst setup slack at SS, base and ECO (ps)
+     - +77.8 and +74.1
+     - +28.6 and +9.9
+   * - worst hold slack of the base at FF and SS (ps)
+     - +6.1 and +13.3
+     - +6.1 and +10.7
+
+The changed wiring lies on M1 to M7 and the vias V1 to V6 between them, and M8 and M9 are as in the base (``make
+eco-layers``). More nets differ than the stage routed again, because the detailed router also moves some wires of
+neighbouring nets and the outputs of the disconnected cells lose their wires. Sign-off has not been run on the
+layouts of run s9. On the standard layouts of run s2, sign-off's frozen check held all six items (ports, pins, pin
+order, outline, clock tree and base layers) with 0 changes, and counted 0 cells added, removed, resized and moved
+and 218 nets rerouted. Equivalence, the RTL check, structure and crossings passed there with the spares present.
+
+The all-layer ECO of earlier releases placed new cells on the base without spares, 49 in the standard grade and 58
+in the fast grade, and removed 21 in each (Sign-off of both grades from a clean checkout). It remains buildable at
+release 1.1's commit (a4b130f), with ``make eco-layout`` and ``make eco-layout GRADE=fast`` in a checkout of that
+commit.
 
 Verification
 ------------
