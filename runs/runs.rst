@@ -6,6 +6,10 @@ constraints of the flow mode, taken at the last stage named except for the layou
 slacks are those at global routing. Overflow is the global router's before its repair, in tracks. DRC counts
 the router's violations. A record of each run that decided something stands beside this file.
 
+Runs s1 to s9 put spare clusters into both grades' bases on the RTL of release 1.1 and redid the ECO on metal
+layers only. Their slacks are at global route, or the route check's where the layout was routed, and their
+overflow is the global router's when detailed routing started.
+
 Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
 started, after repair, and their slacks are sign-off's where a sign-off run judged the layout (f1, f8), the route
 check's where the layout was routed, and those at global route where marked.
@@ -849,3 +853,113 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - 92,689 placed
      - release.rst
+   * - s1
+     - a4b130f
+     - 3
+     - global route: clusters at any cell, band pitch over the whole width; standard / fast
+     - +21.4 / +34.1
+     - 0 / 0
+     - +2.4 / -4.1
+     - 1 / 0
+     - not run
+     - not counted
+     - spares.rst
+   * - s2
+     - a4b130f
+     - 3
+     - to GDS and the metal-only ECO: clusters on unit cells; route check of the standard ECO, sign-off logic and layout groups
+     - +63.2 (std ECO)
+     - 0
+     - +6.0
+     - 0 / not read
+     - 0
+     - 76 / 78 clusters
+     - spares.rst
+   * - s3
+     - a4b130f
+     - 3
+     - global route, fast only: anchors on rows
+     - not read
+     - not read
+     - not read
+     - 8
+     - not run
+     - 61 clusters
+     - spares.rst
+   * - s4
+     - a4b130f
+     - 3
+     - global route: band ends at the dispatch FIFOs; standard / fast
+     - +46.6 / +19.5
+     - 0 / 0
+     - +0.8 / -2.5
+     - 0 / 6
+     - not run
+     - 57 clusters
+     - spares.rst
+   * - s5
+     - a4b130f
+     - 3
+     - global route, standard: soft keep-outs kept free
+     - +52.0
+     - 0
+     - +2.6
+     - 1
+     - not run
+     - 57 clusters
+     - spares.rst
+   * - s6
+     - a4b130f
+     - 3
+     - global route: 4 um from every macro; standard / fast
+     - +29.5 / +17.9
+     - 0 / 0
+     - -0.1 / -2.9
+     - 0 / 1
+     - not run
+     - 57 clusters
+     - spares.rst
+   * - s7
+     - a4b130f
+     - 3
+     - global route: review fixes (26-cell clusters, west strip fine, 40 ps loop margin); standard / fast
+     - +63.7 / +9.4
+     - 0 / 0
+     - +2.0 / +0.6
+     - 0 / 1
+     - not run
+     - 64 / 65 clusters
+     - spares.rst
+   * - s8
+     - a4b130f
+     - 3
+     - to GDS and the metal-only ECO: 6 um from every macro; route check, standard / fast
+     - +101.6 / +36.6
+     - 0 / 0
+     - +6.0 / +6.1
+     - 0 / 1
+     - 0 / 0
+     - 63 clusters
+     - spares.rst
+   * - s9 standard
+     - 7e69974
+     - 3
+     - to GDS and the metal-only ECO: two spare flops a clock at least; route check of base and ECO
+     - +77.8 / +74.1 (ECO)
+     - 0
+     - +6.1 / +6.1
+     - 0
+     - 0
+     - 93,960 core cells, 1,638 of them spares
+     - spares.rst
+   * - s9 fast
+     - 7e69974
+     - 3
+     - to GDS and the metal-only ECO, as s9 standard
+     - +28.6 / +9.9 (ECO)
+     - 0
+     - +6.1 / +6.1
+     - 6 (all edges with free tracks)
+     - 0
+     - 95,095 core cells, 1,638 of them spares
+     - spares.rst

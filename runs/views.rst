@@ -87,3 +87,22 @@ record), and compared them:
 The largest difference of any figure is 0.67 ps in both revisions (early clock to output of ``reg_`` at SS).
 The models' ``minimum_period`` of ``clk`` is 779.1, 647.1 and 585.6 ps at SS, TT and FF in the base. The bad
 input of the comparison was not run again on this grade, since it does not depend on the grade.
+
+Run v4: both grades with spares
+-------------------------------
+
+Commit 7e69974, with the views' make rules unchanged: ``make views-all`` and ``make views-all GRADE=fast``
+wrote the views of all four layouts of run s9 (Spare cells run record) in the project's build folder, whose
+``6_final.def`` files are identical to those that ``make signoff`` rebuilt from a clean checkout of the same
+commit, and compared them:
+
+.. code-block:: text
+
+   VIEWS PASS: 408 figures within 2 ps      (standard base)
+   VIEWS PASS: 408 figures within 2 ps      (standard ECO revision, metal-only)
+   VIEWS PASS: 408 figures within 2 ps      (fast base)
+   VIEWS PASS: 408 figures within 2 ps      (fast ECO revision, metal-only)
+
+In each grade the ECO revision's LEF is byte for byte its base's, so the abstract does not change with the
+metal-only revision; its timing views, netlist, SPEF and GDS do (Plinth-MQE integration notes, Spare cells and
+the metal-only revision). The bad input of the comparison was not run again.

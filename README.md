@@ -10,17 +10,21 @@ pins and supply pins.
 
 ![Layout of the base revision](runs/layout.png)
 
-The routed base layout of the standard grade, from the clean build of `make signoff` at b5bbc34 and unchanged
-since (runs/closure.rst), with the standard cells coloured by unit and the macros outlined. The frame pool and
-lane 0's chain buffer stand in the north row, tracking, queues and the chain buffers of lanes 1 and 2 in the
-south row, the reply frame buffer and dispatch FIFO in the east column, and the walkers in the band between the
-rows and in the west strip. The ECO revision is the same layout with 49 cells added and 21 removed, none moved.
-The fast grade has the same macro rows and pins, and its own placement, tree and routing (runs/layout_fast.png).
+The routed base layout of the standard grade from run s9, which `make signoff` rebuilds unchanged
+(runs/spares.rst), with the standard cells coloured by unit, the macros outlined and the 63 spare clusters
+framed in black. The frame pool and lane 0's chain buffer stand in the north row, tracking, queues and the
+chain buffers of lanes 1 and 2 in the south row, the reply frame buffer and dispatch FIFO in the east column,
+and the walkers in the band between the rows and in the west strip, where the clusters stand on a 20 um grid.
+The fast grade has the same macro rows, pins and spare plan, and its own placement, tree and routing
+(runs/layout_fast.png).
 
 Two revisions ship in each grade. The base follows a chain element after an end-of-list flag; the ECO revision
 ends the walk there and reports it in the early-end bit of the completion status (Plinth-MQE specification,
-Functional ECO). The ECO is a patch in eco/ and a scripted stage on the routed database of its own grade's base.
-The fast grade's timing plan is in the specification (Speed grades) and its closure in runs/fast_grade.rst.
+Functional ECO). The base carries 1,638 spare cells in 63 clusters (Plinth-MQE specification, Spare cells),
+and the ECO revision is a metal-only change on them: a scripted stage on the routed database of its own
+grade's base rewires 41 spares and leaves every base cell, filler and decap in its place, so only metal and
+via masks change. The all-layer ECO of releases 1.0 and 1.1 remains buildable at their commits. The fast
+grade's timing plan is in the specification (Speed grades) and its closure in runs/fast_grade.rst.
 
 **Release 1.0 is commit c1126ad** (tag `release-1.0`), the standard grade. There `signoff run --release` gave
 `SIGNOFF PASS mqe: 29 passed` and `SIGNOFF PASS mqe_eco: 30 passed` (antenna, rebuilt, levels and faults not
@@ -100,17 +104,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 CI runs the checks of the sources and the fast grade's bench, then the flows of both grades side by side through
-detailed routing, each with its route check, scan shift, equivalence and early sign-off, and the standard
-grade's ECO stage and its checks. A dry run in a clean clone took 40 minutes on a machine shared with two
-sign-off runs. To stay near half an hour it leaves out the fast grade's ECO stage, the bad inputs of the own
-checks in the fast grade (they do not depend on the grade) and the whole sign-off runs, which `make signoff`
-does.
+detailed routing, each with its route check, spare check, scan shift, equivalence and early sign-off, and the
+standard grade's metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift,
+bench). To stay near half an hour it leaves out the fast grade's ECO stage, the bad inputs of the own checks in
+the fast grade (they do not depend on the grade), the spare report, the hand-off views and the whole sign-off
+runs, which `make signoff` does.
 
 `make signoff` rebuilds both revisions of both grades from a clean build and runs the four sign-offs and every
-own check (`make signoff-grade GRADE=standard` or `GRADE=fast` does one grade, about two hours
-each). `GRADE=fast` selects the fast grade for every target below and builds it in `build/fast/`. Other
+own check, the two grades side by side, in about two hours and a half (`make signoff-grade GRADE=standard` or
+`GRADE=fast` does one grade). Two sign-off runs at once take most of the machine's 47 GB, so nothing else
+heavy should run beside it. `GRADE=fast` selects the fast grade for every target below and builds it in `build/fast/`. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco-layout`
-(the ECO on the routed base), `make views-all` (hand-off views of both revisions), `make traces` (port traces of
+(the metal-only ECO on the routed base), `make spares-check` and `make spare-report` (the spare plan's check
+and cost), `make eco-layers` (the layers that the ECO changed), `make views-all` (hand-off views of both revisions), `make traces` (port traces of
 both revisions, RTL and netlist), `make picture`, the own checks `make xcheck`, `make scan-check`,
 `make equiv-check`, `make eco-equiv`, `make trace-compare TRACE_BASE=REV`, and `make cases` to regenerate the
 testbench's case files from the model (`make eco-cases` for the ECO's). `build/` should be a link to a folder
