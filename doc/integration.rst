@@ -573,7 +573,7 @@ GDS must be timed with them, not with the base's.
 
 A metal-only revision needs new masks only for the block's metal and via layers, at most M1 to M7 and the vias
 between them. Every layer below M1, and M8, M9 and the vias V7 and V8, are those of the base. In run s9 the ECO
-changed the wiring of 225 nets in the standard grade and 211 in the fast grade, on M1 to M7 and the vias V1 to
+changed the wiring of 207 nets in the standard grade and 211 in the fast grade, on M1 to M7 and the vias V1 to
 V6.
 
 The power grid and the supply pins are unchanged. In run s9 the spares of either grade leak 1.44 uW at TT and

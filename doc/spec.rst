@@ -1667,7 +1667,7 @@ the base and from the stage's own timing after the change.
      - 182
      - 177
    * - nets whose wiring differs from the base's, of them new
-     - 225, 31
+     - 207, 31
      - 211, 31
    * - router violations, base and ECO
      - 0, 0

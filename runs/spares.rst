@@ -151,7 +151,7 @@ Run s9, routed and after the ECO (route check, stage log and spare check):
      - 23.1
      - 22.9
 
-The ECO's wiring differs from the base's on 225 nets in the standard grade and 211 in the fast, on M1 to M7
+The ECO's wiring differs from the base's on 207 nets in the standard grade and 211 in the fast, on M1 to M7
 and the vias between them; M8 and M9 are unchanged (``make eco-layers``). Of the changed nets, 31 are new in
 each grade, the rest rerouted or removed with the disconnected cells' outputs.
 
