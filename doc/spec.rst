@@ -1687,10 +1687,12 @@ the base and from the stage's own timing after the change.
 
 The changed wiring lies on M1 to M7 and the vias V1 to V6 between them, and M8 and M9 are as in the base (``make
 eco-layers``). More nets differ than the stage routed again, because the detailed router also moves some wires of
-neighbouring nets and the outputs of the disconnected cells lose their wires. Sign-off has not been run on the
-layouts of run s9. On the standard layouts of run s2, sign-off's frozen check held all six items (ports, pins, pin
-order, outline, clock tree and base layers) with 0 changes, and counted 0 cells added, removed, resized and moved
-and 218 nets rerouted. Equivalence, the RTL check, structure and crossings passed there with the spares present.
+neighbouring nets and the outputs of the disconnected cells lose their wires. The run of ``make signoff`` at
+7e69974 rebuilt the layouts of run s9 and signed off all four (Sign-off of both grades with spares). In both ECO
+revisions sign-off's frozen check held all six items (ports, pins, pin order, outline, clock tree and base
+layers) with 0 changes, and counted 0 cells added, removed, resized and moved, and 207 and 211 nets rerouted.
+Setup at SS was +76.1 ps in the standard ECO revision and +14.9 ps in the fast one, and hold at FF +4.3 and
++5.1 ps.
 
 The all-layer ECO of earlier releases placed new cells on the base without spares, 49 in the standard grade and 58
 in the fast grade, and removed 21 in each (Sign-off of both grades from a clean checkout). It remains buildable at

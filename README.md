@@ -41,32 +41,32 @@ for `mqe` (29 passed), `mqe_eco` (30), `mqe_fast` (29) and `mqe_fast_eco` (30), 
 
 ## Targets and results
 
-Every figure comes from `make signoff-grade` of each grade, the two targets that `make signoff` runs in turn,
-run side by side in clean checkouts of 4f6a70f (runs/signoff_grades.rst): "sign-off" is its sign-off run of
-that grade and revision, "bench" the run of the sign-off bench named, "floorplan check", "route check" and
-"final cell report" its own checks and reports of the layout (the cell report counts only the cells of
-the core type). The standard grade's layouts are those of release 1.0, rebuilt unchanged.
+Every figure comes from the run of `make signoff` in a clean checkout of 7e69974, which rebuilt both grades'
+layouts of run s9 (runs/signoff_spares.rst): "sign-off" is its sign-off run of that grade and revision,
+"bench" the run of the sign-off bench named, "floorplan check", "spare check", "route check" and "final cell
+report" its own checks and reports of the layout. The standard base's sign-off run was repeated on the same
+layouts after the machine's memory limit ended the first (runs/signoff_spares.rst).
 
 | Target | Specification | Standard base | Standard ECO | Fast base | Fast ECO | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns standard, 0.833 ns fast, setup slack >= 0 | +78.4 ps | +77.0 ps | +55.2 ps | +33.6 ps | sign-off |
-| Hold at SS, TT and FF | >= 0 | +13.2, +8.8, +2.6 ps | +13.3, +8.8, +2.7 ps | +11.4, +8.0, +5.2 ps | +11.8, +8.0, +5.2 ps | sign-off |
-| Scan shift mode | 10 ns, setup and hold >= 0 | +254.3 ps setup at SS, +2.6 ps hold at FF | +254.2 ps setup at SS, +2.7 ps hold at FF | +228.3 ps setup at SS, +5.2 ps hold at FF | +228.3 ps setup at SS, +5.2 ps hold at FF | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns standard, 0.833 ns fast, setup slack >= 0 | +77.4 ps | +76.1 ps | +32.6 ps | +14.9 ps | sign-off |
+| Hold at SS, TT and FF | >= 0 | +13.1, +8.6, +4.3 ps | +11.8, +8.7, +4.3 ps | +11.9, +8.1, +5.0 ps | +11.8, +8.1, +5.1 ps | sign-off |
+| Scan shift mode | 10 ns, setup and hold >= 0 | +265.9 ps setup at SS, +4.3 ps hold at FF | +266.0 ps, +4.3 ps | +237.9 ps, +5.0 ps | +238.7 ps, +5.1 ps | sign-off |
 | Register clock | 4.0 ns, asynchronous | timed in every mode and corner, crossings pass | as base | as standard | as standard | sign-off |
-| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port skew 8.8 ps | met, port skew 8.8 ps | met, port skew 10.8 ps | met, port skew 10.8 ps | sign-off |
+| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port skew 8.7 ps | met, port skew 8.7 ps | met, port skew 11.4 ps | met, port skew 11.4 ps | sign-off |
 | Unchained interval | at most 4.0 cycles | 4.0 | 4.0 | 4.0 | 4.0 | bench +test=workload |
 | Chained interval | at most 1,280 / (4 x 3) = 106.7 cycles | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | bench +test=chained |
 | West-to-east latency | at most 8 cycles | 7 | 7 | 7 | 7 | bench +test=latency |
 | Outline | 3:2, long axis east-west, fixed at RTL freeze | die 334.04 x 224.14 um, 74,872 um2, 1.490:1 | unchanged (frozen) | as standard | unchanged (frozen) | sign-off |
-| Utilization | 62% at the start | 62.1% at the floorplan, 65.8% routed | 65.8% routed | 62.1% at the floorplan, 66.1% routed | 66.1% routed | floorplan check, sign-off |
-| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | met, 0 router violations, 0 DRC markers judged | met, 0 router violations, 0 DRC markers judged | met, 0 router violations, 0 DRC markers judged | sign-off |
-| SLVT share of cells | at most 25% | 3.2% (2,930 of 92,160) | 3.2% (2,929 of 92,182) | 5.5% (5,196 of 93,683) | 5.5% (5,191 of 93,710) | final cell report |
-| Static IR drop | at most 3% per rail | 1.31% (9.1 mV) | 1.31% (9.1 mV) | 1.69% (11.8 mV) | 1.69% (11.8 mV) | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 31.2 ps | 31.2 ps | 24.0 ps | 24.0 ps | sign-off |
-| Placed cells | about 80,000 | 92,661 at 3 lanes | 92,689 | 94,184 at 3 lanes | 94,221 | sign-off |
-| Power, sustained workload | reported | 184.3 mW at 1.05 GHz | 184.3 mW | 201.1 mW at 1.2 GHz | 201.1 mW | sign-off |
-| Walk loop margin for the ECO | +40 ps standard, +15 ps fast, at base sign-off | +85.4 ps | +75.0 ps (>= 0) | +66.6 ps | +54.3 ps (>= 0) | route check |
-| ECO cells added or moved | at most 400 | | 49 added, 0 moved (21 removed) | | 58 added, 0 moved (21 removed) | ECO sign-off |
+| Utilization | 62% at the start | 62.1% at the floorplan, 66.0% routed, of which the spares take 0.24 points | 66.0% routed | 62.2% at the floorplan, 66.4% routed, of which the spares take 0.24 points | 66.4% routed | floorplan check, sign-off, spare report |
+| Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | met, the ECO changes M1 to M7 and their vias only | met, 0 router violations, 0 DRC markers judged | met, the ECO changes M1 to M7 and their vias only | sign-off, ECO layers report |
+| SLVT share of cells | at most 25% | 3.1% (2,921 of 93,960) | 3.1% (same cells) | 8.4% (7,963 of 95,095) | 8.4% (same cells) | final cell report |
+| Static IR drop | at most 3% per rail | 1.55% (10.9 mV) | 1.55% | 1.69% (11.8 mV) | 1.69% | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 24.1 ps | 24.1 ps | 24.1 ps | 24.1 ps | sign-off |
+| Placed cells | about 80,000 | 92,949 function cells and 1,638 spares at 3 lanes | the same cells | 94,084 function cells and 1,638 spares | the same cells | sign-off, spare check |
+| Power, sustained workload | reported | 184.8 mW at 1.05 GHz | 184.8 mW | 201.7 mW at 1.2 GHz | 201.7 mW | sign-off |
+| Walk loop margin for the ECO | +40 ps at base sign-off in both grades | +111.5 ps | +98.2 ps (>= 0) | +42.2 ps | +36.9 ps (>= 0) | route check |
+| ECO cells added or moved | at most 400 | | 0 added, 0 moved, 0 resized, 0 removed; 41 spares used, 207 nets rerouted | | 0, 0, 0, 0; 41 spares used, 211 nets rerouted | ECO sign-off (frozen with base layers) |
 
 Mixed traffic has no target: with every third request chained, the bench measures 35.00 cycles a request
 (`+test=interleaved`). Slack, power and IR drop rest on typical-only SRAM views with a 10% derate and on the
@@ -79,16 +79,25 @@ specification, Speed grades).
 Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes, the testbench with all
 twelve runs passing, coverage (99.8% of lines, 99.1% of branches) and mutants (30 of 30 and 20 of 20), the
 frame-read spacing at the port, the review findings V6, V10 and R3, constraints for the functional, shift and
-flow modes of both grades, the fixed outline, both revisions of both grades to GDS with SIGNOFF PASS, the scan
-shift, four-state, equivalence and port-trace checks of all four layouts, the fast grade's timing plan and its
-review (G1 to G9), zero global-route overflow when the fast grade's detailed routing starts, the hand-off views
-of both grades (`make views-all`, `make views-all GRADE=fast`), and releases 1.0 and 1.1.
+flow modes of both grades, the fixed outline, the spare-cell plan in both grades' bases and its review (P1 to
+P13), both bases and both metal-only ECO revisions to GDS with SIGNOFF PASS, the frozen base layers of both ECO
+revisions (0 cells added, moved, resized or removed), the spare, scan shift, four-state, equivalence and
+port-trace checks of all four layouts, zero global-route overflow when the standard grade's detailed routing
+starts, the hand-off views of both revisions of both grades (runs/views.rst, run v4), and releases 1.0, 1.1
+and 1.2.
 
 Open:
 
-- the standard grade keeps what release 1.0 left open, since its layout is frozen as released: its detailed
-  routing started with 5 tracks of global-route overflow, all within free tracks, and its hold margin at FF is
-  thin (+2.6 ps base, +2.7 ps ECO) (runs/closure.rst),
+- hold at FF in the standard grade is +4.3 ps at sign-off, below the +5.2 ps that its rebuilt base was to
+  reach; the repair on the routed database still sets its port delays with both corners loaded
+  (runs/signoff_spares.rst),
+- the fast grade's detailed routing starts with 6 tracks of global-route overflow at the odd dispatch FIFO's
+  pin face, every edge with free tracks, where release 1.1's fast base had none (runs/spares.rst),
+- `make signoff` at 7e69974 exited with status 2 because the machine's memory limit ended the standard base's
+  first sign-off run; that run was repeated on the same layouts and passed (runs/signoff_spares.rst),
+- walker cells in the macro rows' channels stand up to 37.2 um from a spare, beyond the 27 um that the spare
+  check holds elsewhere; a change that needs a flop has no register map for its equivalence proof yet, and a
+  gated register cannot take a spare flop without its enable as logic (Plinth-MQE design review, P2, P6, P7),
 - no flat timing of a chip around the block was run (doc/integration.rst),
 - the DRC deck of the sign-off ran on a sample of the die's windows, and the kit has no LVS deck, so the GDS's
   wiring was traced to the cell pins without device extraction (runs/release.rst),
