@@ -1498,7 +1498,8 @@ where no cluster may stand, and the check reports their distance without boundin
 can miss setup and stop the ECO stage.
 
 ``make spares-check-bad`` gives the check a placed layout with one spare removed, one resized, one input taken off
-its tie and one flop clocked behind a clock gate, and passes only if each of those items fails.
+its tie, one flop clocked behind a clock gate, every spare of one kind removed and one cluster moved 30 um off
+its anchor, and passes only if the kinds, regions, both distance, ties and flops items fail.
 
 Cost
 ~~~~
