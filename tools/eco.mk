@@ -95,7 +95,8 @@ eco-scan-check:
 	$(MAKE) --no-print-directory scan-check CHECKS=$(ECO_CHECKS) CHECK_THREADS=$(ECO_THREADS) \
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.tsv
 
-# timing on extracted parasitics, unrouted nets and router violations of the ECO, as ci-route reports the base
+# timing on extracted parasitics, unrouted nets and router violations of the ECO, as ci-route reports the base,
+# and the spares that the ECO used and left in each region
 eco-route-report:
 	mkdir -p $(ECO_CHECKS)/route
 	rm -f $(ECO_CHECKS)/route/route_summary* $(ECO_CHECKS)/route/mqe.spef
@@ -107,3 +108,4 @@ eco-route-report:
 	done
 	python3 flow/route_check.py --summary $(addprefix $(ECO_CHECKS)/route/route_summary_,typical.txt slow.txt fast.txt) \
 	  --drc $(ECO_REPORTS)/6_0_eco_drc.rpt --pending signoff/pending
+	cat $(ECO_REPORTS)/spare_regions.txt
