@@ -151,6 +151,30 @@ Run s9, routed and after the ECO (route check, stage log and spare check):
      - 23.1
      - 22.9
 
+The ECO used spares of these kinds (``spare_use.tsv`` of the stage), the same kinds and counts as the all-layer
+ECO's logic in each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Spares used by kind
+   * - standard
+     - ``AO32x1`` 14, ``AND3x1`` 8, ``AO21x1`` 5, ``AND4x1`` 4, ``OAI22x1`` 3, ``NOR2x1`` 2, ``AO33x2`` 2,
+       ``AND2x2`` 2, ``INVx1`` 1
+   * - fast
+     - ``AO32x1`` 17, ``AND4x1`` 7, ``INVx1`` 5, ``AND3x1`` 4, ``OAI22x1`` 3, ``AO21x1`` 2, ``AND2x2`` 2,
+       ``AO332x1`` 1
+
+By region, from the stage's ``spare_regions.txt``, which the ECO's route report prints (its ``band`` stands for
+the fine grid, the band and the west strip, and ``core`` for the coarse grid; the unit is that of each
+cluster's anchor), the standard ECO took 39 spares on the fine grid, in the clusters of the walkers (lane 2's
+frame walker 8, lane 1's chain walker 7, lane 0's two walkers 4 each, lane 2's chain walker 3, lane 1's frame
+walker 1), of dispatch (5), landing (3) and the pool (3), and 3 on the coarse grid beside lane 2's chain walker,
+and left 1,471. The fast ECO took all 41 on the fine grid: 11 each beside lane 0's frame walker and lane 2's
+chain walker, 9 beside lane 0's chain walker, 5 beside lane 1's, 2 each beside lane 1's frame walker and
+landing, 1 beside the pool.
+
 The ECO's wiring differs from the base's on 207 nets in the standard grade and 211 in the fast, on M1 to M7
 and the vias between them; M8 and M9 are unchanged (``make eco-layers``). Of the changed nets, 31 are new in
 each grade, the rest rerouted or removed with the disconnected cells' outputs.
