@@ -168,7 +168,7 @@ ECO's logic in each grade:
 
 By region, from the stage's ``spare_regions.txt``, which the ECO's route report prints (its ``band`` stands for
 the fine grid, the band and the west strip, and ``core`` for the coarse grid; the unit is that of each
-cluster's anchor), the standard ECO took 39 spares on the fine grid, in the clusters of the walkers (lane 2's
+cluster's anchor), the standard ECO took 38 spares on the fine grid, in the clusters of the walkers (lane 2's
 frame walker 8, lane 1's chain walker 7, lane 0's two walkers 4 each, lane 2's chain walker 3, lane 1's frame
 walker 1), of dispatch (5), landing (3) and the pool (3), and 3 on the coarse grid beside lane 2's chain walker,
 and left 1,471. The fast ECO took all 41 on the fine grid: 11 each beside lane 0's frame walker and lane 2's
