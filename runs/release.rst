@@ -128,3 +128,32 @@ the SRAMs, power and IR drop are estimates on typical-only views. Mutants 9, 11 
 command's rule and redrawn. ``make signoff`` from a clean checkout of the release commit itself was
 not run again after the release runs; its two grades had run at 4f6a70f, whose build files are those of the
 release.
+
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into both grades' bases and makes each grade's ECO revision a metal-only change on
+them (README names its commit). ``signoff run --release`` was run on all four configurations in the clean clone
+of ``make signoff`` (Sign-off of both grades with spares), on the layouts that it had built there from 7e69974,
+with the clone brought to 1a2c11d, which adds the recorded figures. Later commits up to the release change
+documents, run records and one report line of the ECO's route report, and no file that a layout stage reads.
+signoff/pending is empty. The verdict lines:
+
+::
+
+    SIGNOFF PASS mqe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqe_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run held its figures to runs/signoff.csv (``record``: 22 of 22 items for each base, 24 of 24 for each ECO
+revision), passed ``lock``, and in each ECO revision passed ``frozen`` with 6 of 6 items.
+Two sign-off runs started together ran out of the machine's 47 GB (the
+out-of-memory killer ended the fast base's first release run after 9 minutes, as it had ended the standard
+base's first run in ``make signoff``), so the runs were started in pairs about a quarter of an hour apart, the
+fast base's again. The runs took 51, 52, 48 and 47 minutes (standard base, fast base, standard ECO, fast ECO).
+Their figures are those of the record run (Sign-off of both grades with spares).
+
+The runs left out or estimated what earlier releases' runs did, by their notes: the DRC deck ran on 157 of the
+die's 782 windows, there is no LVS deck, and paths through the SRAMs, power and IR drop are estimates on
+typical-only views.

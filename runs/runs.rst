@@ -963,3 +963,36 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - 95,095 core cells, 1,638 of them spares
      - spares.rst
+   * - signoff standard with spares
+     - 7e69974
+     - 3
+     - to GDS in make signoff from a clean checkout, both revisions, SIGNOFF PASS (the base's run repeated after the memory limit)
+     - +77.4 / +76.1 (ECO)
+     - 0
+     - +4.3 / +4.3
+     - 0
+     - 0
+     - 94,587 placed, 1,638 of them spares
+     - signoff_spares.rst
+   * - signoff fast with spares
+     - 7e69974
+     - 3
+     - to GDS in make signoff from a clean checkout, both revisions, SIGNOFF PASS
+     - +32.6 / +14.9 (ECO)
+     - 0
+     - +5.0 / +5.1
+     - 6 (all edges with free tracks)
+     - 0
+     - 95,722 placed, 1,638 of them spares
+     - signoff_spares.rst
+   * - release 1.2
+     - 1a2c11d
+     - 3
+     - release runs of all four on the layouts of make signoff at 7e69974, SIGNOFF PASS
+     - as signoff
+     - 0
+     - as signoff
+     - as signoff
+     - 0
+     - as signoff
+     - release.rst

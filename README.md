@@ -39,6 +39,11 @@ for `mqe` (29 passed), `mqe_eco` (30), `mqe_fast` (29) and `mqe_fast_eco` (30), 
 (runs/release.rst), on the layouts that `make signoff-grade` of each grade rebuilt from clean checkouts of
 4f6a70f, whose build files are those of the release (runs/signoff_grades.rst).
 
+**Release 1.2** puts the spare cells into both grades' bases and makes each ECO revision a metal-only change.
+There `signoff run --release` gave `SIGNOFF PASS` for `mqe` (29 passed), `mqe_eco` (30), `mqe_fast` (29) and
+`mqe_fast_eco` (30), with signoff/pending empty, on the layouts that `make signoff` rebuilt from a clean
+checkout of 7e69974 (runs/release.rst, runs/signoff_spares.rst). The commit of the release is named below.
+
 ## Targets and results
 
 Every figure comes from the run of `make signoff` in a clean checkout of 7e69974, which rebuilt both grades'
@@ -93,6 +98,10 @@ Open:
   (runs/signoff_spares.rst),
 - the fast grade's detailed routing starts with 6 tracks of global-route overflow at the odd dispatch FIFO's
   pin face, every edge with free tracks, where release 1.1's fast base had none (runs/spares.rst),
+- the fast grade's setup slack at sign-off is lower than release 1.1's, +32.6 ps in the base and +14.9 ps in
+  the ECO revision against +55.2 and +33.6 ps (runs/signoff_spares.rst),
+- two sign-off runs at 8 cores started together need more than the machine's 47 GB, so they must be started
+  some minutes apart (runs/release.rst),
 - `make signoff` at 7e69974 exited with status 2 because the machine's memory limit ended the standard base's
   first sign-off run; that run was repeated on the same layouts and passed (runs/signoff_spares.rst),
 - walker cells in the macro rows' channels stand up to 37.2 um from a spare, beyond the 27 um that the spare
