@@ -133,7 +133,7 @@ Release 1.2
 ===========
 
 Release 1.2 puts spare cells into both grades' bases and makes each grade's ECO revision a metal-only change on
-them (README names its commit). ``signoff run --release`` was run on all four configurations in the clean clone
+them, and is commit b9e1112 (tag ``release-1.2``). ``signoff run --release`` was run on all four configurations in the clean clone
 of ``make signoff`` (Sign-off of both grades with spares), on the layouts that it had built there from 7e69974,
 with the clone brought to 1a2c11d, which adds the recorded figures. Later commits up to the release change
 documents, run records and one report line of the ECO's route report, and no file that a layout stage reads.

@@ -34,15 +34,15 @@ layouts unchanged, gave the same two verdicts and passed every own check (runs/r
 b5bbc34 (runs/closure.rst). In the ECO revision the frozen ports, pins, pin order, outline and clock tree are
 unchanged.
 
-**Release 1.1 is commit a4b130f**, which adds the fast grade. There `signoff run --release` gave `SIGNOFF PASS`
+**Release 1.1 is commit a4b130f** (tag `release-1.1`), which adds the fast grade. There `signoff run --release` gave `SIGNOFF PASS`
 for `mqe` (29 passed), `mqe_eco` (30), `mqe_fast` (29) and `mqe_fast_eco` (30), with signoff/pending empty
 (runs/release.rst), on the layouts that `make signoff-grade` of each grade rebuilt from clean checkouts of
 4f6a70f, whose build files are those of the release (runs/signoff_grades.rst).
 
-**Release 1.2** puts the spare cells into both grades' bases and makes each ECO revision a metal-only change.
+**Release 1.2 is commit b9e1112** (tag `release-1.2`), which puts the spare cells into both grades' bases and makes each ECO revision a metal-only change.
 There `signoff run --release` gave `SIGNOFF PASS` for `mqe` (29 passed), `mqe_eco` (30), `mqe_fast` (29) and
 `mqe_fast_eco` (30), with signoff/pending empty, on the layouts that `make signoff` rebuilt from a clean
-checkout of 7e69974 (runs/release.rst, runs/signoff_spares.rst). The commit of the release is named below.
+checkout of 7e69974 (runs/release.rst, runs/signoff_spares.rst).
 
 ## Targets and results
 
