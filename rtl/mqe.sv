@@ -1,7 +1,12 @@
+// lanes of the build, given by the design file of the eight-lane derivative
+`ifndef MQE_LANES
+`define MQE_LANES 3
+`endif
+
 module mqe
   import mqe_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = `MQE_LANES
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -326,12 +331,19 @@ module mqe
       .handoff_index    (handoff_index)
     );
 
-    mqe_chain_walker #(
-      .LANE (i)
-    ) u_chain (
+    logic [63:4] chain_address;
+    logic [6:0] chain_length;
+    logic [2:0] chain_context;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [CHAIN_SCAN_CHAINS-1:0] chain_scan_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    mqe_chain_walker u_chain (
       .clk              (clk),
       .reset_n          (reset_n),
-      .test_enable      (scan_en),
+      .scan_en          (scan_en),
+      .scan_in          ('0),
+      .scan_out         (chain_scan_out),
       .write_valid      (chain_write_valid[i]),
       .write_address    (chain_write_address),
       .write_data       (chain_write_data),
@@ -348,11 +360,18 @@ module mqe
       .handoff_index    (handoff_index),
       .read_valid       (walker_valid[i]),
       .read_ready       (walker_ready[i]),
-      .read_request     (walker_request[i]),
+      .read_address     (chain_address),
+      .read_length      (chain_length),
+      .read_context     (chain_context),
       .out_valid        (source_valid[2 * i + 1]),
       .out_entry        (source_entry[2 * i + 1]),
       .out_pop          (source_pop[2 * i + 1])
     );
+
+    assign walker_request[i].zero = '0;
+    assign walker_request[i].tag = {1'b1, 4'b0000, 4'(i), chain_context};
+    assign walker_request[i].bytes = {5'b00000, chain_length, 4'b0000};
+    assign walker_request[i].address = {chain_address, 4'b0000};
   end
 
   mqe_read_arbiter #(

@@ -1,11 +1,14 @@
 module mqe_chain_walker
   import mqe_pkg::*;
-#(
-  parameter int LANE = 0
-) (
+(
   input  logic clk,
   input  logic reset_n,
-  input  logic test_enable,
+  input  logic scan_en,
+  // scan chains are stitched in the layout, so the inputs have no RTL load
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [CHAIN_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [CHAIN_SCAN_CHAINS-1:0] scan_out,
 
   input  logic write_valid,
   input  logic [7:0] write_address,
@@ -25,9 +28,12 @@ module mqe_chain_walker
   input  logic [7:0] handoff_function,
   input  logic [INDEX_BITS-1:0] handoff_index,
 
+  // segment read: the top builds the host read request and its tag
   output logic read_valid,
   input  logic read_ready,
-  output read_request_t read_request,
+  output logic [63:4] read_address,
+  output logic [6:0] read_length,
+  output logic [2:0] read_context,
 
   output logic out_valid,
   output descriptor_t out_entry,
@@ -50,9 +56,6 @@ module mqe_chain_walker
   logic [7:0] pending_length;
   logic [7:0] pending_next;
   logic pending_good;
-  logic [63:4] read_address;
-  logic [6:0] read_length;
-  logic [2:0] read_context;
   logic [WALKS-1:0] slot_credit;
   logic [WALKS-1:0] next_half;
   logic allocate;
@@ -153,6 +156,8 @@ module mqe_chain_walker
   logic out_shift;
   descriptor_t push_entry;
   logic out_clk;
+
+  assign scan_out = '0;
 
   // a landing write takes both banks and the walker retries
   assign present_granted = present_valid && room && !write_valid;
@@ -333,11 +338,6 @@ module mqe_chain_walker
     end
   end
 
-  assign read_request.zero = '0;
-  assign read_request.tag = {1'b1, 4'b0000, 4'(LANE), read_context};
-  assign read_request.bytes = {5'b00000, read_length, 4'b0000};
-  assign read_request.address = {read_address, 4'b0000};
-
   // walk in progress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -450,14 +450,13 @@ module mqe_chain_walker
   a_landed_waits: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     landed_valid |-> context_walk[landed_context] && context_outstanding[landed_context]
                      && !context_active[landed_context])
-    else $error("chain walker %0d: segment landed in half %0d with no walk waiting", LANE, landed_context);
+    else $error("%m: segment landed in half %0d with no walk waiting", landed_context);
 
   a_write_waits: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     write_valid |-> context_walk[write_address[7:5]] && !context_active[write_address[7:5]]
                     && (context_outstanding[write_address[7:5]]
                         || ($past(landed_valid) && ($past(landed_context) == write_address[7:5]))))
-    else $error("chain walker %0d: half %0d written while its walk does not wait for that read", LANE,
-                write_address[7:5]);
+    else $error("%m: half %0d written while its walk does not wait for that read", write_address[7:5]);
 `endif
 
   // next ready walk and next abort, round robin
@@ -552,7 +551,7 @@ module mqe_chain_walker
   mqe_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (out_push || out_shift),
-    .test_enable (test_enable),
+    .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 

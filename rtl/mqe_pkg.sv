@@ -11,6 +11,9 @@ package mqe_pkg;
   endfunction
   localparam int INDEX_BITS = 16;
 
+  // scan chains through each hardened chain walker
+  localparam int CHAIN_SCAN_CHAINS = 3;
+
   // tag of a host read
   localparam logic [1:0] TAG_FRAME = 2'b00;
 
