@@ -15,16 +15,45 @@ BLOCK_VIEWS = $(BLOCK_BUILD)/views
 
 TOP8_BUILD = $(LEVELS_BUILD)/top
 TOP8_CONFIG = flow/mqe8/config.mk
+TOP8_SDC = constraints/mqe8_flow.sdc
+# The top is synthesized against the fast grade's period, and laid out and signed off at the standard grade's.
+# At the standard period synthesis built the eight-lane address mux of each pool bank as a chain of four AND-OR
+# gates, and the walk loop stood at -70 ps at placement.
+TOP8_SYNTH_GRADE = fast
 TOP8_SYNTH_DIR = $(TOP8_BUILD)/synth
 TOP8_NETLIST = $(TOP8_SYNTH_DIR)/mqe.v
 TOP8_FLOW = $(TOP8_BUILD)/flow
 TOP8_RESULTS = $(TOP8_FLOW)/results/asap7/mqe8/base
 
+# Content stamps: a level's stamp is rewritten only when the content of its inputs changes, and then removes
+# that level's results, so that its flow is redone for an edit and never for a touched date.
+LEVELS_STAMPS = $(LEVELS_BUILD)/stamps
+SHARED_HOOKS = flow/floorplan_pre.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/macro_grid.tcl \
+	flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl flow/unit_cells.tcl flow/cts_pre.tcl \
+	flow/cts_post.tcl flow/hold_repair.tcl flow/grt_pre.tcl flow/grt_repair.tcl flow/route_eco.tcl flow/final_pre.tcl \
+	flow/synth_reports.tcl flow/views_layout.tcl flow/views_liberty.tcl $(VIEWS_LIBERTY_HOOK)
+BLOCK_INPUTS = $(BLOCK_RTL) $(sort $(wildcard constraints/mqe_chain_walker_*.sdc)) constraints/mqe_grade.sdc \
+	$(sort $(wildcard flow/chain_walker/*)) $(SHARED_HOOKS) tools/synth.tcl tools/levels.mk
+TOP8_INPUTS = $(RTL_FILES) $(RELEASED_SDC) $(TOP8_SDC) $(sort $(wildcard flow/mqe8/*)) $(SHARED_HOOKS) \
+	tools/synth.tcl tools/levels.mk
+
+$(LEVELS_STAMPS)/block.sha: FORCE
+	@mkdir -p $(LEVELS_STAMPS)
+	@cat $(BLOCK_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; \
+	else mv $@.new $@; rm -rf $(BLOCK_SYNTH_DIR) $(BLOCK_FLOW) $(BLOCK_VIEWS); fi
+
+$(LEVELS_STAMPS)/top8.sha: FORCE
+	@mkdir -p $(LEVELS_STAMPS)
+	@cat $(TOP8_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; \
+	else mv $@.new $@; rm -rf $(TOP8_SYNTH_DIR) $(TOP8_FLOW); fi
+
 LEVELS_SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="LVT SLVT" \
 	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*" MQE_GRADE=standard
 
 # the block alone, from its own RTL and constraints
-$(BLOCK_NETLIST): $(BLOCK_RTL) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+$(BLOCK_NETLIST): $(LEVELS_STAMPS)/block.sha
 	rm -rf $(BLOCK_SYNTH_DIR)
 	mkdir -p $(BLOCK_SYNTH_DIR)
 	$(LEVELS_SYNTH_ENV) SYNTH_OUT=$(BLOCK_SYNTH_DIR) SYNTH_TOP=mqe_chain_walker SYNTH_LANES= \
@@ -80,11 +109,11 @@ BLOCK_LIBS = $(foreach corner,ss tt ff,$(BLOCK_VIEWS)/mqe_chain_walker_$(corner)
 BLOCK_VIEWS_FILES = $(BLOCK_VIEWS)/mqe_chain_walker.lef $(BLOCK_LIBS)
 
 # the top at eight lanes, with the blocks as instances timed by their slow model
-$(TOP8_NETLIST): $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl $(BLOCK_VIEWS_FILES)
+$(TOP8_NETLIST): $(LEVELS_STAMPS)/top8.sha $(BLOCK_VIEWS_FILES)
 	rm -rf $(TOP8_SYNTH_DIR)
 	mkdir -p $(TOP8_SYNTH_DIR)
-	$(LEVELS_SYNTH_ENV) SYNTH_OUT=$(TOP8_SYNTH_DIR) SYNTH_TOP=mqe SYNTH_LANES=8 \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_MACROS="fakeram_256x128 fakeram7_64x256 fakeram_256x64" \
+	$(LEVELS_SYNTH_ENV) MQE_GRADE=$(TOP8_SYNTH_GRADE) SYNTH_OUT=$(TOP8_SYNTH_DIR) SYNTH_TOP=mqe SYNTH_LANES=8 \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(TOP8_SDC) SYNTH_MACROS="fakeram_256x128 fakeram7_64x256 fakeram_256x64" \
 	SYNTH_UNITS="$(filter-out mqe_chain_walker*,$(UNITS))" SYNTH_BLACKBOXES=mqe_chain_walker \
 	SYNTH_BLOCK_LIBS=$(BLOCK_VIEWS)/mqe_chain_walker_ss.lib SYNTH_BLOCK_LEFS=$(BLOCK_VIEWS)/mqe_chain_walker.lef \
 	SYNTH_THREADS=$(TOP8_THREADS) \
@@ -93,7 +122,7 @@ $(TOP8_NETLIST): $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.
 TOP8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP8_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(TOP8_FLOW) \
-	FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
+	FLOW_SDC=$(CURDIR)/$(TOP8_SDC) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP8_NETLIST) \
 	BLOCK_VIEWS_DIR=$(CURDIR)/$(BLOCK_VIEWS) \
 	BLOCK_GDS=$(CURDIR)/$(BLOCK_RESULTS)/6_final.gds \
@@ -107,7 +136,7 @@ TOP8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(TOP8_RESULTS)/1_synth.odb: $(TOP8_NETLIST)
 	mkdir -p $(TOP8_RESULTS)
 	cp $< $(TOP8_RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/$(FLOW_SDC)" > $(TOP8_RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(TOP8_SDC)" > $(TOP8_RESULTS)/1_2_yosys.sdc
 	$(TOP8_ORFS) do-1_synth
 
 top8-%: $(TOP8_RESULTS)/1_synth.odb
