@@ -41,9 +41,15 @@ proc shared_clock {name macros} {
   $root setPlacementStatus PLACED
 }
 
-shared_clock pool [lmap bank {0 1 2 3 4 5 6 7} {
-  [ord::get_db_block] findInst "u_pool/g_bank\[$bank\].u_sram/u_macro"
-}]
+# a hardened chain walker has no pool and one pair of banks under its own names
+if {[[ord::get_db_block] findInst "u_pool/g_bank\[0\].u_sram/u_macro"] != "NULL"} {
+  shared_clock pool [lmap bank {0 1 2 3 4 5 6 7} {
+    [ord::get_db_block] findInst "u_pool/g_bank\[$bank\].u_sram/u_macro"
+  }]
+}
+if {[set even [[ord::get_db_block] findInst u_even/u_macro]] != "NULL"} {
+  shared_clock chain [list $even [[ord::get_db_block] findInst u_odd/u_macro]]
+}
 set lane 0
 while {[set even [[ord::get_db_block] findInst "g_lane\[$lane\].u_chain/u_even/u_macro"]] != "NULL"} {
   shared_clock "chain_$lane" [list $even [[ord::get_db_block] findInst "g_lane\[$lane\].u_chain/u_odd/u_macro"]]

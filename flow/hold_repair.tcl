@@ -5,7 +5,11 @@ proc repair_with_loops_kept {} {
 
   # every net between a pool or chain bank's read data and the next address or enable takes no hold
   # cells, so that hold repair of short paths into the banks lands on their own branches
-  set loop_macros [get_cells {u_pool/g_bank*.u_sram/u_macro g_lane*.u_chain/u_*/u_macro}]
+  set loop_patterns {u_pool/g_bank*.u_sram/u_macro g_lane*.u_chain/u_*/u_macro}
+  if {[info exists ::env(LOOP_MACROS)]} {
+    set loop_patterns $::env(LOOP_MACROS)
+  }
+  set loop_macros [get_cells $loop_patterns]
   set loop_starts [get_pins -of_objects $loop_macros -filter "name =~ rd_out*"]
   set loop_ends [get_pins -of_objects $loop_macros -filter "name =~ addr_in* || name =~ ce_in"]
   set ahead {}

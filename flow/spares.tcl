@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] != "CORE" || [string match "TAPCELL*" [$master getName]] || ![$inst isPlaced]} {
     continue
   }
-  if {[spare_unit [$inst getName]] == "top"} {
+  if {[spare_unit [$inst getName]] == "top" && !([info exists ::env(SPARE_ALL_CELLS)] && $::env(SPARE_ALL_CELLS))} {
     continue
   }
   lappend function_cells $inst

@@ -26,10 +26,19 @@ proc write_stage_reports {stage {parasitics -placement}} {
   write_unit_cells $reports/${stage}_cells.txt
   estimate_parasitics $parasitics
 
-  set pool [get_cells {u_pool/g_bank*.u_sram/u_macro}]
-  set pool_address [get_pins -of_objects $pool -filter "name =~ addr_in* || name =~ ce_in"]
-  set chains [get_cells {g_lane*.u_chain/u_*/u_macro}]
-  set chain_address [get_pins -of_objects $chains -filter "name =~ addr_in* || name =~ ce_in"]
+  # the loops' banks, which a level may lack (a hardened chain walker has no pool)
+  set pool_patterns {u_pool/g_bank*.u_sram/u_macro}
+  set chain_patterns {g_lane*.u_chain/u_*/u_macro}
+  if {[info exists ::env(STAGE_POOL_MACROS)]} {
+    set pool_patterns $::env(STAGE_POOL_MACROS)
+  }
+  if {[info exists ::env(STAGE_CHAIN_MACROS)]} {
+    set chain_patterns $::env(STAGE_CHAIN_MACROS)
+  }
+  set pool [expr {$pool_patterns == "" ? {} : [get_cells -quiet $pool_patterns]}]
+  set pool_address [expr {$pool == "" ? {} : [get_pins -of_objects $pool -filter "name =~ addr_in* || name =~ ce_in"]}]
+  set chains [expr {$chain_patterns == "" ? {} : [get_cells -quiet $chain_patterns]}]
+  set chain_address [expr {$chains == "" ? {} : [get_pins -of_objects $chains -filter "name =~ addr_in* || name =~ ce_in"]}]
 
   # whole design, slow corner for setup and fast for hold
   report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 20 -fields {slew cap fanout} \
@@ -38,23 +47,35 @@ proc write_stage_reports {stage {parasitics -placement}} {
     > $reports/${stage}_hold.rpt
 
   # walk loops, from a pool or chain bank's read data to the next address and enable
-  report_checks -path_delay max -corner slow -from $pool -to $pool_address -group_path_count 4 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_walk_loop.rpt
-  report_checks -path_delay max -corner slow -from $chains -to $chain_address -group_path_count 4 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_chain_loop.rpt
+  if {$pool != ""} {
+    report_checks -path_delay max -corner slow -from $pool -to $pool_address -group_path_count 4 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_walk_loop.rpt
+  }
+  if {$chains != ""} {
+    report_checks -path_delay max -corner slow -from $chains -to $chain_address -group_path_count 4 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_chain_loop.rpt
+  }
 
   # hold into the pool's address and enable pins
-  report_checks -path_delay min -corner fast -to $pool_address -group_path_count 4 \
-    -format full_clock_expanded -digits 1 > $reports/${stage}_pool_address_hold.rpt
+  if {$pool != ""} {
+    report_checks -path_delay min -corner fast -to $pool_address -group_path_count 4 \
+      -format full_clock_expanded -digits 1 > $reports/${stage}_pool_address_hold.rpt
+  }
 
   set summary [open $reports/${stage}_summary.txt w]
   puts $summary [format "setup WNS slow          %.1f ps" [sta::worst_slack -max -corner slow]]
   puts $summary [format "setup TNS slow          %.1f ps" [sta::total_negative_slack -max -corner slow]]
   puts $summary [format "hold WNS fast           %.1f ps" [sta::worst_slack -min -corner fast]]
   puts $summary [format "hold WNS slow           %.1f ps" [sta::worst_slack -min -corner slow]]
-  puts $summary "walk loop slack slow     [worst_path_slack -path_delay max -corner slow -from $pool -to $pool_address] ps"
-  puts $summary "chain loop slack slow    [worst_path_slack -path_delay max -corner slow -from $chains -to $chain_address] ps"
-  puts $summary "pool address hold fast   [worst_path_slack -path_delay min -corner fast -to $pool_address] ps"
+  if {$pool != ""} {
+    puts $summary "walk loop slack slow     [worst_path_slack -path_delay max -corner slow -from $pool -to $pool_address] ps"
+  }
+  if {$chains != ""} {
+    puts $summary "chain loop slack slow    [worst_path_slack -path_delay max -corner slow -from $chains -to $chain_address] ps"
+  }
+  if {$pool != ""} {
+    puts $summary "pool address hold fast   [worst_path_slack -path_delay min -corner fast -to $pool_address] ps"
+  }
   set on_loop [hold_cells_on_paths -path_delay max -corner slow -from [concat $pool $chains] \
     -to [concat $pool_address $chain_address]]
   puts $summary "hold cells on the 200 worst loop paths: [llength $on_loop] $on_loop"

@@ -26,5 +26,6 @@ if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} {
   source $::env(VIEWS_HOOK)
 }
 
-set name mqe_[string tolower $corner]
-write_timing_model -library_name $name -cell_name mqe $::env(VIEWS_LIBERTY)
+set cell [expr {[info exists ::env(VIEWS_CELL)] ? $::env(VIEWS_CELL) : "mqe"}]
+set name ${cell}_[string tolower $corner]
+write_timing_model -library_name $name -cell_name $cell $::env(VIEWS_LIBERTY)
