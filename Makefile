@@ -41,8 +41,10 @@ RTL_FILES = $(sort $(wildcard rtl/mqe_pkg.sv)) $(filter-out rtl/mqe_pkg.sv,$(sor
 FLOW_SDC = constraints/mqe_flow.sdc
 
 # inputs of each layout stage; an edit redoes the flow from the first stage that reads the file
-FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/synth_reports.tcl flow/unit_cells.tcl \
-	flow/floorplan_pre.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+# constraints of the released block, without the eight-lane derivative's
+RELEASED_SDC = $(filter-out constraints/mqe_chain_walker_% constraints/mqe8_%,$(sort $(wildcard constraints/*.sdc)))
+FLOORPLAN_INPUTS = flow/config.mk $(RELEASED_SDC) flow/synth_reports.tcl flow/unit_cells.tcl \
+	flow/floorplan_pre.tcl flow/scan_swap.tcl flow/macros.tcl flow/macro_grid.tcl flow/pdn.tcl
 ifeq ($(GRADE),fast)
 FLOORPLAN_INPUTS += $(GRADE_CONFIG)
 endif
@@ -57,6 +59,8 @@ ROUTE_CHECKS = $(CHECKS)/route
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/levels.mk
+include mk/levels.mk
 
 .PHONY: all synth floorplan place cts grt route eco final picture signoff signoff-grade clean FORCE
 .PHONY: ci-route route-check-bad
@@ -72,7 +76,7 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 # an edit and never for a touched date
 $(STAMPS)/synth.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@{ cat $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk; echo "LANES=$(LANES)"; } \
+	@{ cat $(RTL_FILES) $(RELEASED_SDC) tools/synth.tcl tools/tools.mk; echo "LANES=$(LANES)"; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
@@ -258,8 +262,17 @@ script-checks: floorplan-check-bad model-test trace-compare-bad xcheck-bad
 # pinned thread count, then the metal-only ECO revision of the standard grade
 ci:
 	$(MAKE) ci-function ci-fast-bench script-checks route-check-bad xcheck
-	$(MAKE) -j 2 --output-sync=recurse ci-flow-standard ci-flow-fast
+	$(MAKE) -j 3 --output-sync=recurse ci-flow-standard ci-flow-fast ci-levels
 	$(MAKE) eco-layout eco-route-report eco-layers eco-equiv eco-scan-check ci-eco
+
+# the eight-lane derivative's flows of both levels through detailed routing, early sign-off of both levels on
+# their placed layouts, equivalence of each level's netlist with its RTL, and the bench at eight lanes
+ci-levels:
+	$(MAKE) block-route
+	$(MAKE) block-final block-views
+	$(MAKE) top8-route
+	$(MAKE) ci-levels-early chain-walker-equiv mqe8-equiv
+	signoff run signoff/mqe8.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-mqe8-bench
 
 # each grade's steps run one after the other, since later ones read what earlier ones built
 ci-flow-%:

@@ -1,0 +1,105 @@
+{
+  "top": "mqe_chain_walker",
+  "files": [
+    "rtl/mqe_pkg.sv",
+    "rtl/mqe_chain_walker.sv",
+    "rtl/mqe_sram_256x128.sv",
+    "rtl/mqe_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "reset_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mqe_tb",
+    "files": [
+      "rtl/mqe.sv",
+      "rtl/mqe_intake.sv",
+      "rtl/mqe_landing.sv",
+      "rtl/mqe_pool.sv",
+      "rtl/mqe_frame_walker.sv",
+      "rtl/mqe_dispatch.sv",
+      "rtl/mqe_track.sv",
+      "rtl/mqe_reply.sv",
+      "rtl/mqe_read_arbiter.sv",
+      "rtl/mqe_regs.sv",
+      "rtl/mqe_sram_64x256.sv",
+      "rtl/mqe_sram_256x64.sv",
+      "rtl/mqe_sync.sv",
+      "rtl/mqe_reset_sync.sv",
+      "sram/fakeram_256x128.v",
+      "sram/fakeram_256x64.v",
+      "sram/fakeram7_64x256.v",
+      "tb/mqe_tb_pkg.sv",
+      "tb/mqe_tb_host.sv",
+      "tb/mqe_tb_backend.sv",
+      "tb/mqe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/capacity.hex",
+      "tests/cases/chained.hex",
+      "tests/cases/interleaved.hex",
+      "tests/cases/credits.hex",
+      "tests/cases/pool.hex",
+      "tests/cases/latency.hex",
+      "tests/cases/registers.hex",
+      "tests/cases/errors.hex",
+      "tests/cases/flow.hex",
+      "tests/cases/resets.hex",
+      "tests/cases/mixed.hex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=chained",
+      "+test=interleaved",
+      "+test=credits",
+      "+test=pool",
+      "+test=capacity",
+      "+test=latency",
+      "+test=registers",
+      "+test=errors",
+      "+test=flow",
+      "+test=resets",
+      "+test=mixed"
+    ],
+    "instance": "dut.g_lane[0].u_chain"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mqe_model.py",
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "sram/fakeram_256x128.v"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/chain_walker/config.mk",
+    "sdc": [
+      "constraints/mqe_chain_walker_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unchained_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
