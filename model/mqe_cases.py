@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage, from the project root: python3 model/mqe_cases.py [--eco] [--out DIR] [NAME ...]
+# usage, from the project root: python3 model/mqe_cases.py [--eco] [--lanes N] ... [--out DIR] [NAME ...]
 
 import argparse
 import random
@@ -222,11 +222,11 @@ def case_workload(case):
 # (L = 192 / LANES, 24 at 8 lanes, 64 at 3) to keep B = L / 2 above that overhead while E + L stays near 60% of
 # the bound. The window spans whole rounds of 4 x LANES requests, one per walk slot.
 
-CHAINED_LANES = 3
+LANES = 3
 
 
 def case_chained(case):
-    lanes = CHAINED_LANES
+    lanes = LANES
     length = min(64, 2 * round(96 / lanes))
     templates = [case.chained_frame(2, [length]) for _ in range(64)]
     slots = 4 * lanes
@@ -245,7 +245,7 @@ def case_chained(case):
 # drain in which only chained requests are left.
 
 def case_interleaved(case):
-    lanes = CHAINED_LANES
+    lanes = LANES
     length = min(64, 2 * round(96 / lanes))
     unchained = [case.unchained_frame(case.rng.randint(1, 4)) for _ in range(256)]
     chained = [case.chained_frame(2, [length]) for _ in range(64)]
@@ -379,16 +379,18 @@ def case_errors(case):
 # The pool fills twice while every walk slot waits for its segment, and between the fills 40 frames wait with
 # a burst of 16 posts behind them. Every frame has six data elements before its chain element and a segment of
 # its own, so the testbench can tell from the port which frames have given back their pool slot, and which
-# lane walks each segment. The first segments of a phase are long, so that the lanes contend for the back-end
-# when they are let go, and the rest take one beat, so that walks can be let go one at a time while the pool
-# is full without taking much of the completion channel.
+# lane walks each segment. The first segments of a phase, one a walk slot, are long, so that the lanes contend
+# for the back-end when they are let go, and the rest take one beat, so that walks can be let go one at a time
+# while the pool is full without taking much of the completion channel. Each lane keeps seven frames of the
+# held phase from waiting (six give their slot back and one stays started in its frame walker), so that phase
+# grows by seven a lane to leave 40 waiting.
 
 def case_capacity(case):
     rng = case.rng
     ids = iter(range(1024))
-    for phase, count in ((0, 400), (1, 61), (2, 16), (3, 400)):
+    for phase, count in ((0, 400), (1, 40 + 7 * LANES), (2, 16), (3, 400)):
         for position in range(count):
-            length = 16 if position < 12 else 2
+            length = 16 if position < 4 * LANES else 2
             frame = case.chained_frame(6, [length], last_flag=0 if rng.random() < 0.5 else None)
             case.post(next(ids), frame, phase)
 
@@ -406,7 +408,7 @@ def case_credits(case):
         case.fault(index * 128, 128, kind, beat)
         case.post(next(ids), index, 0)
         case.post(next(ids), case.unchained_frame(rng.randint(1, 7)), 0)
-    lanes = CHAINED_LANES
+    lanes = LANES
     for _ in range(4 * lanes):
         case.post(next(ids), case.chained_frame(0, [64]), 1)
     for k in range(2 * lanes):
@@ -695,29 +697,54 @@ CASES = {
 }
 
 
+# The released design has 3 lanes and its cases stand in the folder itself. Every other lane count gets all
+# twelve cases in a folder of its own, and only the four that read LANES differ there beyond their first line.
+
+RELEASED_LANES = 3
+LANE_CASES = ("capacity", "chained", "credits", "interleaved")
+
+
+def lane_folder(out, lanes):
+    return out if lanes == RELEASED_LANES else out / f"lanes{lanes}"
+
+
 def main():
+    global LANES
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--eco", action="store_true", help="end-of-list rule of the ECO revision")
     parser.add_argument("--out", default=None)
-    parser.add_argument("--lanes", type=int, default=3, help="lanes of the built design, for the chained case")
+    parser.add_argument("--lanes", type=int, action="append",
+                        help="lanes of a built design, once for each (default 3 and 8, and 3 alone with --eco)")
     arguments = parser.parse_args()
-    global CHAINED_LANES
-    CHAINED_LANES = arguments.lanes
+    lane_counts = arguments.lanes or ([RELEASED_LANES] if arguments.eco else [RELEASED_LANES, 8])
+    for lanes in lane_counts:
+        if not 3 <= lanes <= 10:
+            parser.error(f"{lanes} lanes, not 3 to 10")
+    # the ECO's own phases post one long walk a walk slot of 3 lanes
+    if arguments.eco and lane_counts != [RELEASED_LANES]:
+        parser.error("the ECO cases are written for 3 lanes")
     out = Path(arguments.out or ("tests/cases/eco" if arguments.eco else "tests/cases"))
-    out.mkdir(parents=True, exist_ok=True)
-    command = "python3 model/mqe_cases.py" + (" --eco" if arguments.eco else "")
     builders = dict(CASES)
     if arguments.eco:
         builders["flow"] = (case_flow_eco, CASES["flow"][1])
-    for name in arguments.names or sorted(builders):
+    for name in arguments.names:
         if name not in builders:
             parser.error(f"no case {name}")
-        builder, seed = builders[name]
-        case = Case(name, seed)
-        builder(case)
-        count = case.write(out / f"{name}.hex", arguments.eco, command)
-        print(f"{name}: {len(case.posts)} posts, {count} words")
+
+    for lanes in lane_counts:
+        LANES = lanes
+        folder = lane_folder(out, lanes)
+        folder.mkdir(parents=True, exist_ok=True)
+        command = "python3 model/mqe_cases.py" + (" --eco" if arguments.eco else "")
+        if lanes != RELEASED_LANES:
+            command += f" --lanes {lanes}"
+        for name in arguments.names or sorted(builders):
+            builder, seed = builders[name]
+            case = Case(name, seed)
+            builder(case)
+            count = case.write(folder / f"{name}.hex", arguments.eco, command)
+            print(f"{folder / name}.hex: {len(case.posts)} posts, {count} words")
 
 
 if __name__ == "__main__":

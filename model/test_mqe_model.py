@@ -6,6 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mqe_model import (FAULT_ERROR, FAULT_SHORT, Fault, Memory, Model, Post, chain_element, counters,
                        data_element, header)
+import mqe_cases
 
 FRAME = 5
 SEGMENT = 0x80000
@@ -234,6 +235,38 @@ class EcoRule(unittest.TestCase):
         self.assertEqual(base.segment_reads, eco.segment_reads)
         self.assertEqual(base.reply_beat0, eco.reply_beat0)
         self.assertFalse(eco.early_end)
+
+
+class CaseLanes(unittest.TestCase):
+    def tearDown(self):
+        mqe_cases.LANES = mqe_cases.RELEASED_LANES
+
+    def build(self, name, lanes):
+        mqe_cases.LANES = lanes
+        builder, seed = mqe_cases.CASES[name]
+        case = mqe_cases.Case(name, seed)
+        builder(case)
+        return case
+
+    def test_other_cases_do_not_read_the_lane_count(self):
+        for name in sorted(set(mqe_cases.CASES) - set(mqe_cases.LANE_CASES)):
+            released, wide = self.build(name, 3), self.build(name, 8)
+            self.assertEqual(released.posts, wide.posts, name)
+            self.assertEqual(released.memory.words, wide.memory.words, name)
+            self.assertEqual(released.faults, wide.faults, name)
+            self.assertEqual(released.parameters, wide.parameters, name)
+
+    def test_lane_cases_follow_the_lane_count(self):
+        for lanes in (3, 8, 10):
+            chained = self.build("chained", lanes)
+            window = chained.parameters["measure"] - chained.parameters["warmup"]
+            self.assertEqual(window % (4 * lanes), 0)
+            capacity = self.build("capacity", lanes)
+            held = [post for phase, post in capacity.posts if phase == 1]
+            self.assertEqual(len(held), 40 + 7 * lanes)
+            credits = self.build("credits", lanes)
+            self.assertEqual(sum(phase == 1 for phase, _ in credits.posts), 4 * lanes)
+            self.assertEqual(sum(phase == 2 for phase, _ in credits.posts), 2 * lanes)
 
 
 if __name__ == "__main__":
