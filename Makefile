@@ -120,8 +120,18 @@ eco: route $(STAMPS)/eco.sha
 final: eco $(STAMPS)/final.sha
 	$(ORFS) finish
 
+# Each heavy step of the sign-off holds a reservation (GB) in the machine's memory ledger and waits until it fits
+# beside those already held, because two sign-off runs at once ran the machine out of memory.
+# peak 27.0 GB at -j 8 (run measure-j8)
+SIGNOFF_MEMORY_GB = 30
+# peak 2.5 GB in detailed routing of the standard base (about 94,000 cells)
+FLOW_MEMORY_GB = 4
+MEMORY_RECORD = $(SIGNOFF_OUT)/memory_runs.txt
+memory_slot = python3 scripts/memory_slot.py --record $(MEMORY_RECORD) --gb
+
 # the whole sign-off of both grades, each in both revisions, from a clean build. The grades build in folders of
-# their own and run side by side; the ECO's patched copy of the sources is shared, so it is made first.
+# their own and run side by side as far as the memory reservations allow, which keeps to one sign-off run at a
+# time; the ECO's patched copy of the sources is shared, so it is made first.
 signoff:
 	$(MAKE) eco-source
 	$(MAKE) -j 2 --output-sync=recurse $(addprefix signoff-grade-,$(GRADES))
@@ -133,18 +143,21 @@ signoff-grade-%:
 # part must pass. SIGNOFF_ARGS passes options such as --record or --release.
 signoff-grade:
 	$(MAKE) clean
-	$(MAKE) final
-	$(MAKE) eco-layout
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) final
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) eco-layout
 	status=0; \
-	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) ci-route floorplan-check flow-checks xcheck spare-report || status=1; \
-	$(MAKE) spares-check SPARES_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
-	$(MAKE) scan-check xcheck-netlist equiv-check SCAN_NETLIST=$(CHECKS)/netlist/6_final.v \
-	  EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v || status=1; \
-	signoff run signoff/$(SIGNOFF_ECO_NAME).toml --out $(SIGNOFF_OUT)/$(SIGNOFF_ECO_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-route-report eco-layers eco-equiv eco-scan-check || status=1; \
-	$(MAKE) xcheck-netlist SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS=$(ECO_CHECKS) || status=1; \
-	$(MAKE) traces || status=1; \
+	$(memory_slot) $(SIGNOFF_MEMORY_GB) -- signoff run signoff/$(SIGNOFF_NAME).toml \
+	  --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) ci-route floorplan-check flow-checks xcheck spare-report || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) spares-check SPARES_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) scan-check xcheck-netlist equiv-check \
+	  SCAN_NETLIST=$(CHECKS)/netlist/6_final.v EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v || status=1; \
+	$(memory_slot) $(SIGNOFF_MEMORY_GB) -- signoff run signoff/$(SIGNOFF_ECO_NAME).toml \
+	  --out $(SIGNOFF_OUT)/$(SIGNOFF_ECO_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) eco-route-report eco-layers eco-equiv eco-scan-check || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) xcheck-netlist SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  CHECKS=$(ECO_CHECKS) || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) traces || status=1; \
 	exit $$status
 
 # own check of the routed database: unrouted nets, the router's violations and slack after extraction. Each corner
