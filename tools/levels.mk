@@ -12,6 +12,9 @@ BLOCK_NETLIST = $(BLOCK_SYNTH_DIR)/mqe_chain_walker.v
 BLOCK_FLOW = $(BLOCK_BUILD)/flow
 BLOCK_RESULTS = $(BLOCK_FLOW)/results/asap7/mqe_chain_walker/base
 BLOCK_VIEWS = $(BLOCK_BUILD)/views
+# The block's abstract keeps its shapes, grown by one step, so that the top routes its band's east-west wires over
+# the blocks on M6, which the block leaves to it but for the pads of its supply vias.
+BLOCK_ABSTRACT = -bloat_factor 1
 
 TOP8_BUILD = $(LEVELS_BUILD)/top
 TOP8_CONFIG = flow/mqe8/config.mk
@@ -32,7 +35,7 @@ SHARED_HOOKS = flow/floorplan_pre.tcl flow/scan_swap.tcl flow/scan_stitch.tcl fl
 	flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl flow/unit_cells.tcl flow/cts_pre.tcl \
 	flow/cts_post.tcl flow/hold_repair.tcl flow/grt_pre.tcl flow/grt_repair.tcl flow/route_eco.tcl flow/final_pre.tcl \
 	flow/synth_reports.tcl flow/views_layout.tcl flow/views_liberty.tcl $(VIEWS_LIBERTY_HOOK)
-BLOCK_INPUTS = $(BLOCK_RTL) $(sort $(wildcard constraints/mqe_chain_walker_*.sdc)) constraints/mqe_grade.sdc \
+BLOCK_INPUTS = $(BLOCK_RTL) scripts/abstract_pin_row.py $(sort $(wildcard constraints/mqe_chain_walker_*.sdc)) constraints/mqe_grade.sdc \
 	$(sort $(wildcard flow/chain_walker/*)) $(SHARED_HOOKS) tools/synth.tcl tools/levels.mk
 TOP8_INPUTS = $(RTL_FILES) $(RELEASED_SDC) $(TOP8_SDC) $(sort $(wildcard flow/mqe8/*)) $(SHARED_HOOKS) \
 	tools/synth.tcl tools/levels.mk
@@ -91,11 +94,13 @@ block-final: block-eco
 
 # abstract, netlist and extraction of the routed block, then one Liberty model a corner, each in a session of
 # its own, from constraints without a driving cell
-$(BLOCK_VIEWS)/mqe_chain_walker.lef: $(BLOCK_RESULTS)/6_final.odb flow/views_layout.tcl
+$(BLOCK_VIEWS)/mqe_chain_walker.lef: $(BLOCK_RESULTS)/6_final.odb flow/views_layout.tcl scripts/abstract_pin_row.py
 	mkdir -p $(BLOCK_VIEWS)
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DB=$< VIEWS_LEF=$@ VIEWS_NETLIST=$(BLOCK_VIEWS)/mqe_chain_walker.v \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DB=$< VIEWS_LEF=$(BLOCK_VIEWS)/mqe_chain_walker_merged.lef \
+	  VIEWS_NETLIST=$(BLOCK_VIEWS)/mqe_chain_walker.v VIEWS_ABSTRACT="$(BLOCK_ABSTRACT)" \
 	  VIEWS_SPEF=$(BLOCK_VIEWS)/mqe_chain_walker.spef \
 	  $(LAYOUT_TOOL) -exit -no_splash -threads $(BLOCK_THREADS) flow/views_layout.tcl > $(BLOCK_VIEWS)/layout.log 2>&1
+	python3 scripts/abstract_pin_row.py $(BLOCK_VIEWS)/mqe_chain_walker_merged.lef -o $@
 
 $(BLOCK_VIEWS)/mqe_chain_walker_%.lib: $(BLOCK_VIEWS)/mqe_chain_walker.lef constraints/mqe_chain_walker_model.sdc \
 		flow/views_liberty.tcl $(VIEWS_LIBERTY_HOOK)
