@@ -42,7 +42,20 @@ parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the 
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--height", type=int, default=580)
 parser.add_argument("-o", "--output", required=True)
+parser.add_argument("--lane-groups", nargs=3, metavar="FIRST-LAST",
+                    help="lanes that share each of the three walker colours, for more than 3 lanes")
 arguments = parser.parse_args()
+
+# with more lanes than colours, each colour stands for a group of lanes
+if arguments.lane_groups:
+    for kind in ("frame", "chain"):
+        for index, group in enumerate(arguments.lane_groups):
+            first, last = group.split("-")
+            old = f"{kind} walker {index}"
+            colour = UNITS.pop(old)[0]
+            new = f"{kind} walkers {first}-{last}"
+            UNITS[new] = (colour, rf"g_lane\[({'|'.join(str(lane) for lane in range(int(first), int(last) + 1))})\]\.u_{kind}")
+            LEGEND[:] = [[new if label == old else label for label in row] for row in LEGEND]
 
 # master sizes and classes
 masters = {}

@@ -48,7 +48,8 @@ set setup $setup_before
 set hold $hold_before
 set round 0
 close [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt w]
-while {($setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)) && $round < 3} {
+set rounds [expr {[info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 3}]
+while {($setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)) && $round < $rounds} {
   incr round
 
   # places before the repair, so that the nets of moved cells can be routed again

@@ -12,8 +12,13 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
 
 read_db $::env(VIEWS_DB)
 
-# every layer that the block uses is blocked over the whole die, so the chip routes nothing across it
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
+# Every layer that the block uses is blocked over the whole die, so the chip routes nothing across it, unless
+# VIEWS_ABSTRACT gives other options (a hardened block that leaves a layer to its top).
+set abstract_options {-bloat_occupied_layers}
+if {[info exists ::env(VIEWS_ABSTRACT)] && $::env(VIEWS_ABSTRACT) ne ""} {
+  set abstract_options $::env(VIEWS_ABSTRACT)
+}
+write_abstract_lef {*}$abstract_options $::env(VIEWS_LEF)
 
 # netlist, physical-only cells left out
 set physical {}

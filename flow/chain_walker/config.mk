@@ -60,6 +60,7 @@ export MACRO_HOLD_MARGIN = 5
 export POST_CTS_TCL = $(SHARED_DIR)cts_post.tcl
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SHARED_DIR)grt_repair.tcl
 export ROUTED_PORT_REFERENCE = 1

@@ -5,8 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 straps, and M8 straps that are the block's supply pins. The top's M9 mesh crosses the M8 straps at
-# any x, whatever the block's place against the top's strap pitch. M6 and M7 carry no straps: the block's
-# wires to the north edge run over the banks on them.
+# any x, whatever the block's place against the top's strap pitch. M6 and M7 carry no straps: M6 is the top's
+# over the block, and the block's wires to the north edge run over the banks on M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -35,6 +35,9 @@ export NORTH_CORNER_DENSITY = 20
 export DISPATCH_FACE_KEEPOUT = 14.04
 export DISPATCH_OPEN_DENSITY = 40
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)pdn_post.tcl
+# clearance above the blocks' north edges that the top's straps keep, for access to the blocks' pins (um)
+export BLOCK_PIN_CLEARANCE = 2.16
 export PDN_STACK_ROWS = 2
 
 # pins
@@ -70,8 +73,10 @@ export GRT_M6_ADJUSTMENT = 0.0
 export GRT_BAND_M6_ADJUSTMENT = 0.15
 export GRT_BAND_INSET = 0.6
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(SHARED_DIR)grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_post.tcl
 export ROUTED_PORT_REFERENCE = 1
+# no repair rounds on the routed top until its placement closes: each round routes the whole top again
+export ROUTED_REPAIR_ROUNDS = 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(SHARED_DIR)final_pre.tcl

@@ -34,7 +34,7 @@ set column_width [expr {2 * [macro_width [lindex $frames 0]] + $::macro_grid(col
 set column_x [on_sites [expr {$core_right - $column_width - 1.0}]]
 # The clock enters from the middle of the south edge through a channel between the two middle blocks.
 set clock_channel 2.16
-set row_span [expr {[llength $walkers] * $walker_width + $clock_channel}]
+set row_span [expr {[llength $walkers] * ($walker_width + 0.2) + $clock_channel}]
 set west_strip [expr {$column_x - 1.0 - $row_span - $core_left}]
 set band [expr {$core_top - $core_bottom - $walker_height - [macro_height [lindex $pool 0]]}]
 utl::info FLW 903 [format "lanes %d, blocks %.2f x %.2f um, west strip %.1f um, band %.1f um" \
@@ -42,16 +42,32 @@ utl::info FLW 903 [format "lanes %d, blocks %.2f x %.2f um, west strip %.1f um, 
 if {$west_strip < 10 || $band < 40} {
   utl::error FLW 904 "macro rows do not fit the core"
 }
-set x [on_sites [expr {$core_left + $west_strip}]]
+# The blocks' pins lie on the M5 and M7 tracks of the block, which has the top's track offsets, so every block
+# stands at a multiple of both pitches. Off that grid the router found no access to 2,168 of their pins.
+set tech [[ord::get_db] getTech]
+set pin_step 1
+foreach layer {M5 M7} {
+  lassign [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] origin count step
+  set common $pin_step
+  set other $step
+  while {$other != 0} {
+    lassign [list $other [expr {$common % $other}]] common other
+  }
+  set pin_step [expr {$pin_step * $step / $common}]
+}
+proc on_pin_grid {x step} {
+  return [ord::dbu_to_microns [expr {int(ceil([ord::microns_to_dbu $x] / double($step))) * $step}]]
+}
+set x [on_pin_grid [expr {$core_left + $west_strip}] $pin_step]
 set row_left $x
 foreach walker $walkers {
   if {$walker == [lindex $walkers [expr {[llength $walkers] / 2}]]} {
     set channel_left $x
-    set x [on_sites [expr {$x + $clock_channel}]]
+    set x [on_pin_grid [expr {$x + $clock_channel}] $pin_step]
     create_blockage -region [list $channel_left $core_bottom $x [expr {$core_bottom + $walker_height}]]
   }
   place_at $walker $x $core_bottom R0
-  set x [on_sites [expr {$x + $walker_width}]]
+  set x [on_pin_grid [expr {$x + $walker_width}] $pin_step]
 }
 
 # North row, turned MX so that address and clock pins face the band: the host-side queues and the tracking

@@ -4,6 +4,28 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The top's straps stop at the blocks, which hold their own grid up to M8, and they keep off the blocks' north
+# edges, where the blocks' pins stand on M5 and M7 tracks and are reached straight from the north. Obstructions
+# hold the grid off both while it is built, and flow/mqe8/pdn_post.tcl removes them. The blocks' abstracts keep
+# their own shapes, not whole layers, so that the top routes over them on M6.
+set ::pdn_holds {}
+set pin_clearance [ord::microns_to_dbu $::env(BLOCK_PIN_CLEARANCE)]
+set tech [[ord::get_db] getTech]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] != "mqe_chain_walker"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M5 M8} {
+    lappend ::pdn_holds [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach layer {M5 M6 M7} {
+    lappend ::pdn_holds [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+      [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_clearance}]]
+  }
+}
+
 # As in the released block: rails, M5 straps, and the M8/M9 mesh whose M9 straps are the supply pins. The
 # straps stop at the hardened blocks, which hold their own grid up to M8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
