@@ -510,3 +510,105 @@ rows give each fix as built for run s9 (Spare cells in both bases).
      - Macro rows gives the core as built, 329.616 x 219.51 um, with the band from 86.26 to 137.16 um
        (50.90 um) and the west strip to x 49.84 um.
      - spare check of each base (spare regions), which reports the band and the strip
+
+Review of the eight-lane derivative
+-----------------------------------
+
+The section Eight-lane derivative of Plinth-MQE specification was given, with the requirements, to a reviewer
+who had no part in it and saw no other notes of its making. The reviewer worked six cases through it (the walk
+loop at 8 lanes through the pool's arbitration, a chain-bank write from landing to the farthest block, a chain
+fetch's completion returning to its block, scan shift through a block's chain, IR drop at the farthest block, a
+block in a mirrored orientation) and recomputed the outline, the cut counts and the port budgets. The chain-bank
+write, the tags and steering of segment reads, the clocks of the chains and the reach of the top's grid were
+found sound. L1 to L11 are the faults found. The fixes named are in the specification and the flow; a row marked
+open is listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - L1
+     - The walk loop at 8 lanes. With the frame walkers spread to 44 um east of the pool, a walker that reads word
+       1 from bank 1 and asks for word 2 or word 0 of the next frame runs 405 to 446 um of loop wire, 255 to
+       281 ps against the 198 ps that the walk-loop budget gives wire, and each bank's grant and address mux grow
+       from 3 to 8 requesters, 2 to 3 more levels. The placed top read -43.4 ps, and +40 ps must be kept for the
+       ECO.
+     - high
+     - Partly fixed: the pool stands over the middle of the band so that the walkers of every lane stand under it,
+       and the top is synthesized against the fast grade's period, which took each bank's eight-lane address mux
+       from a chain of four gates. Open: the loop still misses at placement (run d9); its closure, by holding the
+       walkers at the pool's mouths or by a grant from registered state with the port traces kept, is the next
+       work.
+     - top placement and route check of the derivative (walk loop); runs/levels.rst
+   * - L2
+     - ``out_valid`` of a block reaches the dispatch merge over 574 um and 15 gates, 816 ps, where the block
+       drives the pin at 171 ps and leaves the top 751 ps.
+     - high
+     - Open: the merge's route from lane 0 must fall under about 470 um, or ``out_valid`` must come straight
+       from a flop; flat timing of both levels shows the figure.
+     - flat timing of both levels
+   * - L3
+     - The outline was sized at 62% of the die, so the core started at 63.6% against the specification's 62%,
+       where the released block applies 62% to its core.
+     - medium
+     - Fixed: the core holds the first synthesis at 62.0% (each block at its footprint), 433.458 x 287.55 um, in
+       a die of 437.778 x 291.87 um (aspect 1.500).
+     - floorplan check of the derivative's top
+   * - L4
+     - The port budgets carry no skew between the levels, while the loops through the read arbiter and the
+       dispatch merge keep 3 to 4 ps, and the block's insertion delay moves by 9.5 ps with its input slew.
+     - medium
+     - Open: flat timing of both levels measures the skew and the loops, and the budgets are to be derived again
+       from its figures.
+     - flat timing of both levels
+   * - L5
+     - Blocks at a pitch of 41.58 um put their M5 and M7 pins off the top's tracks by up to 36 and 56 nm, so the
+       router finds no access to most of them.
+     - medium
+     - Fixed: every block stands at a multiple of both pitches (0.192 um), found from the track grids. The first
+       global route had stopped on 2,168 pins without access (DRT-0073).
+     - top's global and detailed route
+   * - L6
+     - At the cut between lanes 4 and 5, 3,765 nets cross 1,556 M4 and 2,480 M6 tracks in the band, 93% of them,
+       97.5% with the band's M6 reserve.
+     - medium
+     - Fixed: the block leaves M6 to the top (the block's global route takes no M6, and its abstract keeps the
+       block's shapes, grown to merge, in place of whole layers), so the top routes the band's east-west wires
+       over the blocks on M6 as well. The global route with whole layers blocked ended with 74,627 tracks of
+       overflow (run d9).
+     - top's global route
+   * - L7
+     - Both levels share a stack of straps and vias that drops 1.55% at the standard grade's power, over the
+       1.5% share of each level.
+     - medium
+     - Open: sign-off's ``ir`` at both levels gives the figures; a stiffer grid at either level is the fix if
+       they miss.
+     - sign-off of both levels (ir)
+   * - L8
+     - A block's ``scan_out`` may feed the next block's ``scan_in`` directly, and equal shift budgets of 3.5 ns
+       on both leave that link -2.97 ns.
+     - low
+     - Fixed: ``scan_out`` has 9.0 ns and ``scan_in`` 4.0 ns in shift mode, so a link between two blocks keeps
+       3.03 ns.
+     - sign-off of the block (shift)
+   * - L9
+     - Chains with three block segments reach 1,063 flops against 809 if balanced, 31% more shift cycles.
+     - low
+     - Open: the chain cutter should close a chain before a segment carries it past its share.
+     - scan shift check of the derivative
+   * - L10
+     - The clock pin's place at 8 lanes was not stated; the middle of the south edge lies inside lane 4.
+     - low
+     - Fixed: ``clk`` enters through the channel between lanes 3 and 4, and the specification gives its place.
+     - floorplan check of the derivative's top
+   * - L11
+     - The block's drop is judged from its whole M8 straps and the top's ends at the via arrays, so the run of M8
+       from an array to a strap's end lies in neither.
+     - low
+     - Open: the block's IR analysis should take its sources at the top's M9 crossings.
+     - sign-off of the block (ir)

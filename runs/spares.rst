@@ -179,6 +179,209 @@ The ECO's wiring differs from the base's on 207 nets in the standard grade and 2
 and the vias between them; M8 and M9 are unchanged (``make eco-layers``). Of the changed nets, 31 are new in
 each grade, the rest rerouted or removed with the disconnected cells' outputs.
 
+The fast grade against release 1.1
+----------------------------------
+
+Run s9's fast base was built from the same synthesized netlist as release 1.1's fast base (run f8 of the Fast
+grade run record, ``1_2_yosys.v`` with sha256 4addc8ef... in both) and with the same flow settings, so the spare
+cells are its only change. Placement hardly moved. Nine in ten cells of every unit stand within 1.2 um of their
+places in run f8, and those of the walkers within 1 um. The clock tree did change. The 61 spare flops on
+``clk`` joined its sinks, and the tree builder made 823 leaf buffers, most of them with 25 to 27 sinks, where run
+f8 had 962 with 17 to 19 (the clock tree stage's log of each run)::
+
+    run f8   [INFO CTS-0099]  Sinks 18008   [INFO CTS-0100]  Leaf buffers 962   Created 1118 clock buffers.
+    run s9   [INFO CTS-0099]  Sinks 18069   [INFO CTS-0100]  Leaf buffers 823   Created 929 clock buffers.
+
+On the new tree both dispatch FIFOs take their clock later and the dispatch's write-data registers
+(``u_dispatch/buffer_data``) take theirs earlier, so each write-data bit has 13 to 18 ps more hold to make up at
+FF. Hold repair made it up with longer chains, 2.47 hold cells a bit on the odd FIFO's write data in place of
+1.23, and split the write data of the two FIFOs, which shared 78 nets in run f8, by buffers in front of the odd
+FIFO that drive the even FIFO's pins further south. These cells stand in a clump at the odd FIFO's write-data
+pins (x 286.7 um, y 128.4 to 140.7 um) that reaches down past the lower end of the pin column. The strip from
+x 286.7 to 300 um and y 115 to 145 um holds 926 cells, 664 of them hold cells, against 547 and 328 in run f8.
+
+The global route shows where the tracks went (``5_1_grt.log``). Its first route ended with 2 tracks over at the
+same face. The repair that follows found the FIFO write data worst and added 1,171 hold cells, and the route
+after it ended with 6 (the total line of each route's congestion table)::
+
+    Total          8664453       2243674           25.90%             0 /  2 /  2
+    [INFO RSZ-0046] Found 931 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -27.189 | -3643.988 | u_dispatch\/u_fifo_even\/u_macro/wd_in[108]
+    [INFO RSZ-0032] Inserted 1171 hold buffers.
+    Total          8664707       2253994           26.01%             0 /  3 /  6
+
+In run f8 the same repair found 776 ends (the worst on pool bank 1's write data), added 828 hold cells, and took
+the route from 1 track to none. Run s9's six edges are vertical (M3 2, M5 3, M7 1) at the lower end of the odd
+FIFO's write-data column, and 139 nets cross them (``congestion_post_repair.rpt``). Of these, 53 are FIFO write
+data with their hold and split buffers, 40 are even-FIFO read data running north along the face to the dispatch
+output, 42 belong to the reply engine (among them write data between the south and north reply frame buffers),
+and 4 are others. No spare cell is on any of them. The overflow is a hold-repair effect of the changed tree, not
+one of the clusters' area.
+
+The walk loop did not move either. The walker and pool cells on its worst path stand within 1.8 um of their
+places in run f8 (one within 3.7 um), with the band clusters ``spare_038`` and ``spare_043`` 2 to 10 um from
+them. Its clocks are as before, with 48.1 ps of skew between pool bank 5 and ``g_lane[2].u_frame/same_word[1]``
+at SS against 49.2 ps. The loss lies in the data path that the timing repairs built on the new tree. Bank 5's
+bit 127 now passes an inverter pair and 25 um of wire along the lower edge of the pool row, and the path has 22
+stages in place of 17, so it takes 480.8 ps from the bank's output to the flop in place of 422.8 ps (route
+check)::
+
+     1   10.5   11.4  239.8  518.2 v u_pool/g_bank[5].u_sram/u_macro/rd_out[127] (fakeram_256x128)
+     1    8.9   21.0   17.2  535.3 ^ rebuffer29623/Y (INVx6_ASAP7_75t_SL)
+     3    4.3   13.8   10.9  546.3 v rebuffer29624/Y (INVx5_ASAP7_75t_SL)
+                14.1    0.0  999.0 v g_lane[2].u_frame/same_word[1]$_DFFE_PP_/D (SDFHx3_ASAP7_75t_L)
+                              30.2   slack (MET)
+
+That branch became the loop's worst, where run f8 had +75.9 ps on it and +57.7 ps on bank 4, its worst. Every
+class of the route check but the port outputs lost 16 to 35 ps in the same way (table below), so the loop is not
+alone. The ECO then takes about what the all-layer ECO of release 1.1 took. It hangs spares of ``spare_042`` and
+``spare_038`` on two nets of that path (``remap28808`` from 2 to 4 loads, ``remap39891`` from 1 to 2), which
+costs 20.3 ps on it at the route check. At sign-off the ECO costs 17.7 ps against 21.6 ps in release 1.1, so its
++14.9 ps follows from the base's +32.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fast base
+     - Run f8 (release 1.1)
+     - Run s9 (release 1.2)
+   * - spare cells, of them flops on ``clk``
+     - 0
+     - 1,638, 61
+   * - clock buffers, leaf buffers, sinks of most leaves
+     - 1,118, 962, 17 to 19
+     - 929, 823, 25 to 27
+   * - clock at FF, odd and even FIFO, late (ps)
+     - 176.4, 171.6
+     - 185.1, 185.0
+   * - clock at FF, write-data registers, early, median (ps)
+     - 144.0
+     - 139.7
+   * - hold cells on a write-data bit, odd and even FIFO
+     - 1.23, 0.98
+     - 2.47, 1.57
+   * - cells in front of the odd FIFO's write data, of them hold cells
+     - 547, 328
+     - 926, 664
+   * - repair at global route, ends under its margin, hold cells added
+     - 776, 828
+     - 931, 1,171
+   * - overflow before and after that repair (tracks)
+     - 1, 0
+     - 2, 6
+   * - bank 5 to ``same_word[1]`` at SS, skew (ps), data path (ps), stages
+     - 49.2, 422.8, 17
+     - 48.1, 480.8, 22
+   * - route check at SS, setup, walk loop, chain loop, register class (ps)
+     - +54.1, +66.6, +131.1, +77.7
+     - +28.6, +42.2, +96.4, +54.3
+   * - sign-off clock skew (ps)
+     - 24.9
+     - 34.2
+   * - sign-off setup at SS, base and ECO (ps)
+     - +55.2, +33.6
+     - +32.6, +14.9
+
+The clock arrivals, the skew and the path of run f8 come from its routed database timed again for this record,
+one corner a session with the route check's extraction and constraints. Run s9's come from the database and
+extraction of its route check, timed the same way. No setting was changed, and both items stay open.
+
+Hold at FF in the standard grade
+--------------------------------
+
+The standard base's hold at FF is +4.3 ps at sign-off, in both revisions. The repair on the routed database does
+set its port delays with both corners loaded, and that picks one reference register for both
+(``u_reply/free_data[89]``), where the FF corner alone picks ``u_dispatch/be_desc_data[7]``. The choice is not the
+cause, since it barely moves the port paths. The repair ended at +6.1 ps at the fast corner (``6_1_eco.log``)::
+
+    [INFO FLW-0951] routed: setup 77.8 ps at the slow corner, hold -0.8 ps at the fast corner
+    [INFO FLW-0954] round 1: setup 77.8 ps at the slow corner, hold 6.0 ps at the fast corner
+    [INFO FLW-0954] round 2: setup 77.8 ps at the slow corner, hold 6.1 ps at the fast corner
+
+The route check, which times FF alone against its own reference, reads the same +6.1 ps, on
+``host_cpl_data[108]`` into ``u_landing/input_data[108]`` and on scan links such as
+``g_lane[2].u_chain/read_address[18]`` and ``g_lane[2].u_chain/pending[38]``. Timed again both ways on the same
+database and extraction, the worst end is +6.1 ps either way, and the host completion inputs differ by 0.1 to 0.2
+ps. Scan links and macro inputs carry no port delay, so the reference does not reach them. In the fast grade the
+shared reference reads the port inputs 0.5 ps lower than FF alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard base, run s9, at FF
+     - Reference register
+     - Worst hold (ps)
+     - ``input_data[108]`` (ps)
+   * - repair on the routed database, both corners
+     - not printed
+     - +6.1
+     - not printed
+   * - route check, FF alone
+     - not printed
+     - +6.1
+     - +6.1
+   * - timed again, both corners
+     - ``u_reply/free_data[89]``
+     - +6.1
+     - +6.2
+   * - timed again, FF alone
+     - ``u_dispatch/be_desc_data[7]``
+     - +6.1
+     - +6.1
+   * - sign-off
+     - not read
+     - +4.3
+     - not read
+
+The 1.8 ps lies between the flow's timing and sign-off's own extraction and timing. The flow repairs every end to
+its 6 ps margin and no further, so 70 to 110 ends of each base lie within 1 ps of it, and sign-off moves single
+ends by several picoseconds either way. Release 1.1's fast base shows the spread, since its sign-off reports were
+read and its routed database was timed again at FF in the route check's way. For the ends within 30 ps in the
+flow's timing, sign-off's slack less the flow's was as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends of run f8 at FF
+     - Ends
+     - Median (ps)
+     - Lowest tenth (ps)
+     - Lowest (ps)
+   * - scan links
+     - 17,777
+     - -0.24
+     - -0.65
+     - -5.17
+   * - register data
+     - 3,411
+     - -0.29
+     - -1.10
+     - -3.81
+   * - port inputs
+     - 538
+     - +0.10
+     - -0.68
+     - -2.95
+   * - macro inputs
+     - 781
+     - -1.54
+     - -3.18
+     - -5.64
+
+Sign-off's worst end of run f8, the scan link from ``u_reply/out_queue[2]`` to
+``u_intake/accept_frame_index[68]`` at +5.15 ps, reads +6.59 ps in the flow's timing. A spread of this size is
+enough to take a 6 ps margin to +5.0 ps in run s9's fast grade and to +4.3 ps in its standard grade. Port delays
+set for each corner in the repair would move the port inputs by 0.2 ps at most.
+
+Sign-off's path reports of the release 1.2 runs were not read. The sign-off folders of the build hold the
+release 1.1 runs, whose inputs are release 1.0's standard layout and run f8's fast layout (92,661 and 94,184
+placed cells), so which end holds the +4.3 ps, and sign-off's own worst setup paths of run s9, are not known
+here. The figures of the release 1.2 runs come from runs/signoff.csv and the Sign-off of both grades with spares
+run record. Run f8's flow reports are gone, and its figures come from its flow log, its route check summary, its
+sign-off reports and the timing of its routed database. No congestion map of the global route was drawn. The
+files ``congestion-25.rpt`` and ``congestion_post_repair-25.rpt`` in run s9's reports are older than the run and
+were not read.
+
 Open
 ----
 

@@ -1,0 +1,139 @@
+Eight-lane derivative, first full pass
+======================================
+
+The derivative ``mqe8`` is the engine at 8 lanes in two levels: the top, module ``mqe`` with ``MQE_LANES`` = 8,
+and the hardened chain walker ``mqe_chain_walker``, placed 8 times (Plinth-MQE specification, Eight-lane
+derivative). This record gives the runs of this first pass, in order, with what each decided. All ran in the
+development build at the thread counts that the flow pins (block 4, top 8), while other jobs shared the machine.
+
+First synthesis
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Registers
+     - Area (um2), macros included
+   * - ``mqe`` at 8 lanes, flat
+     - 112,389
+     - 25,156
+     - 62,642
+   * - top at 8 lanes, the block a black box
+     - 77,184
+     - 16,716
+     - 35,632
+   * - ``mqe_chain_walker`` alone
+     - 4,421
+     - 1,055
+     - 3,373
+
+The flat count is over the 110,000 cells that one sign-off level takes, which is why the chain walker is hardened.
+The outline holds the top's 35,632 um2 and the blocks at their whole footprint (8 x 41.58 x 125.28 um) at 62%
+of the core: core 433.458 x 287.55 um, die 437.778 x 291.87 um (aspect 1.500). The top is synthesized against the
+fast grade's period since run d8 (below); it then has 75,932 cells with the block's slow model.
+
+The block
+---------
+
+Run b1 placed and routed the block alone with its own budgets: setup +28.9 ps at SS and hold +6.2 ps at FF in
+the flow, chain loop +157 ps at global route, no router violation. After the top's wire lengths set its budgets
+(reads out 740 ps, elements out 720 ps, reset 450 ps, scan 9.0 ns out and 4.0 ns in shift mode) and it left M6
+to the top (run b3, below), its sign-off run gave::
+
+    SIGNOFF PASS mqe_chain_walker: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +22.1 ps at SS, hold +22.0, +11.8 and +5.8 ps at SS, TT and FF, shift setup +816.6 ps, clock
+latency 136.9 ps, skew 7.4 ps, IR drop 0.93% (6.5 mV, its share is 1.5%), 13.4 mW on the workload, in 14.5
+minutes and 3.4 GB at ``-j 4`` (build/signoff/mqe_chain_walker). The block's bench is the released block's,
+where the block stands as lanes 0 to 2 and every run passes.
+
+Placement of the top
+--------------------
+
+Each run below is the top placed from its floorplan; slacks are at SS with placement parasitics, from the stage
+report (``place_summary.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ps)
+     - Walk loop (ps)
+   * - d1
+     - pool at the west end of the north row
+     - -79.2
+     - -6,760
+     - -50.9
+   * - d2
+     - pool over the middle of the band, port registers in 12 um strips along the edges
+     - -174.8
+     - -56,733
+     - -143.6
+   * - d3, d4
+     - inclusive regions for the loop's cells, landing and intake
+     - -2,827
+     - -10,184,132
+     - -940.6
+   * - d5
+     - no regions, a density cap of 20% in the open corner east of the north row
+     - -70.3
+     - -7,337
+     - -43.4
+   * - d6
+     - port registers farther than 40 um moved beside their pins
+     - -96.6
+     - -17,342
+     - -71.9
+   * - d7
+     - outline at 62% of the core, block budgets from d5's wire lengths, no scan port delay in the flow
+     - -105.4
+     - -6,712
+     - -70.3
+   * - d8
+     - posted-write pins beside the band, top synthesized at 0.833 ns
+     - -63.0
+     - -3,463
+     - -60.6
+   * - d9
+     - blocks on the M5 and M7 pin grid
+     - -108.0
+     - -4,350
+     - -53.4
+   * - d10
+     - the block leaves M6 to the top, abstract of grown shapes, pin row opened
+     - -30.1
+     - -77
+     - -2.8
+
+Run d2 showed the open corner east of the north row, 92 x 84 um that no macro fills at 8 lanes, drawing the pool's
+logic and the walkers 100 um from the western banks. In d3 and d4 the layout tool's legaliser kept every cell
+that was not a member out of an inclusive region, so the repair buffers of the regions' own nets stood outside
+them and the paths crossed the die (d4 also failed legalisation, DPL-0036, in its first form); regions were
+dropped. The port move of d6 found only 176 of the registers, since timing-driven placement had already put
+buffer chains between a register and its pin; from d7 the move follows up to 24 buffers and moved 560.
+
+Global route of the top
+-----------------------
+
+Run d9 reached global routing. With the blocks' abstracts blocking every layer they use, the band carried all
+east-west wires between the rows, as the cut count of the specification had put at 93% of its M4 and M6 tracks
+between lanes 4 and 5, and the global route ended with 74,627 tracks of overflow on 52,188 edges, the worst in
+the band around x = 200 to 235 um, where the dispatch merge's nets run east. Its slack at global route was
+-1,189 ps. In the same run the router found no access to 2,168 of the blocks' pins, which stood off the top's
+M5 and M7 tracks; from then on the blocks stand on a 0.192 um grid.
+
+For run d10 the block takes no M6 in its global route, its abstract keeps its own shapes grown by one step in
+place of whole layers (M6 is then 2.9% covered, against 100%), and ``scripts/abstract_pin_row.py`` opens the row
+of its pins, which the merged shapes had closed (440 and then 160 pins without access in two trial routes). The
+top's grid is held off the blocks and their pin edges while it is built. The global route then ended with 537
+tracks of overflow on 495 edges, every one with free tracks, and the tightest area in a pool channel at 114% of
+what detailed routing can fill.
+
+The released flow's repair after global routing did not converge on this top: it reported the walk loop at
+-780 ps on global-route parasitics, and its design repair stayed in its first round over 164,799 nets for 17
+minutes before the run was stopped. The derivative's flow therefore routes the top as it stands after the tree,
+with no repair after global routing and no rounds on the routed database, until its placement closes.
