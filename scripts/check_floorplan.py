@@ -42,6 +42,36 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TEST_MODE_GATE = re.compile(r"^AND2x")
 
 
+class Level:
+    def __init__(self, **values):
+        self.__dict__.update(values)
+
+
+# The released block is the default. The eight-lane derivative's outline is not frozen yet, so its die and core
+# are held to the flow's settings and to the aspect alone.
+LEVELS = {
+    "mqe": Level(
+        frozen=True, aspect=DIE_ASPECT, placed_utilization=PLACED_UTILIZATION, memories=MACROS_OUTSIDE_LANES,
+        lane_banks=2, block=None, blocks=0, rows="band", sides=SIDES, clock="middle",
+        clock_tolerance=CLOCK_FROM_MIDDLE_UM, supply_layers=SUPPLY_LAYERS, forbidden_supply_layers=set(),
+        pin_layer=PIN_LAYER, chains=CHAIN_COUNT, register_chain=True, test_mode=True, scan_buffers=16),
+    # At 8 lanes a chain can end across the die from its scan_out port, and repair puts a long buffer chain on
+    # that link, so the trace follows up to 64 cells.
+    "mqe8": Level(
+        frozen=False, aspect=DIE_ASPECT, placed_utilization=PLACED_UTILIZATION, memories=MACROS_OUTSIDE_LANES,
+        lane_banks=0, block="mqe_chain_walker", blocks=8, rows="band", sides=SIDES, clock="channel",
+        clock_tolerance=None, supply_layers=SUPPLY_LAYERS, forbidden_supply_layers=set(),
+        pin_layer=PIN_LAYER, chains=CHAIN_COUNT, register_chain=True, test_mode=True, scan_buffers=64),
+    # The block's outline follows from its walker strip, not from the starting utilization, so its placed
+    # range is wider. Its supply pins are the M8 straps that the top's M9 mesh lands on.
+    "mqe_chain_walker": Level(
+        frozen=False, aspect=None, placed_utilization=(60.0, 75.0), memories=2, lane_banks=0, block=None,
+        blocks=0, rows="north", sides=[("north", ["*"])], clock="middle", clock_tolerance=2.0,
+        supply_layers={"M8"}, forbidden_supply_layers={"M9"}, pin_layer="M8", chains=3, register_chain=False,
+        test_mode=False, scan_buffers=16),
+}
+
+
 class CannotRun(Exception):
     pass
 
@@ -104,7 +134,7 @@ def register_chains(ports_sdc):
     return {int(found[0])}
 
 
-def load(def_path):
+def load(def_path, block_lefs=()):
     if not os.path.isfile(def_path):
         raise CannotRun(f"no placed DEF {def_path}")
     lef_dir = os.path.join(PLATFORM_DIR, "lef")
@@ -114,6 +144,10 @@ def load(def_path):
     db = odb.dbDatabase.create()
     for lef in lefs:
         path = os.path.join(lef_dir, lef)
+        if not os.path.isfile(path):
+            raise CannotRun(f"no LEF {path}")
+        odb.read_lef(db, path)
+    for path in block_lefs:
         if not os.path.isfile(path):
             raise CannotRun(f"no LEF {path}")
         odb.read_lef(db, path)
@@ -154,7 +188,10 @@ def same_box(first, second, tolerance):
     return first is not None and all(abs(a - b) <= tolerance for a, b in zip(first, second))
 
 
-def check_outline(design, settings, report):
+def check_outline(design, settings, level, report):
+    if not level.frozen:
+        check_set_outline(design, settings, level, report)
+        return
     die = box_um(design, design.die)
     core = box_um(design, design.core)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -183,6 +220,33 @@ def check_outline(design, settings, report):
                 problems)
 
 
+def check_set_outline(design, settings, level, report):
+    die = box_um(design, design.die)
+    core = box_um(design, design.core)
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    area = die_width * die_height
+    aspect = die_width / die_height
+    grid = 1.0 / design.unit
+    problems = []
+    for name, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        setting = corners(settings.get(name, ""))
+        if setting is None:
+            problems.append(f"{name} = {settings.get(name)!r}, the outline must be given as two corners")
+        elif not same_box(box, setting, grid):
+            problems.append("{} is ({:.3f} {:.3f}) ({:.3f} {:.3f}), {} = {}".format(
+                "die" if name == "DIE_AREA" else "rows span", *box, name, settings[name]))
+    if level.aspect and not level.aspect[0] <= aspect <= level.aspect[1]:
+        problems.append(f"die aspect {aspect:.3f} lies outside {level.aspect[0]} to {level.aspect[1]}")
+    for name in DERIVED_OUTLINE:
+        if settings.get(name):
+            problems.append(f"{name} = {settings[name]}, but the outline is given and may not be derived")
+    aspect_rule = f", aspect within {level.aspect[0]} to {level.aspect[1]}" if level.aspect else ""
+    report.item("outline", not problems,
+                f"die {die_width:.2f} x {die_height:.2f} um ({area:,.0f} um2, aspect {aspect:.3f}), "
+                f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, as DIE_AREA and CORE_AREA give"
+                f"{aspect_rule}", problems)
+
+
 def netlist_area(design, netlist):
     masters = {}
     for library in design.db.getLibs():
@@ -201,7 +265,7 @@ def netlist_area(design, netlist):
     return used, count
 
 
-def check_utilization(design, netlist, report):
+def check_utilization(design, netlist, level, report):
     core = design.core.dx() * design.core.dy()
     problems = []
     if os.path.isfile(netlist):
@@ -217,7 +281,7 @@ def check_utilization(design, netlist, report):
             continue
         used += master.getWidth() * master.getHeight()
     measured = 100.0 * used / core
-    low, high = PLACED_UTILIZATION
+    low, high = level.placed_utilization
     if not low <= measured <= high:
         problems.append(f"placed utilization {measured:.1f}% lies outside {low:g} to {high:g}%")
     report.item("utilization", not problems,
@@ -251,13 +315,24 @@ def box_tuple(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def check_macros(design, settings, report):
+def check_macros(design, settings, level, report):
     names = [plain(inst.getName()) for inst in design.macros]
     lanes = len({match.group(1) for name in names for match in [re.match(r"g_lane\[(\d+)\]\.u_chain/", name)] if match})
-    expected = MACROS_OUTSIDE_LANES + 2 * lanes
+    blocks = [inst for inst in design.macros if inst.getMaster().getName() == level.block]
+    memories = [inst for inst in design.macros if inst.getMaster().getName() != level.block]
+    block_names = {plain(inst.getName()) for inst in blocks}
     problems = []
-    if len(design.macros) != expected:
-        problems.append(f"{len(design.macros)} macros, {expected} expected for {lanes} lanes")
+    if level.lane_banks:
+        expected = level.memories + level.lane_banks * lanes
+        if len(design.macros) != expected:
+            problems.append(f"{len(design.macros)} macros, {expected} expected for {lanes} lanes")
+        summary = f"{len(design.macros)} macros for {lanes} lanes"
+    else:
+        if len(memories) != level.memories:
+            problems.append(f"{len(memories)} memories, {level.memories} expected")
+        if len(blocks) != level.blocks:
+            problems.append(f"{len(blocks)} {level.block} blocks, {level.blocks} expected")
+        summary = f"{len(memories)} memories" + (f" and {len(blocks)} {level.block} blocks" if level.block else "")
     core = box_tuple(design.core)
     boxes = {plain(inst.getName()): box_tuple(inst.getBBox()) for inst in design.macros}
     for inst in design.macros:
@@ -271,8 +346,10 @@ def check_macros(design, settings, report):
         for second in design.macros[index + 1:]:
             if overlaps(boxes[plain(first.getName())], boxes[plain(second.getName())]):
                 problems.append(f"{plain(first.getName())} overlaps {plain(second.getName())}")
-    report.item("macros", not problems, f"{len(design.macros)} macros for {lanes} lanes, fixed, inside the core, "
-                "no overlap", problems)
+    report.item("macros", not problems, f"{summary}, fixed, inside the core, no overlap", problems)
+
+    if level.block:
+        check_blocks(design, blocks, boxes, level, report)
 
     # pin channels
     channel = CHANNEL_UM * design.unit
@@ -280,7 +357,7 @@ def check_macros(design, settings, report):
     problems = []
     sides = {}
     for inst in design.macros:
-        sides[plain(inst.getName())] = pin_side(inst)
+        sides[plain(inst.getName())] = "north" if plain(inst.getName()) in block_names else pin_side(inst)
         if sides[plain(inst.getName())] is None:
             problems.append(f"{plain(inst.getName())} has signal pins on both sides")
     for inst in design.macros:
@@ -292,6 +369,9 @@ def check_macros(design, settings, report):
         if side == "west":
             front = (box[0] - channel, box[1], box[0], box[3])
             across = (box[0] - facing, box[1], box[0], box[3])
+        elif side == "north":
+            front = (box[0], box[3], box[2], box[3] + channel)
+            across = front
         else:
             front = (box[2], box[1], box[2] + channel, box[3])
             across = (box[2], box[1], box[2] + facing, box[3])
@@ -331,6 +411,7 @@ def check_macros(design, settings, report):
 
     # orientation
     middle = (design.core.yMin() + design.core.yMax()) / 2
+    facing = "the walker strip" if level.rows == "north" else "the band"
     problems = []
     counts = {}
     for inst in design.macros:
@@ -342,7 +423,9 @@ def check_macros(design, settings, report):
             continue
         clock_y = pin_centre(clock)[1]
         centre = (box[1] + box[3]) / 2
-        if box[1] >= middle:
+        if level.rows == "north":
+            row, good = "south", clock_y > centre
+        elif box[1] >= middle:
             row, good = "north", clock_y < centre
         elif box[3] <= middle:
             row, good = "south", clock_y > centre
@@ -351,17 +434,62 @@ def check_macros(design, settings, report):
         counts.setdefault((row, inst.getOrient()), 0)
         counts[(row, inst.getOrient())] += 1
         if not good:
-            problems.append(f"{name} ({row}, {inst.getOrient()}) turns its address and clock pins away from the band")
+            problems.append(f"{name} ({row}, {inst.getOrient()}) turns its address and clock pins away from {facing}")
     summary = ", ".join(f"{row} {orient} {count}" for (row, orient), count in sorted(counts.items()))
     report.item("orientation", not problems,
-                f"address, enable and clock pins face the band ({summary})", problems)
+                f"address, enable and clock pins face {facing} ({summary})", problems)
 
 
-def check_pins(design, report):
+def check_blocks(design, blocks, boxes, level, report):
+    core = box_tuple(design.core)
+    grid = 1
+    tolerance = design.unit
+    problems = []
+    lanes = {}
+    for inst in blocks:
+        name = plain(inst.getName())
+        match = re.fullmatch(r"g_lane\[(\d+)\]\.u_chain", name)
+        if not match:
+            problems.append(f"{name} is a {level.block} outside the lanes")
+            continue
+        lanes[int(match.group(1))] = inst
+        box = boxes[name]
+        if inst.getOrient() != "R0":
+            problems.append(f"{name} is {inst.getOrient()}, R0 expected")
+        if abs(box[1] - core[1]) > grid:
+            problems.append(f"{name} stands {design.um(box[1] - core[1]):.2f} um above the core's south edge, "
+                            "not in the south row")
+        pins = signal_pins(inst)
+        if not pins:
+            problems.append(f"{name} has no signal pins")
+        away = [plain(iterm.getMTerm().getName()) for iterm in pins if box[3] - pin_centre(iterm)[1] > tolerance]
+        if away:
+            problems.append(f"{name} has {len(away)} signal pins off its north edge, such as {away[0]}")
+    if sorted(lanes) != list(range(level.blocks)):
+        problems.append(f"lanes {sorted(lanes)} hold a block, 0 to {level.blocks - 1} expected")
+    order = [lanes[lane] for lane in sorted(lanes)]
+    for west, east in zip(order, order[1:]):
+        if boxes[plain(west.getName())][2] > boxes[plain(east.getName())][0]:
+            problems.append(f"{plain(east.getName())} does not stand east of {plain(west.getName())}")
+    report.item("blocks", not problems,
+                f"{len(blocks)} {level.block} blocks R0 in the south row, lane 0 west, signal pins on their north "
+                "edge", problems)
+
+
+def check_pins(design, level, report):
     die = box_tuple(design.die)
     tolerance = design.unit
     problems = []
     placed = 0
+    blocks = sorted((box_tuple(inst.getBBox()) for inst in design.macros if inst.getMaster().getName() == level.block),
+                    key=lambda box: box[0])
+    if level.clock == "channel":
+        if len(blocks) < 2:
+            problems.append(f"{len(blocks)} {level.block} blocks, so there is no channel for clk")
+            channel = None
+        else:
+            middle = len(blocks) // 2
+            channel = (blocks[middle - 1][2], blocks[middle][0])
     for bterm in design.block.getBTerms():
         name = plain(bterm.getName())
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -370,7 +498,7 @@ def check_pins(design, report):
         if not boxes:
             problems.append(f"{name} has no pin shape")
             continue
-        expected = next((side for side, patterns in SIDES if glob_match(name, patterns)), None)
+        expected = next((side for side, patterns in level.sides if glob_match(name, patterns)), None)
         if expected is None:
             problems.append(f"{name} belongs to no edge")
             continue
@@ -383,14 +511,29 @@ def check_pins(design, report):
                 problems.append(f"{name} lies on the {side} edge, {expected} expected")
             if box.getTechLayer().getRoutingLevel() > design.db.getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel():
                 problems.append(f"{name} is on {box.getTechLayer().getName()}, above {TOP_SIGNAL_LAYER}")
-            if name == "clk":
+            if name == "clk" and level.clock == "middle":
                 offset = design.um(abs(x - (die[0] + die[2]) / 2))
-                if offset > CLOCK_FROM_MIDDLE_UM:
-                    problems.append(f"clk lies {offset:.1f} um from the middle of the south edge")
+                if offset > level.clock_tolerance:
+                    problems.append(f"clk lies {offset:.1f} um from the middle of the {expected} edge")
+            elif name == "clk" and channel is not None:
+                if not (channel[0] <= box.xMin() and box.xMax() <= channel[1]):
+                    problems.append(f"clk lies at x {design.um(x):.2f} um, outside the channel from "
+                                    f"{design.um(channel[0]):.2f} to {design.um(channel[1]):.2f} um")
+            elif level.block and expected == "south":
+                # the blocks obstruct every signal layer, so no pin can be reached over them
+                if any(low < box.xMax() and box.xMin() < high for low, _, high, _ in blocks):
+                    problems.append(f"{name} lies over a {level.block} block")
         placed += 1
-    report.item("pins", not problems,
-                f"{placed} signal pins: host_* west, be_* east, register port, clocks, resets and scan south, "
-                f"clk within {CLOCK_FROM_MIDDLE_UM:g} um of the middle", problems)
+    if level.sides is SIDES and level.clock == "middle":
+        summary = (f"{placed} signal pins: host_* west, be_* east, register port, clocks, resets and scan south, "
+                   f"clk within {level.clock_tolerance:g} um of the middle")
+    elif level.sides is SIDES:
+        summary = (f"{placed} signal pins: host_* west, be_* east, register port, clocks, resets and scan south, "
+                   f"clk in the channel between the two middle blocks, no pin over a block")
+    else:
+        summary = (f"{placed} signal pins, all on the {level.sides[0][0]} edge, "
+                   f"clk within {level.clock_tolerance:g} um of its middle")
+    report.item("pins", not problems, summary, problems)
 
     problems = []
     supplies = 0
@@ -399,11 +542,11 @@ def check_pins(design, report):
             continue
         supplies += 1
         layers = {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
-        if layers != {PIN_LAYER}:
-            problems.append(f"supply pin {bterm.getName()} is on {sorted(layers) or 'no layer'}, {PIN_LAYER} expected")
+        if layers != {level.pin_layer}:
+            problems.append(f"supply pin {bterm.getName()} is on {sorted(layers) or 'no layer'}, {level.pin_layer} expected")
     if supplies < 2:
         problems.append(f"{supplies} supply pins, VDD and VSS expected")
-    report.item("supply pins", not problems, f"{supplies} supply pins, all on {PIN_LAYER}", problems)
+    report.item("supply pins", not problems, f"{supplies} supply pins, all on {level.pin_layer}", problems)
 
 
 def wire_layers(net):
@@ -429,7 +572,7 @@ def wire_layers(net):
     return layers
 
 
-def check_layers(design, settings, report):
+def check_layers(design, settings, level, report):
     tech = design.db.getTech()
     top = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
     problems = []
@@ -465,12 +608,17 @@ def check_layers(design, settings, report):
                 for box in swire.getWires():
                     if box.getTechLayer() is not None:
                         supply_layers.add(box.getTechLayer().getName())
-    missing = SUPPLY_LAYERS - supply_layers
+    missing = level.supply_layers - supply_layers
     if missing:
         problems.append(f"the supply grid has no straps on {sorted(missing)}")
+    above = level.forbidden_supply_layers & supply_layers
+    if above:
+        problems.append(f"the supply grid has straps on {sorted(above)}, which the level above keeps for its own grid")
     report.item("layers", not problems,
                 f"signals on M1 to {TOP_SIGNAL_LAYER} ({routed} nets with wires), supply straps on "
-                f"{', '.join(sorted(supply_layers & SUPPLY_LAYERS)) or 'none'}", problems)
+                f"{', '.join(sorted(supply_layers & level.supply_layers)) or 'none'}"
+                + (f", none on {', '.join(sorted(level.forbidden_supply_layers))}"
+                   if level.forbidden_supply_layers else ""), problems)
 
 
 def check_vt(design, report):
@@ -540,9 +688,9 @@ def first_stage(flop, clock):
     return False
 
 
-def scan_successors(net, depth=0):
+def scan_successors(net, depth=0, limit=16):
     found = []
-    if net is None or depth > 16:
+    if net is None or depth > limit:
         return found
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
@@ -554,11 +702,13 @@ def scan_successors(net, depth=0):
         pin = iterm.getMTerm().getName()
         if pin == "SI" and is_flop(inst):
             found.append(iterm)
+        elif inst.getMaster().isBlock() and re.fullmatch(r"scan_in\[\d+\]", pin):
+            found.append(iterm)
         elif ((PASS_THROUGH.match(inst.getMaster().getName()) and single_input(inst) is not None)
               or test_mode_gate(inst, iterm)):
             outputs = [out for out in signal_pins(inst) if out.isOutputSignal()]
             for output in outputs:
-                found.extend(scan_successors(output.getNet(), depth + 1))
+                found.extend(scan_successors(output.getNet(), depth + 1, limit))
     return found
 
 
@@ -600,7 +750,22 @@ def gated_by_test_mode(port):
     return False
 
 
-def check_scan(design, register_chain_numbers, report):
+def block_chain_lengths(path):
+    if not path or not os.path.isfile(path):
+        raise CannotRun(f"no chain table {path} of the hardened blocks")
+    lengths = {}
+    with open(path) as table:
+        if table.readline().split()[:4] != ["chain", "clock", "position", "instance"]:
+            raise CannotRun(f"{path} has no chain table header")
+        for line in table:
+            fields = line.split("\t")
+            if len(fields) < 4 or not fields[0].isdigit():
+                raise CannotRun(f"{path}: cannot parse {line.strip()!r}")
+            lengths[int(fields[0])] = lengths.get(int(fields[0]), 0) + 1
+    return lengths
+
+
+def check_scan(design, register_chain_numbers, level, block_chains, report):
     block = design.block
     flops = [inst for inst in design.cells if is_flop(inst)]
     unscanned = [plain(inst.getName()) for inst in flops if not inst.getMaster().getName().startswith("SDF")]
@@ -611,21 +776,41 @@ def check_scan(design, register_chain_numbers, report):
     problems += [f"{plain(inst.getName())} SE is not driven from scan_en" for inst in scan
                  if not reaches_port(inst.findITerm("SE"), "scan_en")]
 
+    # hardened blocks' chains join the top's chains as segments
+    blocks = [inst for inst in design.macros if inst.findITerm("scan_in[0]") is not None]
+    segment_lengths = block_chain_lengths(block_chains) if blocks else {}
+    segments = {}
+    for inst in blocks:
+        clocks[inst.getName()] = clock_port(inst.findITerm("clk"))
+        if clocks[inst.getName()] is None:
+            problems.append(f"{plain(inst.getName())} has no clock from a port")
+        if not reaches_port(inst.findITerm("scan_en"), "scan_en"):
+            problems.append(f"{plain(inst.getName())} scan_en is not driven from scan_en")
+        chain = 0
+        while inst.findITerm(f"scan_in[{chain}]") is not None:
+            if chain not in segment_lengths:
+                problems.append(f"{plain(inst.getName())} has chain {chain}, which its chain table lacks")
+            segments[(inst.getName(), chain)] = segment_lengths.get(chain, 0)
+            chain += 1
+        if chain != len(segment_lengths):
+            problems.append(f"{plain(inst.getName())} has {chain} chains, its chain table {len(segment_lengths)}")
+
     chained = {}
     lengths = {}
-    for number in range(CHAIN_COUNT):
+    for number in range(level.chains):
         scan_in = block.findBTerm(f"scan_in[{number}]")
         scan_out = block.findBTerm(f"scan_out[{number}]")
         if scan_in is None or scan_out is None:
             problems.append(f"chain {number} has no scan_in or scan_out port")
             continue
         members = []
+        length = 0
         net = scan_in.getNet()
         ended = False
         while not ended:
-            successors = scan_successors(net)
+            successors = scan_successors(net, limit=level.scan_buffers)
             if len(successors) != 1:
-                problems.append(f"chain {number} forks or breaks after {len(members)} flops")
+                problems.append(f"chain {number} forks or breaks after {length} flops")
                 break
             successor = successors[0]
             if isinstance(successor, odb.dbBTerm):
@@ -633,17 +818,30 @@ def check_scan(design, register_chain_numbers, report):
                     problems.append(f"chain {number} ends on {successor.getName()}")
                 ended = True
                 break
-            flop = successor.getInst()
+            inst = successor.getInst()
+            if inst.getMaster().isBlock():
+                segment = int(re.search(r"\d+", successor.getMTerm().getName()).group())
+                key = f"{inst.getName()}/scan_in[{segment}]"
+                if key in chained:
+                    problems.append(f"chain {number} meets the segment {plain(key)} twice")
+                    break
+                chained[key] = number
+                members.append(inst)
+                length += segments.get((inst.getName(), segment), 0)
+                net = inst.findITerm(f"scan_out[{segment}]").getNet()
+                continue
+            flop = inst
             if flop.getName() in chained or len(members) > len(scan):
                 problems.append(f"chain {number} meets {plain(flop.getName())} twice")
                 break
             chained[flop.getName()] = number
             members.append(flop)
+            length += 1
             net = flop.findITerm("QN").getNet()
         if not ended:
             continue
-        lengths[number] = len(members)
-        if not gated_by_test_mode(scan_out):
+        lengths[number] = length
+        if level.test_mode and not gated_by_test_mode(scan_out):
             problems.append(f"scan_out[{number}] is not gated by test_mode, so it is unknown after reset")
         if not members:
             problems.append(f"chain {number} holds no flop")
@@ -652,19 +850,29 @@ def check_scan(design, register_chain_numbers, report):
         expected = "reg_clk" if number in register_chain_numbers else "clk"
         if chain_clocks != {expected}:
             problems.append(f"chain {number} is clocked by {sorted(map(str, chain_clocks))}, {expected} only expected")
-        if first_stage(members[-1], clocks.get(members[-1].getName())):
+        if not members[-1].getMaster().isBlock() and first_stage(members[-1], clocks.get(members[-1].getName())):
             problems.append(f"chain {number} ends on the synchronizer first stage {plain(members[-1].getName())}")
     unchained = [plain(inst.getName()) for inst in scan if inst.getName() not in chained]
     problems += [f"{name} is on no chain" for name in unchained]
+    problems += [f"segment {plain(name)}/scan_in[{chain}] is on no chain" for name, chain in segments
+                 if f"{name}/scan_in[{chain}]" not in chained]
+    if not level.test_mode and block.findBTerm("test_mode") is not None:
+        problems.append("the level has a test_mode port, which its scan_out must not pass")
     per_clock = {}
     for number, length in lengths.items():
         clock = "reg_clk" if number in register_chain_numbers else "clk"
         per_clock.setdefault(clock, []).append(length)
     summary = ", ".join(f"{len(values)} on {clock} ({min(values)} to {max(values)} flops)"
                         for clock, values in sorted(per_clock.items()))
+    flops_text = f"{len(scan)} scan flops"
+    if segments:
+        flops_text += f" and {len(segments)} block segments ({sum(segments.values())} flops)"
+    if level.test_mode:
+        ends = f"chains {sorted(register_chain_numbers)} on reg_clk; every scan_out gated by test_mode"
+    else:
+        ends = "every scan_out from its last flop through buffers alone, with no test_mode"
     report.item("scan", not problems,
-                f"{len(scan)} scan flops in {CHAIN_COUNT} chains: {summary or 'none traced'}; "
-                f"chains {sorted(register_chain_numbers)} on reg_clk; every scan_out gated by test_mode", problems)
+                f"{flops_text} in {level.chains} chains: {summary or 'none traced'}; {ends}", problems)
 
 
 def main():
@@ -673,26 +881,33 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--netlist", help="synthesized netlist; by default 1_2_yosys.v beside the DEF")
     parser.add_argument("--ports", default="constraints/mqe_ports.sdc")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="mqe")
+    parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block")
+    parser.add_argument("--block-chains", help="chain table of the hardened blocks")
     arguments = parser.parse_args(sys.argv[1:])
+    level = LEVELS[arguments.level]
 
     settings = flow_settings(arguments.config, [
         "DIE_AREA", "CORE_AREA", *DERIVED_OUTLINE, "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
         "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER",
         "IO_PLACER_H", "IO_PLACER_V"])
-    register_chain_numbers = register_chains(arguments.ports)
-    db, block = load(arguments.def_path)
+    register_chain_numbers = register_chains(arguments.ports) if level.register_chain else set()
+    db, block = load(arguments.def_path, arguments.lef)
     design = Design(db, block)
-    print(f"floorplan check of {arguments.def_path} with {arguments.config}")
+    if arguments.level == "mqe":
+        print(f"floorplan check of {arguments.def_path} with {arguments.config}")
+    else:
+        print(f"floorplan check of {arguments.def_path} with {arguments.config}, level {arguments.level}")
 
     report = Report()
-    check_outline(design, settings, report)
+    check_outline(design, settings, level, report)
     netlist = arguments.netlist or os.path.join(os.path.dirname(arguments.def_path), "1_2_yosys.v")
-    check_utilization(design, netlist, report)
-    check_macros(design, settings, report)
-    check_pins(design, report)
-    check_layers(design, settings, report)
+    check_utilization(design, netlist, level, report)
+    check_macros(design, settings, level, report)
+    check_pins(design, level, report)
+    check_layers(design, settings, level, report)
     check_vt(design, report)
-    check_scan(design, register_chain_numbers, report)
+    check_scan(design, register_chain_numbers, level, arguments.block_chains, report)
     print(f"{report.passed} passed, {report.failed} failed")
     return 0 if report.failed == 0 else 1
 

@@ -7,6 +7,8 @@ parser = argparse.ArgumentParser(description="copy of a flat netlist without som
 parser.add_argument("netlist")
 parser.add_argument("-o", "--output", required=True)
 parser.add_argument("--port", action="append", required=True)
+parser.add_argument("--tie-input", action="append", default=[], metavar="MODULE:PIN",
+                    help="input pin of every instance of MODULE, tied to 0")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -25,5 +27,31 @@ for port in args.port:
 
 kept = ",\n    ".join(name for name in names if name not in args.port)
 text = text[:header.start(1)] + kept + text[header.end(1):]
+
+
+def net_width(net):
+    net = net.strip()
+    if net.startswith("{"):
+        return len([part for part in net[1:-1].split(",") if part.strip()])
+    if re.fullmatch(r"\\?\S+\s*\[\d+\]", net):
+        return 1
+    declaration = re.search(r"^\s*(?:wire|input|output)\s+\[(\d+):(\d+)\]\s+" + re.escape(net) + r"\s*;", text, re.M)
+    return abs(int(declaration.group(1)) - int(declaration.group(2))) + 1 if declaration else 1
+
+
+for item in args.tie_input:
+    module, _, pin = item.partition(":")
+    instance = re.compile(r"^\s*" + re.escape(module) + r"\s+(\\\S+ |\w+)\s*\(", re.M)
+    connection = re.compile(r"\.(" + re.escape(pin) + r")\s*\(((?:[^()]|\([^()]*\))*)\)")
+    edits = []
+    for match in instance.finditer(text):
+        end = text.index(");", match.end())
+        found = connection.search(text, match.end(), end)
+        if found:
+            edits.append((found.start(2), found.end(2), f"{net_width(found.group(2))}'b0"))
+    if not edits:
+        sys.exit(f"{args.netlist}: no instance of {module} with a connected {pin}")
+    for start, end, value in reversed(edits):
+        text = text[:start] + value + text[end:]
 with open(args.output, "w") as out:
     out.write(text)

@@ -9,65 +9,146 @@ EXTRA_CYCLES = 64
 
 parser = argparse.ArgumentParser(description="scan shift testbench from the stitched chains")
 parser.add_argument("--chains", required=True, help="chain table of the stitcher (chain, clock, position, instance)")
-parser.add_argument("--netlist", required=True, help="stitched netlist, to count its scan flops")
+parser.add_argument("--netlist", required=True, nargs="+",
+                    help="stitched netlist, to count its scan flops, and those of its hardened blocks")
+parser.add_argument("--block", action="append", default=[], metavar="MODULE=CHAINS",
+                    help="hardened block and its own chain table; its chains are segments of the top's")
 parser.add_argument("--flop", default="SDF", help="start of the scan flop cell names")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
 failures = []
 
-# chains as the stitcher wrote them
-members = collections.defaultdict(dict)
-clocks = {}
-with open(args.chains) as table:
-    header = table.readline().split()
-    if header != ["chain", "clock", "position", "instance"]:
-        sys.exit(f"{args.chains}: unexpected header {header}")
-    for number, line in enumerate(table, 2):
-        fields = line.rstrip("\n").split("\t")
-        if len(fields) != 4:
-            sys.exit(f"{args.chains}:{number}: cannot parse {line!r}")
-        chain, clock, position, instance = int(fields[0]), fields[1], int(fields[2]), fields[3].replace("\\", "")
-        clocks[chain] = clock
-        members[chain][position] = instance
 
-lengths = []
-for chain in range(CHAINS):
-    positions = members.get(chain, {})
-    if not positions:
-        failures.append(f"chain {chain} is not in the chain table")
-        lengths.append(0)
-        continue
-    if sorted(positions) != list(range(len(positions))):
-        failures.append(f"chain {chain}: positions are not 0 to {len(positions) - 1}")
-    lengths.append(len(positions))
-extra = sorted(set(members) - set(range(CHAINS)))
-if extra:
-    failures.append(f"chains {extra} lie outside scan_in/scan_out[{CHAINS - 1}:0]")
+# chains as the stitcher wrote them; a block's segment takes its length from a fifth column
+def read_chains(path):
+    members = collections.defaultdict(dict)
+    clocks = {}
+    with open(path) as table:
+        header = table.readline().split()
+        if header != ["chain", "clock", "position", "instance"]:
+            sys.exit(f"{path}: unexpected header {header}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 5 and fields[4].isdigit() and int(fields[4]) > 0:
+                length, segment = int(fields[4]), True
+            elif len(fields) == 4:
+                length, segment = 1, False
+            else:
+                sys.exit(f"{path}:{number}: cannot parse {line!r}")
+            chain, clock, position, instance = int(fields[0]), fields[1], int(fields[2]), fields[3].replace("\\", "")
+            clocks[chain] = clock
+            members[chain][position] = (instance, length, segment)
+    return members, clocks
 
-# every scan flop of the netlist belongs to exactly one chain
-listed = collections.Counter(name for chain in members.values() for name in chain.values())
+
+def chain_lengths(members, count, where):
+    lengths = []
+    for chain in range(count):
+        positions = members.get(chain, {})
+        if not positions:
+            failures.append(f"{where}chain {chain} is not in the chain table")
+            lengths.append(0)
+            continue
+        covered = [position + step for position, (_, length, _) in positions.items() for step in range(length)]
+        if sorted(covered) != list(range(len(covered))):
+            failures.append(f"{where}chain {chain}: positions are not 0 to {len(covered) - 1}")
+        lengths.append(len(covered))
+    extra = sorted(set(members) - set(range(count)))
+    if extra:
+        failures.append(f"{where}chains {extra} lie outside scan_in/scan_out[{count - 1}:0]")
+    return lengths
+
+
+members, clocks = read_chains(args.chains)
+lengths = chain_lengths(members, CHAINS, "")
+
+blocks = {}
+for item in args.block:
+    module, _, table = item.partition("=")
+    if not module or not table:
+        sys.exit(f"--block {item}: MODULE=CHAINS expected")
+    block_members, _ = read_chains(table)
+    blocks[module] = block_members
+block_lengths = {module: chain_lengths(block_members, len(block_members), f"{module} ")
+                 for module, block_members in blocks.items()}
+
+# scan flops and block instances of each module, then every scan flop in exactly one chain
 flop_line = re.compile(r"^\s*(" + re.escape(args.flop) + r"\w*)\s+(\\\S+|\w+)\s*\(")
-in_netlist = set()
-with open(args.netlist) as netlist:
-    for line in netlist:
-        match = flop_line.match(line)
-        if match:
-            in_netlist.add(match.group(2).lstrip("\\"))
-if not in_netlist:
-    failures.append(f"no {args.flop}* cell found in {args.netlist}")
-twice = [name for name, count in listed.items() if count > 1]
-unchained = sorted(in_netlist - set(listed))
-missing = sorted(set(listed) - in_netlist)
-for what, names in (("in two chain places", twice), ("in no chain", unchained), ("in the table but not the netlist", missing)):
-    if names:
-        failures.append(f"{len(names)} scan flops {what}, such as {names[0]}")
+instance_line = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+flops = collections.defaultdict(set)
+block_instances = collections.defaultdict(set)
+for path in args.netlist:
+    module = None
+    with open(path) as netlist:
+        for line in netlist:
+            start = re.match(r"^\s*module\s+(\w+)", line)
+            if start:
+                module = start.group(1)
+                continue
+            match = flop_line.match(line)
+            if match:
+                flops[module].add(match.group(2).lstrip("\\"))
+                continue
+            match = instance_line.match(line)
+            if match and match.group(1) in blocks:
+                block_instances[match.group(1)].add(match.group(2).lstrip("\\"))
+
+
+def check_flops(members, in_netlist, where, netlist):
+    listed = collections.Counter(name for chain in members.values() for name, _, segment in chain.values()
+                                 if not segment)
+    if not in_netlist:
+        failures.append(f"no {args.flop}* cell found in {netlist}")
+    twice = [name for name, count in listed.items() if count > 1]
+    unchained = sorted(in_netlist - set(listed))
+    missing = sorted(set(listed) - in_netlist)
+    for what, names in (("in two chain places", twice), ("in no chain", unchained),
+                        ("in the table but not the netlist", missing)):
+        if names:
+            failures.append(f"{where}{len(names)} scan flops {what}, such as {names[0]}")
+
+
+in_netlist = set().union(*(names for module, names in flops.items() if module not in blocks))
+check_flops(members, in_netlist, "", " ".join(args.netlist))
+
+# each copy of a block appears once for each of its chains, at that chain's length
+segments = collections.Counter()
+for chain in members.values():
+    for name, length, segment in chain.values():
+        if not segment:
+            continue
+        match = re.fullmatch(r"(.+)/scan_in\[(\d+)\]", name)
+        if not match:
+            failures.append(f"segment {name} names no scan_in pin")
+            continue
+        instance, bit = match.group(1), int(match.group(2))
+        segments[instance, bit] += 1
+        module = next((module for module, names in block_instances.items() if instance in names), None)
+        if module is None:
+            failures.append(f"segment {name}: {instance} is no instance of a hardened block")
+            continue
+        if bit >= len(block_lengths[module]) or block_lengths[module][bit] != length:
+            failures.append(f"segment {name} has length {length}, {module}'s chain table differs")
+for module, names in block_instances.items():
+    check_flops(blocks[module], flops.get(module, set()), f"{module}: ", f"module {module}")
+    for instance in sorted(names):
+        for chain in range(len(blocks[module])):
+            if segments[instance, chain] != 1:
+                failures.append(f"segment {instance}/scan_in[{chain}] is in {segments[instance, chain]} chain places")
+for module in sorted(set(blocks) - set(block_instances)):
+    failures.append(f"no instance of {module} in {' '.join(args.netlist)}")
 
 for failure in failures:
     print(f"SCAN FAIL: {failure}")
 if failures:
     sys.exit(1)
-print(f"{len(in_netlist)} scan flops in {CHAINS} chains, lengths {min(lengths)} to {max(lengths)}")
+if blocks:
+    block_flops = sum(len(flops.get(module, ())) * len(names) for module, names in block_instances.items())
+    print(f"{len(in_netlist)} scan flops of the top and {block_flops} in {sum(segments.values())} block segments, "
+          f"in {CHAINS} chains, lengths {min(lengths)} to {max(lengths)}")
+else:
+    print(f"{len(in_netlist)} scan flops in {CHAINS} chains, lengths {min(lengths)} to {max(lengths)}")
 
 ports = """
   logic clk = 0;
