@@ -15,6 +15,7 @@ block is built at ``LANES`` = 3, the top's default, with 27 macros. Figures belo
 they depend on it, with the values at 3 lanes as built and at 8 lanes as planned. A flat level keeps the walk
 loop, which crosses the frame pool and every lane, inside one timing run, and it makes the ECO a change to one
 database.
+A derivative at 8 lanes is built from the same RTL in two levels (Eight-lane derivative).
 
 Everything seen at the ports and registers is given in Plinth-MQE interface, which is cited below by section.
 Where this document and that one differ, the interface is right. Limits called the specification's are the
@@ -1963,3 +1964,504 @@ The later changes, each with its reason and each cycle-exact on the sustained wo
 The flow's die and core were fixed to the frozen figures afterwards, since a later netlist had already moved
 the derived outline. The core became 329.616 x 219.51 um, the core of the last floorplan sized from
 utilization, on whole sites and rows.
+
+Eight-lane derivative
+---------------------
+
+The derivative is the engine at the planned 8 lanes, with all 37 macros, for the adapter's larger product. It is
+built from the same RTL with ``MQE_LANES`` = 8, in the standard grade only. Synthesized flat, ``mqe`` at 8 lanes
+gives 112,389 cells, more than the 110,000 that one sign-off level takes, so the chain walker is hardened as a block
+of its own, ``mqe_chain_walker``, and the top ``mqe8`` places it 8 times. The frame walkers stay at the top beside
+the pool, because the walk loop runs through the pool's lane arbitration and must stay in one timing run. The chain
+loop, from a bank's read data to the next bank address, lies wholly inside the block.
+
+The block is instantiated without a parameter override, so it does not know its lane. It passes the address, length
+and buffer half of each segment read to the top, which builds the 128-bit read request and puts the lane into tag
+bits 6:3. Its RTL carries the scan ports that its layout has. At 3 lanes the synthesized netlists of both grades and
+of the ECO revision are those of release 1.2 byte for byte, and the port traces of the changed RTL match those of
+the released RTL (Testbench at eight lanes). The runs named below (d5, d9 and d10) are recorded in Eight-lane
+derivative, first full pass, and the faults L1 to L11 in Plinth-MQE design review, Review of the eight-lane
+derivative.
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Macros
+     - Cells
+     - Registers
+   * - ``mqe8``
+     - ``mqe`` at 8 lanes: intake, landing, pool, the 8 frame walkers, read arbiter, dispatch, tracking table,
+       reply engine, registers and reset synchronizers, and 8 copies of ``mqe_chain_walker``
+     - 21: frame pool 8, dispatch FIFO 2, reply frame buffer 4, ``fakeram_256x64`` 7
+     - 76,238
+     - 16,716
+   * - ``mqe_chain_walker``
+     - one lane's chain walker with its chain-buffer banks ``u_even`` and ``u_odd``
+     - 2 ``fakeram_256x128``
+     - 4,303
+     - 1,055
+   * - both levels
+     -
+     - 37
+     - 110,662
+     - 25,156
+
+The counts come from the synthesis of each level that run d10 laid out (``build/mqe8/top/synth`` with the block's
+slow model, and ``build/mqe8/chain_walker/synth``). The top is synthesized against the fast grade's period of
+0.833 ns (``TOP8_SYNTH_GRADE``), which took each pool bank's eight-lane address mux off a chain of four gates
+(Plinth-MQE design review, L1), and is laid out and signed off at 0.952 ns. The registers of the two levels add up to those of
+the flat synthesis, and the cells to 1.5% fewer. The top's cells take 10,136 um2 and the block's 559 um2 (3,368 um2
+with its banks).
+
+The top's locked limits are the released block's, with IR drop 1.5%, and the block's are ``clk`` at 0.952 ns,
+``shift`` at 10 ns and IR drop 1.5%. The block's port budgets are the project's own
+(``constraints/mqe_chain_walker_budgets.sdc`` and its sign-off configuration).
+
+Block ports
+~~~~~~~~~~~
+
+The block has 639 signal pins. The table gives them by interface, with the unit at the top that drives or takes
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports (width)
+     - Unit at the top
+     - Inside the block
+   * - chain-buffer writes
+     - in: ``write_valid`` (1), ``write_address`` (8), ``write_data`` (256)
+     - landing's store stage
+     - straight to both banks' enable, address and write data, and ``write_valid`` into the walker's request
+   * - segment reports
+     - in: ``started_valid`` (1), ``started_context`` (3), ``landed_valid`` (1), ``landed_context`` (3),
+       ``landed_failed`` (1)
+     - landing
+     - decoded into the walk slots' credits and the contexts' flags
+   * - handoff
+     - in: ``handoff_valid`` (1), ``handoff_element`` (80), ``handoff_id`` (10), ``handoff_function`` (8),
+       ``handoff_index`` (16); out: ``handoff_ready`` (1)
+     - the lane's frame walker
+     - data into the pending register, ``handoff_valid`` into its load select, ``handoff_ready`` from the pending
+       flag's inverted output
+   * - segment reads
+     - out: ``read_valid`` (1), ``read_address`` (60), ``read_length`` (7), ``read_context`` (3); in:
+       ``read_ready`` (1)
+     - read arbiter
+     - outputs from their flops, ``read_ready`` through one gate into the flop of ``read_valid``
+   * - elements
+     - out: ``out_valid`` (1), ``out_entry`` (166); in: ``out_pop`` (1)
+     - dispatch merge
+     - ``out_entry`` from the output queue's head, ``out_valid`` one gate from its count, ``out_pop`` into the
+       count, the queue's shift and its clock gate
+   * - clock and reset
+     - in: ``clk`` (1), ``reset_n`` (1)
+     - clock tree, core reset synchronizer
+     - ``reset_n`` is the synchronous reset of every flop
+   * - scan
+     - in: ``scan_en`` (1), ``scan_in`` (3); out: ``scan_out`` (3)
+     - ``scan_en`` pin, the top's chains
+     - ``scan_in`` to the first flop of each chain, ``scan_out`` from the last through a buffer
+
+The handoff data, the segment-read outputs, ``out_entry``, ``handoff_ready`` and the chain ends are registered
+inside the block. The chain-buffer writes go to the banks, whose clock pins lead the registers' by about 70 ps
+(Clock tree of the levels), and the other inputs pass logic before a flop. The read arbiter answers ``read_valid``
+with ``read_ready``, and the dispatch merge ``out_valid`` with ``out_pop``, in the same cycle through logic alone.
+In the RTL ``scan_in`` has no load and ``scan_out`` is tied to 0 until the layout stitches the chains.
+
+Port budgets of the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget counts from the mean clock arrival at the registers. For an input it is the time at which the top
+delivers the signal at the block's pin, and for an output the time that the top needs after the pin. The block is
+timed against them, and the top's share is estimated from the placed top with about 90 ps from a flop's clock to its
+output with the derate (Speed grades), 0.63 ps/um of repeated wire on M5 to M7 with the derate, 29 ps for each LVT
+gate, and 20 ps of setup at the capturing flop. The wire is the Manhattan length through the placed repeaters from
+the block pin to the top's flop, and the gates are those of the worst such path. A path that leaves a block and
+comes back into one through the top's logic must fit both budgets, so its top part may take at most the output
+budget plus the input budget less 922 ps.
+
+The budgets were set from the paths that ``scripts/cut_counts.py`` gives on the placed top of run d5 (setup -70.3
+ps, walk loop -43.4 ps). The farthest pins are lane 7's for landing and the segment reads and lane 0's for the
+others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst top path (run d5)
+     - Top's share (ps)
+     - Budget before (margin), and now (ps)
+   * - ``write_*``
+     - landing's store flop, 369 um (12 um to the nearest pin)
+     - 90 + 232 = 322
+     - 400 (+78)
+   * - ``started_*``, ``landed_*``
+     - landing's flops, 294 um
+     - 90 + 185 = 275
+     - 400 (+125)
+   * - handoff inputs
+     - the frame walker's queue head, 273 um, and for ``handoff_valid`` 2 gates and 226 um
+     - 90 + 201 = 291
+     - 350 (+59)
+   * - ``handoff_ready``
+     - 7 gates, 409 um, to the frame walker's queue
+     - 461 + 20 = 481
+     - 650 (+169)
+   * - ``read_address``, ``read_length``, ``read_context``
+     - 12 gates, 252 um, to intake's beat budget
+     - 506 + 20 = 526
+     - 700 (+174), now 740
+   * - ``read_valid``
+     - 21 gates, 170 um, through the arbiter's grant to intake's beat budget
+     - 716 + 20 = 736
+     - 700 (-36), now 740
+   * - ``read_ready``
+     - 8 gates, 275 um, from landing's count of waiting frames
+     - 90 + 405 = 495
+     - 600 (+105)
+   * - ``read_valid`` to ``read_ready``
+     - 7 gates, 305 um, through the read arbiter
+     - 395
+     - 378 (-17), now 740 + 600 - 922 = 418
+   * - ``out_entry``
+     - 8 gates, 500 um, to dispatch's output buffer
+     - 547 + 20 = 567
+     - 700 (+133), now 720
+   * - ``out_valid``
+     - 15 gates, 574 um, through the merge and its bypass to dispatch's output buffer
+     - 796 + 20 = 816
+     - 700 (-116), now 720
+   * - ``out_pop``
+     - 12 gates, 216 um, from a frame walker's queue through the merge
+     - 90 + 484 = 574
+     - 650 (+76)
+   * - ``out_valid`` to ``out_pop``
+     - 9 gates, 292 um, through the dispatch merge
+     - 445
+     - 428 (-17), now 720 + 650 - 922 = 448
+   * - ``reset_n``
+     - the core reset synchronizer, 1 gate, 477 um
+     - 90 + 329 = 419
+     - 400 (-19), now 450
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - from and to the top's scan pins, 528 and 532 um
+     - 3,000 + 364 = 3,364
+     - 3,000 (-364), now 4,000 and 9,000
+
+Every other port keeps its budget. The changed ones follow from the paths:
+
+- The segment-read outputs have 740 ps, for ``read_valid``'s path through the arbiter's grant.
+- The element outputs have 720 ps, for the loop through the dispatch merge. ``out_valid`` itself needs 816 ps,
+  through the 16-way merge and its bypass from lane 0 to the east column. At its sign-off the block drives the pin
+  with 47.8 ps to spare at SS, about 154 ps after the mean arrival, which leaves the top 768 ps. No budget holds
+  this path, so the merge's route from lane 0 must get shorter or ``out_valid`` must come straight from a flop
+  (Plinth-MQE design review, L2, open).
+- ``reset_n`` has 450 ps, which holds the estimate of 419 ps for a branch of the reset tree of its own to the
+  blocks. In run d5 the tree reached lane 0's pin through 11 buffers that also drive the top's flops, about 620 ps
+  after the clock, and in run d10 the estimate gives 405 ps.
+- In ``shift`` every port has 5.0 ns, half of the period, except ``scan_out`` with 9.0 ns and ``scan_in`` with 4.0
+  ns, because a block's ``scan_out`` may feed the next block's ``scan_in`` directly. That link then keeps
+  9.0 + 4.0 - 9.97 = 3.03 ns (Plinth-MQE design review, L8). In ``func`` the scan ports have 380 ps.
+
+The block meets all these budgets at its sign-off. On the placed top of run d10 the same estimate keeps the other
+ports within their budgets and gives ``out_valid`` 772 ps (503 um, 15 gates), ``read_valid`` 757 ps (295 um, 19
+gates) and the loop through the arbiter 441 ps (424 um, 6 gates). The budgets carry no skew between the levels,
+while the two loops keep only 23 and 3 ps (Plinth-MQE design review, L4, open). Flat timing of both levels is the
+check of the budgets, and they are to be set again from its figures.
+
+Clock tree of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the block's clock tree (``build/mqe8/chain_walker/flow``) the registers' clock arrives 147.9 to 150.9 ps after
+the pin at SS, with the 5% derate, and the banks' clock pins 78.3 to 80.1 ps after it. At the block's sign-off its
+clock latency is 136.9 ps and its skew 7.4 ps. Its Liberty models carry the insertion delay on ``clk`` as
+``max_clock_tree_path``, at SS 122.2 ps for an ideal input slew, 127.4 ps at 20 ps and 131.2 ps at 40 ps (rising
+edge), 92.4 to 99.1 ps at TT and 75.4 to 80.1 ps at FF, and as ``min_clock_tree_path``, 50.1 to 60.2 ps at SS. The
+top's tree takes each block's ``clk`` pin as a sink with that latency, so that the block's registers are clocked
+with the top's. The top's own skew counts only its registers, so the skew between the levels is seen only in flat
+timing. The insertion delay moves by 9 ps over input slews of 0 to 40 ps, which the budgets do not carry either
+(Plinth-MQE design review, L4).
+
+Scan chains of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is stitched by location after global placement into 3 chains (``SCAN_CHAINS``, and ``CHAIN_SCAN_CHAINS``
+in the RTL package) of 354, 354 and 355 flops with its 8 spare flops. It has no ``test_mode``, so each chain's last
+flop drives ``scan_out`` through a buffer, and the AND gate with ``test_mode`` stays at the end of the top's chains.
+
+The top keeps the released 32 chains, 0 to 30 on ``clk`` and 31 on ``reg_clk``. Each of the 24 block chains is a
+segment of one ``clk`` chain, placed in the serpentine at its ``scan_in`` pin, and counts as its length from the
+block's chain report when the chains are cut (``flow/scan_stitch.tcl``). The blocks' scan pins lie in one stripe of
+the serpentine, so the cuts fall between segments. In run d10 the 11 chains that hold segments have 481 to 1,063
+flops and the other 20 ``clk`` chains 806 or 807. The three chains of three segments set the shift at 1,063 cycles,
+32% more than equal chains would need (Plinth-MQE design review, L9, open).
+
+Power grid of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's grid has M1 and M2 rails on every row, M5 straps 0.12 um wide at 5.4 um pitch, and M8 straps 0.5 um wide
+at 10.8 um pitch for each net across its whole width, 12 of VDD and 12 of VSS, which are its supply pins. The M5
+straps join them by stacks of two cuts a level. M7 carries no straps, because the block's wires from the banks'
+channel to its north edge run over the banks on it, and M6 none, because it is left to the top.
+
+The top's grid is the released one: rails, M5 straps, and the M8 and M9 mesh at 10.8 um pitch whose M9 straps are
+the supply pins. While it is built, obstructions on M1, M2, M5 and M8 over the blocks and on M5 to M7 over a 2.16 um
+band above their north edges (``BLOCK_PIN_CLEARANCE``) hold it off the blocks and their pins
+(``flow/mqe8/pdn.tcl``), and ``flow/mqe8/pdn_post.tcl`` removes them afterwards. The M9 straps cross the blocks and
+join their M8 straps by vias wherever they cross, which needs no alignment to the top's pitch. In run d10 each block
+is crossed by 7 or 8 M9 straps and by nothing else of the grid, with 84 or 96 M8 to M9 via arrays.
+
+The drops of the two levels add, so the locked limits give each level 1.5% of the specification's 3% (10.5 mV at
+0.70 V), the block from its M8 pins to its cells and the top from its M9 pins to its own cells and the blocks' pins.
+The block, with two of the densest macros (6 mW on 5,209 um2), drops 0.93% (6.5 mV) at its sign-off. Two faults are
+open. Both levels share a stack of straps and vias that drops 1.55% at the standard grade's power, so the sign-off
+figures of both levels decide whether a grid must be stiffer (Plinth-MQE design review, L7). The block's analysis
+takes its sources along its whole M8 straps, so the M8 between the top's via arrays and a strap's end lies in
+neither level's figure (Plinth-MQE design review, L11).
+
+Floorplan of the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block is one chain pair wide. Its die is 41.58 x 125.28 um (5,209 um2) and its core lies 0.54 um inside it. The
+banks stand as a facing pair on the south edge, ``u_even`` mirrored (MY) on the west and ``u_odd`` (R0) on the east,
+40.46 um wide with the 7.02 um channel between them, and their address, enable and clock pins at the channel's north
+end. The north edge holds the strip of walker logic, 40.20 um deep (125.28 - 2 x 0.54 - 84.0), and every signal pin,
+367 on M5 and 272 on M7, with ``clk`` in the middle (x 18.82 um). The block routes on M1 to M5 and M7 and leaves M6
+to the top. The top places every copy as R0. At its sign-off the block's utilization is 72.3%, and its 800 um2 of
+cells (the 559 um2 of synthesis with scan flops, buffers and spares) fill the strip's 1,628 um2 to 49%. Its routed
+flow (``build/mqe8/chain_walker/flow``) closed at +19.8 ps of setup at SS and +6.1 ps of hold at FF after one repair
+round on the routed database, with the chain loop at +172.4 ps at global routing and no router violation.
+
+Floorplan of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is sized at 62% of the core from the first synthesis, as the released block's was, with each block
+counted at its whole footprint (Plinth-MQE design review, L3). The top with the block as a black box takes 35,632
+um2 (10,144 um2 of cells and 25,488 um2 of its 21 macros), and the 8 blocks 8 x 5,209 = 41,673 um2, so 77,305 um2 in
+all. At 3:2 on whole sites and rows the core is 433.458 x 287.55 um (124,641 um2), which holds them at 62.0%. The
+die lies 2.16 um outside the core on every side, 437.778 x 291.87 um, with an aspect of 1.500 and an area of 127,774
+um2. This is the outline that joins the derivative's locked limits at its floorplan freeze, as ``die_area_um2`` of
+127,774 um2 beside the aspect that they hold now. Placement in run d10 raises the core's utilization to 66% (81,850
+um2) with scan flops, taps, spares and repair buffers.
+
+The south row holds the 8 blocks side by side, lane 0 west, each R0 with its strip facing north. Every block stands
+at a multiple of 0.192 um, the least common multiple of the M5 and M7 track pitches, which the floorplan finds from
+the track grids, so that the blocks' pins lie on the top's tracks (Plinth-MQE design review, L5). The blocks follow
+each other at 41.664 um, 0.084 um more than their width, from x 19.968 to 355.50 um. The clock channel of 2.16 um
+between lanes 3 and 4 is rounded up to the grid, so these two stand 2.388 um apart, and a hard placement blockage
+from x 186.624 to 188.928 um keeps cells out of it. ``clk`` enters from the south edge there, at x 188.56 um
+(Plinth-MQE design review, L10). The west strip is 17.8 um wide, from the core's edge to lane 0.
+
+The band runs from y 127.44 um, the blocks' north edge, to 204.12 um, the pool's south edge, 76.68 um in the placed
+top. The floorplan's log gives 78.3 um, the core's height less a block and a pool bank, but the north row stands on
+whole rows and on the M4 tracks of its macros' pins, 1.5 to 1.6 um below the core's top edge. The rows above it take
+no cells in global placement. West to east the north row holds the stacked ``fakeram_256x64`` pairs (the request
+FIFO and reply-post staging with the reply-free cache, then tracking banks 0 and 1 with 2 and 3) from x 19.97 to
+101.01 um, and the four pool pairs from x 101.09 to 263.23 um, turned so that their address and clock pins face the
+band. The open rows east of the pool take cells in global placement at 20% density at most
+(``NORTH_CORNER_DENSITY``), because they drew the frame walkers and landing away from the pool. The east column is
+that of the released block.
+
+The host pins are on the west edge, with the posted writes beside the band, the back-end pins on the east edge, and
+the register port, resets, scan pins and ``test_mode`` on the south edge east of the blocks. After global placement
+each register of a ``host_`` or ``be_`` pin that stands more than 40 um from its pin (``PORT_REGISTER_REACH``) is
+moved beside it with up to 24 inverters and buffers between them (``flow/mqe8/place_ports.tcl``), 649 in run d10.
+
+The pool pairs keep the released pitch and orientation, but each bank's grant serves 8 frame walkers instead of 3.
+The pool stands over the middle of the band, so that the frame walkers of every lane stand under it, and no region
+holds them. In run d10 the walk loop is at -2.8 ps at placement and -28.6 ps after the clock tree, against the +40
+ps that the base keeps for the ECO (Plinth-MQE design review, L1, open).
+
+Wires across the rows
+~~~~~~~~~~~~~~~~~~~~~
+
+The wires that cross the south row east-west run in the band, over the north row, and on M6 over the blocks. The
+block's global route takes no M6 (``flow/chain_walker/grt_pre.tcl``), and its abstract keeps the block's own shapes,
+grown by one step so that they merge, in place of whole layers, which leaves M6 2.9% covered. The merged shapes
+closed the row of the block's pins, so ``scripts/abstract_pin_row.py`` cuts the obstructions on M5 and M7 back to
+below the lowest pin. With whole layers blocked, run d9 had 74,627 tracks of overflow (Plinth-MQE design review,
+L6).
+
+``scripts/cut_counts.py`` counts, on the placed top, the nets with pins on both sides of each cut, and the tracks
+that cross the cut's line and that a minimum wire can use beside the macros' obstructions and the supply shapes.
+Over a block that the cut touches only M6 counts, each track by the share of the block's width along which the
+block's shapes leave it free. These shapes are short, so that gives 1,822 of the 1,958 M6 tracks over a block,
+though only 580 are free across its whole width. Vertical cuts lie at the block edges across the core's height, one
+in each 0.084 um gap, and horizontal cuts at the band's edges across the core's width. Each block's north edge is
+counted on M5 and M7, the layers of its pins. The table is the script's output for the placed top of run d10
+(``build/mqe8/top/flow/results/asap7/mqe8/base/3_place.def``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - At (um)
+     - Nets (share of the tracks)
+     - Tracks
+   * - west of lane 0
+     - x 19.97
+     - 992 (13%)
+     - 1,746 M2, 1,629 M4, 4,358 M6
+   * - lanes 0 and 1, 1 and 2, 2 and 3
+     - x 61.59, 103.25, 144.92
+     - 2,745, 2,724, 3,218 (35 to 42%)
+     - 1,746 or 1,747 M2, 1,629 or 1,630 M4, 4,358 M6
+   * - east of lane 3, west of lane 4, lanes 4 and 5
+     - x 186.54, 188.93, 230.55
+     - 3,687, 3,591, 3,585 (46 to 48%)
+     - 1,747 M2, 1,630 M4, 4,358 M6
+   * - lanes 5 and 6, 6 and 7
+     - x 272.21, 313.88
+     - 1,989, 1,859 (18% and 16%)
+     - 3,607 M2, 3,381 M4, 4,358 M6
+   * - east of lane 7
+     - x 355.50
+     - 989 (8%)
+     - 4,023 M2, 3,381 M4, 4,358 M6
+   * - band, south and north edges
+     - y 127.44, 204.12
+     - 6,357, 4,358 (24% and 16%)
+     - 11,072 or 11,901 M3, 8,879 or 8,383 M5, 6,773 M7
+   * - north edge of each block
+     - y 127.44
+     - 638 (42%)
+     - 867 M5, 650 M7
+
+Of the 4,358 M6 tracks at a vertical cut, 1,822 lie over the blocks, about 1,200 in the band and the rest over the
+north row. The tight cuts lie from lane 3 to lane 5, with 3,585 to 3,687 nets. Without M2, which the band's own
+cells use, these take 60 to 62% of the M4 and M6 tracks, where the count of run d5 with the blocks closed to the top
+gave 93%. The global route of run d10 is the check. It ended with 537 tracks of overflow on 495 gcell edges, every
+one with free tracks. Its tightest area, over pool bank 2 beside the channel to bank 3 (x 155.0 to 157.3 um, y 218.9
+to 221.2 um), is at 114% of what detailed routing can fill, and 2.8% of the die is above 100%. Detailed routing
+ended with no violation.
+
+Spare cells of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry the released cluster of 26 LVT cells (Spare cells), so that the derivative's ECO (``mqe8_eco``
+with ``mqe_chain_walker_eco``) is a metal-only change at each level. The early-end change lands in the frame walkers
+at the top and in the block's one master, whose new layout, abstract and models serve all 8 copies.
+
+The block places its clusters on a 20 um grid over its whole core, anchored on any cell and 3 um from the banks, and
+has 8 clusters and 208 spare cells, 4 clusters in the banks' channel and 4 in the strip. The top keeps the released
+settings: 20 um in the band west of the east column and in the west strip, 40 um elsewhere, and 6 um from every
+macro and block. The spare grid finds the band's north edge from the macros within 1 um of the core's top edge,
+which the north row now misses by 1.5 um, so run d10 took the band up to the core's edge and gave it the coarse
+pitch. It placed 38 clusters and 988 spare cells, where run d5 had 82 clusters and 2,132 spare cells.
+
+Throughput and latency at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 32 walk slots at 8 lanes the specification's chained interval is at most 1,280 / 32 = 40 cycles (Chained
+requests and walk slots), and the unchained interval and the latency keep their limits, because neither path crosses
+a chain walker. On the RTL at 8 lanes the cases written for 8 lanes give 4.000 cycles unchained, 39.767 cycles
+chained (ratio 0.994) and an idle latency of 7 (Testbench at eight lanes). The locked bench reads the 3-lane cases,
+where the chained interval is 65.819 cycles and the credits and capacity runs fail, and the sign-off command cannot
+point it at the 8-lane cases, so the derivative's bench fails at sign-off until the bench takes its case folder from
+the lane count.
+
+Route of the top
+~~~~~~~~~~~~~~~~
+
+The released flow's repair after global routing did not converge on the top. It put the walk loop at -780 ps on
+global-route parasitics, and its design repair stayed in its first round over 164,799 nets for 17 minutes. The
+derivative's flow therefore has no repair after global routing (``flow/mqe8/grt_post.tcl``) and no rounds on the
+routed database (``ROUTED_REPAIR_ROUNDS`` = 0), and routes the top as it stands after the clock tree and its hold
+repair. In run d10 the stage reports (``build/mqe8/top/flow/reports/asap7/mqe8/base``) put setup at -30.1 ps at
+placement, -125.7 ps after the clock tree and -246.6 ps on global-route parasitics, and the walk loop at -2.8, -28.6
+and -122.0 ps, at SS. After extraction (``6_finish.rpt`` and the log of stage ``6_1_eco``) the routed top has setup
+at -140.3 ps at SS, with a TNS of -11,800.8 ps, and hold at -8.8 ps at FF, and the router left no violation. The
+worst setup path runs from the reply engine's address register into reply frame buffer bank 3 in the south-east
+corner, and the worst hold path from ``reg_wdata[28]`` into the register port. The closure of the routed top, and of
+the walk loop with it, is the next work (Eight-lane derivative, first full pass).
+
+Flat timing of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing (``make flat-timing``, ``flow/flat_timing.tcl``) reads the top's final netlist and extraction, and the
+block's in each of the 8 instances, and times ``func`` and ``shift`` at SS, TT and FF under
+``constraints/mqe_func.sdc`` and ``constraints/mqe_shift.sdc``. ``scripts/check_flat_timing.py`` fails on a missing
+summary, a driver without parasitics, an unconstrained end point, or a negative slack that ``signoff/pending`` does
+not list. On the routed levels of run d10 (``build/mqe8/flat/flow``, a summary ``flat_MODE_CORNER.txt`` for each
+session) every driver is annotated and no end point is unconstrained. In every session the worst setup path runs
+into a block. The slacks, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup into a block, out of a block
+     - Hold, worst
+     - Hold into a block, out of a block
+   * - ``func`` SS
+     - -233.6, -79.5
+     - -1.8
+     - +98.6, +59.6
+   * - ``func`` TT
+     - -49.0, +191.1
+     - -5.4
+     - +62.1, +36.7
+   * - ``func`` FF
+     - +58.1, +342.5
+     - -8.7
+     - +42.0, +24.3
+   * - ``shift`` SS
+     - +156.9, +6,204.7
+     - -1.8
+     - +98.6, +59.6
+   * - ``shift`` TT
+     - +372.3, +6,406.7
+     - -5.4
+     - +62.1, +36.7
+   * - ``shift`` FF
+     - +490.8, +6,518.9
+     - -8.7
+     - +42.0, +24.3
+
+The worst path in ``func`` at SS and TT runs from a ``scan_in`` pin into the first scan flop of a block. The pin has
+380 ps of port delay in the ``func`` constraints and none in the flow's, so the layout flow does not time this path.
+The worst path out of a block is lane 1's ``out_valid`` into dispatch's back-end descriptor register, -79.5 ps at
+SS, the miss of L2 above. The worst hold path is the register port's ``reg_wdata[28]`` input in every session, as
+in the routed top. The check judges setup at SS and hold at every corner, and on these summaries it passes 40 items
+and fails 16 (``check.txt``), which are the setup of ``func`` at SS and the hold of every session.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` makes the ECO's patched sources and then runs three parts side by side: the standard grade, the
+fast grade and the derivative (``signoff-levels``). The derivative's part starts from an empty ``build/mqe8`` and
+runs these steps in order:
+
+#. the block's layout to the final database and GDS (``block-final``), then its views: the abstract with its pin row
+   opened, netlist, extraction and one Liberty model a corner (``block-views``),
+#. the block's sign-off on ``signoff/mqe_chain_walker.toml`` at ``-j 4``,
+#. the top's synthesis with the block's slow model and its layout to the final database and GDS (``top8-final``),
+#. the top's sign-off on ``signoff/mqe8.toml`` at ``-j 8``, whose levels item needs the block's report to pass on
+   the same GDS and RTL,
+#. flat timing of both levels (``flat-timing``),
+#. the project's own checks of each level (``levels-checks``): floorplan and scan rules of each placed layout, the
+   scan shift through all 32 chains with the blocks' chains inside them, the four-state reset check at 8 lanes on
+   the RTL and the hierarchical netlist, equivalence of each level's netlist with its RTL, and the port traces of
+   the 8-lane RTL against those of the hierarchical netlist.
+
+Once the block's views exist, a failing step does not stop the ones after it, and the part fails if any step failed.
+Every step waits under ``scripts/memory_slot.py`` until its reservation fits in the machine's memory budget of 42.2
+GB beside those already held (Memory of the sign-off runs). The flows and checks reserve 4 GB, the block's sign-off
+6 GB (its run peaked at 3.41 GB) and the top's 30 GB, as the released block's, so the top's sign-off never runs
+beside a grade's, and the sign-off runs of 30 GB follow one another.
+
+The block's sign-off run gave::
+
+    SIGNOFF PASS mqe_chain_walker: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +22.1 ps at SS, hold +22.0, +11.8 and +5.8 ps at SS, TT and FF, shift setup +816.6 ps, and IR drop 0.93%,
+in 14.5 minutes at ``-j 4`` (``build/signoff/mqe_chain_walker``). Its bench is the released block's, where the block
+stands as lanes 0 to 2. No sign-off run of the top has finished yet. It cannot pass while the routed top misses
+setup and hold (Route of the top) and its bench reads the 3-lane cases (Throughput and latency at 8 lanes).

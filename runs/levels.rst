@@ -32,7 +32,7 @@ First synthesis
 The flat count is over the 110,000 cells that one sign-off level takes, which is why the chain walker is hardened.
 The outline holds the top's 35,632 um2 and the blocks at their whole footprint (8 x 41.58 x 125.28 um) at 62%
 of the core: core 433.458 x 287.55 um, die 437.778 x 291.87 um (aspect 1.500). The top is synthesized against the
-fast grade's period since run d8 (below); it then has 75,932 cells with the block's slow model.
+fast grade's period since run d8 (below); it then has 76,238 cells with the block's slow model (run d10).
 
 The block
 ---------

@@ -10,6 +10,9 @@ Runs s1 to s9 put spare clusters into both grades' bases on the RTL of release 1
 layers only. Their slacks are at global route, or the route check's where the layout was routed, and their
 overflow is the global router's when detailed routing started.
 
+Runs b1 and b3 are of the eight-lane derivative's hardened chain walker, and d1 to d10 of its top at 8 lanes
+(runs/levels.rst). The top's slacks are at placement unless marked, with placement parasitics.
+
 Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
 started, after repair, and their slacks are sign-off's where a sign-off run judged the layout (f1, f8), the route
 check's where the layout was routed, and those at global route where marked.
@@ -996,3 +999,102 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - as signoff
      - release.rst
+   * - b1 block
+     - b19ca40
+     - 8 (block)
+     - block routed, own budgets
+     - +28.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,461 placed
+     - levels.rst
+   * - b3 block
+     - 57ac3ed
+     - 8 (block)
+     - block to GDS with the top's budgets and M6 left free, SIGNOFF PASS
+     - +22.1 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 4,301 synthesized
+     - levels.rst
+   * - d1 top
+     - c96b1f3
+     - 8
+     - placed, pool at the west end of the north row
+     - -79.2
+     - -6,760
+     - -0.1
+     -
+     -
+     -
+     - levels.rst
+   * - d2 top
+     - c96b1f3
+     - 8
+     - placed, pool over the band's middle, port strips
+     - -174.8
+     - -56,733
+     - -0.1
+     -
+     -
+     -
+     - levels.rst
+   * - d4 top
+     - c96b1f3
+     - 8
+     - placed with inclusive regions, repair crossed the die
+     - -2,827
+     - -10,184,132
+     - -0.1
+     -
+     -
+     -
+     - levels.rst
+   * - d5 top
+     - c96b1f3
+     - 8
+     - placed, no regions, density cap in the open corner
+     - -70.3
+     - -7,337
+     - -0.1
+     -
+     -
+     -
+     - levels.rst
+   * - d8 top
+     - c881a01
+     - 8
+     - placed, top synthesized at 0.833 ns; global route stopped on 2,168 block pins without access
+     - -63.0
+     - -3,463
+     - -0.1
+     -
+     -
+     -
+     - levels.rst
+   * - d9 top
+     - c96b1f3
+     - 8
+     - global route with the blocks blocking whole layers
+     - -1,189 (global route)
+     - -3,209,254
+     - -33.6
+     - 74,627
+     -
+     -
+     - levels.rst
+   * - d10 top
+     - 57ac3ed
+     - 8
+     - routed to GDS, no repair after global routing
+     - -140.3 (extracted)
+     - -11,800.8
+     - -8.8
+     - 537 (all edges with free tracks)
+     - 0
+     - 103,584 placed
+     - levels.rst
