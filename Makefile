@@ -61,6 +61,9 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/levels.mk
 include mk/levels.mk
+include tools/levels_checks.mk
+include mk/levels_checks.mk
+include mk/flat_timing.mk
 
 .PHONY: all synth floorplan place cts grt route eco final picture signoff signoff-grade clean FORCE
 .PHONY: ci-route route-check-bad
@@ -134,10 +137,29 @@ memory_slot = python3 scripts/memory_slot.py --record $(MEMORY_RECORD) --gb
 # time; the ECO's patched copy of the sources is shared, so it is made first.
 signoff:
 	$(MAKE) eco-source
-	$(MAKE) -j 2 --output-sync=recurse $(addprefix signoff-grade-,$(GRADES))
+	$(MAKE) -j 3 --output-sync=recurse $(addprefix signoff-grade-,$(GRADES)) signoff-levels
 
 signoff-grade-%:
 	$(MAKE) -j1 signoff-grade GRADE=$*
+
+# The eight-lane derivative from a clean build: the block's layout and views, its sign-off, then the top's layout
+# and sign-off, whose levels check reads the block's run, then flat timing of both levels and the own checks of
+# each level. The block's run takes 3.4 GB at -j 4 (build/signoff/memory_runs.txt); the top's is taken as the
+# released block's.
+BLOCK_SIGNOFF_MEMORY_GB = 6
+signoff-levels:
+	rm -rf $(LEVELS_BUILD)
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) block-final
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) block-views
+	status=0; \
+	$(memory_slot) $(BLOCK_SIGNOFF_MEMORY_GB) -- signoff run signoff/mqe_chain_walker.toml \
+	  --out $(SIGNOFF_OUT)/mqe_chain_walker -j 4 $(SIGNOFF_ARGS) || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) top8-final || status=1; \
+	$(memory_slot) $(SIGNOFF_MEMORY_GB) -- signoff run signoff/mqe8.toml --out $(SIGNOFF_OUT)/mqe8 -j 8 \
+	  $(SIGNOFF_ARGS) || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) flat-timing || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) levels-checks || status=1; \
+	exit $$status
 
 # one grade: both revisions from a clean build, each followed by the project's own checks of its layout; every
 # part must pass. SIGNOFF_ARGS passes options such as --record or --release.
@@ -281,9 +303,8 @@ ci:
 # the eight-lane derivative's flows of both levels through detailed routing, early sign-off of both levels on
 # their placed layouts, equivalence of each level's netlist with its RTL, and the bench at eight lanes
 ci-levels:
-	$(MAKE) block-route
 	$(MAKE) block-final block-views
-	$(MAKE) top8-route
+	$(MAKE) top8-final
 	$(MAKE) ci-levels-early chain-walker-equiv mqe8-equiv
 	signoff run signoff/mqe8.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-mqe8-bench
 

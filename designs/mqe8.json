@@ -105,6 +105,10 @@
       "model": [
         "sram/fakeram7_64x256.v"
       ]
+    },
+    {
+      "name": "mqe_chain_walker",
+      "model": []
     }
   ],
   "platform": "asap7",

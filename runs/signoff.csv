@@ -19,6 +19,23 @@ mqe,setup_slack_ns,0.07738
 mqe,synth_cells,78573
 mqe,timed_endpoints,81714
 mqe,wire_length_um,1.25688e+06
+mqe_chain_walker,bench_chained_interval,104.5
+mqe_chain_walker,bench_idle_latency,7
+mqe_chain_walker,bench_interleaved_interval,34.997
+mqe_chain_walker,bench_lanes,3
+mqe_chain_walker,bench_unchained_interval,4
+mqe_chain_walker,cell_area_um2,799.873
+mqe_chain_walker,core_area_um2,5030.1
+mqe_chain_walker,die_area_um2,5209.14
+mqe_chain_walker,excepted_endpoints,0
+mqe_chain_walker,exceptions,2
+mqe_chain_walker,hold_slack_ns,0.005776
+mqe_chain_walker,period_ns,0.952
+mqe_chain_walker,power_mw,13.3708
+mqe_chain_walker,setup_slack_ns,0.022113
+mqe_chain_walker,synth_cells,4301
+mqe_chain_walker,timed_endpoints,5274
+mqe_chain_walker,wire_length_um,59824.8
 mqe_eco,bench_chained_interval,104.5
 mqe_eco,bench_idle_latency,7
 mqe_eco,bench_interleaved_interval,34.997

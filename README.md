@@ -6,7 +6,9 @@ scatter-gather list in the frame and in its chained segments, and sends one 256-
 to the back-end protocol engines. For each back-end completion it writes a reply frame and a reply descriptor
 into host memory. It is one flat level, `mqe`, in ASAP7, built with three walker lanes (27 SRAM macros), in
 two speed grades: the standard grade at 1.05 GHz and the fast grade at 1.2 GHz, with the same RTL, ports, die,
-pins and supply pins.
+pins and supply pins. An eight-lane derivative with all 37 macros, `mqe8`, is built from the same RTL in two
+levels, with the chain walker hardened as `mqe_chain_walker`; its first full pass is routed and is not signed
+off (Eight-lane derivative, below).
 
 ![Layout of the base revision](runs/layout.png)
 
@@ -79,6 +81,31 @@ macro powers that the specification gives, so they are estimates. The throughput
 cycles of each grade's own clock, and the bench's host answers a chain fetch in 1,280 of them (Plinth-MQE
 specification, Speed grades).
 
+## Eight-lane derivative
+
+![Layout of the eight-lane derivative](runs/layout_mqe8.png)
+
+The routed top `mqe8` of run d10 (runs/levels.rst), 437.778 x 291.87 um, with the 8 copies of the hardened
+chain walker side by side in the south row (outlined, tinted by lane group), the host-side queues, tracking
+table and frame pool in the north row, the reply frame buffer and dispatch FIFOs in the east column, and the
+frame walkers of all lanes in the band under the pool. Each block is one chain pair with a strip of walker
+logic on its north edge, where all its pins stand (Plinth-MQE specification, Eight-lane derivative).
+
+| Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
+| --- | --- | --- | --- | --- |
+| Stage reached | GDS, signed off | routed to GDS, 0 router violations, not signed off | SIGNOFF PASS (27 passed) | d10, block sign-off |
+| Core clock at SS | 0.952 ns, setup slack >= 0 | -140.3 ps (TNS -11,800.8 ps) after extraction, no repair after global routing | +22.1 ps | d10 flow report, block sign-off |
+| Hold at FF | >= 0 | -8.8 ps | +5.8 ps (SS +22.0, TT +11.8) | d10 flow report, block sign-off |
+| Walk loop and chain loop | +40 ps at base sign-off | walk loop -122.0 ps at global route | chain loop +157 ps at global route | d10, b3 stage reports |
+| Static IR drop | 3% shared as 1.5% per level | not run | 0.93% (6.5 mV) | block sign-off |
+| Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.0% of the core at the first synthesis | 41.58 x 125.28 um | floorplan |
+| Cells | top: 160,000 at most; block: 12,000 at most | 76,238 synthesized (blocks apart), 103,584 placed | 4,301 synthesized | synthesis, d10 |
+| Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | bench at 8 lanes (runs/lanes8_bench.rst) |
+| Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off | as the top | runs/lanes8_bench.rst |
+
+The top's slack rests on a flow that does not yet repair after global routing, which did not converge at 8 lanes
+(runs/levels.rst). Slack, power and IR drop rest on typical-only SRAM views, so they are estimates.
+
 ## Status
 
 Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes, the testbench with all
@@ -93,17 +120,30 @@ and 1.2.
 
 Open:
 
+- the eight-lane derivative's top is routed but not closed: setup -140.3 ps at SS and hold -8.8 ps at FF on
+  run d10, with the walk loop short at 8 lanes, the elements' `out_valid` path from the westmost blocks to the
+  dispatch merge over its budget, and no repair after global routing, which did not converge at this size
+  (runs/levels.rst; Plinth-MQE design review, L1, L2),
+- the derivative's top has had a partial sign-off run only, without its function, equivalence and deck checks,
+  because the release's repeat held the machine's memory; its top-level spare clusters stand on 38 anchors
+  (988 cells) where the plan's grid gave 82 in run d5, and the band's M6 reserve of global routing reaches over
+  the north row, since both find the band's north edge from macros within 1 um of the core's top, which the
+  north row at 8 lanes misses by 1.5 um,
+- the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail and the chained
+  run gives 65.8 cycles against 40; on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed
+  at, all twelve runs pass (runs/lanes8_bench.rst),
+- skew between the levels, the IR split's M8 share and the block's scan chain balance are open findings of the
+  derivative's review (Plinth-MQE design review, L4, L7, L9, L11),
 - hold at FF in the standard grade is +4.3 ps at sign-off, below the +5.2 ps that its rebuilt base was to
-  reach; the repair on the routed database still sets its port delays with both corners loaded
-  (runs/signoff_spares.rst),
+  reach; the repair on the routed database and the route check agree at +6.1 ps, and the gap is that between
+  the flow's timing and sign-off's own extraction on endpoints at the margin (runs/spares.rst),
 - the fast grade's detailed routing starts with 6 tracks of global-route overflow at the odd dispatch FIFO's
-  pin face, every edge with free tracks, where release 1.1's fast base had none (runs/spares.rst),
-- the fast grade's setup slack at sign-off is lower than release 1.1's, +32.6 ps in the base and +14.9 ps in
-  the ECO revision against +55.2 and +33.6 ps (runs/signoff_spares.rst),
-- two sign-off runs at 8 cores started together need more than the machine's 47 GB, so they must be started
-  some minutes apart (runs/release.rst),
-- `make signoff` at 7e69974 exited with status 2 because the machine's memory limit ended the standard base's
-  first sign-off run; that run was repeated on the same layouts and passed (runs/signoff_spares.rst),
+  pin face, every edge with free tracks, where release 1.1's fast base had none, and its setup slack at
+  sign-off is lower than release 1.1's (+32.6 and +14.9 ps against +55.2 and +33.6 ps): the 61 spare flops on
+  `clk` regrouped the tree's leaves, the FIFO clocks arrive 9 to 13 ps later at FF, and hold repair put twice
+  the delay cells on the odd FIFO's write data there (runs/spares.rst),
+- `make signoff` now runs one sign-off run at a time within the machine's memory (27.0 GB at its peak at
+  `-j 8`, runs/memory.rst), so the four runs of the released grades follow one another,
 - walker cells in the macro rows' channels stand up to 37.2 um from a spare, beyond the 27 um that the spare
   check holds elsewhere; a change that needs a flop has no register map for its equivalence proof yet, and a
   gated register cannot take a spare flop without its enable as logic (Plinth-MQE design review, P2, P6, P7),
@@ -121,21 +161,30 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-CI runs the checks of the sources and the fast grade's bench, then the flows of both grades side by side through
+CI runs the checks of the sources and the fast grade's bench, then three flows side by side: both grades through
 detailed routing, each with its route check, spare check, scan shift, equivalence and early sign-off, and the
-standard grade's metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift,
-bench). To stay near half an hour it leaves out the fast grade's ECO stage, the bad inputs of the own checks in
-the fast grade (they do not depend on the grade), the spare report, the hand-off views and the whole sign-off
-runs, which `make signoff` does.
+eight-lane derivative's block and top through detailed routing, with early sign-off of both levels on their placed
+layouts, equivalence of each level's netlist with its RTL and the bench at 8 lanes (`ci-levels`). Then it runs the
+standard grade's metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench).
+To stay near an hour it leaves out the fast grade's ECO stage, the bad inputs of the own checks in the fast grade
+(they do not depend on the grade), the spare report, the hand-off views, the derivative's flat timing and its
+scan, four-state and trace checks, and the whole sign-off runs, which `make signoff` does. A whole CI run with
+the derivative in it was not made in this form; its parts ran in the development build.
 
-`make signoff` rebuilds both revisions of both grades from a clean build and runs the four sign-offs and every
-own check, the two grades side by side, in about two hours and a half (`make signoff-grade GRADE=standard` or
-`GRADE=fast` does one grade). Two sign-off runs at once take most of the machine's 47 GB, so nothing else
-heavy should run beside it. `GRADE=fast` selects the fast grade for every target below and builds it in `build/fast/`. Other
+`make signoff` rebuilds both revisions of both grades and the derivative from clean builds and runs the sign-off
+runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
+`GRADE=fast` does one grade, `make signoff-levels` the derivative). Each sign-off run holds a reservation of the
+machine's memory and waits until it fits (runs/memory.rst), so the sign-off runs follow one another. The released
+grades alone took the time given in runs/release.rst; with the derivative, whose block's run took 14.5 minutes
+beside the others and whose top's run is taken as long as a released one, the estimate is about three hours and
+a quarter, not measured as one command.
+`GRADE=fast` selects the fast grade for every target below and builds it in `build/fast/`. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco-layout`
 (the metal-only ECO on the routed base), `make spares-check` and `make spare-report` (the spare plan's check
 and cost), `make eco-layers` (the layers that the ECO changed), `make views-all` (hand-off views of both revisions), `make traces` (port traces of
-both revisions, RTL and netlist), `make picture`, the own checks `make xcheck`, `make scan-check`,
+both revisions, RTL and netlist), `make picture`, the derivative's `make mqe8-layouts` (block and top to GDS),
+`make block-final`, `make block-views`, `make top8-final`, `make flat-timing` and `make levels-checks`, the own
+checks `make xcheck`, `make scan-check`,
 `make equiv-check`, `make eco-equiv`, `make trace-compare TRACE_BASE=REV`, and `make cases` to regenerate the
 testbench's case files from the model (`make eco-cases` for the ECO's). `build/` should be a link to a folder
 outside the checkout (for example under /var/cache).
