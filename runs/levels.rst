@@ -137,3 +137,76 @@ The released flow's repair after global routing did not converge on this top: it
 -780 ps on global-route parasitics, and its design repair stayed in its first round over 164,799 nets for 17
 minutes before the run was stopped. The derivative's flow therefore routes the top as it stands after the tree,
 with no repair after global routing and no rounds on the routed database, until its placement closes.
+
+Routed top and its checks
+-------------------------
+
+Run d10 routed the top to GDS with the blocks' GDS merged: 0 router violations, setup -140.3 ps at SS and hold
+-8.8 ps at FF on the flow's extraction (``6_1_eco.log``: ``routed: setup -140.3 ps at the slow corner, hold -8.8
+ps at the fast corner``), TNS -11,800.8 ps. The flow took 11.5 minutes from the synthesized netlist to GDS at 8
+threads, 5 of them in detailed routing.
+
+Flat timing of both levels (``make flat-timing``: run d10's netlist and extraction with those of block run b3
+for each of the 8 copies, one corner and mode a session, build/mqe8/flat/flow) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode and corner
+     - Slack (ps)
+     - Path
+   * - setup
+     - func, SS
+     - -233.6 (TNS -12,320.4)
+     - ``scan_in[9]`` to the first scan flop of a block's chain
+   * - setup out of a block
+     - func, SS
+     - -79.5
+     - ``g_lane[1].u_chain`` ``out_count[1]`` to ``u_dispatch/be_desc_data[15]`` (``out_valid``, design review L2)
+   * - hold
+     - func, SS, TT, FF
+     - -1.8, -5.4, -8.7
+     - ``reg_wdata[28]`` to ``u_regs/wdata_q[28]``
+   * - hold into and out of a block
+     - func, FF
+     - +42.0 and +24.3
+     - handoff data into ``pending``, and ``pending`` into intake's scan input
+
+Every block copy has its parasitics, no end point is unconstrained, and the figures stand in signoff/pending
+under keys of the project's own. The func constraints give the scan pins 380 ps of port delay, where the
+derivative's chains start at the blocks, about 300 um from the scan pins east of them on the south edge; the
+flow's constraints give the scan pins none (constraints/mqe8_flow.sdc), so its repair never saw the path. The
+chains are to start beside their pins.
+
+The checks of both levels (``make levels-checks``, build/mqe8/checks) pass on runs b3 and d10: the floorplan and
+scan rules of the block (11 of 11 items) and of the top (12 of 12: die 437.78 x 291.87 um as configured, 62.5%
+at the floorplan, 8 blocks R0 in the south row, 32 chains with the 24 segments), scan shift through all 32
+chains with each block copy shifting its own 3 chains (lengths 246 to 1,063), four-state runs of the RTL at 8
+lanes (seeds 1 to 3) and of the hierarchical netlist, equivalence of the block's netlist with its RTL and of
+the top's netlist with its RTL with the blocks as black boxes (29 boxes), and the port traces of the 8-lane RTL
+and the hierarchical netlist on the sustained workload (26,153 transfers identical). Each check fails on its
+bad input (``make levels-checks-bad``).
+
+Sign-off of the top
+-------------------
+
+The released grades' ``make signoff`` held the machine's memory slot for sign-off runs through this part of
+the session, so the top had partial runs only, at ``-j 2`` under a reservation of 12 GB. The first
+(build/signoff/mqe8, stopped after 30 minutes in the routing check's first tile) gave::
+
+    PASS  lock         3 of 3 items passed
+    FAIL  design       13 of 14 items passed
+            fail macros: 1 macros of the RTL are missing from "macros": mqe_chain_walker
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    FAIL  crossings    6 of 7 items passed
+            fail reset/rst_n: rst_n reaches g_lane[0].u_chain.reset_n, which is no flip-flop, ... and 3213 more
+
+The design file now lists the block among its macros (``design`` passes, build/signoff/mqe8-design). The reset
+crossing fails because the top's synthesis built the logic reset's test-mode bypass as an OA222 whose consensus
+term keeps ``rst_n`` on the path in functional mode; it stands in signoff/pending. The early runs of both levels
+on their placed layouts give ``SIGNOFF PARTIAL`` with every check passed (lock, placement and taps, sdc,
+constrained, exceptions).
