@@ -152,6 +152,7 @@ signoff-levels:
 	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) block-final
 	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) block-views
 	status=0; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) block-views-compare || status=1; \
 	$(memory_slot) $(BLOCK_SIGNOFF_MEMORY_GB) -- signoff run signoff/mqe_chain_walker.toml \
 	  --out $(SIGNOFF_OUT)/mqe_chain_walker -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) top8-final || status=1; \

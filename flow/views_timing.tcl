@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set corner $::env(VIEWS_CORNER)
+set top [expr {[info exists ::env(VIEWS_TOP)] ? $::env(VIEWS_TOP) : "mqe"}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 if {$::env(VIEWS_MODEL) ne ""} {
@@ -8,7 +9,7 @@ if {$::env(VIEWS_MODEL) ne ""} {
   read_lef $::env(VIEWS_LEF)
   read_liberty $::env(VIEWS_MODEL)
   read_verilog $::env(VIEWS_NETLIST)
-  link_design mqe_view
+  link_design ${top}_view
 } else {
   # the block itself: its netlist on the corner's cells, with the extracted parasitics
   foreach lef [glob $platform/lef/asap7sc7p5t_28_{L,SL}_1x_220121a.lef] {
@@ -26,7 +27,7 @@ if {$::env(VIEWS_MODEL) ne ""} {
     read_liberty $lib_dir/$macro.lib
   }
   read_verilog $::env(VIEWS_NETLIST)
-  link_design mqe
+  link_design $top
   read_spef $::env(VIEWS_SPEF)
 }
 read_sdc $::env(VIEWS_SDC)
