@@ -2,12 +2,11 @@ set corner $::env(FLAT_CORNER)
 if {$corner ni {SS TT FF}} {
   error "FLAT_CORNER must be SS, TT or FF, not $corner"
 }
-set mode $::env(FLAT_MODE)
 
 # cells of the corner, and the macros' typical views, which the constraints derate
-# The clock gates' rising arc from CLK to GCLK carries a condition on ENA and SE. OpenSTA passes no edge
-# through it once either is held at 1, as SE is in shift mode, and so leaves every gated register untimed.
-# The register libraries are therefore read from run-time copies without that condition (FLAT_SEQ_DIR).
+# The register libraries come from run-time copies (FLAT_SEQ_DIR) in which the clock gates' arc from CLK
+# to GCLK has no condition on ENA and SE. With the stock condition OpenSTA passes no rising edge once SE is
+# held at 1, as in shift mode, and leaves every gated register untimed.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 suppress_msg 1212
 foreach vt {LVT SLVT} {
@@ -61,11 +60,10 @@ set reports [file rootname $summary_file]
 file mkdir [file dirname $summary_file]
 set summary [open $summary_file.part w]
 puts $summary "FLAT corner $corner"
-puts $summary "FLAT mode $mode"
+puts $summary "FLAT mode $::env(FLAT_MODE)"
 puts $summary "FLAT block_instances [llength $instances]"
 
-# drivers with loads and no parasitics
-# A spare cell's output has no load and no wire, and is left out.
+# drivers with loads and no parasitics, which leaves out the spare cells' open outputs
 proc has_load {driver} {
   set pins [$driver connected_pin_iterator]
   set found 0

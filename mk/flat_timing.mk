@@ -1,6 +1,4 @@
-# flat timing of the eight-lane top with each chain walker instance as its own netlist and parasitics, one
-# session for each mode and corner. FLAT_SOURCE = signoff reads the sign-off runs' layouts and extractions in
-# place of the layout flows' results.
+# FLAT_SOURCE = signoff times the sign-off runs' layouts and extractions in place of the layout flows' results
 FLAT_SOURCE ?= flow
 FLAT_ROOT = build/mqe8/flat
 FLAT_OUT = $(FLAT_ROOT)/$(FLAT_SOURCE)
@@ -26,8 +24,9 @@ else
 $(error FLAT_SOURCE is flow or signoff, not $(FLAT_SOURCE))
 endif
 
-# register libraries without the clock gates' condition on the arc from CLK to GCLK, under which OpenSTA
-# leaves every register behind a gate with ENA or SE held at 1 untimed
+# register libraries without the clock gates' condition on the arc from CLK to GCLK
+# Under that condition OpenSTA passes no edge through a gate whose ENA or SE is held at 1, and leaves its
+# registers untimed in shift mode. The copy must have found and removed it.
 FLAT_SEQ_DIR = $(FLAT_ROOT)/liberty
 FLAT_SEQ_LIBS = $(patsubst $(PLATFORM_DIR)/lib/NLDM/%,$(FLAT_SEQ_DIR)/%, \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*LVT_*_nldm_2*.lib))
@@ -88,8 +87,8 @@ flat-timing-bad: $(FLAT_SEQ_LIBS)
 	      done; } > $(FLAT_BAD)/slack/flat_$${mode}_$$corner.txt; \
 	  done; \
 	done
-	sed -i 's/^FLAT setup_worst_ps .*/FLAT setup_worst_ps -14.5 u_a\/q_reg\/QN u_b\/d_reg\/D/; s/^FLAT setup_tns_ps .*/FLAT setup_tns_ps -14.5/' \
-	  $(FLAT_BAD)/slack/flat_shift_SS.txt
+	sed -i -e 's|^FLAT setup_worst_ps .*|FLAT setup_worst_ps -14.5 u_a/q_reg/QN u_b/d_reg/D|' \
+	  -e 's|^FLAT setup_tns_ps .*|FLAT setup_tns_ps -14.5|' $(FLAT_BAD)/slack/flat_shift_SS.txt
 	touch $(FLAT_BAD)/slack/pending
 	! $(call flat_check,$(FLAT_BAD)/slack,$(FLAT_BAD)/slack/pending) > $(FLAT_BAD)/slack/check.txt
 	grep -q "^FAIL setup slack, worst path, shift at SS: -14.5 ps" $(FLAT_BAD)/slack/check.txt

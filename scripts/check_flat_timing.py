@@ -52,7 +52,7 @@ def main(argv):
     parser.add_argument("--summaries", required=True,
                         help="folder of the summaries that flow/flat_timing.tcl writes, flat_MODE_CORNER.txt")
     parser.add_argument("--pending", required=True, help="signoff/pending")
-    parser.add_argument("--design", required=True, help="the level that is timed flat, which starts each pending key")
+    parser.add_argument("--design", required=True, help="the level timed flat, which starts each pending key")
     parser.add_argument("--block-instances", required=True, type=int, help="instances of the block in the top")
     args = parser.parse_args(argv[1:])
 
@@ -81,7 +81,7 @@ def main(argv):
                 results.append(f"FAIL flat timing, {where}: {error}")
                 continue
 
-            # a count that the summary lacks fails, and so does a missing parasitic under any key
+            # missing parasitics fail whatever signoff/pending lists
             for name, label, limit, key in [
                     ("block_instances", "block instances", args.block_instances, None),
                     ("unannotated_drivers", "drivers without parasitics", 0, None),

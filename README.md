@@ -100,6 +100,9 @@ logic on its north edge, where all its pins stand (Plinth-MQE specification, Eig
 | Static IR drop | 3% shared as 1.5% per level | not run | 0.93% (6.5 mV) | block sign-off |
 | Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.0% of the core at the first synthesis | 41.58 x 125.28 um | floorplan |
 | Cells | top: 160,000 at most; block: 12,000 at most | 76,238 synthesized (blocks apart), 103,584 placed | 4,301 synthesized | synthesis, d10 |
+| Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF (largest 1.02 ps) | block-views-compare |
+| Flat timing of both levels | >= 0 | setup -233.6 ps at SS (scan_in into a block's chain), -79.5 ps out of a block, hold -8.7 ps at FF; all pending | | flat-timing on d10 and b3 |
+| Own checks | pass | floorplan and scan rules, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, equivalence: pass | levels-checks on d10 and b3 |
 | Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | bench at 8 lanes (runs/lanes8_bench.rst) |
 | Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off | as the top | runs/lanes8_bench.rst |
 
