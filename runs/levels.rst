@@ -205,7 +205,26 @@ the session, so the top had partial runs only, at ``-j 2`` under a reservation o
     FAIL  crossings    6 of 7 items passed
             fail reset/rst_n: rst_n reaches g_lane[0].u_chain.reset_n, which is no flip-flop, ... and 3213 more
 
-The design file now lists the block among its macros (``design`` passes, build/signoff/mqe8-design). The reset
+The design file now lists the block among its macros (``design`` passes, build/signoff/mqe8-design). The second
+partial run (build/signoff/mqe8-part, ``--only`` lock, design, macros, levels, corners, parasitics, slack, clocks,
+electrical, power, ir and goals) gave::
+
+    PASS  design       14 of 14 items passed
+    ERROR power        0 of 1 items passed
+    ERROR ir           0 of 1 items passed
+    PASS  macros       19 of 19 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst load_slew42865/A 0.329 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        30 of 36 items passed
+            fail setup/func/SS: -0.21528 ns (at least 0), scan_in[9] to g_lane[1].u_chain/scan_in[0]; 358 of 39300 endpoints miss
+            fail setup/func/TT: -0.027238 ns (at least 0), scan_in[11] to g_lane[0].u_chain/scan_in[2]
+            fail hold/func/FF: -0.008413 ns (at least 0), reg_wdata[11] to u_regs/wdata_q[11]$_DFF_P_/D
+    PASS  corners      11 of 11 items passed
+
+Power and IR drop could not run, because their activity comes from the gate-level runs that ``--only`` left out,
+so the top's IR drop is not measured. Sign-off times the top with the blocks' models and agrees with flat timing
+on the worst paths (the scan inputs into the blocks' chains, hold on the register port's write data). The reset
 crossing fails because the top's synthesis built the logic reset's test-mode bypass as an OA222 whose consensus
 term keeps ``rst_n`` on the path in functional mode; it stands in signoff/pending. The early runs of both levels
 on their placed layouts give ``SIGNOFF PARTIAL`` with every check passed (lock, placement and taps, sdc,

@@ -93,11 +93,11 @@ logic on its north edge, where all its pins stand (Plinth-MQE specification, Eig
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
-| Stage reached | GDS, signed off | routed to GDS, 0 router violations, not signed off | SIGNOFF PASS (27 passed) | d10, block sign-off |
-| Core clock at SS | 0.952 ns, setup slack >= 0 | -140.3 ps (TNS -11,800.8 ps) after extraction, no repair after global routing | +22.1 ps | d10 flow report, block sign-off |
-| Hold at FF | >= 0 | -8.8 ps | +5.8 ps (SS +22.0, TT +11.8) | d10 flow report, block sign-off |
+| Stage reached | GDS, signed off | routed to GDS, 0 router violations; partial sign-off: macros (19 of 19), parasitics, corners, placement, grid pass, slack, electrical and crossings fail | SIGNOFF PASS (27 passed) | d10, block sign-off, mqe8-part |
+| Core clock at SS | 0.952 ns, setup slack >= 0 | -215.3 ps at sign-off (scan_in into the blocks' chains), -140.3 ps in the flow's report (reply to frame buffer), no repair after global routing | +22.1 ps | mqe8-part, d10, block sign-off |
+| Hold at FF | >= 0 | -8.4 ps at sign-off (register port write data) | +5.8 ps (SS +22.0, TT +11.8) | mqe8-part, block sign-off |
 | Walk loop and chain loop | +40 ps at base sign-off | walk loop -122.0 ps at global route | chain loop +157 ps at global route | d10, b3 stage reports |
-| Static IR drop | 3% shared as 1.5% per level | not run | 0.93% (6.5 mV) | block sign-off |
+| Static IR drop | 3% shared as 1.5% per level | not measured: the partial run left out the gate-level runs that give its activity | 0.93% (6.5 mV) | block sign-off |
 | Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.0% of the core at the first synthesis | 41.58 x 125.28 um | floorplan |
 | Cells | top: 160,000 at most; block: 12,000 at most | 76,238 synthesized (blocks apart), 103,584 placed | 4,301 synthesized | synthesis, d10 |
 | Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF (largest 1.02 ps) | block-views-compare |
