@@ -157,3 +157,61 @@ Their figures are those of the record run (Sign-off of both grades with spares).
 The runs left out or estimated what earlier releases' runs did, by their notes: the DRC deck ran on 157 of the
 die's 782 windows, there is no LVS deck, and paths through the SRAMs, power and IR drop are estimates on
 typical-only views.
+
+Release 1.2, repeated
+=====================
+
+``make signoff`` of the released design was run as one command in a fresh clone of 15b20d8, the first commit
+with the memory reservations, with an empty build and the locked limits beside it, from 23:35. Its RTL change
+(the chain walker's lane field and scan ports) and its refactored layout hooks leave the 3-lane netlists and
+layouts as they were: the four 6_final.def files it built are byte for byte those of release 1.2's development
+build (run s9). Each sign-off run waited for its reservation of 30 GB, so the four ran one after another, while
+the other grade's flow and checks went on beside them. ``build/signoff/memory_runs.txt`` of the clone::
+
+    2026-12-26 23:35  peak 2.32 GB  reserved 4 GB  7.0 min  ...  exit 0  make final
+    2026-12-26 23:35  peak 2.37 GB  reserved 4 GB  8.5 min  ...  exit 0  make final
+    2026-12-26 23:45  peak 27.99 GB  reserved 30 GB  46.5 min  threads 8  exit 0  signoff run signoff/mqe.toml ...
+    2026-12-27 00:34  peak 28.33 GB  reserved 30 GB  51.7 min  threads 8  exit 0  signoff run signoff/mqe_eco.toml ...
+    2026-12-27 01:27  peak 24.47 GB  reserved 30 GB  44.3 min  threads 8  exit 0  signoff run signoff/mqe_fast.toml ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - IR drop
+     - Power
+   * - ``mqe``
+     - SIGNOFF PASS, 29 passed
+     - +77.4 ps
+     - +4.3 ps
+     - 1.55%
+     - 184.8 mW
+   * - ``mqe_eco``
+     - SIGNOFF PASS, 30 passed
+     - +76.1 ps
+     - +4.3 ps
+     - 1.55%
+     - 184.8 mW
+   * - ``mqe_fast``
+     - SIGNOFF PASS, 29 passed
+     - +32.6 ps
+     - +5.0 ps
+     - 1.69%
+     - 201.7 mW
+   * - ``mqe_fast_eco``
+     - running from 02:15
+     -
+     -
+     -
+     -
+
+The figures are release 1.2's, and every own check after each run passed (route, floorplan, flow, four-state,
+spare, scan shift, equivalence, the ECO's route report, layers and equivalence, traces). No run was killed: the
+largest peak was 28.33 GB against the 30 GB held, and the machine's other jobs (the eight-lane derivative's runs
+under reservations of 4 to 12 GB) stayed inside the 42.2 GB budget.
+
+The fast grade's ECO run, the last of the four, was still running when this record was written, so the
+command's exit status is not yet known.
