@@ -2465,7 +2465,7 @@ with setup +22.1 ps at SS, hold +22.0, +11.8 and +5.8 ps at SS, TT and FF, shift
 in 14.5 minutes at ``-j 4`` (``build/signoff/mqe_chain_walker``). Its bench is the released block's, where the block
 stands as lanes 0 to 2. The top has had partial sign-off runs only (Eight-lane derivative, first full pass, the run
 record): lock, design, size, structure, placement, grid, macros (19 of 19 items, the block's LEF, Liberty and model
-agreeing on pins), parasitics and corners pass; crossings fails on the logic reset's bypass, slack on the scan
+agreeing on pins), levels (on the block's run), clocks, parasitics and corners pass; crossings fails on the logic reset's bypass, slack on the scan
 inputs' paths into the blocks' chains (-215.3 ps at SS) and on hold at FF (-8.4 ps), and electrical on one slew.
 It cannot pass while the routed top misses setup and hold (Route of the top) and its bench reads the 3-lane
 cases (Throughput and latency at 8 lanes).

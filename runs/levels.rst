@@ -221,8 +221,15 @@ electrical, power, ir and goals) gave::
             fail setup/func/TT: -0.027238 ns (at least 0), scan_in[11] to g_lane[0].u_chain/scan_in[2]
             fail hold/func/FF: -0.008413 ns (at least 0), reg_wdata[11] to u_regs/wdata_q[11]$_DFF_P_/D
     PASS  corners      11 of 11 items passed
+    PASS  clocks       16 of 16 items passed
+    ERROR levels       0 of 1 items passed
+            macro.report: build/signoff/mqe_chain_walker is empty or is not a file
+    ERROR goals        0 of 4 items passed
 
-Power and IR drop could not run, because their activity comes from the gate-level runs that ``--only`` left out,
+The clocks check gives port skew 14.9 ps at SS on clk (at most 47.6 ps, 1,264 port registers) and clock pin slew
+27.3 ps at TT (at most 60 ps). The macro's report now names the block run's report.json, and the levels check
+alone then passes on the block's run (``PASS  levels  1 of 1 items passed``, build/signoff/mqe8-levels). The goals
+need the bench's figures, which ``--only`` left out. Power and IR drop could not run, because their activity comes from the gate-level runs that ``--only`` left out,
 so the top's IR drop is not measured. Sign-off times the top with the blocks' models and agrees with flat timing
 on the worst paths (the scan inputs into the blocks' chains, hold on the register port's write data). The reset
 crossing fails because the top's synthesis built the logic reset's test-mode bypass as an OA222 whose consensus

@@ -25,4 +25,4 @@ name = "mqe_chain_walker"
 lef = "build/mqe8/chain_walker/views/mqe_chain_walker.lef"
 gds = "build/mqe8/chain_walker/flow/results/asap7/mqe_chain_walker/base/6_final.gds"
 lib = { slow = "build/mqe8/chain_walker/views/mqe_chain_walker_ss.lib", typical = "build/mqe8/chain_walker/views/mqe_chain_walker_tt.lib", fast = "build/mqe8/chain_walker/views/mqe_chain_walker_ff.lib" }
-report = "build/signoff/mqe_chain_walker"
+report = "build/signoff/mqe_chain_walker/report.json"

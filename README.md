@@ -93,7 +93,7 @@ logic on its north edge, where all its pins stand (Plinth-MQE specification, Eig
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
-| Stage reached | GDS, signed off | routed to GDS, 0 router violations; partial sign-off: macros (19 of 19), parasitics, corners, placement, grid pass, slack, electrical and crossings fail | SIGNOFF PASS (27 passed) | d10, block sign-off, mqe8-part |
+| Stage reached | GDS, signed off | routed to GDS, 0 router violations; partial sign-off: macros (19 of 19), levels, clocks, parasitics, corners, placement, grid pass, slack, electrical and crossings fail | SIGNOFF PASS (27 passed) | d10, block sign-off, mqe8-part |
 | Core clock at SS | 0.952 ns, setup slack >= 0 | -215.3 ps at sign-off (scan_in into the blocks' chains), -140.3 ps in the flow's report (reply to frame buffer), no repair after global routing | +22.1 ps | mqe8-part, d10, block sign-off |
 | Hold at FF | >= 0 | -8.4 ps at sign-off (register port write data) | +5.8 ps (SS +22.0, TT +11.8) | mqe8-part, block sign-off |
 | Walk loop and chain loop | +40 ps at base sign-off | walk loop -122.0 ps at global route | chain loop +157 ps at global route | d10, b3 stage reports |
