@@ -173,6 +173,7 @@ the other grade's flow and checks went on beside them. ``build/signoff/memory_ru
     2026-12-26 23:45  peak 27.99 GB  reserved 30 GB  46.5 min  threads 8  exit 0  signoff run signoff/mqe.toml ...
     2026-12-27 00:34  peak 28.33 GB  reserved 30 GB  51.7 min  threads 8  exit 0  signoff run signoff/mqe_eco.toml ...
     2026-12-27 01:27  peak 24.47 GB  reserved 30 GB  44.3 min  threads 8  exit 0  signoff run signoff/mqe_fast.toml ...
+    2026-12-27 02:15  peak 23.96 GB  reserved 30 GB  45.5 min  threads 8  exit 0  signoff run signoff/mqe_fast_eco.toml ...
 
 .. list-table::
    :header-rows: 1
@@ -202,16 +203,16 @@ the other grade's flow and checks went on beside them. ``build/signoff/memory_ru
      - 1.69%
      - 201.7 mW
    * - ``mqe_fast_eco``
-     - running from 02:15
-     -
-     -
-     -
-     -
+     - SIGNOFF PASS, 30 passed
+     - +14.9 ps
+     - +5.1 ps
+     - 1.69%
+     - 201.7 mW
 
 The figures are release 1.2's, and every own check after each run passed (route, floorplan, flow, four-state,
 spare, scan shift, equivalence, the ECO's route report, layers and equivalence, traces). No run was killed: the
 largest peak was 28.33 GB against the 30 GB held, and the machine's other jobs (the eight-lane derivative's runs
 under reservations of 4 to 12 GB) stayed inside the 42.2 GB budget.
 
-The fast grade's ECO run, the last of the four, was still running when this record was written, so the
-command's exit status is not yet known.
+The command ended at 03:02 with exit status 0, after 3 hours 27 minutes, of which the four sign-off runs took
+3 hours 8 minutes one after another.

@@ -44,7 +44,9 @@ for `mqe` (29 passed), `mqe_eco` (30), `mqe_fast` (29) and `mqe_fast_eco` (30), 
 **Release 1.2 is commit b9e1112** (tag `release-1.2`), which puts the spare cells into both grades' bases and makes each ECO revision a metal-only change.
 There `signoff run --release` gave `SIGNOFF PASS` for `mqe` (29 passed), `mqe_eco` (30), `mqe_fast` (29) and
 `mqe_fast_eco` (30), with signoff/pending empty, on the layouts that `make signoff` rebuilt from a clean
-checkout of 7e69974 (runs/release.rst, runs/signoff_spares.rst).
+checkout of 7e69974 (runs/release.rst, runs/signoff_spares.rst). Repeated as one `make signoff` in a clean clone
+of 15b20d8, with the sign-off runs under memory reservations, it rebuilt the four layouts byte for byte, gave the
+same four verdicts and figures, and exited 0 after 3 hours 27 minutes (runs/release.rst).
 
 ## Targets and results
 
@@ -146,7 +148,8 @@ Open:
   `clk` regrouped the tree's leaves, the FIFO clocks arrive 9 to 13 ps later at FF, and hold repair put twice
   the delay cells on the odd FIFO's write data there (runs/spares.rst),
 - `make signoff` now runs one sign-off run at a time within the machine's memory (27.0 GB at its peak at
-  `-j 8`, runs/memory.rst), so the four runs of the released grades follow one another,
+  `-j 8`, runs/memory.rst), so the four runs of the released grades follow one another and the released grades
+  alone take about three and a half hours,
 - walker cells in the macro rows' channels stand up to 37.2 um from a spare, beyond the 27 um that the spare
   check holds elsewhere; a change that needs a flop has no register map for its equivalence proof yet, and a
   gated register cannot take a spare flop without its enable as logic (Plinth-MQE design review, P2, P6, P7),
@@ -178,9 +181,9 @@ the derivative in it was not made in this form; its parts ran in the development
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
 `GRADE=fast` does one grade, `make signoff-levels` the derivative). Each sign-off run holds a reservation of the
 machine's memory and waits until it fits (runs/memory.rst), so the sign-off runs follow one another. The released
-grades alone took the time given in runs/release.rst; with the derivative, whose block's run took 14.5 minutes
-beside the others and whose top's run is taken as long as a released one, the estimate is about three hours and
-a quarter, not measured as one command.
+grades alone took 3 hours 27 minutes as one command (runs/release.rst); with the derivative, whose block's run
+took 14.5 minutes beside the others and whose top's run is taken as long as a released one, the estimate is
+about four hours and a quarter, over the three hours aimed at, and not measured as one command.
 `GRADE=fast` selects the fast grade for every target below and builds it in `build/fast/`. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco-layout`
 (the metal-only ECO on the routed base), `make spares-check` and `make spare-report` (the spare plan's check
