@@ -304,8 +304,7 @@ ci:
 # the eight-lane derivative's flows of both levels through detailed routing, early sign-off of both levels on
 # their placed layouts, equivalence of each level's netlist with its RTL, and the bench at eight lanes
 ci-levels:
-	$(MAKE) block-final block-views
-	$(MAKE) top8-final
+	$(MAKE) mqe8-layouts
 	$(MAKE) ci-levels-early chain-walker-equiv mqe8-equiv
 	signoff run signoff/mqe8.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-mqe8-bench
 
