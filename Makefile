@@ -137,10 +137,15 @@ memory_slot = python3 scripts/memory_slot.py --record $(MEMORY_RECORD) --gb
 # time; the ECO's patched copy of the sources is shared, so it is made first.
 signoff:
 	$(MAKE) eco-source
-	$(MAKE) -j 3 --output-sync=recurse $(addprefix signoff-grade-,$(GRADES)) signoff-levels
+	$(MAKE) -j 3 --output-sync=recurse $(addprefix signoff-grade-,$(GRADES)) serial-signoff-levels
 
 signoff-grade-%:
 	$(MAKE) -j1 signoff-grade GRADE=$*
+
+# The layout flow's own make file is not safe under a parent's job server (a clean build stopped at once for a
+# floorplan file that no rule names), so every sequence that calls it runs at one job, as the grades' do.
+serial-%:
+	$(MAKE) -j1 $*
 
 # The eight-lane derivative from a clean build: the block's layout and views, its sign-off, then the top's layout
 # and sign-off, whose levels check reads the block's run, then flat timing of both levels and the own checks of
@@ -298,7 +303,7 @@ script-checks: floorplan-check-bad model-test trace-compare-bad xcheck-bad
 # pinned thread count, then the metal-only ECO revision of the standard grade
 ci:
 	$(MAKE) ci-function ci-fast-bench script-checks route-check-bad xcheck
-	$(MAKE) -j 3 --output-sync=recurse ci-flow-standard ci-flow-fast ci-levels
+	$(MAKE) -j 3 --output-sync=recurse ci-flow-standard ci-flow-fast serial-ci-levels
 	$(MAKE) eco-layout eco-route-report eco-layers eco-equiv eco-scan-check ci-eco
 
 # the eight-lane derivative's flows of both levels through detailed routing, early sign-off of both levels on
