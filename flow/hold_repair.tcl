@@ -39,6 +39,13 @@ proc repair_with_loops_kept {} {
   }
   unset_dont_touch $loop_nets
 
+  # A design may bar the delay cells again once hold is repaired (DELAY_CELLS_AFTER_HOLD = 0), so that the
+  # setup and slew repairs below buffer long nets with buffers: on the eight-lane top they put 165 weak delay
+  # cells on long nets, two of them 290 ps of its worst path after the tree.
+  if {[info exists ::env(DELAY_CELLS_AFTER_HOLD)] && !$::env(DELAY_CELLS_AFTER_HOLD)} {
+    set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+  }
+
   # the loop nets themselves may then be buffered and sized for setup
   repair_timing -setup -repair_tns 100 -verbose
 

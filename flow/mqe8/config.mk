@@ -66,6 +66,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
 export MACRO_HOLD_MARGIN = 5
 export POST_CTS_TCL = $(SHARED_DIR)cts_post.tcl
+# setup and slew repair after hold repair use buffers, not the delay cells that hold repair may use
+export DELAY_CELLS_AFTER_HOLD = 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_DIR)grt_pre.tcl
