@@ -108,6 +108,11 @@ report (``place_summary.txt``).
      - -30.1
      - -77
      - -2.8
+   * - d11
+     - setup and slew repair after hold repair without delay cells, scan inputs timed in the flow
+     - -27.7
+     - -107
+     - -7.4
 
 Run d2 showed the open corner east of the north row, 92 x 84 um that no macro fills at 8 lanes, drawing the pool's
 logic and the walkers 100 um from the western banks. In d3 and d4 the layout tool's legaliser kept every cell
@@ -236,3 +241,92 @@ crossing fails because the top's synthesis built the logic reset's test-mode byp
 term keeps ``rst_n`` on the path in functional mode; it stands in signoff/pending. The early runs of both levels
 on their placed layouts give ``SIGNOFF PARTIAL`` with every check passed (lock, placement and taps, sdc,
 constrained, exceptions).
+
+Run d11: buffers after hold repair, scan inputs timed
+------------------------------------------------------
+
+Run d10 lost 95.6 ps of setup between placement (-30.1 ps) and the tree (-125.7 ps), and its worst paths then and
+after routing ran from the reply unit's address registers, at x = 56 um and y = 262 um beside the host pins, to
+the write data of its frame SRAMs in the east column at x = 395 um and y = 37 um, about 565 um of wire
+(``cts_setup.rpt``, ``6_finish.rpt``). The repair after the tree had buffered that net partly with the weak delay
+cells that hold repair may use: two HB1xp67 cells took 141.8 and 147.7 ps of the routed -140.3 ps path, where a
+BUFx2 takes about 45 ps. The repair of the shared hook frees those cells for hold repair and then runs its setup
+and slew repairs with them still free; the routed d10 top held 165 of them as slew buffers. With
+``DELAY_CELLS_AFTER_HOLD = 0`` (flow/mqe8/config.mk) they are barred again once hold is repaired; the released
+grades leave it unset, so their layouts do not change. The same run gives the scan inputs the functional mode's
+380 ps of port delay in the flow's constraints, which had given them none, so that repair sees the paths into
+the blocks' chains (-215.3 ps at sign-off on d10).
+
+The synthesized netlist is byte for byte d10's. Stage reports (``*_summary.txt``) and the flow's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - d10 setup WNS / TNS (ps)
+     - d11 setup WNS / TNS (ps)
+     - d11 other
+   * - placement
+     - -30.1 / -77
+     - -27.7 / -107
+     - walk loop -7.4 ps
+   * - tree
+     - -125.7 / -3,955
+     - -67.9 / -1,296
+     - walk loop -49.1 ps, hold +6.1 ps at FF, 3,128 hold cells
+   * - global route
+     - -246.6 / -70,438
+     - -159.6 / -66,421
+     - walk loop -122.6 ps, 511 tracks of overflow on 478 edges, none short of tracks
+   * - routed (extracted)
+     - -140.3 / -11,801
+     - -81.4 / -7,059
+     - hold -8.2 ps at FF, 0 router violations
+
+The flow took 13.4 minutes from the synthesized netlist to GDS at 8 threads, on a machine shared with a sign-off
+run. Its worst paths after the tree are now the host port's ``host_wr_ready`` into the clock gate of the reply
+unit's port registers (-67.9 ps: the gate's clock arrives 181 ps before the registers' mean, from which the port
+delay counts) and, routed, the frame SRAMs' read data to the reply unit's port registers by the host pins (-81.4
+ps; the SRAM's access takes 240 ps). Both come from the frame SRAMs standing in the east column at 8 lanes,
+across the die from the host port that they serve; the next floorplan is to put them by the host pins. After
+global routing the blocks' ``out_valid`` paths to the dispatch merge (design review, L2) come first.
+
+Flat timing of run d11 with block run b3 (``make flat-timing``, build/mqe8/flat/flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode and corner
+     - d10 (ps)
+     - d11 (ps)
+     - d11 path
+   * - setup
+     - func, SS
+     - -233.6 (TNS -12,320.4)
+     - -78.8 (TNS -6,274.6)
+     - ``g_lane[1].u_chain`` ``out_count[1]`` to ``u_dispatch/be_desc_data[58]`` (L2)
+   * - setup into a block
+     - func, SS
+     - -233.6
+     - -26.9
+     - ``scan_in[11]`` to a scan flop of ``g_lane[0].u_chain``
+   * - hold
+     - func and shift, SS, TT, FF
+     - -1.8, -5.4, -8.7
+     - +0.2, -4.1, -8.1
+     - ``reg_addr[5]`` to ``u_regs/addr_q[5]`` at TT and FF
+   * - hold into and out of a block
+     - func, FF
+     - +42.0 and +24.3
+     - +39.1 and +25.8
+     - a chain bank's write enable, and ``pending`` into intake's scan input
+
+The top has no hold repair on its routed database yet, so the register port's inputs still miss hold at TT and
+FF. The checks of both levels (``make levels-checks``) pass on runs b3 and d11 as on d10: the top's floorplan and
+scan rules (62.5% at the floorplan, 65.7% placed, 12,809 of 101,653 cells SLVT, 32 chains with the 24 block
+segments), scan shift through all 32 chains, four-state runs of the RTL (seeds 1 to 3) and of the hierarchical
+netlist, equivalence of each level's netlist with its RTL, and the port traces of the 8-lane RTL and the
+hierarchical netlist (26,153 transfers identical). The sign-off runs of the top named in this record are of run
+d10's flow.
+

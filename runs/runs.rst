@@ -10,7 +10,7 @@ Runs s1 to s9 put spare clusters into both grades' bases on the RTL of release 1
 layers only. Their slacks are at global route, or the route check's where the layout was routed, and their
 overflow is the global router's when detailed routing started.
 
-Runs b1 and b3 are of the eight-lane derivative's hardened chain walker, and d1 to d10 of its top at 8 lanes
+Runs b1 and b3 are of the eight-lane derivative's hardened chain walker, and d1 to d11 of its top at 8 lanes
 (runs/levels.rst). The top's slacks are at placement unless marked, with placement parasitics.
 
 Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
@@ -1097,4 +1097,15 @@ check's where the layout was routed, and those at global route where marked.
      - 537 (all edges with free tracks)
      - 0
      - 103,584 placed
+     - levels.rst
+   * - d11 top
+     - f7013f2
+     - 8
+     - setup and slew repair after hold repair without delay cells, scan inputs timed in the flow
+     - -81.4 (extracted)
+     - -7,059.4
+     - -8.2
+     - 511 (all edges with free tracks)
+     - 0
+     - 101,653 placed
      - levels.rst
