@@ -11,7 +11,7 @@ set core [$block getCoreArea]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 proc row_edge {macros edge inner} {
   set ends [list $edge]
-  set reach [ord::microns_to_dbu 1.0]
+  set reach [ord::microns_to_dbu [expr {[info exists ::env(ROW_EDGE_REACH)] ? $::env(ROW_EDGE_REACH) : 1.0}]]
   set grown 1
   while {$grown} {
     set grown 0

@@ -23,7 +23,7 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 proc spare_row_edge {macros edge inner} {
   set ends [list $edge]
-  set reach [ord::microns_to_dbu 1.0]
+  set reach [ord::microns_to_dbu [expr {[info exists ::env(ROW_EDGE_REACH)] ? $::env(ROW_EDGE_REACH) : 1.0}]]
   set grown 1
   while {$grown} {
     set grown 0

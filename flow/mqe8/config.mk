@@ -55,6 +55,10 @@ export PORT_REGISTER_REACH = 40
 export SPARE_PITCH = 40
 export SPARE_BAND_PITCH = 20
 export SPARE_MACRO_CLEARANCE = 6
+# The spare grid and the global route's band regions find a row's edge from the macros within this distance of
+# the core's edge and of each other (um). The north row's macros stand 1.5 to 2.1 um below the core's top at 8
+# lanes, which the released 1 um missed: the band then reached over the north row (run d11).
+export ROW_EDGE_REACH = 2.5
 export PRE_DETAIL_PLACE_TCL = $(SHARED_DIR)place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SHARED_DIR)place_reports.tcl
 export STAGE_CHAIN_MACROS =
