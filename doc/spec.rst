@@ -2352,9 +2352,11 @@ at the top and in the block's one master, whose new layout, abstract and models 
 The block places its clusters on a 20 um grid over its whole core, anchored on any cell and 3 um from the banks, and
 has 8 clusters and 208 spare cells, 4 clusters in the banks' channel and 4 in the strip. The top keeps the released
 settings: 20 um in the band west of the east column and in the west strip, 40 um elsewhere, and 6 um from every
-macro and block. The spare grid finds the band's north edge from the macros within 1 um of the core's top edge,
-which the north row now misses by 1.5 um, so run d10 took the band up to the core's edge and gave it the coarse
-pitch. It placed 38 clusters and 988 spare cells, where run d5 had 82 clusters and 2,132 spare cells.
+macro and block. The spare grid and the global route's band regions find the band's north edge from the macros
+within a reach of the core's top edge, 1 um in the released grades. The north row's macros stand 1.5 to 2.1 um
+below the core's top at 8 lanes, so with that reach run d10 took the band up to the core's edge (38 clusters and
+988 spare cells, where run d5 had 82 and 2,132). The top sets the reach to 2.5 um (``ROW_EDGE_REACH``), and run
+d12 finds the band from 127.44 to 204.12 um and places 90 clusters and 2,340 spare cells.
 
 Throughput and latency at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,3 +67,12 @@ block-views-compare-bad: block-views-compare
 	outputs=$$(grep -c '^FF .* output' $(BLOCK_COMPARE)/bad/compare.txt); \
 	failed=$$(grep -c '^FAIL FF .* output' $(BLOCK_COMPARE)/bad/compare.txt); \
 	echo "$$failed of $$outputs output figures failed"; test $$outputs -gt 0 -a $$failed -eq $$outputs
+
+# the derivative's top as routed, cells coloured by unit (the walkers by lane group) and the blocks and macros
+# outlined, drawn by KLayout from the final DEF; runs/layout_mqe8.png is this picture
+TOP8_PICTURE = $(TOP8_BUILD)/picture/layout.png
+.PHONY: mqe8-picture
+mqe8-picture: $(BLOCK_VIEWS)/mqe_chain_walker.lef
+	mkdir -p $(dir $(TOP8_PICTURE))
+	python3 flow/picture.py --def $(TOP8_RESULTS)/6_final.def --lef $(PICTURE_LEFS) $(BLOCK_VIEWS)/mqe_chain_walker.lef \
+	  --lane-groups 0-2 3-5 6-7 -o $(TOP8_PICTURE)

@@ -113,6 +113,11 @@ report (``place_summary.txt``).
      - -27.7
      - -107
      - -7.4
+   * - d12
+     - the band's edges found from macros within 2.5 um of the core's edge
+     - +37.0
+     - 0
+     - +41.4
 
 Run d2 showed the open corner east of the north row, 92 x 84 um that no macro fills at 8 lanes, drawing the pool's
 logic and the walkers 100 um from the western banks. In d3 and d4 the layout tool's legaliser kept every cell
@@ -329,4 +334,87 @@ segments), scan shift through all 32 chains, four-state runs of the RTL (seeds 1
 netlist, equivalence of each level's netlist with its RTL, and the port traces of the 8-lane RTL and the
 hierarchical netlist (26,153 transfers identical). The sign-off runs of the top named in this record are of run
 d10's flow.
+
+Run d12: the band's north edge
+------------------------------
+
+The spare grid and the global route's band regions find each macro row's inner edge from the macros within a
+reach of the core's edge, 1 um in the released grades. At 8 lanes the north row's macros stand 1.5 to 2.1 um
+below the core's top (pool banks at 1.59 um, the stacked queues at 1.49 um, the frame SRAMs at 2.07 um), so in
+runs d10 and d11 both took the band up to the core's top: ``band 127.44 to 289.71 um`` with 38 spare clusters in
+the placement log, and ``0.15 in 16 band regions from 128.04 to 289.11 um`` in the global route's, the band's M6
+reserve reaching over the north row. Run d12 sets ``ROW_EDGE_REACH = 2.5`` for the top; the logs then give
+``90 spare clusters, 2340 spare cells; band 127.44 to 204.12 um`` and ``0.15 in 8 band regions from 128.04 to
+203.52 um``. The synthesized netlist is again d10's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - d11 setup WNS / TNS (ps)
+     - d12 setup WNS / TNS (ps)
+     - d12 other
+   * - placement
+     - -27.7 / -107
+     - +37.0 / 0
+     - walk loop +41.4 ps, hold +0.1 ps at FF
+   * - tree
+     - -67.9 / -1,296
+     - -51.5 / -69
+     - walk loop +2.8 ps, hold +6.0 ps at FF, 3,249 hold cells
+   * - global route
+     - -159.6 / -66,421
+     - -165.2 / -57,508
+     - walk loop -131.1 ps, 672 tracks of overflow on 628 edges, none short of tracks
+   * - routed (extracted)
+     - -81.4 / -7,059
+     - -75.2 / -4,079
+     - hold -8.2 ps at FF, 2 router violations
+
+The flow took 11.6 minutes from the synthesized netlist to GDS. Detailed routing left 2 metal-spacing violations
+against the blocks' abstract shapes, on M6 over lane 3's block at (162.28, 123.34) um and on M5 over lane 4's at
+(214.22, 117.50) um (``5_route_drc.rpt``); d10 and d11 had none. The worst routed path is now the walk loop, from
+pool bank 1's read data to bank 7's address (``6_finish.rpt``), then the blocks' ``out_valid`` into the dispatch
+merge; the reply unit's paths across the die stand after them. The global route reads the walk loop 56 ps worse
+than the routed extraction.
+
+Flat timing of run d12 with block run b3 (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode and corner
+     - d12 (ps)
+     - Path
+   * - setup
+     - func, SS
+     - -75.1 (TNS -3,604.4)
+     - pool bank 1's ``rd_out[127]`` to bank 7's ``addr_in[2]`` (walk loop, design review L1)
+   * - setup out of a block
+     - func, SS
+     - -71.0
+     - ``g_lane[0].u_chain`` ``out_count[1]`` to ``u_dispatch/be_desc_data[162]`` (L2)
+   * - setup into a block
+     - func, SS
+     - -4.8
+     - ``scan_in[11]`` to a scan flop of ``g_lane[0].u_chain``
+   * - hold
+     - func and shift, SS, TT, FF
+     - +1.9, -2.5, -8.3 (TNS at FF -135.2)
+     - ``reg_wdata[28]`` to ``u_regs/wdata_q[28]``
+   * - hold into and out of a block
+     - func, FF
+     - +35.1 and +17.7
+     - handoff data into ``pending``, and ``pending`` into intake's scan input
+   * - setup in shift
+     - SS
+     - +179.4
+     - ``rst_n`` into a block
+
+The checks of both levels (``make levels-checks``) pass on runs b3 and d12: the top's floorplan and scan rules
+(62.5% at the floorplan, 65.7% placed, 11,678 of 102,947 cells SLVT, 32 chains with the 24 block segments), scan
+shift through all 32 chains, four-state runs of the RTL (seeds 1 to 3) and of the hierarchical netlist,
+equivalence of each level's netlist with its RTL, and the port traces of the 8-lane RTL and the hierarchical
+netlist (26,153 transfers identical). runs/layout_mqe8.png is run d12 (``make mqe8-picture``).
 

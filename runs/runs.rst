@@ -10,7 +10,7 @@ Runs s1 to s9 put spare clusters into both grades' bases on the RTL of release 1
 layers only. Their slacks are at global route, or the route check's where the layout was routed, and their
 overflow is the global router's when detailed routing started.
 
-Runs b1 and b3 are of the eight-lane derivative's hardened chain walker, and d1 to d11 of its top at 8 lanes
+Runs b1 and b3 are of the eight-lane derivative's hardened chain walker, and d1 to d12 of its top at 8 lanes
 (runs/levels.rst). The top's slacks are at placement unless marked, with placement parasitics.
 
 Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
@@ -1108,4 +1108,15 @@ check's where the layout was routed, and those at global route where marked.
      - 511 (all edges with free tracks)
      - 0
      - 101,653 placed
+     - levels.rst
+   * - d12 top
+     - a0ca0b0
+     - 8
+     - the band's edges found from macros within 2.5 um of the core's edge; routed to GDS
+     - -75.2 (extracted)
+     - -4,079.4
+     - -8.2
+     - 672 (all edges with free tracks)
+     - 2
+     - 102,947 placed
      - levels.rst
