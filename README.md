@@ -87,24 +87,24 @@ specification, Speed grades).
 
 ![Layout of the eight-lane derivative](runs/layout_mqe8.png)
 
-The routed top `mqe8` of run d10 (runs/levels.rst), 437.778 x 291.87 um, with the 8 copies of the hardened
+The routed top `mqe8` of run d12 (runs/levels.rst, `make mqe8-picture`), 437.778 x 291.87 um, with the 8 copies of the hardened
 chain walker side by side in the south row (outlined, tinted by lane group), the host-side queues, tracking
 table and frame pool in the north row, the reply frame buffer and dispatch FIFOs in the east column, and the
-frame walkers of all lanes in the band under the pool. Each block is one chain pair with a strip of walker
+frame walkers of all lanes in the band under the pool, with the top's 90 spare clusters. Each block is one chain pair with a strip of walker
 logic on its north edge, where all its pins stand (Plinth-MQE specification, Eight-lane derivative).
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
 | Stage reached | GDS, signed off | routed to GDS, 0 router violations; partial sign-off: macros (19 of 19), levels, clocks, parasitics, corners, placement, grid pass, slack, electrical and crossings fail | SIGNOFF PASS (27 passed) | d10, block sign-off, mqe8-part |
-| Core clock at SS | 0.952 ns, setup slack >= 0 | -215.3 ps at sign-off (scan_in into the blocks' chains), -140.3 ps in the flow's report (reply to frame buffer), no repair after global routing | +22.1 ps | mqe8-part, d10, block sign-off |
-| Hold at FF | >= 0 | -8.4 ps at sign-off (register port write data) | +5.8 ps (SS +22.0, TT +11.8) | mqe8-part, block sign-off |
-| Walk loop and chain loop | +40 ps at base sign-off | walk loop -122.0 ps at global route | chain loop +157 ps at global route | d10, b3 stage reports |
+| Core clock at SS | 0.952 ns, setup slack >= 0 | run d12: -75.2 ps in the flow's report (walk loop), no repair after global routing; run d10's layout: -215.3 ps at sign-off (scan_in into the blocks' chains) | +22.1 ps | d12, mqe8-part, block sign-off |
+| Hold at FF | >= 0 | run d12: -8.2 ps in the flow's report; run d10's layout: -8.4 ps at sign-off (register port write data) | +5.8 ps (SS +22.0, TT +11.8) | d12, mqe8-part, block sign-off |
+| Walk loop and chain loop | +40 ps at base sign-off | walk loop +41.4 ps at placement, -131.1 ps at global route, -75.1 ps in flat timing of the routed top | chain loop +157 ps at global route | d12, b3 stage reports, flat-timing |
 | Static IR drop | 3% shared as 1.5% per level | not measured: the partial run left out the gate-level runs that give its activity | 0.93% (6.5 mV) | block sign-off |
 | Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.0% of the core at the first synthesis | 41.58 x 125.28 um | floorplan |
-| Cells | top: 160,000 at most; block: 12,000 at most | 76,238 synthesized (blocks apart), 103,584 placed | 4,301 synthesized | synthesis, d10 |
+| Cells | top: 160,000 at most; block: 12,000 at most | 76,238 synthesized (blocks apart), 102,947 placed with 2,340 spares | 4,301 synthesized | synthesis, d12 |
 | Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF (largest 1.02 ps) | block-views-compare |
-| Flat timing of both levels | >= 0 | setup -233.6 ps at SS (scan_in into a block's chain), -79.5 ps out of a block, hold -8.7 ps at FF; all pending | | flat-timing on d10 and b3 |
-| Own checks | pass | floorplan and scan rules, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, equivalence: pass | levels-checks on d10 and b3 |
+| Flat timing of both levels | >= 0 | setup -75.1 ps at SS (walk loop), -71.0 ps out of a block, -4.8 ps into one, hold -8.3 ps at FF; all pending | | flat-timing on d12 and b3 |
+| Own checks | pass | floorplan and scan rules, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, equivalence: pass | levels-checks on d12 and b3 |
 | Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | bench at 8 lanes (runs/lanes8_bench.rst) |
 | Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off | as the top | runs/lanes8_bench.rst |
 
@@ -125,15 +125,14 @@ and 1.2.
 
 Open:
 
-- the eight-lane derivative's top is routed but not closed: setup -140.3 ps at SS and hold -8.8 ps at FF on
-  run d10, with the walk loop short at 8 lanes, the elements' `out_valid` path from the westmost blocks to the
-  dispatch merge over its budget, and no repair after global routing, which did not converge at this size
-  (runs/levels.rst; Plinth-MQE design review, L1, L2),
-- the derivative's top has had a partial sign-off run only, without its function, equivalence and deck checks,
-  because the release's repeat held the machine's memory; its top-level spare clusters stand on 38 anchors
-  (988 cells) where the plan's grid gave 82 in run d5, and the band's M6 reserve of global routing reaches over
-  the north row, since both find the band's north edge from macros within 1 um of the core's top, which the
-  north row at 8 lanes misses by 1.5 um,
+- the eight-lane derivative's top is routed but not closed: run d12 gives setup -75.2 ps at SS and hold -8.2 ps
+  at FF in the flow's report and 2 router violations at the blocks' edges; flat timing puts the walk loop first
+  (-75.1 ps), then the blocks' `out_valid` into the dispatch merge (-71.0 ps), and the reply unit's frame SRAMs
+  stand in the east column across the die from the host port they serve; the top has no repair after global
+  routing, which did not converge at this size, and the reset bypass of its synthesis keeps `rst_n` on the logic
+  reset in functional mode (runs/levels.rst; Plinth-MQE design review, L1, L2),
+- the derivative's top has had no whole sign-off run on its current layout (run d12); the whole run of
+  `make signoff` judged run d10's layout (runs/levels.rst),
 - the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail and the chained
   run gives 65.8 cycles against 40; on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed
   at, all twelve runs pass (runs/lanes8_bench.rst),
@@ -174,8 +173,11 @@ layouts, equivalence of each level's netlist with its RTL and the bench at 8 lan
 standard grade's metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench).
 To stay near an hour it leaves out the fast grade's ECO stage, the bad inputs of the own checks in the fast grade
 (they do not depend on the grade), the spare report, the hand-off views, the derivative's flat timing and its
-scan, four-state and trace checks, and the whole sign-off runs, which `make signoff` does. A whole CI run with
-the derivative in it was not made in this form; its parts ran in the development build.
+scan, four-state and trace checks, and the whole sign-off runs, which `make signoff` does. The derivative's
+sequence runs at one job (`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's
+job server. A CI run of b906cc3 in a clean clone with an empty HOME exited 0 in 38 minutes, on a machine shared
+with `make signoff`'s flows and a development flow of the top; the commits after it change the derivative's top
+flow and records.
 
 `make signoff` rebuilds both revisions of both grades and the derivative from clean builds and runs the sign-off
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
