@@ -541,16 +541,16 @@ open is listed in the README.
      - high
      - Partly fixed: the pool stands over the middle of the band so that the walkers of every lane stand under it,
        and the top is synthesized against the fast grade's period, which took each bank's eight-lane address mux
-       from a chain of four gates. Open: the loop still misses at placement (run d9); its closure, by holding the
-       walkers at the pool's mouths or by a grant from registered state with the port traces kept, is the next
-       work.
+       from a chain of four gates. Open: the loop meets at placement in run d12 (+41.4 ps) but misses on the
+       routed top (-75.1 ps in flat timing, the worst path of d12); its closure, by holding the walkers at the
+       pool's mouths or by a grant from registered state with the port traces kept, is the next work.
      - top placement and route check of the derivative (walk loop); runs/levels.rst
    * - L2
      - ``out_valid`` of a block reaches the dispatch merge over 574 um and 15 gates, 816 ps, where the block
        drives the pin at 171 ps and leaves the top 751 ps.
      - high
      - Open: the merge's route from lane 0 must fall under about 470 um, or ``out_valid`` must come straight
-       from a flop; flat timing of both levels shows the figure.
+       from a flop; flat timing of both levels shows the figure (-71.0 ps at SS on run d12).
      - flat timing of both levels
    * - L3
      - The outline was sized at 62% of the die, so the core started at 63.6% against the specification's 62%,
