@@ -175,9 +175,8 @@ To stay near an hour it leaves out the fast grade's ECO stage, the bad inputs of
 (they do not depend on the grade), the spare report, the hand-off views, the derivative's flat timing and its
 scan, four-state and trace checks, and the whole sign-off runs, which `make signoff` does. The derivative's
 sequence runs at one job (`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's
-job server. A CI run of b906cc3 in a clean clone with an empty HOME exited 0 in 38 minutes, on a machine shared
-with `make signoff`'s flows and a development flow of the top; the commits after it change the derivative's top
-flow and records.
+job server. A CI run of 0d79c47 in a clean clone with an empty HOME exited 0 in 43 minutes, on a machine shared
+with a sign-off run of `make signoff`; the commits after it change documents only.
 
 `make signoff` rebuilds both revisions of both grades and the derivative from clean builds and runs the sign-off
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
