@@ -418,3 +418,21 @@ shift through all 32 chains, four-state runs of the RTL (seeds 1 to 3) and of th
 equivalence of each level's netlist with its RTL, and the port traces of the 8-lane RTL and the hierarchical
 netlist (26,153 transfers identical). runs/layout_mqe8.png is run d12 (``make mqe8-picture``).
 
+
+Whole sign-off run of the top (run d10's layout)
+------------------------------------------------
+
+``make signoff`` in a clean clone of b906cc3 rebuilt both levels with run d10's flow and started the top's whole
+sign-off run at 06:06 (build/signoff/mqe8 of that clone, ``-j 8``). It was stopped before its end, after
+nearly three hours, in its routing check (runs/memory.rst), so it gave no verdict and no report; the figures
+below are read from the logs of the checks that had ended, not from a verdict.
+
+The static IR drop, which the partial runs could not reach, reads 75.38% on VDD (worst 0.172 V at 0.7 V,
+average drop 3.67 mV) and 69.42% on VSS (``ir/VDD.log``, ``ir/VSS.log``). The 5,269 VDD pins below 0.68 V all
+stand in the three cell rows at y = 128.25, 128.79 and 129.33 um (``ir/VDD.voltage.csv``), that is inside the
+2.16 um over the blocks' north edges that the top's grid keeps free of M5 straps for access to the blocks' pins
+(``BLOCK_PIN_CLEARANCE``, flow/mqe8/pdn.tcl). Those rows' M1 and M2 rails reach a strap only at the ends of the
+south row, about 340 um apart, and the landing, dispatch and read arbiter cells placed on them sit at the end
+of that rail. The rest of the die is within 20 mV. The fix is to keep cells out of those rows (a placement
+blockage over the clearance), or to join their rails to the grid between the pin groups; it stands for the
+next layout of the top, and no run has checked it. Run d12 has the same grid, so it has the same fault.

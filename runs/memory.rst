@@ -86,4 +86,62 @@ Not measured
 - The flows, the four-state check and the trace simulations were not sampled. Their 4 GB reservation is an
   estimate from the logs' peaks.
 - The recorder samples every 2 s and can miss a shorter peak.
-- ``make signoff`` with the reservations has not been run on the whole design yet.
+- ``make signoff`` with the derivative in it has not run to its end (below).
+
+``make signoff`` with the derivative
+------------------------------------
+
+``make signoff`` ran in a clean clone of b906cc3 (the derivative's top flow of run d10) from 03:47, with an
+empty build folder. For its first 40 minutes it shared the machine with a CI run, which held 14 GB of the
+ledger, so the first sign-off run waited for it from about 04:05 to 04:25. ``build/signoff/memory_runs.txt`` of
+the clone gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Minutes
+     - Peak (GB)
+   * - block flow to GDS, views, views against the layout
+     - 03:47
+     - 3.1
+     - 0.5
+   * - block sign-off (``mqe_chain_walker``, ``-j 4``)
+     - 03:50
+     - 15.3
+     - 3.25
+   * - top flow to GDS
+     - 04:05
+     - 12.2
+     - 4.12
+   * - both grades' base flows, then their ECO stages
+     - 03:47
+     - 10.9 and 12.8, then 3.5 and 3.3
+     - 2.4
+   * - ``mqe_fast`` sign-off (``-j 8``)
+     - 04:25
+     - 45.0
+     - 21.74
+   * - ``mqe`` sign-off (``-j 8``)
+     - 05:10
+     - 55.8
+     - 24.11
+   * - each grade's own checks after its base run
+     - 05:10, 06:06
+     - 3.9 and 3.6
+     - 2.4
+   * - ``mqe8`` sign-off (``-j 8``)
+     - 06:06
+     - 171, stopped at 08:57
+     - not recorded
+
+The block's, ``mqe_fast``'s and ``mqe``'s runs gave the verdict PASS (their report.json), and every own check
+after the two base runs passed. The top's sign-off run had not ended after nearly three hours: its DRC took about 2 hours over 264 windows,
+and its routing check spent 110 minutes on one tile of the die (tile 17, split five times) and was in a second
+tile when the run was stopped, with both ECO revisions' sign-off runs still waiting for the memory slot. So
+``make signoff`` with the derivative takes more than 6 hours 30 minutes here: about 18 minutes of flows before
+the first sign-off run can start, the four released runs one after another in about 3 hours 22 minutes (the two
+ECO runs taken at their bases' 45.0 and 55.8 minutes), and the top's run at least 2 hours 50 minutes after them;
+the block's run fits beside the flows. That is over the three hours aimed at, by more than double. The top's run is the longest part; since the machine holds one sign-off run at a time, its time adds
+to the released grades' whole.

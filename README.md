@@ -95,11 +95,11 @@ logic on its north edge, where all its pins stand (Plinth-MQE specification, Eig
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
-| Stage reached | GDS, signed off | routed to GDS, 0 router violations; partial sign-off: macros (19 of 19), levels, clocks, parasitics, corners, placement, grid pass, slack, electrical and crossings fail | SIGNOFF PASS (27 passed) | d10, block sign-off, mqe8-part |
+| Stage reached | GDS, signed off | run d12 routed to GDS, 2 router violations at the blocks' edges; run d10's layout: partial sign-off (macros 19 of 19, levels, clocks, parasitics, corners, placement, grid pass; slack, electrical and crossings fail) and a whole run stopped before its verdict after nearly three hours | SIGNOFF PASS (27 passed) | d12, mqe8-part, make signoff (runs/memory.rst) |
 | Core clock at SS | 0.952 ns, setup slack >= 0 | run d12: -75.2 ps in the flow's report (walk loop), no repair after global routing; run d10's layout: -215.3 ps at sign-off (scan_in into the blocks' chains) | +22.1 ps | d12, mqe8-part, block sign-off |
 | Hold at FF | >= 0 | run d12: -8.2 ps in the flow's report; run d10's layout: -8.4 ps at sign-off (register port write data) | +5.8 ps (SS +22.0, TT +11.8) | d12, mqe8-part, block sign-off |
 | Walk loop and chain loop | +40 ps at base sign-off | walk loop +41.4 ps at placement, -131.1 ps at global route, -75.1 ps in flat timing of the routed top | chain loop +157 ps at global route | d12, b3 stage reports, flat-timing |
-| Static IR drop | 3% shared as 1.5% per level | not measured: the partial run left out the gate-level runs that give its activity | 0.93% (6.5 mV) | block sign-off |
+| Static IR drop | 3% shared as 1.5% per level | 75.38% on VDD (MISS), in the three cell rows under the grid's clearance over the blocks' pin edges, read from the stopped whole run on d10's layout; the rest of the die within 20 mV | 0.93% (6.5 mV) | make signoff, runs/levels.rst |
 | Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.0% of the core at the first synthesis | 41.58 x 125.28 um | floorplan |
 | Cells | top: 160,000 at most; block: 12,000 at most | 76,238 synthesized (blocks apart), 102,947 placed with 2,340 spares | 4,301 synthesized | synthesis, d12 |
 | Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF (largest 1.02 ps) | block-views-compare |
@@ -131,8 +131,9 @@ Open:
   stand in the east column across the die from the host port they serve; the top has no repair after global
   routing, which did not converge at this size, and the reset bypass of its synthesis keeps `rst_n` on the logic
   reset in functional mode (runs/levels.rst; Plinth-MQE design review, L1, L2),
-- the derivative's top has had no whole sign-off run on its current layout (run d12); the whole run of
-  `make signoff` judged run d10's layout (runs/levels.rst),
+- the derivative's top has no sign-off verdict: the whole run in `make signoff` (run d10's layout) was stopped
+  after nearly three hours in its routing check, and its IR drop reads 75.38% in the three cell rows that the
+  top's grid leaves without straps over the blocks' pin edges, a fault that run d12 shares (runs/levels.rst),
 - the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail and the chained
   run gives 65.8 cycles against 40; on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed
   at, all twelve runs pass (runs/lanes8_bench.rst),
@@ -148,7 +149,8 @@ Open:
   the delay cells on the odd FIFO's write data there (runs/spares.rst),
 - `make signoff` now runs one sign-off run at a time within the machine's memory (27.0 GB at its peak at
   `-j 8`, runs/memory.rst), so the four runs of the released grades follow one another and the released grades
-  alone take about three and a half hours,
+  alone take about three and a half hours; with the derivative's top it takes more than six and a half hours,
+  and it has not been run to its end with the derivative in it,
 - walker cells in the macro rows' channels stand up to 37.2 um from a spare, beyond the 27 um that the spare
   check holds elsewhere; a change that needs a flop has no register map for its equivalence proof yet, and a
   gated register cannot take a spare flop without its enable as logic (Plinth-MQE design review, P2, P6, P7),
@@ -182,9 +184,9 @@ with a sign-off run of `make signoff`; the commits after it change documents onl
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
 `GRADE=fast` does one grade, `make signoff-levels` the derivative). Each sign-off run holds a reservation of the
 machine's memory and waits until it fits (runs/memory.rst), so the sign-off runs follow one another. The released
-grades alone took 3 hours 27 minutes as one command (runs/release.rst); with the derivative, whose block's run
-took 14.5 minutes beside the others and whose top's run is taken as long as a released one, the estimate is
-about four hours and a quarter, over the three hours aimed at, and not measured as one command.
+grades alone took 3 hours 27 minutes as one command (runs/release.rst). With the derivative it takes more than
+6 hours 30 minutes, over the three hours aimed at: the released runs take about 3 hours 22 minutes one after
+another, and the top's run had not ended after nearly three hours when it was stopped (runs/memory.rst).
 `GRADE=fast` selects the fast grade for every target below and builds it in `build/fast/`. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco-layout`
 (the metal-only ECO on the routed base), `make spares-check` and `make spare-report` (the spare plan's check
