@@ -38,6 +38,9 @@ $(TOP8_PLACED_DEF): $(TOP8_RESULTS)/3_place.odb
 	mkdir -p $(dir $@)
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(write_def) > $(dir $@)write_def.log 2>&1
 
+# timing on extracted parasitics and the unrouted nets of a level's routed database, one corner a session
+level_route_report = $(LAYOUT_TOOL) -exit -no_splash -threads $(1) flow/route_report.tcl
+
 # scan shift through all 32 chains of the top, each block copy shifting through its own 3 chains inside them
 LEVEL_SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(TOP8_CHAINS) --block mqe_chain_walker=$(BLOCK_CHAINS)
 LEVEL_SCAN_RUN = $(SIMULATE) --top scan_shift_tb -nospecify
