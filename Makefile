@@ -307,10 +307,11 @@ ci:
 	$(MAKE) eco-layout eco-route-report eco-layers eco-equiv eco-scan-check ci-eco
 
 # the eight-lane derivative's flows of both levels through detailed routing, early sign-off of both levels on
-# their placed layouts, equivalence of each level's netlist with its RTL, and the bench at eight lanes
+# their placed layouts, the route check of each level, equivalence of each level's netlist with its RTL, and the
+# bench at eight lanes
 ci-levels:
 	$(MAKE) mqe8-layouts
-	$(MAKE) ci-levels-early chain-walker-equiv mqe8-equiv
+	$(MAKE) ci-levels-early chain-walker-route-check mqe8-route-check chain-walker-equiv mqe8-equiv
 	signoff run signoff/mqe8.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-mqe8-bench
 
 # each grade's steps run one after the other, since later ones read what earlier ones built

@@ -65,9 +65,11 @@ def main(argv):
                         help="the route summaries that flow/route_report.tcl writes, one for each corner")
     parser.add_argument("--drc", required=True, nargs="+", help="the router's reports of violations left")
     parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--design", help="the level checked, whose name and an underscore start each pending key")
     parser.add_argument("--walk-loop-margin", type=float,
                         help="slack in ps that the base keeps on the walk loop for a later change")
     args = parser.parse_args(argv[1:])
+    prefix = f"{args.design}_" if args.design else ""
     checks = list(CHECKS)
     if args.walk_loop_margin is not None:
         margin = args.walk_loop_margin
@@ -84,6 +86,7 @@ def main(argv):
 
     failed = 0
     for key, name, good, label in checks:
+        key = prefix + key
         if name not in figures:
             print(f"FAIL {label}: not in the summaries")
             failed += 1
@@ -96,11 +99,12 @@ def main(argv):
         else:
             print(f"FAIL {label}: {value:g}")
             failed += 1
+    drc_key = prefix + "route_drc"
     for path, count in violations.items():
         if count == 0:
             print(f"PASS router violations in {path}: 0")
-        elif "route_drc" in pending:
-            print(f"PENDING router violations in {path}: {count} (signoff/pending: route_drc)")
+        elif drc_key in pending:
+            print(f"PENDING router violations in {path}: {count} (signoff/pending: {drc_key})")
         else:
             print(f"FAIL router violations in {path}: {count}")
             failed += 1

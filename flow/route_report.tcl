@@ -23,6 +23,13 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
   read_liberty -corner $corner $lib_dir/$macro.lib
 }
 
+# hardened blocks, each with one model a corner (NAME_tt.lib, NAME_ss.lib, NAME_ff.lib)
+if {[info exists ::env(ROUTE_BLOCK_MODELS)]} {
+  foreach model $::env(ROUTE_BLOCK_MODELS) {
+    read_liberty -corner $corner ${model}_[string tolower $tag].lib
+  }
+}
+
 read_db $::env(ROUTE_DB)
 set ::clock_tree_built 1
 
@@ -41,6 +48,18 @@ read_spef $spef
 read_sdc $::env(ROUTE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef
+
+# A level may lack a loop's banks: the hardened chain walker has no pool, and the top's chain banks lie inside
+# its blocks. A level names its own banks in ROUTE_POOL_MACROS and ROUTE_CHAIN_MACROS, empty for none.
+proc loop_banks {variable patterns} {
+  if {[info exists ::env($variable)]} {
+    set patterns $::env($variable)
+  }
+  if {$patterns == ""} {
+    return {}
+  }
+  return [get_cells $patterns]
+}
 
 # the worst path over every path group
 proc worst {args} {
@@ -118,29 +137,37 @@ if {$corner == "typical"} {
 }
 
 if {$corner == "slow"} {
-  set pool [get_cells {u_pool/g_bank*.u_sram/u_macro}]
-  set pool_address [get_pins -of_objects $pool -filter "name =~ addr_in* || name =~ ce_in"]
+  set pool [loop_banks ROUTE_POOL_MACROS {u_pool/g_bank*.u_sram/u_macro}]
+  if {$pool != {}} {
+    set pool_address [get_pins -of_objects $pool -filter "name =~ addr_in* || name =~ ce_in"]
+  }
   report_checks -path_delay max -sort_by_slack -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $reports/route_setup.rpt
-  report_checks -path_delay max -from $pool -to $pool_address -group_path_count 4 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/route_walk_loop.rpt
+  if {$pool != {}} {
+    report_checks -path_delay max -from $pool -to $pool_address -group_path_count 4 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $reports/route_walk_loop.rpt
+  }
   report_checks -path_delay min -sort_by_slack -group_path_count 20 -digits 1 > $reports/route_hold_slow.rpt
 
   puts $summary [format "ROUTE setup_wns_slow_ps %.1f" [sta::worst_slack -max]]
   puts $summary [format "ROUTE setup_tns_slow_ps %.1f" [sta::total_negative_slack -max]]
   puts $summary [format "ROUTE hold_wns_slow_ps %.1f" [sta::worst_slack -min]]
-  puts $summary "ROUTE walk_loop_slow_ps [worst -path_delay max -from $pool -to $pool_address]"
+  if {$pool != {}} {
+    puts $summary "ROUTE walk_loop_slow_ps [worst -path_delay max -from $pool -to $pool_address]"
+  }
 
   # worst setup slack of each path class
   set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
   set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
-  set chains [get_cells {g_lane*.u_chain/u_*/u_macro}]
-  set chain_address [get_pins -of_objects $chains -filter "name =~ addr_in* || name =~ ce_in"]
+  set chains [loop_banks ROUTE_CHAIN_MACROS {g_lane*.u_chain/u_*/u_macro}]
   set flops [get_cells [all_registers -cells] -filter "ref_name !~ fakeram*"]
   set register_data [get_pins -of_objects $flops -filter "direction == input && name != CLK"]
   set register_clocks [get_pins -of_objects $flops -filter "name == CLK"]
-  foreach {class from to} [list \
-      chain_loop $chains $chain_address \
+  set classes {}
+  if {$chains != {}} {
+    lappend classes chain_loop $chains [get_pins -of_objects $chains -filter "name =~ addr_in* || name =~ ce_in"]
+  }
+  foreach {class from to} [list {*}$classes \
       macro_read $macros $register_data \
       macro_input $register_clocks $macro_inputs \
       port_input [all_inputs -no_clocks] {} \

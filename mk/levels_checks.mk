@@ -2,10 +2,10 @@
 # the paths that tools/levels_checks.mk sets, which is included first
 .PHONY: levels-checks levels-checks-bad
 .PHONY: chain-walker-floorplan-check chain-walker-floorplan-check-bad mqe8-floorplan-check mqe8-floorplan-check-bad
-.PHONY: mqe8-traces mqe8-traces-bad
+.PHONY: chain-walker-route-check mqe8-route-check mqe8-traces mqe8-traces-bad
 
-levels-checks: chain-walker-floorplan-check mqe8-floorplan-check mqe8-scan-check mqe8-xcheck mqe8-xcheck-netlist \
-	chain-walker-equiv mqe8-equiv mqe8-traces
+levels-checks: chain-walker-floorplan-check mqe8-floorplan-check chain-walker-route-check mqe8-route-check \
+	mqe8-scan-check mqe8-xcheck mqe8-xcheck-netlist chain-walker-equiv mqe8-equiv mqe8-traces
 
 levels-checks-bad: chain-walker-floorplan-check-bad mqe8-floorplan-check-bad mqe8-scan-check-bad mqe8-xcheck-bad \
 	chain-walker-equiv-bad mqe8-equiv-bad mqe8-traces-bad
@@ -52,6 +52,48 @@ mqe8-floorplan-check-bad: $(TOP8_PLACED_DEF)
 	grep -E '^(PASS|FAIL|        )|passed' $$log; \
 	test $$status -eq 1 && grep -q '^FAIL  blocks:' $$log && \
 	grep -qx ' *g_lane\[5\]\.u_chain stands 20\.00 um above the core.s south edge, not in the south row' $$log
+
+# Each level's repaired routed database is checked as ci-route checks a grade's, one corner a session, the
+# typical session writing the SPEF that the others read. A session that stops leaves no summary, so the fast
+# summary, written last, stands for all three. Pending keys start with the level's name (mqe8_route_setup).
+BLOCK_ROUTE = $(LEVELS_CHECKS)/route/mqe_chain_walker
+TOP8_ROUTE = $(LEVELS_CHECKS)/route/mqe8
+ROUTE_CORNERS = typical slow fast
+
+# The block has no pool and the top's chain banks lie inside its blocks, so each level names its own loop banks.
+# The top reads the block's timing model at each corner.
+BLOCK_ROUTE_SETTINGS = ROUTE_POOL_MACROS= ROUTE_CHAIN_MACROS="u_even/u_macro u_odd/u_macro"
+TOP8_ROUTE_SETTINGS = ROUTE_CHAIN_MACROS= ROUTE_BLOCK_MODELS=$(BLOCK_VIEWS)/mqe_chain_walker
+
+# level_route_summaries DATABASE,SDC,FOLDER,SETTINGS,THREADS
+define level_route_summaries
+	rm -f $(3)/route_summary_* $(3)/routed.spef
+	mkdir -p $(3)
+	for corner in $(ROUTE_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MQE_GRADE=standard ROUTE_DB=$(1) ROUTE_SDC=$(2) ROUTE_CORNER=$$corner \
+	  ROUTE_SPEF=$(3)/routed.spef ROUTE_REPORTS=$(3) $(4) $(call level_route_report,$(5)) \
+	    > $(3)/report_$$corner.log 2>&1 || { tail -n 20 $(3)/report_$$corner.log; exit 1; }; \
+	done
+endef
+
+# level_route_check NAME,FOLDER,REPORTS
+level_route_check = python3 flow/route_check.py --design $(1) \
+	--summary $(foreach corner,$(ROUTE_CORNERS),$(2)/route_summary_$(corner).txt) \
+	--drc $(3)/5_route_drc.rpt $(3)/5_4_eco_drc.rpt --pending signoff/pending
+
+$(BLOCK_ROUTE)/route_summary_fast.txt: $(BLOCK_RESULTS)/6_1_fill.odb constraints/mqe_grade.sdc \
+		$(sort $(wildcard constraints/mqe_chain_walker_*.sdc)) flow/route_report.tcl
+	$(call level_route_summaries,$<,$(BLOCK_SDC),$(BLOCK_ROUTE),$(BLOCK_ROUTE_SETTINGS),$(BLOCK_THREADS))
+
+$(TOP8_ROUTE)/route_summary_fast.txt: $(TOP8_RESULTS)/6_1_fill.odb $(RELEASED_SDC) $(TOP8_SDC) $(BLOCK_LIBS) \
+		flow/route_report.tcl
+	$(call level_route_summaries,$<,$(TOP8_SDC),$(TOP8_ROUTE),$(TOP8_ROUTE_SETTINGS),$(TOP8_THREADS))
+
+chain-walker-route-check: $(BLOCK_ROUTE)/route_summary_fast.txt
+	$(call level_route_check,mqe_chain_walker,$(BLOCK_ROUTE),$(BLOCK_REPORTS))
+
+mqe8-route-check: $(TOP8_ROUTE)/route_summary_fast.txt
+	$(call level_route_check,mqe8,$(TOP8_ROUTE),$(TOP8_REPORTS))
 
 # port traces of the 8-lane RTL and of the hierarchical netlist on the sustained workload
 mqe8-traces: $(LEVELS_CHECKS)/traces/rtl.log $(LEVELS_CHECKS)/traces/netlist.log
