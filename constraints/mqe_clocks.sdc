@@ -20,7 +20,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # register port to core
 # reg_clk and clk are asynchronous. Each path from reg_clk to clk ends in an mqe_sync first stage (the settings
-# toggle, the counter request) or in a core register that takes held data (the CONTROL and RING_BASE copy, the
+# toggle, the counter request, the register side's running flag) or in a core register that takes held data (the CONTROL and RING_BASE copy, the
 # counter select) only once the synchronized toggle or request allows it. Each is bounded to one core period
 # instead of being timed as a synchronous path.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -1,6 +1,6 @@
 --- a/rtl/mqe_chain_walker.sv
 +++ b/rtl/mqe_chain_walker.sv
-@@ -187,7 +187,7 @@
+@@ -188,7 +188,7 @@
    assign read_data = data_odd ? odd_read_data : even_read_data;
  
    // the late select on the end-of-list flag
@@ -9,7 +9,7 @@
    assign select_same = data_valid && !walk_end;
    assign select_next = data_valid && walk_end;
    assign present_start = !data_valid && !retry_valid && !walk_valid && next_valid;
-@@ -526,7 +526,7 @@
+@@ -537,7 +537,7 @@
      push_entry.last = walk_end;
      push_entry.empty = 1'b0;
      push_entry.aborted = 1'b0;
@@ -18,7 +18,7 @@
      if (chain_abort) begin
        push_entry.element = '0;
        push_entry.last = 1'b1;
-@@ -538,6 +538,7 @@
+@@ -549,6 +549,7 @@
        push_entry.id = context_id[abort_context];
        push_entry.index = context_index[abort_context];
        push_entry.function_code = context_function[abort_context];

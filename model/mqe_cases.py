@@ -487,6 +487,9 @@ def case_resets(case):
 
 # random mix of everything, for the back-pressure runs
 
+PAIR_POSTS = 96
+
+
 def case_mixed(case):
     rng = case.rng
     frames = []
@@ -515,8 +518,15 @@ def case_mixed(case):
                        rng.randint(0, 1))
             frames.append(index)
     base = rng.randint(0, 1023)
+
+    # Two-segment walks open the run with one element ahead of each chain element. Their first segments land
+    # together, so each walk asks for its next segment while later walks of its lane wait for a slot and
+    # host_rd_ready holds the read buffer.
+    pairs = [case.chained_frame(0, [2, rng.randint(1, 2)], offsets=[1, 0]) for _ in range(64)]
+    for r in range(PAIR_POSTS):
+        case.post((base + r) % 1024, rng.choice(pairs))
     for r in range(900):
-        case.post((base + r) % 1024, rng.choice(frames))
+        case.post((base + PAIR_POSTS + r) % 1024, rng.choice(frames))
 
 
 # ECO revision: an element flagged end of list ends the walk ahead of a chain element. The chain elements

@@ -59,6 +59,7 @@ module mqe_chain_walker
   logic [WALKS-1:0] slot_credit;
   logic [WALKS-1:0] next_half;
   logic allocate;
+  logic chain_requested;
   logic [1:0] allocate_slot;
   logic [2:0] allocate_context;
   logic [HALVES-1:0] context_busy;
@@ -269,6 +270,9 @@ module mqe_chain_walker
   assign pending_next = pending.element[79:72];
   assign pending_good = (pending_length != 8'd0) && (pending_length <= 8'd64) && (pending_next < pending_length);
 
+  // from registers alone, which keeps the chain loop's late select off the slot allocation
+  assign chain_requested = data_valid ? same_chain : (retry_valid && retry_chain);
+
   // the credit returns in the cycle that the segment's first beat is reported
   always_comb begin
     logic found;
@@ -286,7 +290,9 @@ module mqe_chain_walker
         found = 1'b1;
       end
     end
-    allocate = pending_valid && found && !read_valid && !(data_valid && data_chain);
+    // A chain element requested in this cycle loads its segment read in the next, over a new walk's read
+    // that the arbiter may not have taken yet, so no walk takes a slot while one can be requested.
+    allocate = pending_valid && found && !read_valid && !(data_valid && data_chain) && !chain_requested;
     allocate_context = {allocate_slot, next_half[allocate_slot]};
   end
 
@@ -457,6 +463,12 @@ module mqe_chain_walker
                     && (context_outstanding[write_address[7:5]]
                         || ($past(landed_valid) && ($past(landed_context) == write_address[7:5]))))
     else $error("%m: half %0d written while its walk does not wait for that read", write_address[7:5]);
+
+  // A segment read stands in the read register until the arbiter takes it.
+  a_read_held: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
+    read_valid && !read_ready |=> read_valid && $stable(read_address) && $stable(read_length)
+                                  && $stable(read_context))
+    else $error("%m: segment read of half %0d replaced before it was taken", $past(read_context));
 `endif
 
   // next ready walk and next abort, round robin

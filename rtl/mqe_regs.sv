@@ -53,6 +53,7 @@ module mqe_regs #(
   logic [63:13] shadow_ring;
   logic settled_sync;
   logic busy;
+  logic reg_running;
 
   // counter reads
   logic counter_request;
@@ -62,6 +63,7 @@ module mqe_regs #(
 
   // core side
   logic toggle_sync;
+  logic reg_running_sync;
   logic settled;
   logic counter_request_sync;
   logic counter_ack;
@@ -164,12 +166,16 @@ module mqe_regs #(
   // held copy for the core, changed only while the core is not taking it
   assign busy = (toggle != settled_sync);
 
+  // A register reset clears the held copy only while the core is not taking it. Otherwise the copy stays,
+  // and the reset values follow as a new copy.
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       dirty <= 1'b1;
       toggle <= 1'b0;
-      shadow_control <= 9'h080;
-      shadow_ring <= '0;
+      if (!busy) begin
+        shadow_control <= 9'h080;
+        shadow_ring <= '0;
+      end
     end else begin
       if ((state == IDLE) && req_q && write_q && (addr_q >= 8'h04) && (addr_q <= 8'h0c)) begin
         dirty <= 1'b1;
@@ -202,6 +208,14 @@ module mqe_regs #(
     .data_out (core_running_sync)
   );
 
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      reg_running <= 1'b0;
+    end else begin
+      reg_running <= 1'b1;
+    end
+  end
+
   // core side of the settings
   mqe_sync u_toggle_sync (
     .clk      (clk),
@@ -209,10 +223,18 @@ module mqe_regs #(
     .data_out (toggle_sync)
   );
 
-  // in reset the core claims the held copy as unseen, so it takes it again on leaving reset
+  mqe_sync u_reg_running_sync (
+    .clk      (clk),
+    .data_in  (reg_running),
+    .data_out (reg_running_sync)
+  );
+
+  // In reset the core claims the held copy as unseen, so it takes it again on leaving reset. While the
+  // register side is in reset too, the core claims it as seen, so that the copy can be cleared, and keeps its
+  // own reset values until the cleared copy comes.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      settled <= !toggle_sync;
+      settled <= reg_running_sync ? !toggle_sync : toggle_sync;
       control <= 9'h080;
       ring_base <= '0;
     end else if (toggle_sync != settled) begin
@@ -243,8 +265,10 @@ module mqe_regs #(
     end
   end
 
+  // The reset clears the acknowledge while the register side may still take the held count, so the count
+  // is loaded only out of reset.
   always_ff @(posedge clk) begin
-    if (counter_request_sync && !counter_ack) begin
+    if (reset_n && counter_request_sync && !counter_ack) begin
       case (counter_select)
         3'd0: counter_hold <= refused;
         3'd1: counter_hold <= errors;
@@ -255,5 +279,33 @@ module mqe_regs #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // checked only once both resets have been seen, since a random start state is not a reachable one
+  logic reg_checks_on = 1'b0;
+  logic core_checks_on = 1'b0;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      reg_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
+  // The held count is steady over the reg_clk cycle that ends in the read data taking it.
+  a_counter_hold_steady: assert property (@(posedge reg_clk) disable iff (!reg_reset_n || !reg_checks_on)
+    (state == WAIT) && counter_ack_sync && core_running_sync |-> $stable(counter_hold))
+    else $error("%m: counter_hold changed while the register side takes it");
+
+  // The held settings are steady over the clk cycle that ends in the core taking them.
+  a_shadow_steady: assert property (@(posedge clk) disable iff (!reset_n || !core_checks_on)
+    (toggle_sync != settled) |-> $stable(shadow_control) && $stable(shadow_ring))
+    else $error("%m: CONTROL or RING_BASE copy changed while the core takes it");
+`endif
 
 endmodule

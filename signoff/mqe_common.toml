@@ -25,8 +25,8 @@ reason = "asynchronous resets, each released through the two-stage synchronizer 
 # register port to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs/toggle$*", "u_regs/counter_request$*"]
-reason = "the settings toggle and the counter request are levels, each taken by an mqe_sync on clk"
+from = ["u_regs/toggle$*", "u_regs/counter_request$*", "u_regs/reg_running$*"]
+reason = "the settings toggle, the counter request and the register side's running flag are levels, each taken by an mqe_sync on clk"
 
 [[crossing]]
 scheme = "qualified"
