@@ -33,6 +33,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A patch cell whose master the spares lack takes a spare of the same function: the low-threshold twin of
+# another threshold, or a wider spare with its extra input tied (OAI21 as OAI22 with B2 low).
+set spare_substitutes {OAI21x1 {OAI22x1 {B B1} {B2 0}}}
+set substituted {}
+set substitute_ties {}
+foreach record $records {
+  if {[lindex $record 0] != "cell"} {
+    continue
+  }
+  lassign $record - name master_name
+  if {[info exists ::spare_free($master_name)] || ![regexp {^(\w+)_ASAP7_75t_\w+$} $master_name -> kind]} {
+    continue
+  }
+  set pin_names {}
+  set ties {}
+  if {[dict exists $spare_substitutes $kind]} {
+    lassign [dict get $spare_substitutes $kind] kind pin_names ties
+  }
+  if {![info exists ::spare_free(${kind}_ASAP7_75t_L)]} {
+    continue
+  }
+  dict set substituted $name [list ${kind}_ASAP7_75t_L $pin_names]
+  foreach {pin value} $ties {
+    lappend substitute_ties [list pin $name $pin const $value]
+  }
+  utl::info FLW 995 "patch cell $name ($master_name) takes a ${kind}_ASAP7_75t_L spare"
+}
+set records [concat [lmap record $records {
+  set name [lindex $record 1]
+  if {[lindex $record 0] ni {cell pin} || ![dict exists $substituted $name]} {
+    set record
+  } else {
+    lassign [dict get $substituted $name] master_name pin_names
+    if {[lindex $record 0] == "cell"} {
+      lreplace $record 2 2 $master_name
+    } elseif {[dict exists $pin_names [lindex $record 2]]} {
+      lreplace $record 2 2 [dict get $pin_names [lindex $record 2]]
+    } else {
+      set record
+    }
+  }
+}] $substitute_ties]
+
 proc distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
