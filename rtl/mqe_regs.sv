@@ -65,6 +65,7 @@ module mqe_regs #(
   logic toggle_sync;
   logic reg_running_sync;
   logic settled;
+  logic retake;
   logic counter_request_sync;
   logic counter_ack;
   logic [15:0] counter_hold;
@@ -166,12 +167,15 @@ module mqe_regs #(
   // held copy for the core, changed only while the core is not taking it
   assign busy = (toggle != settled_sync);
 
-  // A register reset clears the held copy only while the core is not taking it. Otherwise the copy stays,
-  // and the reset values follow as a new copy.
+  // A register reset clears the held copy only while the core is not taking it, and the reset values follow
+  // as a new copy. The toggle returns to 0 only while the core is in reset, since a change that the reset made
+  // would pass the core a copy that busy no longer guards.
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       dirty <= 1'b1;
-      toggle <= 1'b0;
+      if (!core_running_sync) begin
+        toggle <= 1'b0;
+      end
       if (!busy) begin
         shadow_control <= 9'h080;
         shadow_ring <= '0;
@@ -229,16 +233,19 @@ module mqe_regs #(
     .data_out (reg_running_sync)
   );
 
-  // In reset the core claims the held copy as unseen, so it takes it again on leaving reset. While the
-  // register side is in reset too, the core claims it as seen, so that the copy can be cleared, and keeps its
-  // own reset values until the cleared copy comes.
+  // In reset the core claims the held copy as unseen, and takes it again at its first edge out of reset,
+  // whatever the toggle did at the last edge in reset. While the register side is in reset too, the core
+  // claims it as seen, so that the copy can be cleared, and keeps its own reset values until the cleared copy
+  // comes.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       settled <= reg_running_sync ? !toggle_sync : toggle_sync;
+      retake <= reg_running_sync;
       control <= 9'h080;
       ring_base <= '0;
-    end else if (toggle_sync != settled) begin
+    end else if ((toggle_sync != settled) || retake) begin
       settled <= toggle_sync;
+      retake <= 1'b0;
       control <= shadow_control;
       ring_base <= shadow_ring;
     end
@@ -304,7 +311,7 @@ module mqe_regs #(
 
   // The held settings are steady over the clk cycle that ends in the core taking them.
   a_shadow_steady: assert property (@(posedge clk) disable iff (!reset_n || !core_checks_on)
-    (toggle_sync != settled) |-> $stable(shadow_control) && $stable(shadow_ring))
+    (toggle_sync != settled) || retake |-> $stable(shadow_control) && $stable(shadow_ring))
     else $error("%m: CONTROL or RING_BASE copy changed while the core takes it");
 `endif
 
