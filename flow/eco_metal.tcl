@@ -160,6 +160,8 @@ if {$hold < $::env(HOLD_SLACK_MARGIN)} {
   utl::warn FLW 993 [format "hold %.1f ps at the fast corner after the change, under the margin of %s ps" $hold $::env(HOLD_SLACK_MARGIN)]
 }
 if {$setup < 0} {
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/6_0_eco_setup.rpt
   utl::error FLW 977 [format "setup %.1f ps after the patch, which spares alone do not repair here" $setup]
 }
 
