@@ -82,6 +82,70 @@ set rerouted $::touched
 reroute $::touched $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 lassign [extracted_timing 6_0_patched] setup hold
 
+# A spare that taps a base net far from its driver loads that base path with the wire out to the spare. Where
+# such a driver misses setup, the spares' pins on its net move behind the free spare buffer nearest the driver.
+set round 0
+while {$setup < 0 && $round < 2} {
+  incr round
+  set ::touched {}
+  set spares {}
+  dict for {name inst} $::eco_cells {
+    dict set spares [$inst getName] 1
+  }
+  set buffered 0
+  dict for {name net} $rerouted {
+    if {[catch {$net getName}] || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set taps {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[dict exists $spares [[$iterm getInst] getName]]} {
+        lappend taps $iterm
+      }
+    }
+    if {$driver == "" || [llength $taps] == 0 || [dict exists $spares [[$driver getInst] getName]]} {
+      continue
+    }
+    set sta_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$sta_pin == ""} {
+      continue
+    }
+    set slack [get_property $sta_pin slack_max]
+    if {$slack >= 0} {
+      continue
+    }
+    if {![info exists ::spare_free(BUFx2_ASAP7_75t_L)] || [llength $::spare_free(BUFx2_ASAP7_75t_L)] == 0} {
+      utl::warn FLW 996 "no spare buffer left for the taps on [$net getName]"
+      break
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set buffer [take_spare BUFx2_ASAP7_75t_L $x $y]
+    set output [odb::dbNet_create $block "eco_tap_net_[incr buffered]_$round"]
+    foreach iterm $taps {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set ::touched [$net getName] $net
+    dict set ::touched [$output getName] $output
+    dict set ::eco_cells "tap_${round}_$buffered" $buffer
+    utl::info FLW 997 [format "%d spare pins on %s move behind %s, driver slack %.1f ps" [llength $taps] \
+      [$net getName] [$buffer getName] $slack]
+  }
+  if {$buffered == 0} {
+    break
+  }
+  global_route -start_incremental
+  set rerouted [dict merge $rerouted $::touched]
+  reroute $::touched $::env(REPORTS_DIR)/6_0_eco_drc_setup_$round.rpt
+  file copy -force $::env(REPORTS_DIR)/6_0_eco_drc_setup_$round.rpt $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  lassign [extracted_timing 6_0_setup_$round] setup hold
+}
+
 # Hold ends under the margin in the fan-out of the changed nets take the nearest free spare buffer in front of
 # their pin, the delay cell first. Ends of the base that the change does not reach are left as the base has
 # them, and bank pins of the walk loop take no hold cell, so that the loop keeps its setup. Setup is not
