@@ -157,7 +157,8 @@ It says which run covers a fix, not whether that run passes. The sign-off bench 
        the back-end still holds its descriptors, and a later completion would meet the reused ID.
      - high
      - The request ends with one descriptor flagged last, aborted and empty, and its error reply waits for the
-       back-end's completion. A fault found at landing, before any descriptor, is replied to at once.
+       back-end's completion. A fault found at landing, before any descriptor, is replied to once its entry
+       has passed the request FIFO again.
      - ``+test=errors`` (bad chain elements, failed segment reads, and a bad chain element in a second segment
        after descriptors of two containers) and ``+test=mixed``
    * - S2
@@ -198,7 +199,8 @@ It says which run covers a fix, not whether that run passes. The sign-off bench 
      - medium
      - Both edges of each reset pass a two-flop synchronizer. Port flops clear at the third edge after the fall
        and the logic behind them at the fourth, so a transfer at edges 1 to 3 is handled normally until the
-       reset clears it. No gate sits on a ready output, and ``test_mode`` bypasses the synchronizers for scan.
+       reset clears it. No gate sits on a ready output, and for scan ``test_mode`` bypasses the synchronizer of
+       the logic reset alone.
      - ``+test=resets``: each reset at a random phase, in every ``reg_clk`` cycle of a counter read and with
        every input valid held. Every run fails on a transfer from the fourth edge into a reset to the fourth
        edge after it.
@@ -245,7 +247,8 @@ findings are V1 to V12.
      - ``+test=chained``: 104.44
    * - V3
      - At the start of a chained stream the beat budget lets about 320 frame reads out in the first round trip.
-       Only 18 frames can start, about 104 are discarded and read again much later.
+       At 3 lanes only 18 frames give their pool slot back before the first segment lands, and in the chained
+       run 56 are discarded and read again much later.
      - high
      - No change to the design: the discarded frames are read again and every request completes. The window of
        the chained figure is counted in the order of completion, so the late requests do not enter it. The

@@ -328,8 +328,9 @@ sets. In the RTL ``scan_out`` is driven 0.
      - as the pattern gives
 
 ``scan_en`` also drives the test enable of every clock gate, so the gated clocks run while the chains shift.
-With ``test_mode`` at 1 the reset synchronizers are bypassed and each reset pin acts directly on its domain at
-the next clock edge. Each ``scan_out`` passes an AND gate with ``test_mode`` and a buffer, so it reads 0 in
+With ``test_mode`` at 1 each logic reset bypasses its synchronizer and acts at the next clock edge, while the
+port flops keep their synchronized reset and clear at the third edge. The ports carry no traffic while
+``test_mode`` is 1. Each ``scan_out`` passes an AND gate with ``test_mode`` and a buffer, so it reads 0 in
 functional mode. The ECO revision adds no flop, and its chains are those of the base.
 
 Hand-off views

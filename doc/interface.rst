@@ -37,8 +37,9 @@ Clocks and resets
      - Scan shift enable. Held at 0 in functional operation.
    * - ``test_mode``
      - in
-     - Test mode. Held at 0 in functional operation. When 1, the reset synchronizers are bypassed so that the
-       resets act directly.
+     - Test mode. Held at 0 in functional operation. When 1, each logic reset bypasses its synchronizer and acts
+       at the next clock edge, and the port flops keep their synchronized reset. The ports carry no traffic while
+       ``test_mode`` is 1.
    * - ``scan_in[31:0]``
      - in
      - Scan chain inputs, one per chain. Not read in functional operation.
@@ -62,8 +63,10 @@ A reset of one domain alone has these effects:
   index returns to 0. The status counters read 0. The registers of the ``reg_clk`` domain keep their values.
   A register access that is waiting for the core domain completes with read data 0.
 - ``reg_rst_n`` alone: the registers return to their reset values. Core traffic goes on, using the reset
-  values from then on. A register access that is pending when the reset starts is not acknowledged. If
-  ``reg_req`` is still high when the reset ends, the access is performed then as a new access.
+  values from then on. An access pending when the reset starts can still be acknowledged at edges 1 to 3, and
+  the master holds it until edge 3. From edge 4 none is acknowledged. If ``reg_req`` is still high when the reset
+  ends, the access is performed then as a new access, whose first edge is the one at which the logic leaves
+  reset.
 
 Function-level reset rule for both neighbours. When ``rst_n`` is asserted, the transaction layer and the
 back-end must drop every response to a request that the engine issued before the reset, discard any posted
@@ -190,12 +193,13 @@ A segment is read only once the walk reaches the chain element that names it. Th
 each read with completion beats of 32 bytes. Beat ``k`` carries bytes ``32k`` to
 ``32k+31``, so element (16-byte word) ``2k`` lies in ``data[127:0]`` and word ``2k+1`` in ``data[255:128]``. A
 read of ``n`` bytes takes ``ceil(n/32)`` beats. The upper word of the last beat of an odd-length segment is
-ignored. ``tag`` is the read's tag on every beat and ``last`` marks the final beat. The beats of one read are
-contiguous on the channel, and reads may complete in any order. ``error`` on any beat fails the read. The
-transaction layer may end a failed read early, with ``last`` on the erroneous beat.
+ignored. ``tag`` is the read's tag on every beat and ``last`` marks the final beat. No other read's beat comes
+between the beats of one read, and idle cycles may. Reads may complete in any order. ``error`` on any beat fails
+the read. The transaction layer may end a failed read early, with ``last`` on the erroneous beat.
 
-The engine takes a completion beat in every cycle (``host_cpl_ready`` is low only in reset). It checks every
-beat against its table of outstanding reads:
+The engine takes a completion beat in every cycle (``host_cpl_ready`` is low only in reset). The transaction
+layer never answers a read before ``host_rd_`` has taken it. The engine checks every beat against its table of
+outstanding reads:
 
 - A read whose tag is not outstanding is taken and discarded, up to its ``last`` beat, and counted in
   ``DROPPED``. This covers responses to reads from before a core reset.
@@ -268,8 +272,9 @@ A walk starts at ``w1`` of the frame and goes through the elements in order. At 
    whatever its flags.
 
 Elements after the chain element are never walked. A request with the no-data bit set sends one descriptor
-flagged empty and last, and no element is read. Its chain offset is ignored and no segment is read. A list
-must be finite and hold at most 65,535 descriptors, because the engine does not detect a chain that loops.
+flagged empty and last, and no element is read. Its chain offset is ignored, except that one over 7 is a fault
+found at landing, and no segment is read. A list must be finite and hold at most 65,535 descriptors, because the
+engine does not detect a chain that loops.
 
 The following end a request with an error:
 
@@ -295,7 +300,8 @@ The following end a request with an error:
 A fault found when the walk reaches a chain element sends one more descriptor, flagged last and aborted (and
 empty, as it carries no element), so that the back-end closes the request. The error reply is written only
 after the back-end has completed the request. A fault found at landing, before any descriptor, is replied to
-at once without a back-end completion.
+without a back-end completion once its entry has passed the request FIFO again, behind the requests queued
+before it.
 
 Descriptors
 -----------
@@ -411,11 +417,12 @@ The reply descriptor is 64 bits:
 
 Reply descriptors fill a ring of 1,024 entries of 8 bytes at ``RING_BASE``. The ``p``-th reply since the core
 reset goes to ``RING_BASE + 8 x (p mod 1024)``. A posted beat carries one to four descriptors that lie in the
-same 32-byte block of the ring, with the strobes of their bytes and ``last`` set. A reply descriptor is always
-written after both beats of its reply frame. A reply descriptor can wait while the frames of replies already made
-are written, so that descriptors of the same 32-byte ring block share its beat. It never waits for a reply not
-yet made. The host must consume ring entries before the
-ring wraps onto them.
+same 32-byte block of the ring, with the strobes of their bytes and ``last`` set. Each reply descriptor is
+written once, and always after both beats of its reply frame. A reply descriptor can wait while the frames of
+replies already made are written, so that descriptors of the same 32-byte ring block share its beat. It never
+waits for a reply not yet made. While ``host_wr_ready`` stays high after the last beat of a reply frame, the
+first ring beat that follows is taken at most 4 cycles after that beat, and any further ring beat ahead of the
+next reply frame at most 6 cycles after it. The host must consume ring entries before the ring wraps onto them.
 
 Register port
 -------------
@@ -444,9 +451,9 @@ registers are ignored.
      - ``CONTROL``
      - RW
      - ``0x0000_0080``
-     - ``[8:0]`` frame throttle: frame reads stop while more frames than this hold a pool slot and wait for
-       their lane to start them, counted from their first beat. The engine may also hold frame reads back by
-       its own rules.
+     - ``[8:0]`` frame throttle: frame reads stop while more frames than this wait, each from its first beat
+       until its lane takes it as its next walk, one frame ahead of the walk in progress. The engine may also
+       hold frame reads back by its own rules.
    * - ``0x08``
      - ``RING_BASE_LO``
      - RW
@@ -490,10 +497,16 @@ registers are ignored.
 
 Bits ``[31:16]`` of the counters read 0. ``CONTROL``, ``RING_BASE_LO``, ``RING_BASE_HI`` and ``SCRATCH`` are in
 the ``reg_clk`` domain and are reset by ``reg_rst_n``. ``RING_BASE`` must be written only while no request is
-in use, and since ``reg_rst_n`` returns it to 0, software gives ``reg_rst_n`` alone only while no request is in
-use and writes ``RING_BASE`` again afterwards. The core's copies of these registers survive ``rst_n`` alone. The counters at ``0x20`` to
-``0x30`` are in the core domain, are reset by ``rst_n``, and are read through a handshake across the clocks,
-so a read of them takes several ``reg_clk`` cycles to be acknowledged.
+in use. A post taken after the acknowledge of the last ``RING_BASE`` write is replied to at the new value.
+``reg_rst_n`` alone may come in mid-traffic. Requests in use go on and use the reset values from then on, so a
+driver whose ring is not at 0 gives it only while no request is in use and writes ``RING_BASE`` again
+afterwards. The core's copies of these registers survive ``rst_n`` alone. The counters at ``0x20`` to ``0x30``
+are in the core domain, are reset by ``rst_n``, and are read through a handshake across the clocks.
+
+An access to a register of the ``reg_clk`` domain completes at the third ``reg_clk`` edge after ``reg_req``
+rises (or after the edge that completes the access before it), and a counter read at the sixth, or at the
+fourth to sixth when a core reset comes first. A counter read returns the count at a ``clk`` edge between the
+rise of ``reg_req`` and the acknowledge, or 0 if a core reset comes first.
 
 Performance
 -----------
@@ -534,7 +547,7 @@ Order where requests meet
      - reply frames in the order the replies are made, descriptors in the same order, each after its own frame.
        A descriptor may follow the frames of later replies
    * - two reads in flight
-     - complete in any order; each read's beats contiguous
+     - complete in any order, with no beat of one between the beats of the other
    * - a post and a reply-free post in the same cycle
      - independent
    * - a register write and a core read of the same register

@@ -72,11 +72,11 @@ Memories, clock gates and synchronizers stand behind the wrappers ``mqe_sram_256
 ``mqe_sram_256x64``, ``mqe_clock_gate``, ``mqe_sync`` and ``mqe_reset_sync``.
 
 A request moves as follows. Intake takes a post, checks the message ID against an array of 1,024 in-use flops,
-writes the frame index into the ID's tracking entry and queues the ID in the request FIFO. When the ID leaves
-the FIFO, intake reads the frame index back from the tracking table and issues a 128-byte frame read whose tag
-is the ID. The frame returns as four 256-bit beats, contiguous and in order. On the first beat landing
-allocates a pool slot and a lane, writes two 16-byte words a beat into the pool, and writes an internal header
-in place of the frame's header word. Once the last beat has passed its checks, the frame joins its lane's
+writes the frame index into the ID's tracking entry and queues the ID in the request FIFO. When the ID leaves the
+FIFO, intake reads the frame index back from the tracking table and issues a 128-byte frame read whose tag is the
+ID. The frame returns as four 256-bit beats in order, with no other read's beat between them. On the first beat
+landing allocates a pool slot and a lane, writes two 16-byte words a beat into the pool, and writes an internal
+header in place of the frame's header word. Once the last beat has passed its checks, the frame joins its lane's
 queue.
 
 The lane's frame walker takes frames from its queue in order. It reads the internal header and then one
@@ -375,8 +375,9 @@ access that waits for the core domain completes with read data 0. Both neighbour
 earlier request and discard any posted burst or descriptor list that they hold only in part.
 
 A reset of ``reg_rst_n`` alone returns the registers to their reset values, and core traffic goes on with those
-values. An access pending when the reset starts is not acknowledged. If ``reg_req`` is still high when the reset
-ends, the access is performed then as a new one.
+values. An access pending when the reset starts can still be acknowledged at edges 1 to 3, and the master holds
+it until edge 3. From edge 4 none is acknowledged. If ``reg_req`` is still high when the reset ends, the access is
+performed then as a new one.
 
 The minimum lengths cover everything that each reset must clear, for these reasons:
 
@@ -613,25 +614,28 @@ Frame-read throttle and discards
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame waits from its first beat, when it takes its pool slot and is counted in its lane queue, until its lane's
-frame walker starts it. Intake issues a frame read only while all of these hold:
+frame walker takes it as its next walk. Intake issues a frame read only while all of these hold:
 
 - no more frames wait than ``CONTROL[8:0]`` (reset value 128),
 - the frame reads outstanding plus twice the frames waiting stay below 400,
 - the beat budget holds at least 4 beats,
 - fewer than 32 frames wait, or 16 cycles have passed since the last frame read.
 
-The waiting count reacts a whole host round trip late, so the second rule limits a burst of frame reads, but
-it does not keep the pool from overfilling when a stream starts. With no frame waiting at first, the beat
-budget lets about 320 frame reads go out in the first round trip. At 3 lanes only 18 of those frames can start
-(four walks a lane in the chain walker, one held at the hand-over and one stopped in the frame walker), so
-about 104 of them find the pool full and are discarded, and they are read again only once the waiting count
-has fallen below the throttle. The beat budget gains one beat a cycle, up to
-32, and loses 4 beats for each frame read and the beats of each segment read. Frame reads wait for budget and
-segment reads never do, so frame reads cannot claim more of the completion channel than it returns. A segment
-can still queue behind a frame at the host, because the host answers in order: a 12-beat segment read taken
-one cycle after a frame read ends 11 cycles late. The chained workload's segment of 64 elements (32 beats) at 3
-lanes leaves a slot 27 cycles of margin, which absorbs that. An unchained stream at the specification's interval spends
-exactly the budget. Once 32 frames wait, frame reads are also spaced by 16 cycles, a quarter of the channel.
+The waiting count reacts a whole host round trip late, so the second rule limits a burst of frame reads, but it
+does not keep the pool from overfilling when a stream starts. With no frame waiting at first, the beat budget lets
+about 320 frame reads go out in the first round trip. With every walk slot held, a lane keeps 8 frames out of the
+count (four walks in its slots, one waiting for a slot, the frame whose chain element waits at the hand-over, the
+frame stopped behind it and the next walk), or 9 when the walk of the frame behind the hand-over ends at ``w1``. Of
+these, only the walk in progress and the next walk still hold a pool slot, so in the chained run at 3 lanes only 18
+slots (6 a lane) are given back before the first segment lands, and frames that land while all 256 are held are
+discarded. They are read again only once the waiting count has fallen below the throttle. The run discards 56
+frames in all, which its summary shows as 920 reads for 432 requests of one segment each. The beat budget gains one
+beat a cycle, up to 32, and loses 4 beats for each frame read and the beats of each segment read. Frame reads wait
+for budget and segment reads never do, so frame reads cannot claim more of the completion channel than it returns.
+A segment can still queue behind a frame at the host, because the host answers in order: a 12-beat segment read
+taken one cycle after a frame read ends 11 cycles late. The chained workload's segment of 64 elements (32 beats) at
+3 lanes leaves a slot 27 cycles of margin, which absorbs that. An unchained stream at the specification's interval
+spends exactly the budget. Once 32 frames wait, frame reads are also spaced by 16 cycles, a quarter of the channel.
 
 Intake checks the first three rules when it fetches a request's frame index, and the spacing at the head of
 its four-deep read queue, where the read passes to the read arbiter. The 16 cycles count from the edge at which
@@ -641,19 +645,20 @@ the head of its queue while a frame read that it passed on is not yet reported, 
 stands between the grant and the port, and reads fetched in the meantime leave the queue one at a time. A
 granted read is taken one cycle after its grant at the earliest, so while ``host_rd_ready`` stays high the
 reads are spaced exactly as they were when the count started at the grant. Frame reads granted while fewer
-than 32 frames wait are not held back, and up to two of them can still stand in the arbiter when the count
-reaches 32. Those two can leave the port fewer than 16 cycles apart.
+than 32 frames wait are not held back, and up to two of them, the one in the ``host_rd_`` port register
+included, can still stand in the arbiter when the count reaches 32. Those two can leave the port fewer than 16
+cycles apart.
 
 Each lane queue holds 256 / LANES frames rounded up to a power of two (128 at 3 lanes, 32 at 8), so that the
 lane queues together can hold every pool slot at any value of LANES and lane-queue room runs out only when the
 pool does. At 3 lanes the queue costs 1,024 flops a lane.
 
 Landing never refuses a beat. A frame whose first beat finds no free pool slot, or no lane with queue room, is
-taken and discarded, counted in ``DISCARDS``, and put back into the request FIFO, from where it is read again
-with the frame index in its tracking entry. The slot and lane candidates take three cycles to see an
-allocation, so a frame whose first beat comes less than four cycles after another frame's is also discarded
-and read again. That happens only behind a frame read that ended short, and such a discard is counted in
-``DISCARDS`` too.
+taken and discarded, counted in ``DISCARDS``, and put back into the request FIFO, from where it is read again with
+the frame index in its tracking entry. The slot and lane candidates take three cycles to see an allocation, so a
+frame whose first beat comes less than four cycles after the first beat of another frame that took a pool slot is
+also discarded and read again. That happens only behind a frame read that ended short, and such a discard is
+counted in ``DISCARDS`` too.
 
 Latency
 -------
@@ -722,7 +727,8 @@ reply frame are consecutive transfers on ``host_wr_``, and no ring beat may be p
      - 16 bits, wrapping
    * - ``DISCARDS``
      - for each frame discarded at landing and read again (no pool slot, no lane-queue room, or a first beat
-       within four cycles of another frame's), not for a failed read
+       less than four cycles after the first beat of another frame that took a pool slot), not for a failed
+       read
      - 16 bits, saturating
    * - ``DROPPED``
      - for each read whose tag is not outstanding, on its first beat
@@ -730,7 +736,8 @@ reply frame are consecutive transfers on ``host_wr_``, and no ring beat may be p
 
 ``CONTROL`` holds 9 bits, ``[8:0]``, with reset value 0x080, and reads 0 above them. ``RING_BASE_LO`` holds bits
 ``[31:13]``. The counters are in the core domain and are read through a request and acknowledge handshake across
-the clocks, and the other registers are read at once in the ``reg_clk`` domain.
+the clocks, and the other registers are read in the ``reg_clk`` domain alone (Plinth-MQE interface, Register
+port).
 
 Floorplan
 ---------
@@ -843,7 +850,8 @@ placement, in a serpentine over stripes of 4 um. Chains 0 to 30 hold the ``clk``
 or 549 a chain), and chain 31 holds the 244 ``reg_clk`` flops, so no chain mixes clocks. No chain ends on the
 first stage of a synchronizer. The kit's scan flop has only an inverted output, so each flop's inverted output
 drives the next scan input and the chains invert. In ``shift`` and in scan capture, ``test_mode`` bypasses the
-reset synchronizers so that each reset pin acts directly on its own domain.
+synchronizer of each logic reset, so that each reset pin clears the logic of its domain at the next clock edge.
+The port flops take the synchronized reset in every mode and clear at edge 3.
 
 The last flop of a chain has no reset, so its output is unknown after reset. Each ``scan_out`` is therefore
 driven by an AND gate with ``test_mode``, added when the chains are stitched. In functional mode every
@@ -1742,7 +1750,7 @@ interface's rules, and compares every transaction with the model. Its runs are n
      -
    * - ``+test=capacity``
      - frames of 6 data elements and a chain element, with the host holding every segment read so that every
-       walk slot stays taken: two pool fills separated by a full drain, then a burst of frame reads with 40
+       walk slot stays taken: two pool fills separated by a full drain, then a burst of frame reads with 37
        frames waiting
      -
    * - ``+test=latency``
@@ -1816,12 +1824,13 @@ The capacity run relies on these rules of the design, which the interface leaves
 - While every walk slot of a lane waits for its segment, a chained frame with data elements passes its chain
   element only after all its data descriptors are taken, and each lane holds at most one started frame that
   still has a slot.
-- A frame is discarded only when all 256 pool slots are held, or when its first beat comes within four cycles
-  of another frame's.
+- A frame is discarded only when all 256 pool slots are held, or when its first beat comes less than four
+  cycles after the first beat of another frame that took a pool slot.
 - Dispatch serves its 2 x ``LANES`` walker queues in turn, so while a lane's walker has an element ready, at
   most 2 x ``LANES`` - 1 descriptors of other walkers are taken before one of its own.
-- Once 40 frames wait, each of 16 frame reads is taken at least 16 cycles after the frame read before it,
-  with ``host_rd_ready`` high in half the cycles (Frame-read throttle and discards).
+- Once 37 frames wait, each of 16 frame reads is taken at least 16 cycles after the frame read before it,
+  with ``host_rd_ready`` high in half the cycles (Frame-read throttle and discards). The bench prints 40,
+  because it also counts the next walk of each of the 3 lanes as waiting.
 
 The credits run relies on one more such rule. The chain walker starts one walk at a time, and when a walk ends
 it starts, of the walks whose segments have landed, the one whose buffer half comes next after the ended walk's
