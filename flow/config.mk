@@ -86,6 +86,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_repair.tcl
 # Repair on the routed database sets the port delays again on the routed tree. Against the tree's reference of
 # the clock tree stage, the route check read the back-end inputs' hold 4.8 ps below the repair's margin.
 export ROUTED_PORT_REFERENCE = 1
+# slew kept below each limit on the routed database, in percent of the limit
+export ROUTED_SLEW_MARGIN = 5
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl

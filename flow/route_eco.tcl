@@ -43,13 +43,26 @@ proc extract_both_corners {platform spef} {
   }
 }
 
+# Sign-off's extraction read one routed output's slew 3.7% above the flow's (324.4 ps against 312.9 ps at SS,
+# for a limit of 320 ps), so where ROUTED_SLEW_MARGIN is set every pin keeps that many percent of its limit,
+# and the slew repair of each round keeps the same margin.
+set slew_margin [expr {[info exists ::env(ROUTED_SLEW_MARGIN)] ? $::env(ROUTED_SLEW_MARGIN) : 0}]
+if {$slew_margin > 0} {
+  set ::env(SLEW_MARGIN) $slew_margin
+}
+proc slew_short {margin} {
+  return [expr {[sta::max_slew_check_slack] < [sta::max_slew_check_limit] * $margin / 100.0}]
+}
+utl::info FLW 955 [format "routed: worst slew slack %.1f ps against a limit of %.1f ps" \
+  [sta::max_slew_check_slack] [sta::max_slew_check_limit]]
+
 set block [ord::get_db_block]
 set setup $setup_before
 set hold $hold_before
 set round 0
 close [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt w]
 set rounds [expr {[info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 3}]
-while {($setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)) && $round < $rounds} {
+while {($setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN) || [slew_short $slew_margin]) && $round < $rounds} {
   incr round
 
   # places before the repair, so that the nets of moved cells can be routed again
@@ -97,8 +110,8 @@ while {($setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN)) && $round < $rounds} {
   extract_both_corners $platform $spef
   set setup [sta::worst_slack -max -corner slow]
   set hold [sta::worst_slack -min -corner fast]
-  utl::info FLW 954 [format "round %d: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
-    $round $setup $hold]
+  utl::info FLW 954 [format "round %d: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner, slew slack %.1f ps" \
+    $round $setup $hold [sta::max_slew_check_slack]]
 }
 if {$round == 0} {
   utl::info FLW 952 "routed database kept as it is"
