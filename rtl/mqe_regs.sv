@@ -309,6 +309,12 @@ module mqe_regs #(
     (state == WAIT) && counter_ack_sync && core_running_sync |-> $stable(counter_hold))
     else $error("%m: counter_hold changed while the register side takes it");
 
+  // The core takes the held copy on leaving reset only if the register side ran three clk edges earlier, the
+  // synchronizer's delay.
+  a_retake_running: assert property (@(posedge clk) disable iff (!reset_n || !core_checks_on)
+    retake |-> $past(reg_running, 3))
+    else $error("%m: core took the CONTROL and RING_BASE copy on leaving reset while the register side was in reset");
+
   // The held settings are steady over the clk cycle that ends in the core taking them.
   a_shadow_steady: assert property (@(posedge clk) disable iff (!reset_n || !core_checks_on)
     (toggle_sync != settled) || retake |-> $stable(shadow_control) && $stable(shadow_ring))
