@@ -52,6 +52,39 @@ xcheck-bad: $(CELL_MODELS)
 	grep -m 3 -E '^ERROR' $$log; grep -E '^XCHECK' $$log | sort -u; \
 	test $$status -ne 0 && grep -q 'be_desc_valid x' $$log
 
+# The register port alone, in reset orders that the full bench cannot time (a core reset that meets a counter
+# read, a register reset over the core's exit from reset, a write around a core reset), at five reg_clk phases.
+REGS_PHASES = 0 0.75 1.5 2.25 3.0
+REGS_BENCH = tests/regs/mqe_regs_tb.sv
+
+.PHONY: regs-check regs-check-bad
+
+regs-check:
+	mkdir -p $(CHECKS)/regs
+	failed=0; for phase in $(REGS_PHASES); do \
+	  log=$(CHECKS)/regs/phase_$$phase.log; status=0; \
+	  $(SIMULATE) --top mqe_regs_tb --seed 1 +reg_phase=$$phase rtl/mqe_sync.sv rtl/mqe_regs.sv $(REGS_BENCH) \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'REGS PASS' $$log; then \
+	    echo "phase $$phase: FAIL (exit $$status, $$log)"; grep -m 3 '^ERROR' $$log; failed=1; \
+	  else echo "phase $$phase: PASS"; fi; \
+	done; test $$failed -eq 0
+
+# bad input: the held count loaded in a core reset must fail at every phase
+regs-check-bad:
+	rm -rf $(CHECKS)/regs_bad
+	mkdir -p $(CHECKS)/regs_bad
+	sed -f tests/cases/regs_bad/hold_in_reset.sed rtl/mqe_regs.sv > $(CHECKS)/regs_bad/mqe_regs.sv
+	! cmp -s rtl/mqe_regs.sv $(CHECKS)/regs_bad/mqe_regs.sv
+	for phase in $(REGS_PHASES); do \
+	  log=$(CHECKS)/regs_bad/phase_$$phase.log; status=0; \
+	  $(SIMULATE) --top mqe_regs_tb --seed 1 +reg_phase=$$phase rtl/mqe_sync.sv $(CHECKS)/regs_bad/mqe_regs.sv \
+	    $(REGS_BENCH) > $$log 2>&1 || status=$$?; \
+	  grep -q '^ERROR at .*counter_hold changed' $$log && ! grep -qx 'REGS PASS' $$log \
+	    || { echo "phase $$phase: the bad input passed ($$log)"; exit 1; }; \
+	  echo "phase $$phase: fails as it must"; \
+	done
+
 # the same bench on the placed netlist, where scan_out comes from the chains' last flops
 xcheck-netlist: $(SCAN_NETLIST) $(CELL_MODELS)
 	mkdir -p $(CHECKS)/xcheck
