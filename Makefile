@@ -176,7 +176,7 @@ signoff-grade:
 	status=0; \
 	$(memory_slot) $(SIGNOFF_MEMORY_GB) -- signoff run signoff/$(SIGNOFF_NAME).toml \
 	  --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) ci-route floorplan-check flow-checks xcheck spare-report || status=1; \
+	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) ci-route floorplan-check flow-checks xcheck regs-check spare-report || status=1; \
 	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) spares-check SPARES_DEF=$(FLOW_RESULTS)/6_final.def || status=1; \
 	$(memory_slot) $(FLOW_MEMORY_GB) -- $(MAKE) scan-check xcheck-netlist equiv-check \
 	  SCAN_NETLIST=$(CHECKS)/netlist/6_final.v EQUIV_NETLIST=$(CHECKS)/netlist/6_final.v || status=1; \
@@ -302,7 +302,7 @@ script-checks: floorplan-check-bad model-test trace-compare-bad xcheck-bad
 # continuous integration: the checks of the sources, then the flow of both grades side by side, each at its
 # pinned thread count, then the metal-only ECO revision of the standard grade
 ci:
-	$(MAKE) ci-function ci-fast-bench script-checks route-check-bad xcheck
+	$(MAKE) ci-function ci-fast-bench script-checks route-check-bad xcheck regs-check regs-check-bad
 	$(MAKE) -j 3 --output-sync=recurse ci-flow-standard ci-flow-fast serial-ci-levels
 	$(MAKE) eco-layout eco-route-report eco-layers eco-equiv eco-scan-check ci-eco
 

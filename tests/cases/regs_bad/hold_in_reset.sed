@@ -1,0 +1,1 @@
+s/if (reset_n \&\& counter_request_sync \&\& !counter_ack) begin/if (counter_request_sync \&\& !counter_ack) begin/
