@@ -394,11 +394,15 @@ The minimum lengths cover everything that each reset must clear, for these reaso
   The register port then completes a waiting access to a core register with read data 0. In the other direction,
   the register domain's reset state lasts at least 3 ``reg_clk`` cycles (12 ns), which is more than 12 ``clk``
   cycles.
-- ``rst_n`` returns the core's copies of ``CONTROL`` and ``RING_BASE`` to their reset values, and marks the
-  held copy in the ``reg_clk`` domain as not yet taken, so that the core takes it again as it leaves reset.
-  Software therefore sees the registers survive ``rst_n`` alone. The held copy changes only after a register
-  write or ``reg_rst_n``, through a toggle that shows it is stable, and a change that either reset interrupts
-  is passed again once both sides are out of reset.
+- ``rst_n`` returns the core's copies of ``CONTROL`` and ``RING_BASE`` to their reset values, and the core
+  takes the held copy in the ``reg_clk`` domain again at its first edge out of reset. Software therefore sees
+  the registers survive ``rst_n`` alone. While the register domain is in reset too, as a flag synchronized
+  into the core domain shows, the core keeps its own reset values until the cleared copy comes. The held copy
+  changes only after a register write or ``reg_rst_n``, through a toggle that shows it is stable, and only
+  while the core is not taking it. ``reg_rst_n`` returns the toggle to 0 only while the core is in reset. A
+  change that either reset interrupts is passed again once both sides are out of reset.
+- The core loads the held counter value only out of reset, so a core reset that clears the counter
+  acknowledge leaves the value that the register side may still take unchanged.
 
 Walk loop
 ---------
@@ -528,7 +532,9 @@ A walk slot is taken by the lane's chain walker when the walk reaches its frame'
 walker hands the walk over there with the chain element, and the chain walker holds one such walk until a slot
 of its lane is free, then issues the segment read in that cycle. A slot is free once no read of either half is
 in flight and the half that the slot uses next is no longer busy. Its credit returns in the cycle after the
-segment's first beat is taken.
+segment's first beat is taken. No walk takes a slot while a segment read waits in the chain walker's read
+register, or in a cycle in which the walk in progress can request its chain element from the chain buffer,
+since that element's segment read takes the read register in the next cycle.
 
 For chained requests the host answers every read 1,280 cycles after the request, counted to its last beat. A
 segment of ``B`` beats therefore starts to land 1,281 - ``B`` cycles after its read is taken. A walk slot is held
@@ -846,9 +852,9 @@ Scan chains
 ~~~~~~~~~~~
 
 Scan flops replace the plain flops after the floorplan, and 32 chains are stitched by location after global
-placement, in a serpentine over stripes of 4 um. Chains 0 to 30 hold the ``clk`` flops (17,010 in the trial, 548
-or 549 a chain), and chain 31 holds the 244 ``reg_clk`` flops, so no chain mixes clocks. No chain ends on the
-first stage of a synchronizer. The kit's scan flop has only an inverted output, so each flop's inverted output
+placement, in a serpentine over stripes of 4 um. Chains 0 to 30 hold the ``clk`` flops (18,045 in run s10 of the
+standard grade, spare flops included, 582 or 583 a chain), and chain 31 holds the 247 ``reg_clk`` flops, so no
+chain mixes clocks. No chain ends on the first stage of a synchronizer. The kit's scan flop has only an inverted output, so each flop's inverted output
 drives the next scan input and the chains invert. In ``shift`` and in scan capture, ``test_mode`` bypasses the
 synchronizer of each logic reset, so that each reset pin clears the logic of its domain at the next clock edge.
 The port flops take the synchronized reset in every mode and clear at edge 3.
@@ -1565,7 +1571,8 @@ its cone. The stage works by these rules:
 
 - Patch cells on nets of the walk loop are mapped first, so that the spares nearest the loop serve it.
 - Each new cell takes the nearest free spare of its master, measured to the middle of the base cells on its
-  nets. A cell with only new nets follows its new neighbours.
+  nets. A cell with only new nets follows its new neighbours. A master that no cluster holds takes the LVT
+  spare of its kind, or an ``OAI22x1`` with ``B2`` on the low net for an ``OAI21x1``.
 - A new flop takes only a spare flop whose clock pin reaches the same clock port as its register's sinks,
   through buffers and inverters alone.
 - A tie goes to the low or high net of the nearest cluster.
@@ -1577,7 +1584,10 @@ its cone. The stage works by these rules:
   (``HOLD_SLACK_MARGIN``) takes the nearest free ``HB1xp67`` spare, or a ``BUFx2`` where none is left, in front
   of its pin, in up to three rounds. No macro pin takes a hold cell, so none lands on a bank pin of the walk
   loop, whose setup it would cost. A miss left after the rounds is reported.
-- Setup is not repaired in the stage, and a setup miss stops it.
+- Where a base driver misses setup after the change and spares take its net, the spares' pins on that net
+  move behind the free ``BUFx2`` spare nearest the driver, in up to two rounds, so that the wire out to the
+  spares no longer loads the base path. Setup is not otherwise repaired in the stage, and a setup miss left
+  stops it with its five worst paths in ``6_0_eco_setup.rpt``.
 
 After routing, the stage checks that each cell of the base has kept its master, place and orientation, and stops
 otherwise. The base's final report and GDS merge then write the results. Sign-off's frozen check compares the
@@ -1590,10 +1600,12 @@ Limits
 
 These limits of the plan remain:
 
-- A patch cell whose master no cluster holds, or of which no free spare is left, stops the stage with the master
-  named, before any net of the base is rewired. The patch comes from a new synthesis, which can choose such a
-  master, and synthesis of the patch onto the spare kinds alone is not built. The ECO of this design uses only
-  kinds that the clusters hold.
+- A patch cell whose master has no spare of its kind and no substitute in the stage's table, or of which no
+  free spare is left, stops the stage with the master named, before any net of the base is rewired. The patch
+  comes from a new synthesis, which can choose such a master, and synthesis of the patch onto the spare kinds
+  alone is not built. The table holds the LVT twin of each kind and ``OAI21x1`` as ``OAI22x1``, the substitutes
+  that the syntheses of the patch have needed so far. An LVT spare in place of an SLVT gate is slower, by about
+  6 ps a gate.
 - A change with a flop needs a register map with polarity for its equivalence proof, because a used spare flop
   keeps its ``spare_`` name and holds the register on its ``QN``. That map is open, since this ECO adds no flop.
   The clock match finds no port behind a clock gate, and the stage then takes the nearest spare flop of either
@@ -1652,8 +1664,8 @@ RTL and test changes are a patch that the build applies to a copy, so that the b
 they are. The ECO netlist is proved equivalent to the changed RTL, and the ECO has its own sign-off configuration
 with the same limits, a table of frozen items that includes the base layers, and its own figures.
 
-The ECO stage gave these figures in run s9 (Spare cells in both bases). The slacks come from the route check of
-the base and from the stage's own timing after the change.
+The ECO stage gave these figures in run s10 (Rebuild after the RTL mends). The slacks come from the route check
+of the base and from the stage's own timing after the change.
 
 .. list-table::
    :header-rows: 1
@@ -1662,47 +1674,49 @@ the base and from the stage's own timing after the change.
      - Standard grade
      - Fast grade
    * - patch cells, of them on walk-loop nets
-     - 41, 5
-     - 41, 6
-   * - spares used, of them for hold
-     - 41, 0
-     - 41, 0
+     - 38, 4
+     - 44, 4
+   * - patch cells on a spare of another master
+     - 1 (an SLVT ``AO21x1`` on an LVT one)
+     - 3 (SLVT ``AO22x1``, ``AO21x1`` and ``NOR2x1`` on LVT ones)
+   * - spares used, of them for hold, as buffers in front of spares
+     - 38, 0, 0
+     - 45, 0, 1
    * - base cells left disconnected
-     - 18
-     - 21
+     - 20
+     - 22
    * - pins tied to a cluster's low or high net
-     - 6
-     - 12
+     - 8
+     - 15
    * - nets routed again by the stage
-     - 182
-     - 177
+     - 180
+     - 181
    * - nets whose wiring differs from the base's, of them new
-     - 207, 31
-     - 211, 31
+     - 212, 33
+     - 226, 40
    * - router violations, base and ECO
      - 0, 0
      - 0, 0
    * - walk loop at SS, base and ECO (ps)
-     - +111.5 and +98.2
-     - +42.2 and +36.9
+     - +83.2 and +54.1
+     - +58.5 and +42.0
    * - walk-loop slack taken by the change (ps)
-     - 13.3
-     - 5.3
+     - 29.1
+     - 16.5
    * - worst setup slack at SS, base and ECO (ps)
-     - +77.8 and +74.1
-     - +28.6 and +9.9
+     - +62.6 and +40.5
+     - +38.4 and +25.8
    * - worst hold slack of the base at FF and SS (ps)
-     - +6.1 and +13.3
-     - +6.1 and +10.7
+     - +6.1 and +13.0
+     - +6.1 and +11.1
 
 The changed wiring lies on M1 to M7 and the vias V1 to V6 between them, and M8 and M9 are as in the base (``make
 eco-layers``). More nets differ than the stage routed again, because the detailed router also moves some wires of
-neighbouring nets and the outputs of the disconnected cells lose their wires. The run of ``make signoff`` at
-7e69974 rebuilt the layouts of run s9 and signed off all four (Sign-off of both grades with spares). In both ECO
-revisions sign-off's frozen check held all six items (ports, pins, pin order, outline, clock tree and base
-layers) with 0 changes, and counted 0 cells added, removed, resized and moved, and 207 and 211 nets rerouted.
-Setup at SS was +76.1 ps in the standard ECO revision and +14.9 ps in the fast one, and hold at FF +4.3 and
-+5.1 ps.
+neighbouring nets and the outputs of the disconnected cells lose their wires. In run s10 ``make signoff-grade`` of
+each grade signed off all four layouts. In both ECO revisions sign-off's frozen check held all six items (ports,
+pins, pin order, outline, clock tree and base layers) with 0 changes, and counted 0 cells added, removed, resized
+and moved, and 212 and 226 nets rerouted. Setup at SS was +41.4 ps in the standard ECO revision and +36.6 ps in the
+fast one, and hold at FF +5.3 and +4.7 ps.
 
 The all-layer ECO of earlier releases placed new cells on the base without spares, 49 in the standard grade and 58
 in the fast grade, and removed 21 in each (Sign-off of both grades from a clean checkout). It remains buildable at
@@ -1925,7 +1939,18 @@ scripts cover the rest:
 - the equivalence of the last netlist of the flow to the RTL (``make equiv-check``), in CI,
 - the same four-state simulation on the final netlist (``make xcheck-netlist``), in ``make signoff``. Each
   ``scan_out`` passes a gate with ``test_mode``, so it is known in functional mode although each chain ends
-  on a data flop without reset.
+  on a data flop without reset,
+- a bench of the register port alone (``make regs-check``, ``tests/regs``) with its logic resets driven
+  directly, at five ``reg_clk`` phases: a core reset 2 to 9 ``clk`` edges after a counter acknowledge, in
+  which the held count must not change in the ``reg_clk`` cycle that takes it, a register reset that starts
+  in a core reset and outlasts it, after which the core must hold the reset values of ``CONTROL`` and
+  ``RING_BASE``, and ``CONTROL`` writes around core resets of 15 to 22 edges, in CI and ``make signoff``.
+
+Among the assertions in the RTL, which every simulation of the bench checks, four hold a segment read in the chain
+walker's read register until the arbiter takes it (``a_read_held``), the held count steady in the ``reg_clk`` cycle
+that takes it (``a_counter_hold_steady``), the held ``CONTROL`` and ``RING_BASE`` copy steady in the ``clk`` cycle
+that takes it (``a_shadow_steady``), and the core's take of that copy on leaving reset to times when the register
+side ran (``a_retake_running``). The mutants check mutates the RTL without them.
 
 Write data into the macros needs no check of its own, since every macro view has setup and hold checks on it,
 which sign-off times.
