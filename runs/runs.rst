@@ -10,8 +10,11 @@ Runs s1 to s9 put spare clusters into both grades' bases on the RTL of release 1
 layers only. Their slacks are at global route, or the route check's where the layout was routed, and their
 overflow is the global router's when detailed routing started.
 
-Runs b1 and b3 are of the eight-lane derivative's hardened chain walker, and d1 to d12 of its top at 8 lanes
-(runs/levels.rst). The top's slacks are at placement unless marked, with placement parasitics.
+Run s10 rebuilt both grades from the mended RTL after release 1.2, and its slacks and hold are sign-off's
+(runs/mends.rst).
+
+Runs b1, b3 and b4 are of the eight-lane derivative's hardened chain walker, and d1 to d13 of its top at 8 lanes
+(runs/levels.rst, runs/mends.rst). The top's slacks are at placement unless marked, with placement parasitics.
 
 Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
 started, after repair, and their slacks are sign-off's where a sign-off run judged the layout (f1, f8), the route
@@ -999,6 +1002,28 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - as signoff
      - release.rst
+   * - s10 standard
+     - 579cdff
+     - 3
+     - to GDS and the metal-only ECO from the mended RTL, routed repair keeping 5% of each slew limit; make signoff-grade, whole sign-off with --record of both revisions, SIGNOFF PASS
+     - +62.3 / +41.4 (ECO, sign-off)
+     - 0
+     - +5.2 / +5.3 (sign-off)
+     - 0
+     - 0
+     - 93,588 placed, 1,638 of them spares
+     - mends.rst
+   * - s10 fast
+     - 9a8a9bf
+     - 3
+     - to GDS and the metal-only ECO from the mended RTL, one spare buffer in front of the patch's taps; make signoff-grade GRADE=fast, whole sign-off with --record of both revisions, SIGNOFF PASS
+     - +37.9 / +36.6 (ECO, sign-off)
+     - 0
+     - +4.7 / +4.7 (sign-off)
+     - 1 (all edges with free tracks)
+     - 0
+     - 94,469 placed, 1,638 of them spares
+     - mends.rst
    * - b1 block
      - b19ca40
      - 8 (block)
@@ -1120,3 +1145,25 @@ check's where the layout was routed, and those at global route where marked.
      - 2
      - 102,947 placed
      - levels.rst
+   * - b4 block
+     - 489cca2
+     - 8 (block)
+     - block to GDS from the mended RTL, flow of b3, SIGNOFF PASS
+     - +19.2 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 4,426 synthesized, 5,661 placed
+     - mends.rst
+   * - d13 top
+     - 489cca2
+     - 8
+     - top to GDS from the mended RTL, flow of d12; route check, flat timing and a partial sign-off
+     - -130.0 (extracted)
+     - -25,542.3
+     - -3.6
+     - 598 (all edges with free tracks)
+     - 1
+     - 105,910 placed
+     - mends.rst
