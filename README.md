@@ -7,26 +7,26 @@ to the back-end protocol engines. For each back-end completion it writes a reply
 into host memory. It is one flat level, `mqe`, in ASAP7, built with three walker lanes (27 SRAM macros), in
 two speed grades: the standard grade at 1.05 GHz and the fast grade at 1.2 GHz, with the same RTL, ports, die,
 pins and supply pins. An eight-lane derivative with all 37 macros, `mqe8`, is built from the same RTL in two
-levels, with the chain walker hardened as `mqe_chain_walker`; its first full pass is routed and is not signed
-off (Eight-lane derivative, below).
+levels, with the chain walker hardened as `mqe_chain_walker`; its top is routed and is not signed off
+(Eight-lane derivative, below).
 
 ![Layout of the base revision](runs/layout.png)
 
-The routed base layout of the standard grade from run s9, which `make signoff` rebuilds unchanged
-(runs/spares.rst), with the standard cells coloured by unit, the macros outlined and the 63 spare clusters
-framed in black. The frame pool and lane 0's chain buffer stand in the north row, tracking, queues and the
-chain buffers of lanes 1 and 2 in the south row, the reply frame buffer and dispatch FIFO in the east column,
-and the walkers in the band between the rows and in the west strip, where the clusters stand on a 20 um grid.
-The fast grade has the same macro rows, pins and spare plan, and its own placement, tree and routing
-(runs/layout_fast.png).
+The routed base layout of the standard grade from run s10 (runs/mends.rst), with the standard cells coloured by
+unit, the macros outlined and the 63 spare clusters framed in black. The frame pool and lane 0's chain buffer
+stand in the north row, tracking, queues and the chain buffers of lanes 1 and 2 in the south row, the reply frame
+buffer and dispatch FIFO in the east column, and the walkers in the band between the rows and in the west strip,
+where the clusters stand on a 20 um grid. The fast grade has the same macro rows, pins and spare plan, and its own
+placement, tree and routing (runs/layout_fast.png).
 
 Two revisions ship in each grade. The base follows a chain element after an end-of-list flag; the ECO revision
 ends the walk there and reports it in the early-end bit of the completion status (Plinth-MQE specification,
-Functional ECO). The base carries 1,638 spare cells in 63 clusters (Plinth-MQE specification, Spare cells),
-and the ECO revision is a metal-only change on them: a scripted stage on the routed database of its own
-grade's base rewires 41 spares and leaves every base cell, filler and decap in its place, so only metal and
-via masks change. The all-layer ECO of releases 1.0 and 1.1 remains buildable at their commits. The fast
-grade's timing plan is in the specification (Speed grades) and its closure in runs/fast_grade.rst.
+Functional ECO). The base carries 1,638 spare cells in 63 clusters (Plinth-MQE specification, Spare cells), and
+the ECO revision is a metal-only change on them: a scripted stage on the routed database of its own grade's base
+rewires 38 spares in the standard grade and 45 in the fast grade, and leaves every base cell, filler and decap in
+its place, so only metal and via masks change. The all-layer ECO of releases 1.0 and 1.1 remains buildable at
+their commits. The fast grade's timing plan is in the specification (Speed grades) and its closure in
+runs/fast_grade.rst.
 
 **Release 1.0 is commit c1126ad** (tag `release-1.0`), the standard grade. There `signoff run --release` gave
 `SIGNOFF PASS mqe: 29 passed` and `SIGNOFF PASS mqe_eco: 30 passed` (antenna, rebuilt, levels and faults not
@@ -48,34 +48,42 @@ checkout of 7e69974 (runs/release.rst, runs/signoff_spares.rst). Repeated as one
 of 15b20d8, with the sign-off runs under memory reservations, it rebuilt the four layouts byte for byte, gave the
 same four verdicts and figures, and exited 0 after 3 hours 27 minutes (runs/release.rst).
 
+**After release 1.2** the RTL mends two faults that every release has (runs/mends.rst). The chain walker could
+overwrite a new walk's segment read before the read arbiter took it, so that the request never completed and a
+lane stopped using that walk slot. The register port could change the held counter value, or the held copy of
+`CONTROL` and `RING_BASE`, while the other clock domain took it across a reset. Every layout was built again from
+the mended RTL (run s10 of both grades, block run b4 and top run d13), and the sign-off runs with `--record` gave
+`SIGNOFF PASS` for `mqe` (28 passed), `mqe_eco` (29), `mqe_fast` (28), `mqe_fast_eco` (29) and `mqe_chain_walker`
+(27). No release run has been made of them. The layouts of release 1.2, with the faults, are built at its commit.
+
 ## Targets and results
 
-Every figure comes from the run of `make signoff` in a clean checkout of 7e69974, which rebuilt both grades'
-layouts of run s9 (runs/signoff_spares.rst): "sign-off" is its sign-off run of that grade and revision,
-"bench" the run of the sign-off bench named, "floorplan check", "spare check", "route check" and "final cell
-report" its own checks and reports of the layout. The standard base's sign-off run was repeated on the same
-layouts after the machine's memory limit ended the first (runs/signoff_spares.rst).
+Every figure comes from run s10 (runs/mends.rst), in which `make signoff-grade` of each grade rebuilt both
+revisions from a clean clone, the standard grade at 579cdff and the fast grade at 9a8a9bf: "sign-off" is its
+sign-off run of that grade and revision, "bench" the run of the sign-off bench named, "floorplan check", "spare
+check", "route check" and "final cell report" its own checks and reports of the layout. The CI run of 691a613
+rebuilt the final DEFs of both bases and of the standard ECO revision byte for byte.
 
 | Target | Specification | Standard base | Standard ECO | Fast base | Fast ECO | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns standard, 0.833 ns fast, setup slack >= 0 | +77.4 ps | +76.1 ps | +32.6 ps | +14.9 ps | sign-off |
-| Hold at SS, TT and FF | >= 0 | +13.1, +8.6, +4.3 ps | +11.8, +8.7, +4.3 ps | +11.9, +8.1, +5.0 ps | +11.8, +8.1, +5.1 ps | sign-off |
-| Scan shift mode | 10 ns, setup and hold >= 0 | +265.9 ps setup at SS, +4.3 ps hold at FF | +266.0 ps, +4.3 ps | +237.9 ps, +5.0 ps | +238.7 ps, +5.1 ps | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns standard, 0.833 ns fast, setup slack >= 0 | +62.3 ps | +41.4 ps | +37.9 ps | +36.6 ps | sign-off |
+| Hold at SS, TT and FF | >= 0 | +15.1, +9.7, +5.2 ps | +15.3, +9.7, +5.3 ps | +10.6, +6.7, +4.7 ps | +10.4, +6.5, +4.7 ps | sign-off |
+| Scan shift mode | 10 ns, setup and hold >= 0 | +223.6 ps setup at SS, +5.2 ps hold at FF | +223.6 ps, +5.3 ps | +164.1 ps, +4.7 ps | +164.1 ps, +4.7 ps | sign-off |
 | Register clock | 4.0 ns, asynchronous | timed in every mode and corner, crossings pass | as base | as standard | as standard | sign-off |
-| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port skew 8.7 ps | met, port skew 8.7 ps | met, port skew 11.4 ps | met, port skew 11.4 ps | sign-off |
+| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port skew 10.8 ps | met, port skew 10.7 ps | met, port skew 12.2 ps | met, port skew 12.2 ps | sign-off |
 | Unchained interval | at most 4.0 cycles | 4.0 | 4.0 | 4.0 | 4.0 | bench +test=workload |
 | Chained interval | at most 1,280 / (4 x 3) = 106.7 cycles | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | bench +test=chained |
 | West-to-east latency | at most 8 cycles | 7 | 7 | 7 | 7 | bench +test=latency |
 | Outline | 3:2, long axis east-west, fixed at RTL freeze | die 334.04 x 224.14 um, 74,872 um2, 1.490:1 | unchanged (frozen) | as standard | unchanged (frozen) | sign-off |
-| Utilization | 62% at the start | 62.1% at the floorplan, 66.0% routed, of which the spares take 0.24 points | 66.0% routed | 62.2% at the floorplan, 66.4% routed, of which the spares take 0.24 points | 66.4% routed | floorplan check, sign-off, spare report |
+| Utilization | 62% at the start | 62.0% at the floorplan, 66.0% routed, of which the spares take 0.23 points | 66.0% routed | 62.2% at the floorplan, 66.2% routed, of which the spares take 0.24 points | 66.2% routed | floorplan check, sign-off, spare report |
 | Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | met, the ECO changes M1 to M7 and their vias only | met, 0 router violations, 0 DRC markers judged | met, the ECO changes M1 to M7 and their vias only | sign-off, ECO layers report |
-| SLVT share of cells | at most 25% | 3.1% (2,921 of 93,960) | 3.1% (same cells) | 8.4% (7,963 of 95,095) | 8.4% (same cells) | final cell report |
-| Static IR drop | at most 3% per rail | 1.55% (10.9 mV) | 1.55% | 1.69% (11.8 mV) | 1.69% | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 24.1 ps | 24.1 ps | 24.1 ps | 24.1 ps | sign-off |
-| Placed cells | about 80,000 | 92,949 function cells and 1,638 spares at 3 lanes | the same cells | 94,084 function cells and 1,638 spares | the same cells | sign-off, spare check |
-| Power, sustained workload | reported | 184.8 mW at 1.05 GHz | 184.8 mW | 201.7 mW at 1.2 GHz | 201.7 mW | sign-off |
-| Walk loop margin for the ECO | +40 ps at base sign-off in both grades | +111.5 ps | +98.2 ps (>= 0) | +42.2 ps | +36.9 ps (>= 0) | route check |
-| ECO cells added or moved | at most 400 | | 0 added, 0 moved, 0 resized, 0 removed; 41 spares used, 207 nets rerouted | | 0, 0, 0, 0; 41 spares used, 211 nets rerouted | ECO sign-off (frozen with base layers) |
+| SLVT share of cells | at most 25% | 2.5% (2,288 of 92,961) | 2.5% (same cells) | 8.7% (8,194 of 93,842) | 8.7% (same cells) | final cell report |
+| Static IR drop | at most 3% per rail | 1.55% (10.9 mV) | 1.55% | 1.76% (12.3 mV) | 1.76% | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 29.3 ps | 29.3 ps | 28.1 ps | 28.1 ps | sign-off |
+| Placed cells | about 80,000 | 91,950 function cells and 1,638 spares at 3 lanes | the same cells | 92,831 function cells and 1,638 spares | the same cells | sign-off, spare check |
+| Power, sustained workload | reported | 184.1 mW at 1.05 GHz | 184.1 mW | 200.2 mW at 1.2 GHz | 200.2 mW | sign-off |
+| Walk loop margin for the ECO | +40 ps at base sign-off in both grades | +83.2 ps | +54.1 ps (>= 0) | +58.5 ps | +42.0 ps (>= 0) | route check |
+| ECO cells added or moved | at most 400 | | 0 added, 0 moved, 0 resized, 0 removed; 38 spares used, 212 nets rerouted | | 0, 0, 0, 0; 45 spares used, one of them a buffer, 226 nets rerouted | ECO sign-off (frozen with base layers) |
 
 Mixed traffic has no target: with every third request chained, the bench measures 35.00 cycles a request
 (`+test=interleaved`). Slack, power and IR drop rest on typical-only SRAM views with a 10% derate and on the
@@ -87,75 +95,87 @@ specification, Speed grades).
 
 ![Layout of the eight-lane derivative](runs/layout_mqe8.png)
 
-The routed top `mqe8` of run d12 (runs/levels.rst, `make mqe8-picture`), 437.778 x 291.87 um, with the 8 copies of the hardened
-chain walker side by side in the south row (outlined, tinted by lane group), the host-side queues, tracking
-table and frame pool in the north row, the reply frame buffer and dispatch FIFOs in the east column, and the
-frame walkers of all lanes in the band under the pool, with the top's 90 spare clusters. Each block is one chain pair with a strip of walker
-logic on its north edge, where all its pins stand (Plinth-MQE specification, Eight-lane derivative).
+The routed top `mqe8` of run d13 (runs/mends.rst, `make mqe8-picture`), 437.778 x 291.87 um, with the 8 copies of
+the hardened chain walker side by side in the south row (outlined, tinted by lane group), the host-side queues,
+tracking table and frame pool in the north row, the reply frame buffer and dispatch FIFOs in the east column, and
+the frame walkers of all lanes in the band under the pool, with the top's 89 spare clusters. Each block is one
+chain pair with a strip of walker logic on its north edge, where all its pins stand (Plinth-MQE specification,
+Eight-lane derivative). Runs b4 and d13 are the flows of runs b3 and d12 on the mended RTL.
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
-| Stage reached | GDS, signed off | run d12 routed to GDS, 2 router violations at the blocks' edges; run d10's layout: partial sign-off (macros 19 of 19, levels, clocks, parasitics, corners, placement, grid pass; slack, electrical and crossings fail) and a whole run stopped before its verdict after nearly three hours | SIGNOFF PASS (27 passed) | d12, mqe8-part, make signoff (runs/memory.rst) |
-| Core clock at SS | 0.952 ns, setup slack >= 0 | run d12: -75.2 ps in the flow's report (walk loop), no repair after global routing; run d10's layout: -215.3 ps at sign-off (scan_in into the blocks' chains) | +22.1 ps | d12, mqe8-part, block sign-off |
-| Hold at FF | >= 0 | run d12: -8.2 ps in the flow's report; run d10's layout: -8.4 ps at sign-off (register port write data) | +5.8 ps (SS +22.0, TT +11.8) | d12, mqe8-part, block sign-off |
-| Walk loop and chain loop | +40 ps at base sign-off | walk loop +41.4 ps at placement, -131.1 ps at global route, -75.1 ps in flat timing of the routed top | chain loop +157 ps at global route | d12, b3 stage reports, flat-timing |
-| Static IR drop | 3% shared as 1.5% per level | 75.38% on VDD (MISS), in the three cell rows under the grid's clearance over the blocks' pin edges, read from the stopped whole run on d10's layout; the rest of the die within 20 mV | 0.93% (6.5 mV) | make signoff, runs/levels.rst |
-| Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.0% of the core at the first synthesis | 41.58 x 125.28 um | floorplan |
-| Cells | top: 160,000 at most; block: 12,000 at most | 76,238 synthesized (blocks apart), 102,947 placed with 2,340 spares | 4,301 synthesized | synthesis, d12 |
-| Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF (largest 1.02 ps) | block-views-compare |
-| Flat timing of both levels | >= 0 | setup -75.1 ps at SS (walk loop), -71.0 ps out of a block, -4.8 ps into one, hold -8.3 ps at FF; all pending | | flat-timing on d12 and b3 |
-| Own checks | pass | floorplan and scan rules, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, equivalence: pass | levels-checks on d12 and b3 |
-| Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | bench at 8 lanes (runs/lanes8_bench.rst) |
-| Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off | as the top | runs/lanes8_bench.rst |
+| Stage reached | GDS, signed off | routed to GDS, 1 router violation at a block's edge; partial sign-off (size, structure, placement, grid, macros 19 of 19, parasitics, electrical, corners, clocks and levels pass; slack, crossings, bench and goals open in signoff/pending); no whole sign-off run | SIGNOFF PASS (27 passed) | d13, mqe8-part, block sign-off |
+| Core clock at SS | 0.952 ns, setup slack >= 0 | -116.7 ps at sign-off and -130.0 ps in the route check (the blocks' `out_valid` into the dispatch merge), no repair after global routing | +19.2 ps | mqe8-part, route check, block sign-off |
+| Hold at FF | >= 0 | -5.9 ps at sign-off (reply queue into a frame-write scan input), -3.6 ps in the route check | +6.5 ps (SS +24.9, TT +12.5) | mqe8-part, route check, block sign-off |
+| Walk loop and chain loop | +40 ps at base sign-off | walk loop +53.6 ps at placement, -32.6 ps at global route, -0.4 ps in the route check | chain loop +120.9 ps at global route | d13, b4 stage reports, route check |
+| Static IR drop | 3% shared as 1.5% per level | not measured on d13, whose top grid is d10's, where the stopped whole run read 75.38% on VDD (MISS) in the three cell rows under the grid's clearance over the blocks' pin edges | 0.93% (6.5 mV) | runs/levels.rst, block sign-off |
+| Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.5% of the core at the floorplan | 41.58 x 125.28 um | floorplan check |
+| Cells | top: 160,000 at most; block: 12,000 at most | 77,130 synthesized (blocks apart), 105,910 placed with 2,314 spares | 4,426 synthesized | synthesis, d13 |
+| Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF (largest 0.88 ps) | block-views-compare |
+| Flat timing of both levels | >= 0 | setup -118.1 ps at SS (out of a block), -37.2 ps into one, hold -3.7 ps at FF and -0.2 ps at TT; all pending | | flat-timing on d13 and b4 |
+| Own checks | pass | floorplan and scan rules, route check with its misses pending, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, route check, equivalence: pass | levels-checks on d13 and b4 |
+| Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | mqe8-part bench |
+| Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off (before the mends) | as the top | mqe8-part bench, runs/lanes8_bench.rst |
 
 The top's slack rests on a flow that does not yet repair after global routing, which did not converge at 8 lanes
 (runs/levels.rst). Slack, power and IR drop rest on typical-only SRAM views, so they are estimates.
 
 ## Status
 
-Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes, the testbench with all
-twelve runs passing, coverage (99.8% of lines, 99.1% of branches) and mutants (30 of 30 and 20 of 20), the
-frame-read spacing at the port, the review findings V6, V10 and R3, constraints for the functional, shift and
-flow modes of both grades, the fixed outline, the spare-cell plan in both grades' bases and its review (P1 to
-P13), both bases and both metal-only ECO revisions to GDS with SIGNOFF PASS, the frozen base layers of both ECO
-revisions (0 cells added, moved, resized or removed), the spare, scan shift, four-state, equivalence and
-port-trace checks of all four layouts, zero global-route overflow when the standard grade's detailed routing
-starts, the hand-off views of both revisions of both grades (runs/views.rst, run v4), and releases 1.0, 1.1
-and 1.2.
+Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes with the two mends after
+release 1.2 and their assertions, the testbench with all twelve runs passing, coverage (99.8% of lines, 99.1% of
+branches), the frame-read spacing at the port, the review findings V6, V10 and R3, constraints for the functional,
+shift and flow modes of both grades, the fixed outline, the spare-cell plan in both grades' bases and its review
+(P1 to P13), both bases and both metal-only ECO revisions of run s10 to GDS with SIGNOFF PASS, the frozen base
+layers of both ECO revisions (0 cells added, moved, resized or removed), the spare, scan shift, four-state,
+equivalence and port-trace checks of all four layouts, zero global-route overflow when the standard grade's
+detailed routing starts, the hand-off views of both revisions of both grades (run s10: 408 of 408 figures within 2
+ps in each, largest 0.65 ps; runs/mends.rst), and releases 1.0, 1.1 and 1.2.
 
 Open:
 
-- the eight-lane derivative's top is routed but not closed: run d12 gives setup -75.2 ps at SS and hold -8.2 ps
-  at FF in the flow's report and 2 router violations at the blocks' edges; flat timing puts the walk loop first
-  (-75.1 ps), then the blocks' `out_valid` into the dispatch merge (-71.0 ps), and the reply unit's frame SRAMs
-  stand in the east column across the die from the host port they serve; the top has no repair after global
-  routing, which did not converge at this size, and the reset bypass of its synthesis keeps `rst_n` on the logic
-  reset in functional mode (runs/levels.rst; Plinth-MQE design review, L1, L2),
-- the derivative's top has no sign-off verdict: the whole run in `make signoff` (run d10's layout) was stopped
-  after nearly three hours in its routing check, and its IR drop reads 75.38% in the three cell rows that the
-  top's grid leaves without straps over the blocks' pin edges, a fault that run d12 shares (runs/levels.rst),
+- the mutants check of the s10 sign-off runs catches 29 of 30 (and 20 of 20 control mutants): the survivor,
+  stage 1 of the register side's running-flag synchronizer stuck at 1, changes no port in the bench's runs. The
+  register port's own bench (`make regs-check`) fails on it, and so does the full bench through the assertion
+  `a_retake_running` with that mutant written into the RTL, but the mutants check runs the full bench on the RTL
+  without its assertions and still counts it as a survivor (runs/mends.rst),
+- in the register port, the core's claim on its copy of `CONTROL` and `RING_BASE` in a core reset is formed from
+  two synchronized levels that can arrive a cycle apart, after which the core's copy is put right by the next
+  take about 3 `clk` cycles later, before any request exists (found by reasoning, not seen in a run), and a
+  register reset that starts less than three `clk` edges before the core leaves its own reset lets the core hold
+  the old values until the cleared copy comes a few `reg_clk` cycles later, as in the bench's run of both resets
+  together (runs/mends.rst),
+- at 8 lanes the mixed run's two-segment walks do not reach the chain walker's fault on the RTL before the mend,
+  so only the 3-lane bench shows that test failing (runs/mends.rst),
+- the eight-lane derivative's top is routed but not closed: run d13 gives setup -130.0 ps at SS and hold -3.6 ps
+  at FF in the route check and 1 router violation at a block's edge; flat timing and sign-off put the blocks'
+  `out_valid` into the dispatch merge first (-118.1 and -116.7 ps), and the reply unit's frame SRAMs stand in the
+  east column across the die from the host port they serve; the top has no repair after global routing, which
+  did not converge at this size, and the reset bypass of its synthesis keeps `rst_n` on the logic reset in
+  functional mode (runs/mends.rst, runs/levels.rst; Plinth-MQE design review, L1, L2),
+- the derivative's top has no sign-off verdict: run d13 had a partial run only, the whole run in `make signoff`
+  (run d10's layout) was stopped after nearly three hours in its routing check, and its IR drop reads 75.38% in
+  the three cell rows that the top's grid leaves without straps over the blocks' pin edges, a fault of the grid
+  that run d13 shares (runs/levels.rst),
 - the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail and the chained
   run gives 65.8 cycles against 40; on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed
-  at, all twelve runs pass (runs/lanes8_bench.rst),
+  at, all twelve runs passed before the mends (runs/lanes8_bench.rst) and were not run again,
 - skew between the levels, the IR split's M8 share and the block's scan chain balance are open findings of the
   derivative's review (Plinth-MQE design review, L4, L7, L9, L11),
-- hold at FF in the standard grade is +4.3 ps at sign-off, below the +5.2 ps that its rebuilt base was to
-  reach; the repair on the routed database and the route check agree at +6.1 ps, and the gap is that between
-  the flow's timing and sign-off's own extraction on endpoints at the margin (runs/spares.rst),
-- the fast grade's detailed routing starts with 6 tracks of global-route overflow at the odd dispatch FIFO's
-  pin face, every edge with free tracks, where release 1.1's fast base had none, and its setup slack at
-  sign-off is lower than release 1.1's (+32.6 and +14.9 ps against +55.2 and +33.6 ps): the 61 spare flops on
-  `clk` regrouped the tree's leaves, the FIFO clocks arrive 9 to 13 ps later at FF, and hold repair put twice
-  the delay cells on the odd FIFO's write data there (runs/spares.rst),
-- `make signoff` now runs one sign-off run at a time within the machine's memory (27.0 GB at its peak at
-  `-j 8`, runs/memory.rst), so the four runs of the released grades follow one another and the released grades
-  alone take about three and a half hours; with the derivative's top it takes more than six and a half hours,
-  and it has not been run to its end with the derivative in it,
-- walker cells in the macro rows' channels stand up to 37.2 um from a spare, beyond the 27 um that the spare
+- the fast grade's detailed routing starts with 1 track of global-route overflow, where release 1.1's fast base
+  had none, and its setup slack at sign-off is lower than release 1.1's (+37.9 and +36.6 ps against +55.2
+  and +33.6 ps; runs/spares.rst),
+- `make signoff` runs one sign-off run at a time within the machine's memory (27.0 GB at its peak at `-j 8`,
+  runs/memory.rst), so the four runs of the grades follow one another; with the derivative's top it takes more
+  than six and a half hours, and it has not been run to its end with the derivative in it; the ECO revisions'
+  runs of s10 peaked at 29.93 and 30.43 GB against their reservation of 30 GB (runs/mends.rst),
+- walker cells in the macro rows' channels stand up to 37.5 um from a spare, beyond the 27 um that the spare
   check holds elsewhere; a change that needs a flop has no register map for its equivalence proof yet, and a
   gated register cannot take a spare flop without its enable as logic (Plinth-MQE design review, P2, P6, P7),
+- the ECO stage takes an LVT spare for an SLVT gate of the patch, and has a substitute only for the masters that
+  the current patch needs (Plinth-MQE specification, Metal-only changes),
 - no flat timing of a chip around the block was run (doc/integration.rst),
-- the DRC deck of the sign-off ran on a sample of the die's windows, and the kit has no LVS deck, so the GDS's
+- the DRC deck of the sign-off ran on 157 of the die's 782 windows, and the kit has no LVS deck, so the GDS's
   wiring was traced to the cell pins without device extraction (runs/release.rst),
 - the flow's own make file redoes a stage when the date of its hook script changes, whatever its content
   (tools/README.rst).
@@ -168,17 +188,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-CI runs the checks of the sources and the fast grade's bench, then three flows side by side: both grades through
-detailed routing, each with its route check, spare check, scan shift, equivalence and early sign-off, and the
-eight-lane derivative's block and top through detailed routing, with early sign-off of both levels on their placed
-layouts, equivalence of each level's netlist with its RTL and the bench at 8 lanes (`ci-levels`). Then it runs the
-standard grade's metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench).
-To stay near an hour it leaves out the fast grade's ECO stage, the bad inputs of the own checks in the fast grade
-(they do not depend on the grade), the spare report, the hand-off views, the derivative's flat timing and its
-scan, four-state and trace checks, and the whole sign-off runs, which `make signoff` does. The derivative's
-sequence runs at one job (`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's
-job server. A CI run of 0d79c47 in a clean clone with an empty HOME exited 0 in 43 minutes, on a machine shared
-with a sign-off run of `make signoff`; the commits after it change documents only.
+CI runs the checks of the sources, the register port's own bench and the fast grade's bench, then three flows
+side by side: both grades through detailed routing, each with its route check, spare check, scan shift,
+equivalence and early sign-off, and the eight-lane derivative's block and top through detailed routing, with
+early sign-off of both levels on their placed layouts, the route check of each level against signoff/pending,
+equivalence of each level's netlist with its RTL and the bench at 8 lanes (`ci-levels`). Then it runs the standard
+grade's metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench). To stay
+near an hour it leaves out the fast grade's ECO stage, the bad inputs of the own checks in the fast grade (they do
+not depend on the grade), the spare report, the hand-off views, the derivative's flat timing and its scan,
+four-state and trace checks, and the whole sign-off runs, which `make signoff` does. The derivative's sequence
+runs at one job (`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's job
+server. A CI run of 691a613 in a clean clone with an empty HOME exited 0 in 25 minutes, on a machine shared with
+sign-off runs. The commits after it add the register port's bench, whose `make regs-check` passes and
+`make regs-check-bad` fails as it must in a clean clone of 4ace553, and change documents and records.
 
 `make signoff` rebuilds both revisions of both grades and the derivative from clean builds and runs the sign-off
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
@@ -193,7 +215,7 @@ targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 and cost), `make eco-layers` (the layers that the ECO changed), `make views-all` (hand-off views of both revisions), `make traces` (port traces of
 both revisions, RTL and netlist), `make picture`, the derivative's `make mqe8-layouts` (block and top to GDS),
 `make block-final`, `make block-views`, `make top8-final`, `make flat-timing` and `make levels-checks`, the own
-checks `make xcheck`, `make scan-check`,
+checks `make xcheck`, `make regs-check` (the register port alone, in reset orders that the bench cannot time), `make scan-check`,
 `make equiv-check`, `make eco-equiv`, `make trace-compare TRACE_BASE=REV`, and `make cases` to regenerate the
 testbench's case files from the model (`make eco-cases` for the ECO's). `build/` should be a link to a folder
 outside the checkout (for example under /var/cache).
