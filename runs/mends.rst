@@ -82,8 +82,10 @@ Results
 -------
 
 Run s10 is ``make signoff-grade`` of each grade in a clean clone, the standard grade at 579cdff and the fast grade
-at 9a8a9bf, each sign-off run with ``--record`` (runs/signoff.csv). The CI run of 691a613 in a clean clone rebuilt the final DEFs of both bases, of the standard ECO revision and of both derivative levels byte for byte (CI does not build the fast ECO revision; the GDS files were not compared). Run s9's figures are those of
-its sign-off in ``make signoff`` at 7e69974 (runs/signoff_spares.rst).
+at 9a8a9bf, each sign-off run with ``--record`` (runs/signoff.csv). The CI run of 691a613 in a clean clone rebuilt
+the final DEFs of both bases, of the standard ECO revision and of both derivative levels byte for byte (CI does not
+build the fast ECO revision; the GDS files were not compared), and so did the CI run of 2e70847. Run s9's figures
+are those of its sign-off in ``make signoff`` at 7e69974 (runs/signoff_spares.rst).
 
 .. list-table::
    :header-rows: 1

@@ -61,8 +61,8 @@ the mended RTL (run s10 of both grades, block run b4 and top run d13), and the s
 Every figure comes from run s10 (runs/mends.rst), in which `make signoff-grade` of each grade rebuilt both
 revisions from a clean clone, the standard grade at 579cdff and the fast grade at 9a8a9bf: "sign-off" is its
 sign-off run of that grade and revision, "bench" the run of the sign-off bench named, "floorplan check", "spare
-check", "route check" and "final cell report" its own checks and reports of the layout. The CI run of 691a613
-rebuilt the final DEFs of both bases and of the standard ECO revision byte for byte.
+check", "route check" and "final cell report" its own checks and reports of the layout. The CI runs of 691a613
+and 2e70847 rebuilt the final DEFs of both bases and of the standard ECO revision byte for byte.
 
 | Target | Specification | Standard base | Standard ECO | Fast base | Fast ECO | Run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -188,19 +188,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-CI runs the checks of the sources, the register port's own bench and the fast grade's bench, then three flows
-side by side: both grades through detailed routing, each with its route check, spare check, scan shift,
-equivalence and early sign-off, and the eight-lane derivative's block and top through detailed routing, with
-early sign-off of both levels on their placed layouts, the route check of each level against signoff/pending,
-equivalence of each level's netlist with its RTL and the bench at 8 lanes (`ci-levels`). Then it runs the standard
-grade's metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench). To stay
-near an hour it leaves out the fast grade's ECO stage, the bad inputs of the own checks in the fast grade (they do
-not depend on the grade), the spare report, the hand-off views, the derivative's flat timing and its scan,
-four-state and trace checks, and the whole sign-off runs, which `make signoff` does. The derivative's sequence
-runs at one job (`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's job
-server. A CI run of 691a613 in a clean clone with an empty HOME exited 0 in 25 minutes, on a machine shared with
-sign-off runs. The commits after it add the register port's bench, whose `make regs-check` passes and
-`make regs-check-bad` fails as it must in a clean clone of 4ace553, and change documents and records.
+CI runs the checks of the sources, the register port's own bench and the fast grade's bench, then three flows side
+by side: both grades through detailed routing, each with its route check, spare check, scan shift, equivalence and
+early sign-off, and the eight-lane derivative's block and top through detailed routing, with early sign-off of
+both levels on their placed layouts, the route check of each level against signoff/pending, equivalence of each
+level's netlist with its RTL and the bench at 8 lanes (`ci-levels`). Then it runs the standard grade's metal-only
+ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench). To stay near an hour it
+leaves out the fast grade's ECO stage, the bad inputs of the own checks in the fast grade (they do not depend on
+the grade), the spare report, the hand-off views, the derivative's flat timing and its scan, four-state and trace
+checks, and the whole sign-off runs, which `make signoff` does. The derivative's sequence runs at one job
+(`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's job server. A CI run of
+2e70847 in a clean clone with an empty HOME exited 0 in 21 minutes, alone on the machine, and rebuilt the final
+DEFs of both bases and of the standard ECO revision of run s10 byte for byte; the commits after it change
+documents only.
 
 `make signoff` rebuilds both revisions of both grades and the derivative from clean builds and runs the sign-off
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
