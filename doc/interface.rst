@@ -421,8 +421,8 @@ same 32-byte block of the ring, with the strobes of their bytes and ``last`` set
 written once, and always after both beats of its reply frame. A reply descriptor can wait while the frames of
 replies already made are written, so that descriptors of the same 32-byte ring block share its beat. It never
 waits for a reply not yet made. While ``host_wr_ready`` stays high after the last beat of a reply frame, the
-first ring beat that follows is taken at most 4 cycles after that beat, and any further ring beat ahead of the
-next reply frame at most 6 cycles after it. The host must consume ring entries before the ring wraps onto them.
+first ring beat that follows is taken at most 4 cycles after that beat unless the frame of another reply comes
+before it, and any further ring beat ahead of the next reply frame at most 6 cycles after it. The host must consume ring entries before the ring wraps onto them.
 
 Register port
 -------------
