@@ -52,6 +52,7 @@ module mqe_regs #(
   logic [8:0] shadow_control;
   logic [63:13] shadow_ring;
   logic settled_sync;
+  logic retake_sync;
   logic busy;
   logic reg_running;
 
@@ -164,8 +165,9 @@ module mqe_regs #(
     end
   end
 
-  // held copy for the core, changed only while the core is not taking it
-  assign busy = (toggle != settled_sync);
+  // Held copy for the core, changed only while the core is not taking it: neither after a toggle change that
+  // the core has not settled, nor while the core claims the copy from its reset (retake).
+  assign busy = (toggle != settled_sync) || retake_sync;
 
   // A register reset clears the held copy only while the core is not taking it, and the reset values follow
   // as a new copy. The toggle returns to 0 only while the core is in reset, since a change that the reset made
@@ -198,6 +200,12 @@ module mqe_regs #(
     .clk      (reg_clk),
     .data_in  (settled),
     .data_out (settled_sync)
+  );
+
+  mqe_sync u_retake_sync (
+    .clk      (reg_clk),
+    .data_in  (retake),
+    .data_out (retake_sync)
   );
 
   mqe_sync u_counter_ack_sync (
@@ -233,14 +241,18 @@ module mqe_regs #(
     .data_out (reg_running_sync)
   );
 
-  // In reset the core claims the held copy as unseen, and takes it again at its first edge out of reset,
-  // whatever the toggle did at the last edge in reset. While the register side is in reset too, the core
-  // claims it as seen, so that the copy can be cleared, and keeps its own reset values until the cleared copy
-  // comes.
+  // At the first edge of its reset the core claims the held copy (retake) if the register side runs, and takes
+  // it again at its first edge out of reset. The claim is withdrawn when the register side is seen in reset, and
+  // is not made later in the same reset, so it always reaches the register side more than two reg_clk periods
+  // before the core takes the copy. While the register side runs, settled keeps its value, so that a copy made
+  // in the reset is taken at the first edge out of it; while the register side is in reset, settled follows the
+  // toggle, and the core keeps its own reset values until the cleared copy comes.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      settled <= reg_running_sync ? !toggle_sync : toggle_sync;
-      retake <= reg_running_sync;
+      retake <= reg_running_sync && (core_running || retake);
+      if (!reg_running_sync) begin
+        settled <= toggle_sync;
+      end
       control <= 9'h080;
       ring_base <= '0;
     end else if ((toggle_sync != settled) || retake) begin
@@ -314,6 +326,11 @@ module mqe_regs #(
   a_retake_running: assert property (@(posedge clk) disable iff (!reset_n || !core_checks_on)
     retake |-> $past(reg_running, 3))
     else $error("%m: core took the CONTROL and RING_BASE copy on leaving reset while the register side was in reset");
+
+  // The counter select is steady over the clk cycle that ends in the core loading the count.
+  a_select_steady: assert property (@(posedge clk) disable iff (!reset_n || !core_checks_on)
+    counter_request_sync && !counter_ack |-> $stable(counter_select))
+    else $error("%m: counter_select changed while the core loads the count");
 
   // The held settings are steady over the clk cycle that ends in the core taking them.
   a_shadow_steady: assert property (@(posedge clk) disable iff (!reset_n || !core_checks_on)

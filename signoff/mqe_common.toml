@@ -31,13 +31,13 @@ reason = "the settings toggle, the counter request and the register side's runni
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs/shadow_control*", "u_regs/shadow_ring*", "u_regs/counter_select*"]
-reason = "held in reg_clk while the core takes them, which it does only on a change of the synchronized toggle or on the synchronized counter request"
+reason = "held in reg_clk while the core takes them: the copy at a change of the synchronized toggle, which the register side holds until the settled toggle returns, and at the core's first edge out of a reset in which it claimed the copy, which the register side holds from the synchronized claim until it falls (the claim is made at the reset's first edge, at least 15 clk cycles before the take, and holds the copy after at most two reg_clk periods); the counter select on the synchronized counter request"
 
 # core to register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs/settled$*", "u_regs/counter_ack$*", "u_regs/core_running$*"]
-reason = "the settled toggle, the counter acknowledge and the core running flag are levels, each taken by an mqe_sync on reg_clk"
+from = ["u_regs/settled$*", "u_regs/retake$*", "u_regs/counter_ack$*", "u_regs/core_running$*"]
+reason = "the settled toggle, the core's claim on the held copy, the counter acknowledge and the core running flag are levels, each taken by an mqe_sync on reg_clk"
 
 [[crossing]]
 scheme = "qualified"

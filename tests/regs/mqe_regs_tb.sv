@@ -2,7 +2,9 @@
 
 // The register port alone, with its logic resets driven directly, in the reset orders that the full bench
 // cannot time: a core reset that meets a counter read, a register reset held over the core's exit from its
-// reset, and a write whose copy reaches the core at its last edge in reset.
+// reset, a write whose copy reaches the core at its last edge in reset, and a write whose copy is made as the
+// core's claim from its reset reaches the register side, with a register reset that starts within a core
+// period before the core leaves reset. The core period is that of either grade (+core_period).
 module mqe_regs_tb;
 
   localparam logic [7:0] CONTROL = 8'h04;
@@ -10,7 +12,7 @@ module mqe_regs_tb;
   localparam logic [7:0] RING_BASE_HI = 8'h0c;
   localparam logic [7:0] REFUSED = 8'h20;
   localparam real REG_PERIOD = 4.0;
-  localparam real CORE_PERIOD = 0.952;
+  real core_period = 0.952;
 
   logic reg_clk = 1'b0;
   logic clk = 1'b0;
@@ -23,10 +25,13 @@ module mqe_regs_tb;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
   logic [15:0] refused;
+  logic [7:0] settings[3] = '{CONTROL, RING_BASE_LO, RING_BASE_HI};
+  int claim_starts[15] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 24, 40};
   logic [8:0] control;
   logic [63:13] ring_base;
   real reg_phase = 0.0;
   int failures = 0;
+  bit checks_on = 1'b0;
 
   mqe_regs #(.LANES(3)) dut (
     .reg_clk          (reg_clk),
@@ -49,7 +54,11 @@ module mqe_regs_tb;
     .ring_base        (ring_base)
   );
 
-  always #(CORE_PERIOD / 2) clk = !clk;
+  initial begin
+    if ($value$plusargs("core_period=%f", core_period))
+      ;
+    forever #(core_period / 2) clk = !clk;
+  end
 
   // the count as the core's counter holds it, cleared by the core reset
   always @(posedge clk)
@@ -72,8 +81,21 @@ module mqe_regs_tb;
     hold_before <= dut.counter_hold;
   end
 
+  // The held CONTROL and RING_BASE copy may not change in the clk cycle that ends in the core taking it, which it
+  // does at a change of the synchronized toggle and at its first edge out of reset when it claimed the copy.
+  logic [8:0] shadow_control_before;
+  logic [63:13] shadow_ring_before;
+  always @(posedge clk) begin
+    if (checks_on && reset_n && ((dut.toggle_sync !== dut.settled) || (dut.retake !== 1'b0))
+        && (dut.shadow_control !== shadow_control_before || dut.shadow_ring !== shadow_ring_before))
+      fail($sformatf("the held copy changed from CONTROL %03x RING_BASE %013x to %03x %013x in the cycle that the core takes it",
+                     shadow_control_before, {shadow_ring_before, 13'd0}, dut.shadow_control, {dut.shadow_ring, 13'd0}));
+    shadow_control_before <= dut.shadow_control;
+    shadow_ring_before <= dut.shadow_ring;
+  end
+
   task automatic fail(input string text);
-    $display("ERROR at %0t ns: %s", $realtime, text);
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
     failures++;
   endtask
 
@@ -174,8 +196,80 @@ module mqe_regs_tb;
                      control, value, start, length));
   endtask
 
+  // A core reset starts `start` clk edges after a CONTROL or RING_BASE write is requested, so that its claim on
+  // the held copy reaches the register side around the edge at which the write's copy is made, or after it. After at least
+  // 15 edges of core reset, the register logic reset starts at a reg_clk edge and the core leaves reset at the
+  // next clk edge, within one core period. Once both sides are out of reset the core holds the reset values.
+  task automatic write_as_claim_arrives(input logic [7:0] address, input int start, input int extra);
+    logic [31:0] ignored;
+    logic [31:0] data;
+    case (address)
+      CONTROL: data = 32'(9'h100 + 9'(start * 5 + extra));
+      RING_BASE_LO: data = 32'h6d15_0000 + 32'(start * 5 + extra) << 13;
+      default: data = 32'h6d15_0027 + 32'(start * 5 + extra);
+    endcase
+    fork
+      access(1, address, data, ignored);
+      begin
+        @(posedge reg_req);
+        repeat (start) @(posedge clk);
+        #0.1 reset_n = 1'b0;
+        repeat (15 + extra) @(posedge clk);
+        #0.1 reg_reset_n = 1'b0;
+        @(posedge reg_clk);
+        #0.01 reset_n = 1'b1;
+        repeat (4) @(posedge reg_clk);
+        #0.1 reg_reset_n = 1'b1;
+      end
+    join
+    repeat (80) @(posedge clk);
+    if (control !== 9'h080 || ring_base !== '0)
+      fail($sformatf("after a write of %02x, a core reset %0d edges after its request and a register reset as the core leaves reset, the core holds CONTROL %03x and RING_BASE %013x",
+                     address, start, control, {ring_base, 13'd0}));
+  endtask
+
+  // Random rounds of the same kind: a write of CONTROL, RING_BASE_LO or RING_BASE_HI, a core logic reset 0 to 10
+  // clk cycles after its request and 16 to 20 cycles long, and a register logic reset 0 to 5 reg_clk cycles after
+  // the core's and 4 or 5 cycles long, each at a random fraction of a cycle. Once both sides are out of reset the
+  // core holds what the registers hold, whole.
+  task automatic random_round(input int round);
+    logic [31:0] ignored;
+    logic [7:0] address = settings[$urandom_range(2)];
+    logic [31:0] data = $urandom;
+    real core_delay = $urandom_range(10000) / 1000.0 * core_period;
+    int core_length = $urandom_range(20, 16);
+    real reg_delay = $urandom_range(5000) / 1000.0 * REG_PERIOD;
+    int reg_length = $urandom_range(5, 4);
+    fork
+      access(1, address, data, ignored);
+      begin
+        @(posedge reg_req);
+        #(core_delay) reset_n = 1'b0;
+        fork
+          begin
+            repeat (core_length) @(posedge clk);
+            #0.1 reset_n = 1'b1;
+          end
+          begin
+            #(reg_delay) reg_reset_n = 1'b0;
+            repeat (reg_length) @(posedge reg_clk);
+            #0.1 reg_reset_n = 1'b1;
+          end
+        join
+      end
+    join
+    repeat (100) @(posedge clk);
+    if (control !== dut.control_q || ring_base !== {dut.ring_high_q, dut.ring_low_q})
+      fail($sformatf("round %0d: the core holds CONTROL %03x RING_BASE %013x where the registers hold %03x %013x",
+                     round, control, {ring_base, 13'd0}, dut.control_q, {dut.ring_high_q, dut.ring_low_q, 13'd0}));
+  endtask
+
   initial begin
+    if ($value$plusargs("reg_phase=%f", reg_phase))
+      ;
+    $display("core period %0.3f ns, reg_clk phase %0.2f ns", core_period, reg_phase);
     both_resets_released();
+    checks_on = 1'b1;
     program_settings(9'h0c0);
 
     for (int k = 2; k <= 9; k++)
@@ -187,6 +281,16 @@ module mqe_regs_tb;
     for (int start = 0; start <= 12; start++)
       for (int length = 15; length <= 22; length++)
         write_around_core_reset(start, length);
+
+    // starts of 24 and 40 edges leave the write's copy settled before the core reset, so that only the register
+    // reset meets the claim
+    foreach (settings[i])
+      foreach (claim_starts[j])
+        for (int extra = 0; extra <= 4; extra++)
+          write_as_claim_arrives(settings[i], claim_starts[j], extra);
+
+    for (int round = 0; round < 400; round++)
+      random_round(round);
 
     if (failures == 0)
       $display("REGS PASS");
