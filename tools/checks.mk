@@ -53,36 +53,44 @@ xcheck-bad: $(CELL_MODELS)
 	test $$status -ne 0 && grep -q 'be_desc_valid x' $$log
 
 # The register port alone, in reset orders that the full bench cannot time (a core reset that meets a counter
-# read, a register reset over the core's exit from reset, a write around a core reset), at five reg_clk phases.
+# read, a register reset over the core's exit from reset, a write around a core reset, a write whose copy is
+# made as the core's claim arrives with a register reset just before the core leaves reset, random rounds of
+# both resets around a write), at five reg_clk phases and at the core periods of both grades.
 REGS_PHASES = 0 0.75 1.5 2.25 3.0
+REGS_PERIODS = 0.952 0.833
 REGS_BENCH = tests/regs/mqe_regs_tb.sv
+# each bad input and the message of the bench's own check that must catch it
+REGS_BAD = hold_in_reset:counter_hold.changed claim_unguarded:held.copy.changed
 
 .PHONY: regs-check regs-check-bad
 
 regs-check:
 	mkdir -p $(CHECKS)/regs
-	failed=0; for phase in $(REGS_PHASES); do \
-	  log=$(CHECKS)/regs/phase_$$phase.log; status=0; \
-	  $(SIMULATE) --top mqe_regs_tb --seed 1 +reg_phase=$$phase rtl/mqe_sync.sv rtl/mqe_regs.sv $(REGS_BENCH) \
-	    > $$log 2>&1 || status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -qx 'REGS PASS' $$log; then \
-	    echo "phase $$phase: FAIL (exit $$status, $$log)"; grep -m 3 '^ERROR' $$log; failed=1; \
-	  else echo "phase $$phase: PASS"; fi; \
-	done; test $$failed -eq 0
+	failed=0; for period in $(REGS_PERIODS); do for phase in $(REGS_PHASES); do \
+	  log=$(CHECKS)/regs/period_$${period}_phase_$$phase.log; status=0; \
+	  $(SIMULATE) --top mqe_regs_tb --seed 1 +reg_phase=$$phase +core_period=$$period rtl/mqe_sync.sv \
+	    rtl/mqe_regs.sv $(REGS_BENCH) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'REGS PASS' $$log || grep -q '^ERROR' $$log; then \
+	    echo "period $$period phase $$phase: FAIL (exit $$status, $$log)"; grep -m 3 '^ERROR' $$log; failed=1; \
+	  else echo "period $$period phase $$phase: PASS"; fi; \
+	done; done; test $$failed -eq 0
 
-# bad input: the held count loaded in a core reset must fail at every phase
+# bad inputs: the held count loaded in a core reset, and the held copy changed under the core's claim, must
+# each fail the bench's own check at every phase and period
 regs-check-bad:
 	rm -rf $(CHECKS)/regs_bad
-	mkdir -p $(CHECKS)/regs_bad
-	sed -f tests/cases/regs_bad/hold_in_reset.sed rtl/mqe_regs.sv > $(CHECKS)/regs_bad/mqe_regs.sv
-	! cmp -s rtl/mqe_regs.sv $(CHECKS)/regs_bad/mqe_regs.sv
-	for phase in $(REGS_PHASES); do \
-	  log=$(CHECKS)/regs_bad/phase_$$phase.log; status=0; \
-	  $(SIMULATE) --top mqe_regs_tb --seed 1 +reg_phase=$$phase rtl/mqe_sync.sv $(CHECKS)/regs_bad/mqe_regs.sv \
-	    $(REGS_BENCH) > $$log 2>&1 || status=$$?; \
-	  grep -q '^ERROR at .*counter_hold changed' $$log && ! grep -qx 'REGS PASS' $$log \
-	    || { echo "phase $$phase: the bad input passed ($$log)"; exit 1; }; \
-	  echo "phase $$phase: fails as it must"; \
+	for bad in $(REGS_BAD); do \
+	  name=$${bad%%:*}; message=$${bad#*:}; dir=$(CHECKS)/regs_bad/$$name; mkdir -p $$dir; \
+	  sed -f tests/cases/regs_bad/$$name.sed rtl/mqe_regs.sv > $$dir/mqe_regs.sv; \
+	  ! cmp -s rtl/mqe_regs.sv $$dir/mqe_regs.sv || { echo "$$name: the sed script changed nothing"; exit 1; }; \
+	  for period in $(REGS_PERIODS); do for phase in $(REGS_PHASES); do \
+	    log=$$dir/period_$${period}_phase_$$phase.log; status=0; \
+	    $(SIMULATE) --top mqe_regs_tb --seed 1 +reg_phase=$$phase +core_period=$$period rtl/mqe_sync.sv \
+	      $$dir/mqe_regs.sv $(REGS_BENCH) > $$log 2>&1 || status=$$?; \
+	    grep -q "^ERROR at .*$$message" $$log && ! grep -qx 'REGS PASS' $$log \
+	      || { echo "$$name, period $$period phase $$phase: the bad input passed ($$log)"; exit 1; }; \
+	    echo "$$name, period $$period phase $$phase: fails as it must"; \
+	  done; done; \
 	done
 
 # the same bench on the placed netlist, where scan_out comes from the chains' last flops
