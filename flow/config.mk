@@ -66,6 +66,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read hold at FF 1.1 ps on a FIFO write data pin and 2.6 ps on a back-end input, against a flow
 # margin of 5 ps. The macro inputs get 5 ps more, and every end 1 ps more.
 export HOLD_SLACK_MARGIN = 6
+# registers whose inputs the ECO revision's patch changes, and the walk loop's banks, repaired against
+# ECO_RESERVE_UNCERTAINTY and LOOP_RESERVE_UNCERTAINTY ps of setup uncertainty in every setup repair of the base
+# (flow/eco_reserve.tcl; 0: the constraints' 30 ps)
+export ECO_RESERVE_REGISTERS = g_lane*.u_frame/data_end_if_flag* g_lane*.u_frame/out_queue?0?* \
+	g_lane*.u_chain/data_end_if_flag* g_lane*.u_chain/out_queue?0?* g_lane*.u_chain/out_queue?166?*
+export ECO_RESERVE_UNCERTAINTY = 0
+export LOOP_RESERVE_UNCERTAINTY = 0
 # hold margin of the macro input pins on top of HOLD_SLACK_MARGIN, in ps
 export MACRO_HOLD_MARGIN = 5
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl

@@ -1,4 +1,6 @@
 # timing repair with the walk loops kept free of hold cells, after the tree and after global routing
+source [file join [file dirname [info script]] eco_reserve.tcl]
+
 proc repair_with_loops_kept {} {
   # hold repair may use the delay cells that the platform's list bars with the weak cells
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
@@ -47,7 +49,9 @@ proc repair_with_loops_kept {} {
   }
 
   # the loop nets themselves may then be buffered and sized for setup
+  set reserved [eco_reserve_on]
   repair_timing -setup -repair_tns 100 -verbose
+  eco_reserve_off $reserved
 
   # a weak delay cell that hold repair put on a long net can break the slew limit at the slow corner
   repair_design_helper

@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] stage_reports.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
+source [file join [file dirname [info script]] eco_reserve.tcl]
+set reserved [eco_reserve_on]
 repair_timing -setup -repair_tns 100 -skip_cell_moves -verbose
+eco_reserve_off $reserved
 detailed_placement
 check_placement -verbose
 
