@@ -84,13 +84,17 @@ lassign [extracted_timing 6_0_patched] setup hold
 
 # A spare that taps a base net far from its driver loads that base path with the wire out to the spare. Where
 # such a driver misses setup, the spares' pins on its net move behind the free spare buffer nearest the driver.
+# the delay of a spare buffer and its wire, which a tap's own path must have to spare
+set ::tap_buffer_room 40
 set round 0
 while {$setup < 0 && $round < 2} {
   incr round
   set ::touched {}
   set spares {}
+  set spare_names {}
   dict for {name inst} $::eco_cells {
     dict set spares [$inst getName] 1
+    dict set spare_names [$inst getName] $name
   }
   set buffered 0
   dict for {name net} $rerouted {
@@ -115,6 +119,27 @@ while {$setup < 0 && $round < 2} {
     }
     set slack [get_property $sta_pin slack_max]
     if {$slack >= 0} {
+      continue
+    }
+    # A buffer in front of the taps delays their own paths: taps that hold the driver's worst path, or that are
+    # a buffer of an earlier round, stay where they are.
+    set tap_slack ""
+    set chained 0
+    foreach iterm $taps {
+      if {[string match "tap_*" [dict get $spare_names [[$iterm getInst] getName]]]} {
+        set chained 1
+      }
+      set tap_pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$tap_pin != ""} {
+        set here [get_property $tap_pin slack_max]
+        if {$tap_slack == "" || $here < $tap_slack} {
+          set tap_slack $here
+        }
+      }
+    }
+    if {$chained || ($tap_slack != "" && $tap_slack < $slack + $::tap_buffer_room)} {
+      utl::info FLW 998 [format "taps on %s stay: driver slack %.1f ps, tap slack %s ps%s" [$net getName] $slack \
+        [expr {$tap_slack == "" ? "unknown" : [format %.1f $tap_slack]}] [expr {$chained ? ", behind a tap buffer" : ""}]]
       continue
     }
     if {![info exists ::spare_free(BUFx2_ASAP7_75t_L)] || [llength $::spare_free(BUFx2_ASAP7_75t_L)] == 0} {
@@ -144,6 +169,100 @@ while {$setup < 0 && $round < 2} {
   reroute $::touched $::env(REPORTS_DIR)/6_0_eco_drc_setup_$round.rpt
   file copy -force $::env(REPORTS_DIR)/6_0_eco_drc_setup_$round.rpt $::env(REPORTS_DIR)/6_0_eco_drc.rpt
   lassign [extracted_timing 6_0_setup_$round] setup hold
+}
+
+# Where setup still misses, the worst path's base drivers with many loads give up the loads that have time to
+# spare: those move behind the free spare buffer nearest them, so that the driver sees less wire and pin load
+# and the path through it speeds up. Only wires change, as for the taps.
+set ::split_room 50
+set round 0
+while {$setup < 0 && $round < 2} {
+  incr round
+  set ::touched {}
+  set spares {}
+  dict for {name inst} $::eco_cells {
+    dict set spares [$inst getName] 1
+  }
+  set split 0
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+    if {$path == "" || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
+  set path_slack [get_property $path slack]
+  set on_path {}
+  foreach point [get_property $path points] {
+    dict set on_path [get_full_name [get_property $point pin]] 1
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] != "output"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set cut [string last "/" $name]
+    set inst [$block findInst [string range $name 0 $cut-1]]
+    if {$inst == "NULL" || [dict exists $spares [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm [string range $name $cut+1 end]] getNet]
+    if {$net == "NULL" || [$net isSpecial] || [$net getSigType] == "CLOCK"} {
+      continue
+    }
+    set movable {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set load_pin [get_pins -quiet $load_name]
+      if {[dict exists $on_path $load_name] || $load_pin == "" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[get_property $load_pin slack_max] > $path_slack + $::split_room} {
+        lappend movable $iterm
+      }
+    }
+    if {$loads < 6 || [llength $movable] < 3} {
+      continue
+    }
+    if {![info exists ::spare_free(BUFx2_ASAP7_75t_L)] || [llength $::spare_free(BUFx2_ASAP7_75t_L)] == 0} {
+      utl::warn FLW 996 "no spare buffer left for the loads of [$net getName]"
+      break
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $movable {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $movable]
+    set buffer [take_spare BUFx2_ASAP7_75t_L [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set output [odb::dbNet_create $block "eco_split_net_[incr split]_$round"]
+    foreach iterm $movable {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    dict set ::touched [$net getName] $net
+    dict set ::touched [$output getName] $output
+    dict set ::eco_cells "split_${round}_$split" $buffer
+    utl::info FLW 999 [format "%d of the %d loads of %s move behind %s, path slack %.1f ps" $count $loads \
+      [$net getName] [$buffer getName] $path_slack]
+  }
+  if {$split == 0} {
+    break
+  }
+  global_route -start_incremental
+  set rerouted [dict merge $rerouted $::touched]
+  reroute $::touched $::env(REPORTS_DIR)/6_0_eco_drc_split_$round.rpt
+  file copy -force $::env(REPORTS_DIR)/6_0_eco_drc_split_$round.rpt $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  lassign [extracted_timing 6_0_split_$round] setup hold
 }
 
 # Hold ends under the margin in the fan-out of the changed nets take the nearest free spare buffer in front of

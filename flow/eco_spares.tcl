@@ -34,8 +34,9 @@ foreach inst [$block getInsts] {
 }
 
 # A patch cell whose master the spares lack takes a spare of the same function: the low-threshold twin of
-# another threshold, or a wider spare with its extra input tied (OAI21 as OAI22 with B2 low).
-set spare_substitutes {OAI21x1 {OAI22x1 {B B1} {B2 0}}}
+# another threshold, or a wider spare with its extra input tied (OAI21 as OAI22 with B2 low, AO331 as AO332
+# with C2 high).
+set spare_substitutes {OAI21x1 {OAI22x1 {B B1} {B2 0}} AO331x1 {AO332x1 {C C1} {C2 1}}}
 set substituted {}
 set substitute_ties {}
 foreach record $records {
@@ -206,7 +207,9 @@ proc connect_pin {iterm net} {
   $iterm connect $net
 }
 
-# places: the middle of the base cells on the base nets of each new cell
+# places: the middle of the base pins that each new cell joins, the driver of each base net that it reads and
+# the loads of each base net that it drives, so that a spare stands on the path through it rather than among the
+# other loads of its inputs
 set ::touched {}
 array set pins_of {}
 foreach record $records {
@@ -226,10 +229,20 @@ proc base_centre {name} {
       continue
     }
     set net [$block findNet $net_name]
-    if {$net == "NULL" || [llength [$net getITerms]] > 40} {
+    if {$net == "NULL"} {
       continue
     }
+    set output [expr {$pin in {Y Q QN}}]
+    set joined {}
     foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] != $output} {
+        lappend joined $iterm
+      }
+    }
+    if {[llength $joined] == 0 || [llength $joined] > 40} {
+      continue
+    }
+    foreach iterm $joined {
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
