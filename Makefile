@@ -49,7 +49,7 @@ ifeq ($(GRADE),fast)
 FLOORPLAN_INPUTS += $(GRADE_CONFIG)
 endif
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/place_reports.tcl flow/stage_reports.tcl \
-	flow/eco_reserve.tcl
+	flow/eco_reserve.tcl flow/port_buffers.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl
 GRT_INPUTS = flow/grt_pre.tcl flow/grt_repair.tcl
 ECO_INPUTS = flow/route_eco.tcl

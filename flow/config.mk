@@ -58,6 +58,10 @@ export SPARE_BAND_PITCH = 20
 # (10.8 um in the east column), so that no cluster stands in a channel or at its mouth
 export SPARE_MACRO_CLEARANCE = 6
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
+# inputs that sign-off holds by case analysis, which need no port buffer of their own (flow/port_buffers.tcl)
+export PORT_BUFFER_SKIP = test_mode scan_en
+# ports whose own nets are kept out of every repair of the base (flow/port_buffers.tcl)
+export PORT_NETS_HELD =
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_reports.tcl
 
 # clock tree, with shared branches for the loops' banks first and timing repair in POST_CTS_TCL

@@ -8,3 +8,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # the specification's 40 ps on the walk loop's banks.
 export ECO_RESERVE_UNCERTAINTY = 60
 export LOOP_RESERVE_UNCERTAINTY = 70
+
+# The fast grade's repairs took the buffer off rst_n, which sign-off's port check needs (run s11c), so the
+# resets' own nets are kept out of every repair of its base.
+export PORT_NETS_HELD = rst_n reg_rst_n

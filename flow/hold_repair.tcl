@@ -1,7 +1,9 @@
 # timing repair with the walk loops kept free of hold cells, after the tree and after global routing
 source [file join [file dirname [info script]] eco_reserve.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 proc repair_with_loops_kept {} {
+  set held [hold_port_nets]
   # hold repair may use the delay cells that the platform's list bars with the weak cells
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
 
@@ -55,4 +57,5 @@ proc repair_with_loops_kept {} {
 
   # a weak delay cell that hold repair put on a long net can break the slew limit at the slow corner
   repair_design_helper
+  release_port_nets $held
 }
