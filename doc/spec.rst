@@ -396,11 +396,21 @@ The minimum lengths cover everything that each reset must clear, for these reaso
   cycles.
 - ``rst_n`` returns the core's copies of ``CONTROL`` and ``RING_BASE`` to their reset values, and the core
   takes the held copy in the ``reg_clk`` domain again at its first edge out of reset. Software therefore sees
-  the registers survive ``rst_n`` alone. While the register domain is in reset too, as a flag synchronized
-  into the core domain shows, the core keeps its own reset values until the cleared copy comes. The held copy
-  changes only after a register write or ``reg_rst_n``, through a toggle that shows it is stable, and only
-  while the core is not taking it. ``reg_rst_n`` returns the toggle to 0 only while the core is in reset. A
-  change that either reset interrupts is passed again once both sides are out of reset.
+  the registers survive ``rst_n`` alone. The held copy changes only after a register write or ``reg_rst_n``,
+  through a toggle that shows it is stable, and only while the core is not taking it: the register side holds
+  it from a toggle change until the core's settled toggle returns, and while the core's claim on it stands.
+  The core makes that claim at the first edge of its reset, if a flag synchronized into the core domain shows
+  the register domain running, and the claim passes a two-flop synchronizer of its own into the ``reg_clk``
+  domain. It holds the copy from at most two ``reg_clk`` periods (8 ns) after it is made, and the core takes
+  the copy at least 15 ``clk`` cycles (12.5 ns in the fast grade) after it, so the copy has been steady for
+  at least 4.5 ns then. The core withdraws the claim when the flag shows the register domain in reset, and
+  makes none later in the same reset; it then keeps its own reset values until the cleared copy comes. While
+  the register domain runs, the core's settled toggle keeps its value through the core reset, so that a copy
+  made in that reset is taken at the first edge out of it. A register reset that starts less than three
+  ``clk`` edges before the core leaves reset finds the claim standing: the core takes the copy as written,
+  and the reset values follow once the register domain leaves reset. ``reg_rst_n`` returns the toggle to 0
+  only while the core is in reset. A change that either reset interrupts is passed again once both sides are
+  out of reset.
 - The core loads the held counter value only out of reset, so a core reset that clears the counter
   acknowledge leaves the value that the register side may still take unchanged.
 
@@ -999,12 +1009,32 @@ at 0.833 ns, and the chained interval would grow with it, to about 121 cycles at
 the requirements allow (Plinth-MQE integration notes, Speed grades).
 
 The constraints take the core period from the grade in one place (``constraints/mqe_grade.sdc``). Both grades
-share every flow setting, since ``flow/config_fast.mk`` only includes ``flow/config.mk``, and synthesis,
-placement, the clock tree and routing are run afresh for each at its own period. Macro rows, keep-outs, pin
+share every flow setting but two, since ``flow/config_fast.mk`` includes ``flow/config.mk`` and adds only the
+setup reserve and the held reset nets below, and synthesis, placement, the clock tree and routing are run
+afresh for each at its own period. Macro rows, keep-outs, pin
 positions, the power grid with its via stacks, the hold margins, the global-route reserves and the spare plan are
 therefore the same in both grades. The via stacks of two cuts, the keep-out of 14.04 um at the dispatch FIFO
 pins, the hold margins of 6 and 5 ps, the global-route reserves and the routed port reference were the fast
 grade's own settings until the spare cells were added, and the standard grade has used them since.
+
+The fast grade's base repairs setup with two reserves for the metal-only ECO (``flow/eco_reserve.tcl``). In
+each setup repair, from placement to the repair after global routing, the clock pins of the registers whose
+inputs the ECO's patch changes (the end-if flag and the first output-queue entries of each frame and chain
+walker, ``ECO_RESERVE_REGISTERS``) take a setup uncertainty of 60 ps, and those of the walk loop's banks 70 ps,
+in place of the constraints' 30 ps. The reserve is taken off after each repair, so every report and sign-off
+times the constraints as written. On the fast grade's frame walkers the patch's LVT spares and their wires cost
+about 30 ps more than the base's cells: on trial base s11a, built without the reserve, the patch missed setup
+by 9.6 ps even after the stage's buffers, and on trial base s11b, with the registers' reserve alone, the walk
+loop came out at 37.7 ps against the 40 ps that the ECO needs (runs/claim.rst). The standard grade keeps
+neither reserve (0), since its loop has twice that margin.
+
+Every port meets the logic through a buffer. Timing-driven global placement's own design repair can take a
+port buffer away again, so before the first setup repair each input that reaches a logic gate directly takes a
+buffer again (``flow/port_buffers.tcl``); clock inputs and ``test_mode`` and ``scan_en``, which sign-off holds
+by case analysis, are left as they are. In the fast grade, where this happened to ``rst_n`` and hold repair
+after the tree then moved the reset synchronizer's first flop back onto the port's net (run s11c), the nets of
+``rst_n`` and ``reg_rst_n`` are also kept out of every repair (``PORT_NETS_HELD``). The standard grade had no
+such port, and its flow does not change with either.
 
 Budgets at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1570,9 +1600,11 @@ longer reads is tied, a net whose function changes takes a new driver, and each 
 its cone. The stage works by these rules:
 
 - Patch cells on nets of the walk loop are mapped first, so that the spares nearest the loop serve it.
-- Each new cell takes the nearest free spare of its master, measured to the middle of the base cells on its
-  nets. A cell with only new nets follows its new neighbours. A master that no cluster holds takes the LVT
-  spare of its kind, or an ``OAI22x1`` with ``B2`` on the low net for an ``OAI21x1``.
+- Each new cell takes the nearest free spare of its master, measured to the middle of the drivers of the base
+  nets that it reads and the loads of the base net that it drives, so that the spare stands on the path
+  through it. A cell with only new nets follows its new neighbours. A master that no cluster holds takes the
+  LVT spare of its kind, an ``OAI22x1`` with ``B2`` on the low net for an ``OAI21x1``, or an ``AO332x1`` with
+  ``C2`` on the high net for an ``AO331x1``.
 - A new flop takes only a spare flop whose clock pin reaches the same clock port as its register's sinks,
   through buffers and inverters alone.
 - A tie goes to the low or high net of the nearest cluster.
@@ -1586,8 +1618,12 @@ its cone. The stage works by these rules:
   loop, whose setup it would cost. A miss left after the rounds is reported.
 - Where a base driver misses setup after the change and spares take its net, the spares' pins on that net
   move behind the free ``BUFx2`` spare nearest the driver, in up to two rounds, so that the wire out to the
-  spares no longer loads the base path. Setup is not otherwise repaired in the stage, and a setup miss left
-  stops it with its five worst paths in ``6_0_eco_setup.rpt``.
+  spares no longer loads the base path. Pins that carry the driver's worst path, or whose own slack is within
+  40 ps of it, stay, since the buffer would only delay them, and no buffer goes in front of another.
+- Where setup still misses, each base driver with six or more loads on the worst path hands the loads that
+  have more than 60 ps to spare to the free ``BUFx2`` spare nearest them, in up to two rounds, so that the
+  driver sees less load. Setup is not otherwise repaired in the stage, and a setup miss left stops it with its
+  five worst paths in ``6_0_eco_setup.rpt``.
 
 After routing, the stage checks that each cell of the base has kept its master, place and orientation, and stops
 otherwise. The base's final report and GDS merge then write the results. Sign-off's frozen check compares the
@@ -1603,8 +1639,8 @@ These limits of the plan remain:
 - A patch cell whose master has no spare of its kind and no substitute in the stage's table, or of which no
   free spare is left, stops the stage with the master named, before any net of the base is rewired. The patch
   comes from a new synthesis, which can choose such a master, and synthesis of the patch onto the spare kinds
-  alone is not built. The table holds the LVT twin of each kind and ``OAI21x1`` as ``OAI22x1``, the substitutes
-  that the syntheses of the patch have needed so far. An LVT spare in place of an SLVT gate is slower, by about
+  alone is not built. The table holds the LVT twin of each kind, ``OAI21x1`` as ``OAI22x1`` and ``AO331x1`` as
+  ``AO332x1``, the substitutes that the syntheses of the patch have needed so far. An LVT spare in place of an SLVT gate is slower, by about
   6 ps a gate.
 - A change with a flop needs a register map with polarity for its equivalence proof, because a used spare flop
   keeps its ``spare_`` name and holds the register on its ``QN``. That map is open, since this ECO adds no flop.
@@ -1941,16 +1977,22 @@ scripts cover the rest:
   ``scan_out`` passes a gate with ``test_mode``, so it is known in functional mode although each chain ends
   on a data flop without reset,
 - a bench of the register port alone (``make regs-check``, ``tests/regs``) with its logic resets driven
-  directly, at five ``reg_clk`` phases: a core reset 2 to 9 ``clk`` edges after a counter acknowledge, in
-  which the held count must not change in the ``reg_clk`` cycle that takes it, a register reset that starts
-  in a core reset and outlasts it, after which the core must hold the reset values of ``CONTROL`` and
-  ``RING_BASE``, and ``CONTROL`` writes around core resets of 15 to 22 edges, in CI and ``make signoff``.
+  directly, at five ``reg_clk`` phases and at the core periods of both grades: a core reset 2 to 9 ``clk``
+  edges after a counter acknowledge, in which the held count must not change in the ``reg_clk`` cycle that
+  takes it, a register reset that starts in a core reset and outlasts it, after which the core must hold the
+  reset values of ``CONTROL`` and ``RING_BASE``, ``CONTROL`` writes around core resets of 15 to 22 edges, a
+  write of ``CONTROL``, ``RING_BASE_LO`` or ``RING_BASE_HI`` whose copy is made as the core's claim arrives,
+  or before, with a register reset whose logic reset starts at the ``reg_clk`` edge before the core leaves
+  reset, and 400 random rounds of both resets around a write, after which the core must hold what the
+  registers hold. Throughout, the held copy must not change in the ``clk`` cycle in which the core takes it.
+  In CI and ``make signoff``.
 
-Among the assertions in the RTL, which every simulation of the bench checks, four hold a segment read in the chain
+Among the assertions in the RTL, which every simulation of the bench checks, five hold a segment read in the chain
 walker's read register until the arbiter takes it (``a_read_held``), the held count steady in the ``reg_clk`` cycle
-that takes it (``a_counter_hold_steady``), the held ``CONTROL`` and ``RING_BASE`` copy steady in the ``clk`` cycle
-that takes it (``a_shadow_steady``), and the core's take of that copy on leaving reset to times when the register
-side ran (``a_retake_running``). The mutants check mutates the RTL without them.
+that takes it (``a_counter_hold_steady``), the counter select steady in the ``clk`` cycle in which the core loads
+the count (``a_select_steady``), the held ``CONTROL`` and ``RING_BASE`` copy steady in the ``clk`` cycle that takes
+it (``a_shadow_steady``), and the core's take of that copy on leaving reset to times when the register side ran
+(``a_retake_running``). The mutants check mutates the RTL without them.
 
 Write data into the macros needs no check of its own, since every macro view has setup and hold checks on it,
 which sign-off times.
