@@ -11,10 +11,12 @@ layers only. Their slacks are at global route, or the route check's where the la
 overflow is the global router's when detailed routing started.
 
 Run s10 rebuilt both grades from the mended RTL after release 1.2, and its slacks and hold are sign-off's
-(runs/mends.rst).
+(runs/mends.rst). Run s11 rebuilt both grades after the register port's claim mend, and trials s11a to s11c of
+the fast grade led to its flow; their slacks are the ECO stage's timing of the base, or sign-off's where marked
+(runs/claim.rst).
 
-Runs b1, b3 and b4 are of the eight-lane derivative's hardened chain walker, and d1 to d13 of its top at 8 lanes
-(runs/levels.rst, runs/mends.rst). The top's slacks are at placement unless marked, with placement parasitics.
+Runs b1, b3 and b4 are of the eight-lane derivative's hardened chain walker, and d1 to d14 of its top at 8 lanes
+(runs/levels.rst, runs/mends.rst, runs/claim.rst). The top's slacks are at placement unless marked, with placement parasitics.
 
 Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
 started, after repair, and their slacks are sign-off's where a sign-off run judged the layout (f1, f8), the route
@@ -1024,6 +1026,61 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - 94,469 placed, 1,638 of them spares
      - mends.rst
+   * - s11 standard
+     - 2e0907d
+     - 3
+     - to GDS and the metal-only ECO after the register port's claim mend, AO331 as AO332 in the ECO stage; make signoff-grade, whole sign-off with --record of both revisions, SIGNOFF PASS
+     - +68.3 / +68.3 (ECO, sign-off)
+     - 0
+     - +4.5 / +4.5 (sign-off)
+     - 2 (all edges with free tracks)
+     - 0
+     - 93,829 placed, 1,638 of them spares
+     - claim.rst
+   * - s11a fast
+     - 51145a8
+     - 3
+     - to GDS with s10's flow; the ECO stage missed setup by 61.4 ps, and by 9.6 ps with its new rules (stopped)
+     - +13.2 (ECO stage's start)
+     - 
+     - +6.1
+     - 
+     - 0
+     - 
+     - claim.rst
+   * - s11b fast
+     - working tree of 2e0907d
+     - 3
+     - to GDS with the registers' setup reserve alone; walk loop 37.7 ps, under 40
+     - +17.8 (ECO stage's start)
+     - 
+     - +2.6
+     - 
+     - 0
+     - 
+     - claim.rst
+   * - s11c fast
+     - 2e0907d
+     - 3
+     - to GDS with both setup reserves; sign-off of the base failed its electrical check (rst_n without a port buffer)
+     - +35.0 (ECO stage's start)
+     - 
+     - +6.1
+     - 
+     - 0
+     - 
+     - claim.rst
+   * - s11 fast
+     - 5da16b8
+     - 3
+     - to GDS and the metal-only ECO with both setup reserves and the reset pins' nets held; make signoff-grade GRADE=fast, whole sign-off with --record of both revisions, SIGNOFF PASS
+     - +36.0 / +26.9 (ECO, sign-off)
+     - 0
+     - +4.3 / +4.5 (sign-off)
+     - 4 (all edges with free tracks)
+     - 0
+     - 94,400 placed, 1,638 of them spares
+     - claim.rst
    * - b1 block
      - b19ca40
      - 8 (block)
@@ -1167,3 +1224,14 @@ check's where the layout was routed, and those at global route where marked.
      - 1
      - 105,910 placed
      - mends.rst
+   * - d14 top
+     - 51145a8
+     - 8
+     - top to GDS after the register port's claim mend, flow of d13; route check, flat timing and a partial sign-off
+     - -98.4 (extracted)
+     - -4,761.2
+     - -18.6
+     - 510 (all edges with free tracks)
+     - 0
+     - 105,816 (final cell report); 2,340 spare cells in the layout
+     - claim.rst

@@ -4,21 +4,21 @@ mqe,bench_idle_latency,7
 mqe,bench_interleaved_interval,34.997
 mqe,bench_lanes,3
 mqe,bench_unchained_interval,4
-mqe,cell_area_um2,13651.6
+mqe,cell_area_um2,13679.7
 mqe,chained_interval_ratio,0.979688
 mqe,core_area_um2,72354
 mqe,die_area_um2,74871.7
 mqe,die_aspect,1.49032
-mqe,excepted_endpoints,7340
+mqe,excepted_endpoints,7344
 mqe,exceptions,10
-mqe,hold_slack_ns,0.005219
+mqe,hold_slack_ns,0.004513
 mqe,max_delays_ns,0.952
 mqe,period_ns,0.952
-mqe,power_mw,184.104
-mqe,setup_slack_ns,0.062326
-mqe,synth_cells,77685
-mqe,timed_endpoints,81730
-mqe,wire_length_um,1.2565e+06
+mqe,power_mw,185.048
+mqe,setup_slack_ns,0.068292
+mqe,synth_cells,77923
+mqe,timed_endpoints,81738
+mqe,wire_length_um,1.26233e+06
 mqe_chain_walker,bench_chained_interval,104.5
 mqe_chain_walker,bench_idle_latency,7
 mqe_chain_walker,bench_interleaved_interval,34.997
@@ -41,62 +41,62 @@ mqe_eco,bench_idle_latency,7
 mqe_eco,bench_interleaved_interval,34.997
 mqe_eco,bench_lanes,3
 mqe_eco,bench_unchained_interval,4
-mqe_eco,cell_area_um2,13651.6
+mqe_eco,cell_area_um2,13679.7
 mqe_eco,chained_interval_ratio,0.979688
 mqe_eco,core_area_um2,72354
 mqe_eco,die_area_um2,74871.7
 mqe_eco,die_aspect,1.49032
 mqe_eco,eco_base_cells_changed,0
 mqe_eco,eco_cells_added_or_moved,0
-mqe_eco,excepted_endpoints,7340
+mqe_eco,excepted_endpoints,7344
 mqe_eco,exceptions,10
-mqe_eco,hold_slack_ns,0.005302
+mqe_eco,hold_slack_ns,0.00452
 mqe_eco,max_delays_ns,0.952
 mqe_eco,period_ns,0.952
-mqe_eco,power_mw,184.111
-mqe_eco,setup_slack_ns,0.041415
-mqe_eco,synth_cells,78195
-mqe_eco,timed_endpoints,81730
-mqe_eco,wire_length_um,1.25898e+06
+mqe_eco,power_mw,185.053
+mqe_eco,setup_slack_ns,0.068292
+mqe_eco,synth_cells,78535
+mqe_eco,timed_endpoints,81738
+mqe_eco,wire_length_um,1.26434e+06
 mqe_fast,bench_chained_interval,104.5
 mqe_fast,bench_idle_latency,7
 mqe_fast,bench_interleaved_interval,34.997
 mqe_fast,bench_lanes,3
 mqe_fast,bench_unchained_interval,4
-mqe_fast,cell_area_um2,13834.3
+mqe_fast,cell_area_um2,13844.2
 mqe_fast,chained_interval_ratio,0.979688
 mqe_fast,core_area_um2,72354
 mqe_fast,die_area_um2,74871.7
 mqe_fast,die_aspect,1.49032
-mqe_fast,excepted_endpoints,7342
+mqe_fast,excepted_endpoints,7344
 mqe_fast,exceptions,10
-mqe_fast,hold_slack_ns,0.004737
+mqe_fast,hold_slack_ns,0.004282
 mqe_fast,max_delays_ns,0.833
 mqe_fast,period_ns,0.833
-mqe_fast,power_mw,200.227
-mqe_fast,setup_slack_ns,0.03793
-mqe_fast,synth_cells,78165
-mqe_fast,timed_endpoints,81731
-mqe_fast,wire_length_um,1.25796e+06
+mqe_fast,power_mw,201.069
+mqe_fast,setup_slack_ns,0.036044
+mqe_fast,synth_cells,78134
+mqe_fast,timed_endpoints,81738
+mqe_fast,wire_length_um,1.25934e+06
 mqe_fast_eco,bench_chained_interval,104.5
 mqe_fast_eco,bench_idle_latency,7
 mqe_fast_eco,bench_interleaved_interval,34.997
 mqe_fast_eco,bench_lanes,3
 mqe_fast_eco,bench_unchained_interval,4
-mqe_fast_eco,cell_area_um2,13834.3
+mqe_fast_eco,cell_area_um2,13844.2
 mqe_fast_eco,chained_interval_ratio,0.979688
 mqe_fast_eco,core_area_um2,72354
 mqe_fast_eco,die_area_um2,74871.7
 mqe_fast_eco,die_aspect,1.49032
 mqe_fast_eco,eco_base_cells_changed,0
 mqe_fast_eco,eco_cells_added_or_moved,0
-mqe_fast_eco,excepted_endpoints,7342
+mqe_fast_eco,excepted_endpoints,7344
 mqe_fast_eco,exceptions,10
-mqe_fast_eco,hold_slack_ns,0.004706
+mqe_fast_eco,hold_slack_ns,0.004502
 mqe_fast_eco,max_delays_ns,0.833
 mqe_fast_eco,period_ns,0.833
-mqe_fast_eco,power_mw,200.24
-mqe_fast_eco,setup_slack_ns,0.036625
-mqe_fast_eco,synth_cells,78820
-mqe_fast_eco,timed_endpoints,81731
-mqe_fast_eco,wire_length_um,1.26025e+06
+mqe_fast_eco,power_mw,201.076
+mqe_fast_eco,setup_slack_ns,0.026885
+mqe_fast_eco,synth_cells,79308
+mqe_fast_eco,timed_endpoints,81738
+mqe_fast_eco,wire_length_um,1.26135e+06
