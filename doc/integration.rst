@@ -48,7 +48,7 @@ and scan chains, with the same cells in the same places, and each has its own ha
        (bit 33 of reply frame beat 0, bit 11 of the reply descriptor) is always 0.
    * - ECO
      - ``make eco-layout``: the patch in ``eco/`` on a copy of the RTL, its synthesis, and the ECO stage on the
-       base's routed database, on metal layers only (in run s10 of the standard grade, 38 spare cells used, 20
+       base's routed database, on metal layers only (in run s11 of the standard grade, 44 spare cells used, 20
        base cells disconnected, and no cell added, moved, resized or removed)
      - ``signoff/mqe_eco.toml``, with the base's frozen items
      - Such an element ends the walk at any chain offset and sets the sticky early-end bit of that request
@@ -89,7 +89,8 @@ budget.
      - ``signoff/mqe_fast.toml``, ``signoff/mqe_fast_eco.toml``
    * - flow settings
      - ``flow/config.mk``
-     - ``flow/config_fast.mk``, which includes ``flow/config.mk`` and changes none of its settings
+     - ``flow/config_fast.mk``, which includes ``flow/config.mk`` and adds a setup reserve for the ECO and the
+       walk loop and keeps the reset pins' nets out of its repairs (Plinth-MQE specification, Speed grades)
    * - clock insertion delay at SS, mean of the registers
      - 263.1 ps
      - 258.9 ps
@@ -108,9 +109,9 @@ budget.
 
 The figures come from the sign-off runs of ``make signoff-grade`` at 4f6a70f (runs/signoff_grades.rst), whose
 layouts had no spare cells, and whose standard grade still had its own via stacks, keep-out, hold margins,
-global-route reserves and port reference. Both grades now share those settings. In run s10 the ECO stage used 38
-spare cells of the standard grade's base and 45 of the fast grade's, none of them for hold and one a buffer in
-front of the spares on a base net (Plinth-MQE specification, Metal-only changes). Inside the block the two
+global-route reserves and port reference. Both grades now share those settings. In run s11 the ECO stage used 44
+spare cells of the standard grade's base and 37 of the fast grade's, none of them for hold and none a buffer
+(Plinth-MQE specification, Metal-only changes). Inside the block the two
 grades are placed, clocked and routed separately, so their cells, wires and trees differ. At the chip level the
 grade changes the period that the block's clock must have, the insertion delay that the chip's tree balances
 against, and the timing views: each grade has its own Liberty models, SPEF and SDC, and a chip built with one
@@ -264,8 +265,8 @@ must be balanced against the neighbours' flops. Setup uncertainty is 30 ps and h
 
 The block's own hold margin is thin: at the sign-off of release 1.1, before the spare cells, the worst hold slack
 inside it at FF was +2.6 ps in the base and +2.7 ps in the ECO revision of the standard grade, and +5.2 ps in
-both revisions of the fast grade, on top of the 8 ps uncertainty. The route check of run s10 read +6.1 ps at FF
-in the base of each grade, and its sign-off +5.2 ps in the standard base and +4.7 ps in the fast base. Timed flat inside a chip, with the chip's
+both revisions of the fast grade, on top of the 8 ps uncertainty. The route check of run s11 read +6.1 ps at FF
+in the base of each grade, and its sign-off +4.5 ps in the standard base and +4.3 ps in the fast base. Timed flat inside a chip, with the chip's
 clock source and parasitics around it, hold inside a block can read a few ps worse than in the block alone.
 No flat timing of a chip was run here, so the chip's timing should check the block's internal hold at FF, not
 only its ports.
@@ -574,13 +575,13 @@ The ECO's timing models and parasitics are made from its own routed database, an
 GDS must be timed with them, not with the base's.
 
 A metal-only revision needs new masks only for the block's metal and via layers, at most M1 to M7 and the vias
-between them. Every layer below M1, and M8, M9 and the vias V7 and V8, are those of the base. In run s10 the ECO
-changed the wiring of 212 nets in the standard grade and 226 in the fast grade, on M1 to M7 and the vias V1
+between them. Every layer below M1, and M8, M9 and the vias V7 and V8, are those of the base. In run s11 the ECO
+changed the wiring of 213 nets in the standard grade and 204 in the fast grade, on M1 to M7 and the vias V1
 to V6.
 
-The power grid and the supply pins are unchanged. In run s10 the spares of either grade leak 1.44 uW at TT and
+The power grid and the supply pins are unchanged. In run s11 the spares of either grade leak 1.44 uW at TT and
 14.5 uW at SS. The 63 spare flops hang below no clock gate, and their clock and internal power at TT is
-112.8 uW at 1.05 GHz in the standard grade and 131.3 uW at 1.2 GHz in the fast grade, under 0.1% of the block's
+112.3 uW at 1.05 GHz in the standard grade and 132.0 uW at 1.2 GHz in the fast grade, under 0.1% of the block's
 power. The IR-drop figures in Power were measured on layouts without spares.
 
 Each spare flop is a link of a scan chain in both revisions, and in capture it takes 0 in the base. The chains

@@ -12,7 +12,7 @@ levels, with the chain walker hardened as `mqe_chain_walker`; its top is routed 
 
 ![Layout of the base revision](runs/layout.png)
 
-The routed base layout of the standard grade from run s10 (runs/mends.rst), with the standard cells coloured by
+The routed base layout of the standard grade from run s11 (runs/claim.rst), with the standard cells coloured by
 unit, the macros outlined and the 63 spare clusters framed in black. The frame pool and lane 0's chain buffer
 stand in the north row, tracking, queues and the chain buffers of lanes 1 and 2 in the south row, the reply frame
 buffer and dispatch FIFO in the east column, and the walkers in the band between the rows and in the west strip,
@@ -23,7 +23,7 @@ Two revisions ship in each grade. The base follows a chain element after an end-
 ends the walk there and reports it in the early-end bit of the completion status (Plinth-MQE specification,
 Functional ECO). The base carries 1,638 spare cells in 63 clusters (Plinth-MQE specification, Spare cells), and
 the ECO revision is a metal-only change on them: a scripted stage on the routed database of its own grade's base
-rewires 38 spares in the standard grade and 45 in the fast grade, and leaves every base cell, filler and decap in
+rewires 44 spares in the standard grade and 37 in the fast grade, and leaves every base cell, filler and decap in
 its place, so only metal and via masks change. The all-layer ECO of releases 1.0 and 1.1 remains buildable at
 their commits. The fast grade's timing plan is in the specification (Speed grades) and its closure in
 runs/fast_grade.rst.
@@ -52,38 +52,47 @@ same four verdicts and figures, and exited 0 after 3 hours 27 minutes (runs/rele
 overwrite a new walk's segment read before the read arbiter took it, so that the request never completed and a
 lane stopped using that walk slot. The register port could change the held counter value, or the held copy of
 `CONTROL` and `RING_BASE`, while the other clock domain took it across a reset. Every layout was built again from
-the mended RTL (run s10 of both grades, block run b4 and top run d13), and the sign-off runs with `--record` gave
-`SIGNOFF PASS` for `mqe` (28 passed), `mqe_eco` (29), `mqe_fast` (28), `mqe_fast_eco` (29) and `mqe_chain_walker`
-(27). No release run has been made of them. The layouts of release 1.2, with the faults, are built at its commit.
+the mended RTL (run s10 of both grades, block run b4 and top run d13, whose layouts build at 91592db). A third
+mend followed: the
+core's claim on the held copy on leaving reset could be cancelled by a copy that the register side made as the
+claim arrived, so that a register reset could still change the copy under the core's take (runs/claim.rst). The
+claim now reaches the register side through a synchronizer of its own. Both grades' layouts and the derivative's
+top were built again (run s11, top run d14; block run b4 holds no register port and stands), with four flow
+changes that the new layouts needed: two of the ECO stage, a setup reserve in the fast grade's base for the ECO and
+the walk loop, and a port buffer that the fast grade's repairs had taken off `rst_n`. The sign-off runs with
+`--record` gave `SIGNOFF PASS` for `mqe` (28 passed), `mqe_eco` (29), `mqe_fast` (28), `mqe_fast_eco`
+(29) and, repeated on b4, `mqe_chain_walker` (28). No release run has been made of them. No ECO script or
+patch became unneeded by the new layouts, so none moved out of the build. The layouts of release 1.2 are built at
+its commit, and those of run s10, with the claim fault, at 91592db.
 
 ## Targets and results
 
-Every figure comes from run s10 (runs/mends.rst), in which `make signoff-grade` of each grade rebuilt both
-revisions from a clean clone, the standard grade at 579cdff and the fast grade at 9a8a9bf: "sign-off" is its
+Every figure comes from run s11 (runs/claim.rst), in which `make signoff-grade` of each grade rebuilt both
+revisions from a clean clone, the standard grade at 2e0907d and the fast grade at 5da16b8: "sign-off" is its
 sign-off run of that grade and revision, "bench" the run of the sign-off bench named, "floorplan check", "spare
-check", "route check" and "final cell report" its own checks and reports of the layout. The CI runs of 691a613
-and 2e70847 rebuilt the final DEFs of both bases and of the standard ECO revision byte for byte.
+check", "route check" and "final cell report" its own checks and reports of the layout. The CI run of dae8ba5
+rebuilt the final DEFs of both bases, of the standard ECO revision and of both derivative levels byte for byte.
 
 | Target | Specification | Standard base | Standard ECO | Fast base | Fast ECO | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns standard, 0.833 ns fast, setup slack >= 0 | +62.3 ps | +41.4 ps | +37.9 ps | +36.6 ps | sign-off |
-| Hold at SS, TT and FF | >= 0 | +15.1, +9.7, +5.2 ps | +15.3, +9.7, +5.3 ps | +10.6, +6.7, +4.7 ps | +10.4, +6.5, +4.7 ps | sign-off |
-| Scan shift mode | 10 ns, setup and hold >= 0 | +223.6 ps setup at SS, +5.2 ps hold at FF | +223.6 ps, +5.3 ps | +164.1 ps, +4.7 ps | +164.1 ps, +4.7 ps | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.952 ns standard, 0.833 ns fast, setup slack >= 0 | +68.3 ps | +68.3 ps | +36.0 ps | +26.9 ps | sign-off |
+| Hold at SS, TT and FF | >= 0 | +12.0, +8.9, +4.5 ps | +12.0, +8.9, +4.5 ps | +10.2, +8.5, +4.3 ps | +10.2, +8.5, +4.5 ps | sign-off |
+| Scan shift mode | 10 ns, setup and hold >= 0 | +282.5 ps setup at SS, +4.5 ps hold at FF | +283.0 ps, +4.5 ps | +216.3 ps, +4.3 ps | +216.3 ps, +4.5 ps | sign-off |
 | Register clock | 4.0 ns, asynchronous | timed in every mode and corner, crossings pass | as base | as standard | as standard | sign-off |
-| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port skew 10.8 ps | met, port skew 10.7 ps | met, port skew 12.2 ps | met, port skew 12.2 ps | sign-off |
+| Port budgets | 380 ps host, 475 ps back-end, 1.8 ns register port | met, port skew 14.5 ps | met, port skew 14.5 ps | met, port skew 12.3 ps | met, port skew 12.3 ps | sign-off |
 | Unchained interval | at most 4.0 cycles | 4.0 | 4.0 | 4.0 | 4.0 | bench +test=workload |
 | Chained interval | at most 1,280 / (4 x 3) = 106.7 cycles | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | 104.5 (ratio 0.980) | bench +test=chained |
 | West-to-east latency | at most 8 cycles | 7 | 7 | 7 | 7 | bench +test=latency |
 | Outline | 3:2, long axis east-west, fixed at RTL freeze | die 334.04 x 224.14 um, 74,872 um2, 1.490:1 | unchanged (frozen) | as standard | unchanged (frozen) | sign-off |
-| Utilization | 62% at the start | 62.0% at the floorplan, 66.0% routed, of which the spares take 0.23 points | 66.0% routed | 62.2% at the floorplan, 66.2% routed, of which the spares take 0.24 points | 66.2% routed | floorplan check, sign-off, spare report |
+| Utilization | 62% at the start | 62.0% at the floorplan, 66.0% routed, of which the spares take 0.24 points | 66.0% routed | 62.2% at the floorplan, 66.2% routed, of which the spares take 0.24 points | 66.2% routed | floorplan check, sign-off, spare report |
 | Signal layers | M1 to M7, M8 and M9 power only | met, 0 router violations, 0 DRC markers judged | met, the ECO changes M1 to M7 and their vias only | met, 0 router violations, 0 DRC markers judged | met, the ECO changes M1 to M7 and their vias only | sign-off, ECO layers report |
-| SLVT share of cells | at most 25% | 2.5% (2,288 of 92,961) | 2.5% (same cells) | 8.7% (8,194 of 93,842) | 8.7% (same cells) | final cell report |
-| Static IR drop | at most 3% per rail | 1.55% (10.9 mV) | 1.55% | 1.76% (12.3 mV) | 1.76% | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 29.3 ps | 29.3 ps | 28.1 ps | 28.1 ps | sign-off |
-| Placed cells | about 80,000 | 91,950 function cells and 1,638 spares at 3 lanes | the same cells | 92,831 function cells and 1,638 spares | the same cells | sign-off, spare check |
-| Power, sustained workload | reported | 184.1 mW at 1.05 GHz | 184.1 mW | 200.2 mW at 1.2 GHz | 200.2 mW | sign-off |
-| Walk loop margin for the ECO | +40 ps at base sign-off in both grades | +83.2 ps | +54.1 ps (>= 0) | +58.5 ps | +42.0 ps (>= 0) | route check |
-| ECO cells added or moved | at most 400 | | 0 added, 0 moved, 0 resized, 0 removed; 38 spares used, 212 nets rerouted | | 0, 0, 0, 0; 45 spares used, one of them a buffer, 226 nets rerouted | ECO sign-off (frozen with base layers) |
+| SLVT share of cells | at most 25% | 3.2% (3,027 of 93,202) | 3.2% (same cells) | 4.2% (3,950 of 93,773) | 4.2% (same cells) | final cell report |
+| Static IR drop | at most 3% per rail | 1.55% (10.8 mV) | 1.55% | 1.69% (11.8 mV) | 1.69% | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 25.0 ps | 25.0 ps | 23.8 ps | 23.8 ps | sign-off |
+| Placed cells | about 80,000 | 92,191 function cells and 1,638 spares at 3 lanes | the same cells | 92,762 function cells and 1,638 spares | the same cells | sign-off, spare check |
+| Power, sustained workload | reported | 185.0 mW at 1.05 GHz | 185.1 mW | 201.1 mW at 1.2 GHz | 201.1 mW | sign-off |
+| Walk loop margin for the ECO | +40 ps at base sign-off in both grades | +82.7 ps | +70.3 ps (>= 0) | +66.9 ps | +49.7 ps (>= 0) | route check |
+| ECO cells added or moved | at most 400 | | 0 added, 0 moved, 0 resized, 0 removed; 44 spares used, 213 nets rerouted | | 0, 0, 0, 0; 37 spares used, 204 nets rerouted | ECO sign-off (frozen with base layers) |
 
 Mixed traffic has no target: with every third request chained, the bench measures 35.00 cycles a request
 (`+test=interleaved`). Slack, power and IR drop rest on typical-only SRAM views with a 10% derate and on the
@@ -95,25 +104,27 @@ specification, Speed grades).
 
 ![Layout of the eight-lane derivative](runs/layout_mqe8.png)
 
-The routed top `mqe8` of run d13 (runs/mends.rst, `make mqe8-picture`), 437.778 x 291.87 um, with the 8 copies of
+The routed top `mqe8` of run d14 (runs/claim.rst, `make mqe8-picture`), 437.778 x 291.87 um, with the 8 copies of
 the hardened chain walker side by side in the south row (outlined, tinted by lane group), the host-side queues,
 tracking table and frame pool in the north row, the reply frame buffer and dispatch FIFOs in the east column, and
-the frame walkers of all lanes in the band under the pool, with the top's 89 spare clusters. Each block is one
+the frame walkers of all lanes in the band under the pool, with the top's 90 spare clusters. Each block is one
 chain pair with a strip of walker logic on its north edge, where all its pins stand (Plinth-MQE specification,
-Eight-lane derivative). Runs b4 and d13 are the flows of runs b3 and d12 on the mended RTL.
+Eight-lane derivative). Runs b4 and d13 are the flows of runs b3 and d12 on the RTL with the first two mends, and
+run d14 is d13's flow on the RTL with the register port's claim mended; the block holds no register port, so b4
+stands.
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
-| Stage reached | GDS, signed off | routed to GDS, 1 router violation at a block's edge; partial sign-off (size, structure, placement, grid, macros 19 of 19, parasitics, electrical, corners, clocks and levels pass; slack, crossings, bench and goals open in signoff/pending); no whole sign-off run | SIGNOFF PASS (27 passed) | d13, mqe8-part, block sign-off |
-| Core clock at SS | 0.952 ns, setup slack >= 0 | -116.7 ps at sign-off and -130.0 ps in the route check (the blocks' `out_valid` into the dispatch merge), no repair after global routing | +19.2 ps | mqe8-part, route check, block sign-off |
-| Hold at FF | >= 0 | -5.9 ps at sign-off (reply queue into a frame-write scan input), -3.6 ps in the route check | +6.5 ps (SS +24.9, TT +12.5) | mqe8-part, route check, block sign-off |
-| Walk loop and chain loop | +40 ps at base sign-off | walk loop +53.6 ps at placement, -32.6 ps at global route, -0.4 ps in the route check | chain loop +120.9 ps at global route | d13, b4 stage reports, route check |
-| Static IR drop | 3% shared as 1.5% per level | not measured on d13, whose top grid is d10's, where the stopped whole run read 75.38% on VDD (MISS) in the three cell rows under the grid's clearance over the blocks' pin edges | 0.93% (6.5 mV) | runs/levels.rst, block sign-off |
+| Stage reached | GDS, signed off | routed to GDS, 0 router violations; partial sign-off (size, structure, placement, grid, macros 19 of 19, parasitics, electrical, corners, clocks and levels pass; slack, crossings, bench and goals open in signoff/pending); no whole sign-off run | SIGNOFF PASS (28 passed, repeated on b4) | d14, mqe8-part, block sign-off |
+| Core clock at SS | 0.952 ns, setup slack >= 0 | -90.2 ps at sign-off and -98.4 ps in the route check (landing's chain write data into a block), no repair after global routing | +19.2 ps | mqe8-part, route check, block sign-off |
+| Hold at FF | >= 0 | -19.9 ps at sign-off, -18.6 ps in the route check (the reply queue into a scan input), and -3.8 ps at SS | +6.5 ps (SS +24.9, TT +12.5) | mqe8-part, route check, block sign-off |
+| Walk loop and chain loop | +40 ps at base sign-off | walk loop +62.7 ps at placement, -73.2 ps at global route, -4.5 ps in the route check | chain loop +120.9 ps at global route | d14, b4 stage reports, route check |
+| Static IR drop | 3% shared as 1.5% per level | not measured on d14, whose top grid is d10's, where the stopped whole run read 75.38% on VDD (MISS) in the three cell rows under the grid's clearance over the blocks' pin edges | 0.93% (6.5 mV) | runs/levels.rst, block sign-off |
 | Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.5% of the core at the floorplan | 41.58 x 125.28 um | floorplan check |
-| Cells | top: 160,000 at most; block: 12,000 at most | 77,130 synthesized (blocks apart), 105,910 placed with 2,314 spares | 4,426 synthesized | synthesis, d13 |
-| Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF (largest 0.88 ps) | block-views-compare |
-| Flat timing of both levels | >= 0 | setup -118.1 ps at SS (out of a block), -37.2 ps into one, hold -3.7 ps at FF and -0.2 ps at TT; all pending | | flat-timing on d13 and b4 |
-| Own checks | pass | floorplan and scan rules, route check with its misses pending, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, route check, equivalence: pass | levels-checks on d13 and b4 |
+| Cells | top: 160,000 at most; block: 12,000 at most | 76,391 synthesized (blocks apart), 105,816 in the final cell report, 2,340 spare cells in 90 clusters | 4,426 synthesized | sign-off, final cell report |
+| Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF | block-views-compare |
+| Flat timing of both levels | >= 0 | setup -89.6 ps at SS (into a block), -72.1 ps out of one, hold -2.2, -11.5 and -18.6 ps at SS, TT and FF; all pending | | flat-timing on d14 and b4 |
+| Own checks | pass | floorplan and scan rules, route check with its misses pending, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, route check, equivalence: pass | levels-checks on d14 and b4 |
 | Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | mqe8-part bench |
 | Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off (before the mends) | as the top | mqe8-part bench, runs/lanes8_bench.rst |
 
@@ -122,58 +133,62 @@ The top's slack rests on a flow that does not yet repair after global routing, w
 
 ## Status
 
-Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes with the two mends after
+Closed: the specification (doc/), the reference model, the RTL of every unit at 3 lanes with the three mends after
 release 1.2 and their assertions, the testbench with all twelve runs passing, coverage (99.8% of lines, 99.1% of
 branches), the frame-read spacing at the port, the review findings V6, V10 and R3, constraints for the functional,
 shift and flow modes of both grades, the fixed outline, the spare-cell plan in both grades' bases and its review
-(P1 to P13), both bases and both metal-only ECO revisions of run s10 to GDS with SIGNOFF PASS, the frozen base
+(P1 to P13), both bases and both metal-only ECO revisions of run s11 to GDS with SIGNOFF PASS, the frozen base
 layers of both ECO revisions (0 cells added, moved, resized or removed), the spare, scan shift, four-state,
-equivalence and port-trace checks of all four layouts, zero global-route overflow when the standard grade's
-detailed routing starts, the hand-off views of both revisions of both grades (run s10: 408 of 408 figures within 2
-ps in each, largest 0.65 ps; runs/mends.rst), and releases 1.0, 1.1 and 1.2.
+register port, equivalence and port-trace checks of all four layouts, the hand-off views of both revisions of
+both grades (run s11: 408 of 408 figures within 2 ps in each, largest 0.58 ps; runs/claim.rst), and releases
+1.0, 1.1 and 1.2.
 
 Open:
 
-- the mutants check of the s10 sign-off runs catches 29 of 30 (and 20 of 20 control mutants): the survivor,
+- the mutants check of the s11 sign-off runs catches 29 of 30 (and 20 of 20 control mutants): the survivor,
   stage 1 of the register side's running-flag synchronizer stuck at 1, changes no port in the bench's runs. The
   register port's own bench (`make regs-check`) fails on it, and so does the full bench through the assertion
   `a_retake_running` with that mutant written into the RTL, but the mutants check runs the full bench on the RTL
-  without its assertions and still counts it as a survivor (runs/mends.rst),
-- in the register port, the core's claim on its copy of `CONTROL` and `RING_BASE` in a core reset is formed from
-  two synchronized levels that can arrive a cycle apart, after which the core's copy is put right by the next
-  take about 3 `clk` cycles later, before any request exists (found by reasoning, not seen in a run), and a
-  register reset that starts less than three `clk` edges before the core leaves its own reset lets the core hold
-  the old values until the cleared copy comes a few `reg_clk` cycles later, as in the bench's run of both resets
-  together (runs/mends.rst),
-- at 8 lanes the mixed run's two-segment walks do not reach the chain walker's fault on the RTL before the mend,
+  without its assertions and still counts it as a survivor (runs/claim.rst),
+- in the register port, the held copy is steady when the core takes it on leaving reset only because a core
+  reset lasts at least 15 `clk` cycles and `reg_clk` runs at 4 ns, so that a copy made before the core's claim
+  reaches the register side is at least 4.5 ns old (Plinth-MQE specification, Resets); this is argued and
+  simulated in the register port's own bench, with the simulator's synchronizers resolving at once, and not
+  proved. A register reset that starts less than three `clk` edges before the core leaves its own reset finds
+  the claim standing, so the core takes the copy as written and holds it until the register domain leaves
+  reset and the reset values come,
+- at 8 lanes the mixed run's two-segment walks do not reach the chain walker's fault on the RTL before its mend,
   so only the 3-lane bench shows that test failing (runs/mends.rst),
-- the eight-lane derivative's top is routed but not closed: run d13 gives setup -130.0 ps at SS and hold -3.6 ps
-  at FF in the route check and 1 router violation at a block's edge; flat timing and sign-off put the blocks'
-  `out_valid` into the dispatch merge first (-118.1 and -116.7 ps), and the reply unit's frame SRAMs stand in the
-  east column across the die from the host port they serve; the top has no repair after global routing, which
-  did not converge at this size, and the reset bypass of its synthesis keeps `rst_n` on the logic reset in
-  functional mode (runs/mends.rst, runs/levels.rst; Plinth-MQE design review, L1, L2),
-- the derivative's top has no sign-off verdict: run d13 had a partial run only, the whole run in `make signoff`
+- the fast grade's ECO closes only with a setup reserve in its base for the patch's registers and the walk loop,
+  which the standard grade does not need, and with the reset pins' nets kept out of its repairs; the patch takes
+  LVT spares for SLVT gates, and a new patch may need a reserve of its own (runs/claim.rst),
+- the eight-lane derivative's top is routed but not closed: run d14 gives setup -98.4 ps at SS and hold -18.6 ps
+  at FF in the route check (-90.2 and -19.9 ps at sign-off), with landing's chain write data into a block first
+  for setup and the reply unit's output queue into a scan input first for hold, which misses at SS too; the
+  reply unit's frame SRAMs stand in the east column across the die from the host port they serve; the top has no
+  repair after global routing, which did not converge at this size, and the reset bypass of its synthesis keeps
+  `rst_n` on the logic reset in functional mode (runs/claim.rst, runs/levels.rst; Plinth-MQE design review, L1,
+  L2),
+- the derivative's top has no sign-off verdict: run d14 had a partial run only, the whole run in `make signoff`
   (run d10's layout) was stopped after nearly three hours in its routing check, and its IR drop reads 75.38% in
   the three cell rows that the top's grid leaves without straps over the blocks' pin edges, a fault of the grid
-  that run d13 shares (runs/levels.rst),
+  that run d14 shares (runs/levels.rst),
 - the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail and the chained
   run gives 65.8 cycles against 40; on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed
   at, all twelve runs passed before the mends (runs/lanes8_bench.rst) and were not run again,
 - skew between the levels, the IR split's M8 share and the block's scan chain balance are open findings of the
   derivative's review (Plinth-MQE design review, L4, L7, L9, L11),
-- the fast grade's detailed routing starts with 1 track of global-route overflow, where release 1.1's fast base
-  had none, and its setup slack at sign-off is lower than release 1.1's (+37.9 and +36.6 ps against +55.2
-  and +33.6 ps; runs/spares.rst),
-- `make signoff` runs one sign-off run at a time within the machine's memory (27.0 GB at its peak at `-j 8`,
-  runs/memory.rst), so the four runs of the grades follow one another; with the derivative's top it takes more
-  than six and a half hours, and it has not been run to its end with the derivative in it; the ECO revisions'
-  runs of s10 peaked at 29.93 and 30.43 GB against their reservation of 30 GB (runs/mends.rst),
+- detailed routing starts with 2 tracks of global-route overflow in the standard grade and 4 in the fast
+  grade, all on edges with free tracks, where release 1.1 had none,
+- `make signoff` runs one sign-off run at a time within the machine's memory (26.5 GB at its peak at `-j 8` in
+  run s11), so the four runs of the grades follow one another; with the derivative's top it takes more than six
+  and a half hours, and it has not been run to its end with the derivative in it; the runs of this session's
+  clones also filled the machine's disk once, which failed one sign-off run (runs/claim.rst),
 - walker cells in the macro rows' channels stand up to 37.5 um from a spare, beyond the 27 um that the spare
   check holds elsewhere; a change that needs a flop has no register map for its equivalence proof yet, and a
   gated register cannot take a spare flop without its enable as logic (Plinth-MQE design review, P2, P6, P7),
-- the ECO stage takes an LVT spare for an SLVT gate of the patch, and has a substitute only for the masters that
-  the current patch needs (Plinth-MQE specification, Metal-only changes),
+- the ECO stage has a substitute only for the masters that the current patch needs (Plinth-MQE specification,
+  Metal-only changes),
 - no flat timing of a chip around the block was run (doc/integration.rst),
 - the DRC deck of the sign-off ran on 157 of the die's 782 windows, and the kit has no LVS deck, so the GDS's
   wiring was traced to the cell pins without device extraction (runs/release.rst),
@@ -198,9 +213,9 @@ leaves out the fast grade's ECO stage, the bad inputs of the own checks in the f
 the grade), the spare report, the hand-off views, the derivative's flat timing and its scan, four-state and trace
 checks, and the whole sign-off runs, which `make signoff` does. The derivative's sequence runs at one job
 (`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's job server. A CI run of
-2e70847 in a clean clone with an empty HOME exited 0 in 21 minutes, alone on the machine, and rebuilt the final
-DEFs of both bases and of the standard ECO revision of run s10 byte for byte; the commits after it change
-documents only.
+dae8ba5 in a clean clone with an empty HOME exited 0 in 25 minutes, beside the sign-off runs, and rebuilt the
+final DEFs of both bases, of the standard ECO revision and of both derivative levels of runs s11 and d14 byte for
+byte; the commits after it change documents and records only.
 
 `make signoff` rebuilds both revisions of both grades and the derivative from clean builds and runs the sign-off
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
