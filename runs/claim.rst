@@ -112,7 +112,7 @@ Results
 
 Run s11 is ``make signoff-grade`` of each grade in a clean clone, the standard grade at 2e0907d and the fast
 grade at 5da16b8, each sign-off run with ``--record`` (runs/signoff.csv). The flow changes after 2e0907d leave
-the standard grade's layout as it is; the CI run named in the README rebuilt it.
+the standard grade's layout as it is: the CI run of dae8ba5 rebuilt it byte for byte.
 
 .. list-table::
    :header-rows: 1
