@@ -13,8 +13,10 @@ BLOCK_FLOW = $(BLOCK_BUILD)/flow
 BLOCK_RESULTS = $(BLOCK_FLOW)/results/asap7/mqe_chain_walker/base
 BLOCK_VIEWS = $(BLOCK_BUILD)/views
 # The block's abstract keeps its shapes, grown by one step, so that the top routes its band's east-west wires over
-# the blocks on M6, which the block leaves to it but for the pads of its supply vias.
+# the blocks on M6, which the block leaves to it but for the pads of its supply vias. The block's signal layers
+# below and above it are then blocked whole up to the pins on the north edge (scripts/abstract_pin_row.py).
 BLOCK_ABSTRACT = -bloat_factor 1
+BLOCK_ABSTRACT_WHOLE = M1 M2 M3 M4 M5 M7
 
 TOP8_BUILD = $(LEVELS_BUILD)/top
 TOP8_CONFIG = flow/mqe8/config.mk
@@ -100,7 +102,8 @@ $(BLOCK_VIEWS)/mqe_chain_walker.lef: $(BLOCK_RESULTS)/6_final.odb flow/views_lay
 	  VIEWS_NETLIST=$(BLOCK_VIEWS)/mqe_chain_walker.v VIEWS_ABSTRACT="$(BLOCK_ABSTRACT)" \
 	  VIEWS_SPEF=$(BLOCK_VIEWS)/mqe_chain_walker.spef \
 	  $(LAYOUT_TOOL) -exit -no_splash -threads $(BLOCK_THREADS) flow/views_layout.tcl > $(BLOCK_VIEWS)/layout.log 2>&1
-	python3 scripts/abstract_pin_row.py $(BLOCK_VIEWS)/mqe_chain_walker_merged.lef -o $@
+	python3 scripts/abstract_pin_row.py $(BLOCK_VIEWS)/mqe_chain_walker_merged.lef --whole $(BLOCK_ABSTRACT_WHOLE) \
+	  -o $@
 
 $(BLOCK_VIEWS)/mqe_chain_walker_%.lib: $(BLOCK_VIEWS)/mqe_chain_walker.lef constraints/mqe_chain_walker_model.sdc \
 		flow/views_liberty.tcl $(VIEWS_LIBERTY_HOOK)
