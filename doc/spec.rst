@@ -2359,11 +2359,15 @@ Wires across the rows
 ~~~~~~~~~~~~~~~~~~~~~
 
 The wires that cross the south row east-west run in the band, over the north row, and on M6 over the blocks. The
-block's global route takes no M6 (``flow/chain_walker/grt_pre.tcl``), and its abstract keeps the block's own shapes,
-grown by one step so that they merge, in place of whole layers, which leaves M6 2.9% covered. The merged shapes
-closed the row of the block's pins, so ``scripts/abstract_pin_row.py`` cuts the obstructions on M5 and M7 back to
-below the lowest pin. With whole layers blocked, run d9 had 74,627 tracks of overflow (Plinth-MQE design review,
-L6).
+block's global route takes no M6 (``flow/chain_walker/grt_pre.tcl``), and its abstract keeps the block's own M6
+shapes, grown by one step so that they merge, which leaves M6 2.9% covered. Every other layer that the top routes
+on, M2 to M5 and M7, and M1 under them, is one obstruction over the whole block (``scripts/abstract_pin_row.py``):
+the top routes nothing across a block on those layers, since in the gaps between the block's own shapes its wires
+broke the kit's spacing rules against the block's wires and touched wires that the abstract did not cover. On
+M5 and M7, the layers of the block's pins, the obstruction ends at the pins' bottom edge, 84 nm (M5) and 69 nm
+(M7) below the block's north edge, so it covers every wire of the block up to its pins, and the top reaches the
+pins from the north. With every layer blocked, M6 too, run d9 had 74,627 tracks of overflow (Plinth-MQE design
+review, L6).
 
 ``scripts/cut_counts.py`` counts, on the placed top, the nets with pins on both sides of each cut, and the tracks
 that cross the cut's line and that a minimum wire can use beside the macros' obstructions and the supply shapes.
@@ -2517,8 +2521,8 @@ Sign-off of the derivative
 fast grade and the derivative (``signoff-levels``). The derivative's part starts from an empty ``build/mqe8`` and
 runs these steps in order:
 
-#. the block's layout to the final database and GDS (``block-final``), then its views: the abstract with its pin row
-   opened, netlist, extraction and one Liberty model a corner (``block-views``),
+#. the block's layout to the final database and GDS (``block-final``), then its views: the abstract, blocked whole
+   but on M6 and open over its pins, netlist, extraction and one Liberty model a corner (``block-views``),
 #. the block's sign-off on ``signoff/mqe_chain_walker.toml`` at ``-j 4``,
 #. the top's synthesis with the block's slow model and its layout to the final database and GDS (``top8-final``),
 #. the top's sign-off on ``signoff/mqe8.toml`` at ``-j 8``, whose levels item needs the block's report to pass on

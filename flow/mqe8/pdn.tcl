@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top's straps stop at the blocks, which hold their own grid up to M8, and they keep off the blocks' north
 # edges, where the blocks' pins stand on M5 and M7 tracks and are reached straight from the north. Obstructions
 # hold the grid off both while it is built, and flow/mqe8/pdn_post.tcl removes them. The blocks' abstracts keep
-# their own shapes, not whole layers, so that the top routes over them on M6.
+# their own shapes on M6, so that the top routes over them there.
 set ::pdn_holds {}
 set pin_clearance [ord::microns_to_dbu $::env(BLOCK_PIN_CLEARANCE)]
 set tech [[ord::get_db] getTech]
