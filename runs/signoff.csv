@@ -19,6 +19,26 @@ mqe,setup_slack_ns,0.068292
 mqe,synth_cells,77923
 mqe,timed_endpoints,81738
 mqe,wire_length_um,1.26233e+06
+mqe8,bench_chained_interval,65.819
+mqe8,bench_idle_latency,7
+mqe8,bench_interleaved_interval,23.256
+mqe8,bench_lanes,8
+mqe8,bench_unchained_interval,4
+mqe8,cell_area_um2,14969.3
+mqe8,chained_interval_ratio,1.64548
+mqe8,core_area_um2,124641
+mqe8,die_area_um2,127774
+mqe8,die_aspect,1.49991
+mqe8,excepted_endpoints,13774
+mqe8,exceptions,10
+mqe8,hold_slack_ns,-0.014074
+mqe8,max_delays_ns,0.952
+mqe8,period_ns,0.952
+mqe8,power_mw,262.756
+mqe8,setup_slack_ns,-0.122815
+mqe8,synth_cells,76391
+mqe8,timed_endpoints,80306
+mqe8,wire_length_um,2.10159e+06
 mqe_chain_walker,bench_chained_interval,104.5
 mqe_chain_walker,bench_idle_latency,7
 mqe_chain_walker,bench_interleaved_interval,34.997
