@@ -2462,7 +2462,11 @@ and -122.0 ps, at SS. After extraction (``6_finish.rpt`` and the log of stage ``
 at -140.3 ps at SS, with a TNS of -11,800.8 ps, and hold at -8.8 ps at FF, and the router left no violation. The
 worst setup path runs from the reply engine's address register into reply frame buffer bank 3 in the south-east
 corner, and the worst hold path from ``reg_wdata[28]`` into the register port. The closure of the routed top, and of
-the walk loop with it, is the next work (Eight-lane derivative, first full pass).
+the walk loop with it, is the next work (Eight-lane derivative, first full pass). In run d15, whose blocks are closed to the top on
+every layer but M6 (Wires across the rows), the global route has 7,958 tracks of overflow, all on edges with free
+tracks, and the routed top has setup at -105.4 ps at SS (TNS -5,032.7 ps) from the reply unit's frame SRAMs to the
+host port's beat registers, hold at -12.9 ps at FF, and no router violation (route check,
+``build/mqe8/checks/route/mqe8``).
 
 Flat timing of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2539,15 +2543,15 @@ GB beside those already held (Memory of the sign-off runs). The flows and checks
 6 GB (its run peaked at 3.41 GB) and the top's 30 GB, as the released block's, so the top's sign-off never runs
 beside a grade's, and the sign-off runs of 30 GB follow one another.
 
-The block's sign-off run gave::
+The block's sign-off run of run b5 gives::
 
-    SIGNOFF PASS mqe_chain_walker: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mqe_chain_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-with setup +22.1 ps at SS, hold +22.0, +11.8 and +5.8 ps at SS, TT and FF, shift setup +816.6 ps, and IR drop 0.93%,
-in 14.5 minutes at ``-j 4`` (``build/signoff/mqe_chain_walker``). Its bench is the released block's, where the block
-stands as lanes 0 to 2. The top has had partial sign-off runs only (Eight-lane derivative, first full pass, the run
-record): lock, design, size, structure, placement, grid, macros (19 of 19 items, the block's LEF, Liberty and model
-agreeing on pins), levels (on the block's run), clocks, parasitics and corners pass; crossings fails on the logic reset's bypass, slack on the scan
-inputs' paths into the blocks' chains (-215.3 ps at SS) and on hold at FF (-8.4 ps), and electrical on one slew.
-It cannot pass while the routed top misses setup and hold (Route of the top) and its bench reads the 3-lane
-cases (Throughput and latency at 8 lanes).
+with setup +19.2 ps at SS, hold +24.9, +12.5 and +6.5 ps at SS, TT and FF, and IR drop 0.93%
+(``build/signoff/mqe_chain_walker``). Its bench is the released block's, where the block stands as lanes 0 to 2.
+The top's whole sign-off run of run d15 (``build/signoff/mqe8``, 42 minutes at ``-j 8`` alone) ends in ``SIGNOFF OPEN``:
+every failing item is in signoff/pending. lvs, drc, routing, equiv and rtl (the blocks' scan inputs held at 0 with
+``scan_en``, signoff/mqe8.toml), macros, levels (on the block's run) and the rest pass; open are slack (setup and
+hold, Route of the top), IR drop (the rows under the grid's clearance over the blocks' pin edges), crossings (the
+logic reset's bypass), and bench, coverage, mutants, gatesim and the chained goal, which run the bench on the
+3-lane cases (Throughput and latency at 8 lanes).

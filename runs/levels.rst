@@ -436,3 +436,62 @@ south row, about 340 um apart, and the landing, dispatch and read arbiter cells 
 of that rail. The rest of the die is within 20 mV. The fix is to keep cells out of those rows (a placement
 blockage over the clearance), or to join their rails to the grid between the pin groups; it stands for the
 next layout of the top, and no run has checked it. Run d12 has the same grid, so it has the same fault.
+
+
+Run d15: the blocks' layers blocked whole
+-----------------------------------------
+
+Runs b5 and d15 build both levels from the RTL of run d14 with the block's abstract changed, at 21fb0a8 in a
+clean clone (``make signoff-levels SIGNOFF_ARGS=--record``, exit 0 in 1 hour 30 minutes); the block's flow is
+b4's, and its sign-off run passes (28 passed without ``--record``). A whole sign-off run of 07c6788 (d14's flow) found the top's layout wrong over the blocks: 3 shorts
+in lvs and markers of M2.S.6, M3.S.6 and M5.S.2 in drc, all inside the blocks'
+outlines. The abstract kept the block's own shapes, grown by one step, on every layer, and the top routed M2 to
+M5 and M7 in the gaps between them, closer to the block's wires than the deck allows; on M5 and M7 the pin row's
+cut also left the 50 nm under each pin, and the block wires that reach above the cut, out of the abstract. From
+d15 every layer but M6 is one obstruction over the block, up to the pins' bottom edge on M5 and M7
+(``scripts/abstract_pin_row.py``, Plinth-MQE specification, Wires across the rows). A first form that also
+blocked the pin row between the pins, each pin in a column widened by the layer's spacing, left 72 pins (9 of
+each block) without access in global routing (DRT-0073): the wide pieces at the ends of each pin group need
+72 nm under the kit's spacing table, and the column gave 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - d15 setup WNS / TNS (ps)
+     - d15 other
+   * - placement
+     - -124.1 / -7,096
+     - walk loop -60.1 ps, hold -12.6 ps at FF
+   * - tree
+     - -163.3 / -8,891
+     - walk loop -65.2 ps, hold +5.9 ps at FF, 3,718 hold cells
+   * - global route
+     - -182.1 / -29,457
+     - walk loop -139.6 ps, 7,958 tracks of overflow on 7,105 edges, all with free tracks, the tightest area at
+       (228.0, 205.2) um in the band at 132% of what detailed routing can fill
+   * - routed (route check)
+     - -105.4 / -5,032.7
+     - walk loop -83.6 ps, hold -12.9 ps at FF and +1.1 ps at SS, 0 router violations
+
+The worst path is now the reply unit's frame SRAM read data to the host port's beat registers, across the die
+from the east column (at placement from ``u_reply/g_frame[2].u_sram/u_macro`` ``rd_out[22]`` to
+``u_reply/port_beat[22]``, 24 buffers). With M2 to M5 and M7 closed over the south row, the layout tool's
+estimates and the global route take the wires that crossed it onto M6 or into the band, where d12 had 672 tracks
+of overflow. The top still has no repair after global routing.
+
+The top's whole sign-off run with ``--record`` (build/signoff/mqe8 of the clone, ``-j 8``, 52 minutes beside a CI
+run; 42 minutes alone in the development build, on the same layout byte for byte) gives::
+
+    SIGNOFF OPEN mqe8 (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, crossings, ir, slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+with lvs (7 of 7), drc (3 of 3, on 264 of the die's 1,320 windows) and routing (6 of 6, in 25 minutes) passing,
+equiv and rtl passing with the blocks' scan inputs held at 0 (signoff/mqe8.toml), and open: bench, coverage,
+mutants and gatesim (the 3-lane case data), crossings (the reset bypass, ``_5654_``), goals (chained ratio
+1.645), slack (setup -122.8 ps at SS, hold -14.1 ps at FF and -3.3 ps at TT) and IR drop (77.165% on VDD,
+66.099% on VSS, in the rows under the grid's clearance, as d10's stopped run read). Flat timing of d15 with b5:
+setup -105.1 ps at SS, into a block -41.2 ps, out of one -15.8 ps; hold -12.9 ps at FF, -3.2 ps at TT and +1.2 ps
+at SS. Once runs/signoff.csv held the record's rows, the same run without ``--record`` in the development build
+(build/signoff/mqe8) gave ``SIGNOFF OPEN mqe8 (not signed off): 22 passed`` with the same items open and record
+passing. The checks of both levels (``make levels-checks``) pass: scan shift through 32 chains, four-state runs,
+equivalence of each level, and the port traces (26,153 transfers identical). runs/layout_mqe8.png is run d15.

@@ -15,7 +15,7 @@ Run s10 rebuilt both grades from the mended RTL after release 1.2, and its slack
 the fast grade led to its flow; their slacks are the ECO stage's timing of the base, or sign-off's where marked
 (runs/claim.rst).
 
-Runs b1, b3 and b4 are of the eight-lane derivative's hardened chain walker, and d1 to d14 of its top at 8 lanes
+Runs b1 and b3 to b5 are of the eight-lane derivative's hardened chain walker, and d1 to d15 of its top at 8 lanes
 (runs/levels.rst, runs/mends.rst, runs/claim.rst). The top's slacks are at placement unless marked, with placement parasitics.
 
 Runs f1 to f8 are of the fast grade (0.833 ns). Their overflow is the global router's when detailed routing
@@ -1235,3 +1235,25 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - 105,816 (final cell report); 2,340 spare cells in the layout
      - claim.rst
+   * - b5 block
+     - 21fb0a8
+     - 8 (block)
+     - block to GDS, flow of b4, abstract blocked whole on every layer but M6; SIGNOFF PASS
+     - +19.2 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 4,426 synthesized
+     - levels.rst
+   * - d15 top
+     - 21fb0a8
+     - 8
+     - top to GDS, flow of d14 over the blocks' new abstract; route check, flat timing and a whole sign-off run (OPEN)
+     - -105.4 (extracted)
+     - -5,032.7
+     - -12.9
+     - 7,958 (all edges with free tracks)
+     - 0
+     - 108,403 (final cell report); 2,262 spare cells in the layout
+     - levels.rst

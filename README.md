@@ -71,7 +71,7 @@ Every figure comes from run s11 (runs/claim.rst), in which `make signoff-grade` 
 revisions from a clean clone, the standard grade at 2e0907d and the fast grade at 5da16b8: "sign-off" is its
 sign-off run of that grade and revision, "bench" the run of the sign-off bench named, "floorplan check", "spare
 check", "route check" and "final cell report" its own checks and reports of the layout. The CI run of dae8ba5
-rebuilt the final DEFs of both bases, of the standard ECO revision and of both derivative levels byte for byte.
+rebuilt the final DEFs of both bases and of the standard ECO revision byte for byte.
 
 | Target | Specification | Standard base | Standard ECO | Fast base | Fast ECO | Run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -104,29 +104,29 @@ specification, Speed grades).
 
 ![Layout of the eight-lane derivative](runs/layout_mqe8.png)
 
-The routed top `mqe8` of run d14 (runs/claim.rst, `make mqe8-picture`), 437.778 x 291.87 um, with the 8 copies of
+The routed top `mqe8` of run d15 (runs/levels.rst, `make mqe8-picture`), 437.778 x 291.87 um, with the 8 copies of
 the hardened chain walker side by side in the south row (outlined, tinted by lane group), the host-side queues,
 tracking table and frame pool in the north row, the reply frame buffer and dispatch FIFOs in the east column, and
-the frame walkers of all lanes in the band under the pool, with the top's 90 spare clusters. Each block is one
+the frame walkers of all lanes in the band under the pool, with the top's 87 spare clusters. Each block is one
 chain pair with a strip of walker logic on its north edge, where all its pins stand (Plinth-MQE specification,
-Eight-lane derivative). Runs b4 and d13 are the flows of runs b3 and d12 on the RTL with the first two mends, and
-run d14 is d13's flow on the RTL with the register port's claim mended; the block holds no register port, so b4
-stands.
+Eight-lane derivative). Runs b5 and d15 are the flows of b4 and d14 (the RTL with all three mends) with the
+block's abstract blocked whole on every layer but M6, up to its pins, so that the top routes across a block on
+M6 alone; b5 is b4's flow again.
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
-| Stage reached | GDS, signed off | routed to GDS, 0 router violations; partial sign-off (size, structure, placement, grid, macros 19 of 19, parasitics, electrical, corners, clocks and levels pass; slack, crossings, bench and goals open in signoff/pending); no whole sign-off run | SIGNOFF PASS (28 passed, repeated on b4) | d14, mqe8-part, block sign-off |
-| Core clock at SS | 0.952 ns, setup slack >= 0 | -90.2 ps at sign-off and -98.4 ps in the route check (landing's chain write data into a block), no repair after global routing | +19.2 ps | mqe8-part, route check, block sign-off |
-| Hold at FF | >= 0 | -19.9 ps at sign-off, -18.6 ps in the route check (the reply queue into a scan input), and -3.8 ps at SS | +6.5 ps (SS +24.9, TT +12.5) | mqe8-part, route check, block sign-off |
-| Walk loop and chain loop | +40 ps at base sign-off | walk loop +62.7 ps at placement, -73.2 ps at global route, -4.5 ps in the route check | chain loop +120.9 ps at global route | d14, b4 stage reports, route check |
-| Static IR drop | 3% shared as 1.5% per level | not measured on d14, whose top grid is d10's, where the stopped whole run read 75.38% on VDD (MISS) in the three cell rows under the grid's clearance over the blocks' pin edges | 0.93% (6.5 mV) | runs/levels.rst, block sign-off |
+| Stage reached | GDS, signed off | routed to GDS, 0 router violations; whole sign-off `SIGNOFF OPEN`: lvs, drc, routing, equiv, rtl, size, structure, placement, grid, macros, power, parasitics, electrical, corners, clocks, sdc, constrained, levels and record pass; bench, coverage, mutants, gatesim, crossings, goals, slack and IR drop open in signoff/pending | SIGNOFF PASS (28 passed) | d15 and b5 sign-off |
+| Core clock at SS | 0.952 ns, setup slack >= 0 | -122.8 ps at sign-off and -105.4 ps in the route check (the reply unit's frame SRAMs to the host port's beat registers), no repair after global routing | +19.2 ps | d15 sign-off, route check, b5 sign-off |
+| Hold at FF | >= 0 | -14.1 ps at sign-off, -12.9 ps in the route check (the reply unit's ready entries into a frame SRAM's write data), -3.3 ps at TT, met at SS | +6.5 ps (SS +24.9, TT +12.5) | d15 sign-off, route check, b5 sign-off |
+| Walk loop and chain loop | +40 ps at base sign-off | walk loop -60.1 ps at placement, -139.6 ps at global route, -83.6 ps in the route check | chain loop +120.9 ps at global route | d15, b5 stage reports, route check |
+| Static IR drop | 3% shared as 1.5% per level | 77.165% on VDD and 66.099% on VSS (MISS) in the three cell rows under the grid's clearance over the blocks' pin edges | 0.93% (6.5 mV) | d15 and b5 sign-off |
 | Outline | 3:2, 62% starting | die 437.778 x 291.87 um (1.500:1), 62.5% of the core at the floorplan | 41.58 x 125.28 um | floorplan check |
-| Cells | top: 160,000 at most; block: 12,000 at most | 76,391 synthesized (blocks apart), 105,816 in the final cell report, 2,340 spare cells in 90 clusters | 4,426 synthesized | sign-off, final cell report |
+| Cells | top: 160,000 at most; block: 12,000 at most | 76,391 synthesized (blocks apart), 108,403 in the final cell report, 2,262 spare cells in 87 clusters | 4,426 synthesized | sign-off, final cell report |
 | Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF | block-views-compare |
-| Flat timing of both levels | >= 0 | setup -89.6 ps at SS (into a block), -72.1 ps out of one, hold -2.2, -11.5 and -18.6 ps at SS, TT and FF; all pending | | flat-timing on d14 and b4 |
-| Own checks | pass | floorplan and scan rules, route check with its misses pending, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, route check, equivalence: pass | levels-checks on d14 and b4 |
-| Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | mqe8-part bench |
-| Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off (before the mends) | as the top | mqe8-part bench, runs/lanes8_bench.rst |
+| Flat timing of both levels | >= 0 | setup -105.1 ps at SS (-41.2 ps into a block, -15.8 ps out of one), hold +1.2, -3.2 and -12.9 ps at SS, TT and FF; misses pending | | flat-timing on d15 and b5 |
+| Own checks | pass | floorplan and scan rules, route check with its misses pending, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, route check, equivalence: pass | levels-checks on d15 and b5 |
+| Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | d15 sign-off bench |
+| Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off (before the mends) | as the top | d15 sign-off bench, runs/lanes8_bench.rst |
 
 The top's slack rests on a flow that does not yet repair after global routing, which did not converge at 8 lanes
 (runs/levels.rst). Slack, power and IR drop rest on typical-only SRAM views, so they are estimates.
@@ -162,28 +162,29 @@ Open:
 - the fast grade's ECO closes only with a setup reserve in its base for the patch's registers and the walk loop,
   which the standard grade does not need, and with the reset pins' nets kept out of its repairs; the patch takes
   LVT spares for SLVT gates, and a new patch may need a reserve of its own (runs/claim.rst),
-- the eight-lane derivative's top is routed but not closed: run d14 gives setup -98.4 ps at SS and hold -18.6 ps
-  at FF in the route check (-90.2 and -19.9 ps at sign-off), with landing's chain write data into a block first
-  for setup and the reply unit's output queue into a scan input first for hold, which misses at SS too; the
-  reply unit's frame SRAMs stand in the east column across the die from the host port they serve; the top has no
-  repair after global routing, which did not converge at this size, and the reset bypass of its synthesis keeps
-  `rst_n` on the logic reset in functional mode (runs/claim.rst, runs/levels.rst; Plinth-MQE design review, L1,
+- the eight-lane derivative's top is routed but not closed: run d15 gives setup -105.4 ps at SS and hold -12.9 ps
+  at FF in the route check (-122.8 and -14.1 ps at sign-off, and -3.3 ps at TT), with the reply unit's frame
+  SRAMs, which stand in the east column across the die from the host port they serve, first for both; with the
+  blocks closed to the top on every layer but M6, its global route has 7,958 tracks of overflow (672 in d12); the
+  top has no repair after global routing, which did not converge at this size, and the reset bypass of its
+  synthesis keeps `rst_n` on the logic reset in functional mode (runs/levels.rst; Plinth-MQE design review, L1,
   L2),
-- the derivative's top has no sign-off verdict: run d14 had a partial run only, the whole run in `make signoff`
-  (run d10's layout) was stopped after nearly three hours in its routing check, and its IR drop reads 75.38% in
-  the three cell rows that the top's grid leaves without straps over the blocks' pin edges, a fault of the grid
-  that run d14 shares (runs/levels.rst),
-- the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail and the chained
-  run gives 65.8 cycles against 40; on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed
-  at, all twelve runs passed before the mends (runs/lanes8_bench.rst) and were not run again,
+- the derivative's top signs off as `SIGNOFF OPEN`, not PASS: beside slack, its IR drop reads 77.165% on VDD in
+  the three cell rows that the top's grid leaves without straps over the blocks' pin edges (runs/levels.rst),
+- the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail (8 and 17 checks)
+  and the chained run gives 65.8 cycles against 40; coverage, the mutants check and gatesim of both netlists run
+  that bench at 8 lanes and fail on the same runs, so the derivative has no coverage or mutant figure of its own;
+  on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed at, all twelve runs passed before
+  the mends (runs/lanes8_bench.rst) and were not run again,
 - skew between the levels, the IR split's M8 share and the block's scan chain balance are open findings of the
   derivative's review (Plinth-MQE design review, L4, L7, L9, L11),
 - detailed routing starts with 2 tracks of global-route overflow in the standard grade and 4 in the fast
   grade, all on edges with free tracks, where release 1.1 had none,
 - `make signoff` runs one sign-off run at a time within the machine's memory (26.5 GB at its peak at `-j 8` in
-  run s11), so the four runs of the grades follow one another; with the derivative's top it takes more than six
-  and a half hours, and it has not been run to its end with the derivative in it; the runs of this session's
-  clones also filled the machine's disk once, which failed one sign-off run (runs/claim.rst),
+  run s11), so the four runs of the grades and the derivative's two follow one another; `make signoff` has not
+  been run to its end as one command with the derivative in it (its parts have: the grades in run s11, the
+  derivative's `make signoff-levels` in run d15), and clones of the build once filled the machine's disk, which
+  failed one sign-off run (runs/claim.rst),
 - walker cells in the macro rows' channels stand up to 37.5 um from a spare, beyond the 27 um that the spare
   check holds elsewhere; a change that needs a flop has no register map for its equivalence proof yet, and a
   gated register cannot take a spare flop without its enable as logic (Plinth-MQE design review, P2, P6, P7),
@@ -213,17 +214,21 @@ leaves out the fast grade's ECO stage, the bad inputs of the own checks in the f
 the grade), the spare report, the hand-off views, the derivative's flat timing and its scan, four-state and trace
 checks, and the whole sign-off runs, which `make signoff` does. The derivative's sequence runs at one job
 (`serial-ci-levels`), since the layout flow's own make file is not safe under a parent's job server. A CI run of
-dae8ba5 in a clean clone with an empty HOME exited 0 in 25 minutes, beside the sign-off runs, and rebuilt the
-final DEFs of both bases, of the standard ECO revision and of both derivative levels of runs s11 and d14 byte for
-byte; the commits after it change documents and records only.
+dae8ba5 in a clean clone with an empty HOME exited 0 in 25 minutes and rebuilt the final DEFs of both bases and of
+the standard ECO revision of run s11 byte for byte. A CI run of 21fb0a8, the same way, ran to its end in 26 minutes
+with no failing step (its exit status was not captured), beside the derivative's `make signoff-levels`, and
+rebuilt both derivative levels of runs b5 and d15 byte for byte; the commits after it change documents and
+records only.
 
 `make signoff` rebuilds both revisions of both grades and the derivative from clean builds and runs the sign-off
 runs and every own check, the grades and the derivative side by side (`make signoff-grade GRADE=standard` or
 `GRADE=fast` does one grade, `make signoff-levels` the derivative). Each sign-off run holds a reservation of the
 machine's memory and waits until it fits (runs/memory.rst), so the sign-off runs follow one another. The released
-grades alone took 3 hours 27 minutes as one command (runs/release.rst). With the derivative it takes more than
-6 hours 30 minutes, over the three hours aimed at: the released runs take about 3 hours 22 minutes one after
-another, and the top's run had not ended after nearly three hours when it was stopped (runs/memory.rst).
+grades alone took 3 hours 27 minutes as one command (runs/release.rst). The derivative's part, `make
+signoff-levels`, took 1 hour 30 minutes in run d15 (beside a CI run for 26 minutes of it), of which the top's
+sign-off run took 52 minutes; the top's and the grades' sign-off runs follow one another, so the whole command
+takes about four hours, beyond the three hours aimed at, and it has not been timed as one command
+(runs/levels.rst).
 `GRADE=fast` selects the fast grade for every target below and builds it in `build/fast/`. Other
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco-layout`
 (the metal-only ECO on the routed base), `make spares-check` and `make spare-report` (the spare plan's check
