@@ -1271,6 +1271,7 @@ module mqe_tb;
   // main sequence
   initial begin
     string path;
+    string cases;
     logic [31:0] value;
     failures = 0;
     checking = 0;
@@ -1285,9 +1286,11 @@ module mqe_tb;
       reg_gap = 0;
     if (!$value$plusargs("timeout=%d", timeout_cycles))
       timeout_cycles = 100000;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
     random_seed(seed);
     scoreboard_start();
-    path = $test$plusargs("eco") ? {"tests/cases/eco/", test, ".hex"} : {"tests/cases/", test, ".hex"};
+    path = $test$plusargs("eco") ? {cases, "/eco/", test, ".hex"} : {cases, "/", test, ".hex"};
     load_case(path);
     $display("test %s, seed %0d, case %s with %0d requests, clk %.3f ns, reg_clk %.1f ns", test, seed, path,
              request_total, period_ns, REG_PERIOD);
