@@ -55,34 +55,34 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload.hex",
-      "tests/cases/capacity.hex",
-      "tests/cases/chained.hex",
-      "tests/cases/interleaved.hex",
-      "tests/cases/credits.hex",
-      "tests/cases/pool.hex",
-      "tests/cases/latency.hex",
-      "tests/cases/registers.hex",
-      "tests/cases/errors.hex",
-      "tests/cases/flow.hex",
-      "tests/cases/resets.hex",
-      "tests/cases/mixed.hex"
+      "tests/cases/lanes8/workload.hex",
+      "tests/cases/lanes8/capacity.hex",
+      "tests/cases/lanes8/chained.hex",
+      "tests/cases/lanes8/interleaved.hex",
+      "tests/cases/lanes8/credits.hex",
+      "tests/cases/lanes8/pool.hex",
+      "tests/cases/lanes8/latency.hex",
+      "tests/cases/lanes8/registers.hex",
+      "tests/cases/lanes8/errors.hex",
+      "tests/cases/lanes8/flow.hex",
+      "tests/cases/lanes8/resets.hex",
+      "tests/cases/lanes8/mixed.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=chained",
-      "+test=interleaved",
-      "+test=credits",
-      "+test=pool",
-      "+test=capacity",
-      "+test=latency",
-      "+test=registers",
-      "+test=errors",
-      "+test=flow",
-      "+test=resets",
-      "+test=mixed"
+      "+test=workload +cases=tests/cases/lanes8",
+      "+test=chained +cases=tests/cases/lanes8",
+      "+test=interleaved +cases=tests/cases/lanes8",
+      "+test=credits +cases=tests/cases/lanes8",
+      "+test=pool +cases=tests/cases/lanes8",
+      "+test=capacity +cases=tests/cases/lanes8",
+      "+test=latency +cases=tests/cases/lanes8",
+      "+test=registers +cases=tests/cases/lanes8",
+      "+test=errors +cases=tests/cases/lanes8",
+      "+test=flow +cases=tests/cases/lanes8",
+      "+test=resets +cases=tests/cases/lanes8",
+      "+test=mixed +cases=tests/cases/lanes8"
     ]
   },
   "spec": "doc/spec.rst",
