@@ -19,13 +19,13 @@ mqe,setup_slack_ns,0.068292
 mqe,synth_cells,77923
 mqe,timed_endpoints,81738
 mqe,wire_length_um,1.26233e+06
-mqe8,bench_chained_interval,65.819
+mqe8,bench_chained_interval,39.767
 mqe8,bench_idle_latency,7
-mqe8,bench_interleaved_interval,23.256
+mqe8,bench_interleaved_interval,13.324
 mqe8,bench_lanes,8
 mqe8,bench_unchained_interval,4
 mqe8,cell_area_um2,14969.3
-mqe8,chained_interval_ratio,1.64548
+mqe8,chained_interval_ratio,0.994175
 mqe8,core_area_um2,124641
 mqe8,die_area_um2,127774
 mqe8,die_aspect,1.49991
