@@ -2443,11 +2443,13 @@ Throughput and latency at 8 lanes
 
 With 32 walk slots at 8 lanes the specification's chained interval is at most 1,280 / 32 = 40 cycles (Chained
 requests and walk slots), and the unchained interval and the latency keep their limits, because neither path crosses
-a chain walker. On the RTL at 8 lanes the cases written for 8 lanes give 4.000 cycles unchained, 39.767 cycles
-chained (ratio 0.994) and an idle latency of 7 (Testbench at eight lanes). The locked bench reads the 3-lane cases,
-where the chained interval is 65.819 cycles and the credits and capacity runs fail, and the sign-off command cannot
-point it at the 8-lane cases, so the derivative's bench fails at sign-off until the bench takes its case folder from
-the lane count.
+a chain walker. The derivative's bench runs on the cases that the case generator sizes for 8 lanes
+(tests/cases/lanes8, chosen by ``+cases=tests/cases/lanes8`` in each run of designs/mqe8.json): segments of 24
+elements (192 / 8) and windows in rounds of 32 requests in the chained case, 32 long walks in the credits case, and
+a held phase in the capacity case that keeps at least the 32 waiting frames that the spacing of frame reads needs.
+At sign-off all twelve runs pass on them, and the top gives 4.000 cycles unchained, 39.767 cycles chained (ratio
+0.994) and an idle latency of 7 (Sign-off of the derivative). The released grades' bench reads the 3-lane cases in
+tests/cases.
 
 Route of the top
 ~~~~~~~~~~~~~~~~
@@ -2549,9 +2551,10 @@ The block's sign-off run of run b5 gives::
 
 with setup +19.2 ps at SS, hold +24.9, +12.5 and +6.5 ps at SS, TT and FF, and IR drop 0.93%
 (``build/signoff/mqe_chain_walker``). Its bench is the released block's, where the block stands as lanes 0 to 2.
-The top's whole sign-off run of run d15 (``build/signoff/mqe8``, 42 minutes at ``-j 8`` alone) ends in ``SIGNOFF OPEN``:
-every failing item is in signoff/pending. lvs, drc, routing, equiv and rtl (the blocks' scan inputs held at 0 with
-``scan_en``, signoff/mqe8.toml), macros, levels (on the block's run) and the rest pass; open are slack (setup and
-hold, Route of the top), IR drop (the rows under the grid's clearance over the blocks' pin edges), crossings (the
-logic reset's bypass), and bench, coverage, mutants, gatesim and the chained goal, which run the bench on the
-3-lane cases (Throughput and latency at 8 lanes).
+The top's whole sign-off run on the layouts of run d15 with the bench on the 8-lane cases (``build/signoff/mqe8``,
+``-j 8``) ends in ``SIGNOFF OPEN``: every failing item is in signoff/pending. lvs, drc, routing, equiv and rtl (the
+blocks' scan inputs held at 0 with ``scan_en``, signoff/mqe8.toml), macros, levels (on the block's run), bench (12
+of 12 runs), coverage (99.8% of lines, 99.1% of branches), mutants (28 of 30, and 18 of 20 in control logic),
+gatesim (the 12 runs on the synthesized and the final netlist), goals and the rest pass; open are slack (setup and
+hold, Route of the top), IR drop (the rows under the grid's clearance over the blocks' pin edges) and crossings (the
+logic reset's bypass).

@@ -256,3 +256,9 @@ Not run
 - The released 3-lane bench (signoff/mqe.toml) on the changed RTL. Only the traces above cover it.
 - The netlist part of ``make traces``, and any trace of the eight-lane netlist.
 - ECO cases at 8 lanes.
+
+Later runs
+----------
+
+The testbench now takes its case folder from ``+cases=FOLDER``, and the derivative's bench runs on
+tests/cases/lanes8 at sign-off: see Run d15 on the 8-lane cases in runs/levels.rst.

@@ -495,3 +495,65 @@ at SS. Once runs/signoff.csv held the record's rows, the same run without ``--re
 (build/signoff/mqe8) gave ``SIGNOFF OPEN mqe8 (not signed off): 22 passed`` with the same items open and record
 passing. The checks of both levels (``make levels-checks``) pass: scan shift through 32 chains, four-state runs,
 equivalence of each level, and the port traces (26,153 transfers identical). runs/layout_mqe8.png is run d15.
+
+Run d15 on the 8-lane cases
+---------------------------
+
+The testbench takes its case folder from ``+cases=FOLDER`` (default tests/cases), and from 28a36d0 each run of
+the derivative's bench in designs/mqe8.json adds ``+cases=tests/cases/lanes8``, with the twelve files of that
+folder as the bench's data. No RTL, constraint or flow file changed, so the layouts are those of run d15: in a clean
+clone of 28a36d0, ``make signoff-levels SIGNOFF_ARGS=--record`` rebuilt both levels, and the final DEFs of the block
+and the top equal d15's byte for byte, as do those of a CI dry run of 28a36d0 in a clean clone with an empty HOME
+(``.ci/run``, exit 0 in 1,497 s; its ``ci-levels`` bench on the 8-lane cases passed 16 of 16 items).
+
+The block's sign-off run with ``--record`` gives ``SIGNOFF PASS mqe_chain_walker: 27 passed`` (record not applicable
+with ``--record``), as in run b5. The top's whole sign-off run with ``--record`` (build/signoff/mqe8 of the clone,
+``-j 8``) gives::
+
+    SIGNOFF OPEN mqe8 (not signed off): 26 passed; open: crossings, ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 3-lane cases (run d15 at 21fb0a8)
+     - 8-lane cases (28a36d0)
+   * - bench
+     - open: test=credits 8 checks, test=capacity 17
+     - 16 of 16 items, all twelve runs pass
+   * - chained interval, ratio
+     - 65.819 cycles, 1.645 (open)
+     - 39.767 cycles, 0.994
+   * - interleaved interval
+     - 23.256 cycles
+     - 13.324 cycles
+   * - unchained interval, idle latency
+     - 4, 7
+     - 4, 7
+   * - coverage
+     - open: the bench fails
+     - 99.794% of lines (1,451 of 1,454), 99.148% of branches (582 of 587)
+   * - mutants
+     - open: with no mutant on, test=credits fails
+     - 28 of 30 (2 more proved equivalent, 3 set aside), 18 of 20 in control logic
+   * - gatesim
+     - open: test=credits and test=capacity on both netlists
+     - 24 of 24: the twelve runs pass on the synthesized and the final netlist from seed1, seed2, seed3 and all ones
+
+The bench's figures moved in runs/signoff.csv (chained interval, interleaved interval, chained ratio); every other
+recorded figure of both levels stayed, among them setup -122.8 ps at SS, hold -14.1 ps at FF and power 262.76 mW.
+Slack, IR drop (77.165% on VDD, 66.099% on VSS) and crossings (the reset bypass) fail as their rows in
+signoff/pending say; the rows of bench, coverage, mutants, gatesim and the chained goal are gone, since nothing
+fails under them. The mutants check's survivors, with the bench passing under each: ``u_pool.bank_grant[2]``
+inverted in the setting of ``bank_mask`` (rtl/mqe_pool.sv line 73), stage 1 of ``u_regs.u_reg_running_sync`` stuck
+at 1 (the released grades' survivor), ``g_lane[6].u_frame.walk_no_data`` stuck at 0 (rtl/mqe_frame_walker.sv line
+271), and bit 2 of the condition of ``g_lane[4].u_chain.context_outstanding[allocate_context] <= pending_good``
+stuck at 0 (rtl/mqe_chain_walker.sv line 392). No test was written for them here.
+
+The rest of ``make signoff-levels`` in the same clone gave d15's results again: the block's views against its
+layout, flat timing of both levels (56 items passed or pending, 0 failed; setup -105.1 ps at SS, hold -12.9 ps at
+FF), and the checks of both levels (route checks with their misses pending, scan shift through 32 chains, four-state
+runs, equivalence of each level, port traces with 26,153 transfers identical). The command exited 0 after 5,877 s.
+With runs/signoff.csv holding the new figures (47ac858), the top's whole sign-off run again without ``--record``
+in the same clone (build/signoff/mqe8-check, ``-j 8``, 3,765 s, partly beside the levels checks) gave
+``SIGNOFF OPEN mqe8 (not signed off): 27 passed; open: crossings, ir, slack``, with record passing 22 of 22 items.

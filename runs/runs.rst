@@ -1257,3 +1257,14 @@ check's where the layout was routed, and those at global route where marked.
      - 0
      - 108,403 (final cell report); 2,262 spare cells in the layout
      - levels.rst
+   * - d15 top, 8-lane cases
+     - 28a36d0
+     - 8
+     - d15's layouts rebuilt byte for byte; whole sign-off (OPEN: crossings, ir, slack) with the bench on the 8-lane cases
+     - -122.8 (sign-off)
+     - -5,111 (sign-off)
+     - -14.1 (sign-off)
+     - 7,958 (as d15)
+     - 0
+     - 108,403 (final cell report)
+     - levels.rst

@@ -115,7 +115,7 @@ M6 alone; b5 is b4's flow again.
 
 | Target | Specification | `mqe8` (top) | `mqe_chain_walker` (block) | Run |
 | --- | --- | --- | --- | --- |
-| Stage reached | GDS, signed off | routed to GDS, 0 router violations; whole sign-off `SIGNOFF OPEN`: lvs, drc, routing, equiv, rtl, size, structure, placement, grid, macros, power, parasitics, electrical, corners, clocks, sdc, constrained, levels and record pass; bench, coverage, mutants, gatesim, crossings, goals, slack and IR drop open in signoff/pending | SIGNOFF PASS (28 passed) | d15 and b5 sign-off |
+| Stage reached | GDS, signed off | routed to GDS, 0 router violations; whole sign-off `SIGNOFF OPEN`: lvs, drc, routing, equiv, rtl, bench, coverage, mutants, gatesim, goals, size, structure, placement, grid, macros, power, parasitics, electrical, corners, clocks, sdc, constrained, levels and record pass; crossings, slack and IR drop open in signoff/pending | SIGNOFF PASS (28 passed) | d15 sign-off on the 8-lane cases, b5 sign-off |
 | Core clock at SS | 0.952 ns, setup slack >= 0 | -122.8 ps at sign-off and -105.4 ps in the route check (the reply unit's frame SRAMs to the host port's beat registers), no repair after global routing | +19.2 ps | d15 sign-off, route check, b5 sign-off |
 | Hold at FF | >= 0 | -14.1 ps at sign-off, -12.9 ps in the route check (the reply unit's ready entries into a frame SRAM's write data), -3.3 ps at TT, met at SS | +6.5 ps (SS +24.9, TT +12.5) | d15 sign-off, route check, b5 sign-off |
 | Walk loop and chain loop | +40 ps at base sign-off | walk loop -60.1 ps at placement, -139.6 ps at global route, -83.6 ps in the route check | chain loop +120.9 ps at global route | d15, b5 stage reports, route check |
@@ -125,8 +125,9 @@ M6 alone; b5 is b4's flow again.
 | Block's Liberty models against its layout | within 2 ps | | 264 of 264 figures at SS, TT and FF | block-views-compare |
 | Flat timing of both levels | >= 0 | setup -105.1 ps at SS (-41.2 ps into a block, -15.8 ps out of one), hold +1.2, -3.2 and -12.9 ps at SS, TT and FF; misses pending | | flat-timing on d15 and b5 |
 | Own checks | pass | floorplan and scan rules, route check with its misses pending, scan shift of 32 chains through the blocks, four-state, equivalence, traces (26,153 identical): pass | floorplan and scan rules, route check, equivalence: pass | levels-checks on d15 and b5 |
-| Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | d15 sign-off bench |
-| Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 65.8 (MISS) on the bench's 3-lane case data; 39.8 on 8-lane cases outside sign-off (before the mends) | as the top | d15 sign-off bench, runs/lanes8_bench.rst |
+| Unchained interval, latency | 4.0 and 8 cycles at most | 4.0, 7 | as the top | d15 sign-off on the 8-lane cases |
+| Bench, coverage, mutants, gate-level runs | all runs pass; sign-off's bars: 90% of lines and of branches, 85% of mutants and 70% in control logic | 12 of 12 runs on the 8-lane cases; 99.8% of lines, 99.1% of branches; 28 of 30 mutants caught, 18 of 20 in control logic; the 12 runs pass on the synthesized and the final netlist | pass in its own sign-off, on the released bench where the block stands as lanes 0 to 2 | d15 sign-off on the 8-lane cases, b5 sign-off |
+| Chained interval | 1,280 / (4 x 8) = 40 cycles at most | 39.767 (ratio 0.994) | as the top | d15 sign-off on the 8-lane cases |
 
 The top's slack rests on a flow that does not yet repair after global routing, which did not converge at 8 lanes
 (runs/levels.rst). Slack, power and IR drop rest on typical-only SRAM views, so they are estimates.
@@ -170,12 +171,14 @@ Open:
   synthesis keeps `rst_n` on the logic reset in functional mode (runs/levels.rst; Plinth-MQE design review, L1,
   L2),
 - the derivative's top signs off as `SIGNOFF OPEN`, not PASS: beside slack, its IR drop reads 77.165% on VDD in
-  the three cell rows that the top's grid leaves without straps over the blocks' pin edges (runs/levels.rst),
-- the locked bench reads the 3-lane case data, so at 8 lanes its credit and capacity runs fail (8 and 17 checks)
-  and the chained run gives 65.8 cycles against 40; coverage, the mutants check and gatesim of both netlists run
-  that bench at 8 lanes and fail on the same runs, so the derivative has no coverage or mutant figure of its own;
-  on the 8-lane cases of tests/cases/lanes8, which the bench cannot be pointed at, all twelve runs passed before
-  the mends (runs/lanes8_bench.rst) and were not run again,
+  the three cell rows that the top's grid leaves without straps over the blocks' pin edges, and crossings fails
+  on the reset bypass above (runs/levels.rst),
+- the mutants check of the derivative's sign-off on the 8-lane cases catches 28 of 30 mutants and 18 of 20 in
+  control logic; the bench passes with each of four survivors: `u_pool.bank_grant[2]` inverted in the setting of
+  `bank_mask` (`rtl/mqe_pool.sv`), stage 1 of the register side's running-flag synchronizer stuck at 1 (the
+  released grades' survivor, which the register port's own bench catches), lane 6's `walk_no_data` stuck at 0
+  (`rtl/mqe_frame_walker.sv`) and bit 2 of lane 4's `context_outstanding` write condition stuck at 0
+  (`rtl/mqe_chain_walker.sv`); no test yet catches the other three (runs/levels.rst),
 - skew between the levels, the IR split's M8 share and the block's scan chain balance are open findings of the
   derivative's review (Plinth-MQE design review, L4, L7, L9, L11),
 - detailed routing starts with 2 tracks of global-route overflow in the standard grade and 4 in the fast
@@ -208,8 +211,8 @@ CI runs the checks of the sources, the register port's own bench and the fast gr
 by side: both grades through detailed routing, each with its route check, spare check, scan shift, equivalence and
 early sign-off, and the eight-lane derivative's block and top through detailed routing, with early sign-off of
 both levels on their placed layouts, the route check of each level against signoff/pending, equivalence of each
-level's netlist with its RTL and the bench at 8 lanes (`ci-levels`). Then it runs the standard grade's metal-only
-ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench). To stay near an hour it
+level's netlist with its RTL and the bench on the 8-lane cases (`ci-levels`). Then it runs the standard grade's
+metal-only ECO stage and its checks (route check, changed layers, equivalence, scan shift, bench). To stay near an hour it
 leaves out the fast grade's ECO stage, the bad inputs of the own checks in the fast grade (they do not depend on
 the grade), the spare report, the hand-off views, the derivative's flat timing and its scan, four-state and trace
 checks, and the whole sign-off runs, which `make signoff` does. The derivative's sequence runs at one job
